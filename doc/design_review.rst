@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: area and
+pin counts against the floorplan, timing budgets across the boundaries and corners, the
+clock and power plans, and the design's own hazards. A second review of the plan added the
+cases S1 to S6. Each row gives the failing case, its severity, the fix or the reason for
+none, and the bench run, flow check or script that covers it. Bench runs are named by their
+plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two clusters of 12 vertices and 20 triangles go to one bin. The second header lands in
+       the only header registers while the first still has 19 triangles to issue, which then
+       take the wrong anchors and IDs.
+     - serious
+     - Two cluster slots with their own headers and codes. Anchor and ID travel with each
+       triangle, and the retire pulse frees the slot.
+     - ``+test=small_clusters``
+   * - R2
+     - Bank contents are random after power-up and after scan shift, and hold half a frame
+       after a core reset in mid-frame, so the first frame is not bit-exact.
+     - serious
+     - After every core reset the readout writes the cleared value to all 64 addresses of
+       all 32 banks, then grants every tile. Our own bank model starts random and does not
+       OR writes.
+     - ``+test=core_reset``; gate simulation from random starts
+   * - R3
+     - A frame whose last cluster has mask 0x08 never ends in the other tiles, and a tile
+       waiting for its grant can merge two frame ends.
+     - serious
+     - A frame ends with a header-only beat that every tile takes. Each tile queues frame
+       ends behind its clusters, and the chain master keeps frame-end credit per tile.
+     - ``+test=frames``
+   * - R4
+     - As levels, a stale ``bank_done`` starts the next readout early. As pulses sampled only
+       while waiting, one sent during a readout is lost and the unit hangs.
+     - serious
+     - ``bank_done`` is a one-cycle pulse sent only while the tile owns its banks. The
+       readout keeps a sticky flag per tile, cleared at that tile's grant.
+     - ``+test=short_frames``
+   * - R5
+     - When ``vis_ready`` falls, about seven beats are already on the readout bus and their
+       quads were cleared on read, so their pixels are lost.
+     - serious
+     - Reads do not destroy. A quad is cleared only after its beat is accepted, and beats that
+       find the output buffer full are dropped and read again.
+     - ``+test=stalls +seed=1``, ``+test=stalls +seed=2``, ``+test=short_frames``
+   * - R6
+     - With one register stage per column the bins have different latencies, which costs
+       bubbles at bin changes (514 cycles a frame).
+     - serious
+     - Each read command travels west to column 0 and then east with the data.
+     - ``FIGURE readout_cycles`` of ``+test=workload``, goal at most 512
+   * - R7
+     - A reset of one domain alone clears only its own FIFO pointers, so stale ring words
+       are replayed after release.
+     - serious
+     - Each reset is latched as a request that the other domain acknowledges. Both pointers
+       of both FIFOs are held at zero while either reset is active.
+     - ``+test=core_reset``, ``+test=ring_reset``
+   * - R8
+     - With the muxes behind the banks and one shared address, most tile bank pins have no
+       partner across the channel.
+     - serious
+     - The tile has its own address and enable pins for each bank, grouped opposite that
+       bank.
+     - pin alignment script at the top
+   * - R9
+     - Four banks turned on their side are wider than a 25,000-cell tile at 2:1.
+     - serious
+     - Superseded by S4: the banks stand unrotated, four of them span 33 um, and the tile
+       width follows from its own area. ``VERTEX_DEPTH`` is set from the trial synthesis.
+     - trial synthesis count; tile floorplan check
+   * - R10
+     - A 100 ps skew budget breaks hold at FF on every channel hop and at every bank input,
+       and no cell may stand in a channel.
+     - serious
+     - Adjacent tiles arrive within 15 ps at FF, bank clock pins arrive before the tile flops
+       that feed them, and the tile's SDC gives ``chain_in`` and ``ring_in`` a negative
+       minimum input delay so that the tile pads its own inputs.
+     - flat timing script, hold at FF on every channel hop and bank input
+   * - R11
+     - The cell limits are twice the estimates.
+     - not adopted
+     - The limit is a ceiling on synthesis. The planned size is held by the trial-synthesis
+       count against 25,000 cells.
+     - trial synthesis count in the run table
+   * - M1
+     - At depth 32 two 32-vertex clusters in a row give about 0.62 triangles a cycle.
+     - minor
+     - The rate holds within a cluster. The gap is reported by ``CLUSTER_CYCLES``.
+     - ``FIGURE cluster_gap_cycles`` of ``+test=workload``
+   * - M2
+     - A swap before the filling pair reaches a cluster boundary splits a cluster.
+     - minor
+     - The pairs swap only between clusters.
+     - ``+test=stalls +seed=1``
+   * - M3
+     - M4 and M6 tracks cannot both stay on grid in a copy turned by 180 degrees.
+     - minor
+     - Chain and ring pins use M4 only.
+     - tile floorplan check
+   * - M4
+     - Banks turned on their side have M4 supply stripes running north to south.
+     - minor
+     - Superseded by S4: unrotated banks keep their stripes east to west.
+     - top floorplan
+   * - S1
+     - A core reset pulse of 6 ns is never sampled by the ring side, or a request accepted
+       at the next ring edge is erased by the pointer clear.
+     - serious
+     - The core reset is a latched request. The ring side stops accepting and acknowledges
+       before the core enters reset, and the ring reset is handled the same way.
+     - ``+test=core_reset``
+   * - S2
+     - A bin origin written while frames overlap applies to part of a frame, or to
+       different triangles in different tiles.
+     - serious
+     - ``CONFIG`` is a shadow register, copied into ``ACTIVE`` when the decoder starts a
+       frame. ``FRAMES`` counts the copies.
+     - ``+test=config``
+   * - S3
+     - Seven requests accepted in a row cannot all leave while other traffic fills the
+       slots, and responses overflow the response FIFO.
+     - serious
+     - A request is accepted only while fewer than four accepted requests are unanswered.
+     - ``+test=ring_reset``; ring traffic in every bench run
+   * - S4
+     - Banks turned by 90 degrees put their gates across those of all other logic, which a
+       FinFET process does not allow.
+     - serious
+     - Banks are placed only at R0, R180, MX or MY.
+     - top floorplan check (macro orientation)
+   * - S5
+     - One retire bit returns both cluster and frame-end credit, so a frame-end retire frees
+       a cluster slot and its vertices early.
+     - serious
+     - A separate ``frame_retire`` field on the chain. ``retire`` is for clusters only.
+     - ``+test=frames``, ``+test=short_frames``
+   * - S6
+     - Quads three cycles apart read and write one bank address on one edge, whose result
+       the macro does not specify.
+     - serious
+     - The bank model returns an unknown word in that case, and the resolver forwards at
+       distances 1, 2 and 3.
+     - ``+test=hazards``

@@ -1,0 +1,796 @@
+Diphda-MTR specification
+========================
+
+Diphda-MTR is the micro-triangle cluster rasterizer of a mobile GPU. It takes compressed
+clusters of up to 32 vertices and 48 triangles from the binning stage and finds, for every
+pixel of eight 16x16-pixel bins, the nearest depth and the ID of the triangle that gave it.
+The GPU carries two of these units, one per geometry pipe.
+
+The unit is one ASAP7 hard macro at 1.0 GHz, built in two levels: the top (``mtr_top``) and
+eight identical raster tiles (``mtr_tile``, instances ``u_tile0`` to ``u_tile7``). Tile ``t``
+owns bin ``t``. The top holds the cluster buffers (four ``fakeram_256x128``), the 32 depth
+banks (``fakeregfile_64x64``, four a tile), ingest, the chain master, the ring master and the
+readout.
+
+Results are bit-exact against the reference model (``model/mtr_model.py``), which follows
+this document. Where the RTL and this document disagree, this document wins.
+
+Data flow
+---------
+
+::
+
+   clu_ -> ingest -> cluster buffers (ping-pong) -> chain master -> tile0 -> tile1 -> tile2 -> tile3
+                                         ^                                                  |
+                                         |  retire pulses                             east turn
+                                         |                                                  v
+                                  chain tail <- tile7 <- tile6 <- tile5 <- tile4 <----------+
+   tile: chain node -> loader -> vertex store + code slots -> decoder -> setup -> quad walker
+         -> quad evaluator -> resolver -> banks
+   banks -> readout pipeline (west, then east along the band) -> readout -> vis_
+
+Clusters enter on a 256-bit valid/ready stream and are buffered whole in a ping-pong pair of
+SRAMs. The chain master sends each cluster down a 256-bit chain that passes through every
+tile. A tile copies the beats whose bin mask names it, decodes one triangle a cycle, sets it
+up, walks the 2x2 pixel quads that its bounding box touches, one a cycle, and resolves each
+quad against its four depth banks. At a frame end every tile hands its banks to the readout,
+which streams the eight bins out on a 256-bit valid/ready stream, four pixels a beat, and
+clears the banks behind itself.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Mode ``func``
+     - Mode ``shift``
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - everything except the external side of the ring master
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - the ``ring_in_*`` and ``ring_out_*`` pins and the ring side of the ring master
+
+Mode ``shift`` is scan shift with ``scan_en`` held at 1. Uncertainty is 30 ps for setup and
+8 ps for hold in both modes. Timing is signed off at SS (0.63 V, 100 C) with maximum RC and
+at FF with minimum RC, with 5% on-chip variation, and power at TT.
+
+Both resets are active low and asynchronous at the pins. Each is synchronized by two flops
+into its own domain, and every register is reset synchronously after that, because ASAP7 scan
+flops have no asynchronous reset. Both clocks must run while either reset is asserted, and
+each reset must stay asserted for at least three cycles of its own clock.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset must not let the ring side accept a request that the core then erases, and it
+must reach the ring side however short the pulse is on ``rst_n``. We therefore latch it as a
+request that the ring side acknowledges:
+
+1. The synchronized ``rst_n`` sets the core reset request ``core_req``. It stays set until the
+   core has been in reset and ``rst_n`` has been released.
+2. While ``core_req`` is set, ``clu_ready`` is low and the core side of the ring bridge reads
+   and writes no FIFO entry. The rest of the core keeps running.
+3. The ring side synchronizes ``core_req``. While it sees the request it accepts no request
+   for this unit (they pass on unchanged), holds both ring-side FIFO pointers and its count of
+   outstanding requests at zero, and echoes the request back as the acknowledgement.
+4. The core enters reset when it sees the acknowledgement: every core register, both core-side
+   FIFO pointers and all eight tiles are reset.
+5. When ``rst_n`` is high again, the core leaves reset and clears ``core_req``. The ring side
+   sees the request fall and accepts requests again.
+
+Requests that the ring side accepted before it saw the request are lost with the core's
+state; their senders get no response. After the core leaves reset the readout clears the banks
+(see Readout), so ``clu_ready`` rises one cycle after the core leaves reset but the first frame
+can only be read out after the clear. The configuration of every tile returns to its reset
+value.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+A ring reset is handled the same way in the other direction:
+
+1. The synchronized ``ring_rst_n`` sets the ring reset request ``ring_req``. While it is set
+   the ring side drives ``ring_out_valid`` low and accepts nothing.
+2. The core side synchronizes ``ring_req``, stops sending requests into the internal ring,
+   drops the responses that come back, and reads and writes no FIFO entry. Once no request is
+   left in the internal ring it acknowledges, and holds both core-side pointers at zero until
+   it sees ``ring_req`` fall.
+3. The ring side enters reset when it sees the acknowledgement, which clears both ring-side
+   pointers and the outstanding count, and leaves it when ``ring_rst_n`` is high again.
+
+The core, the tiles and their configuration are not touched by a ring reset. Requests that
+were accepted before it are lost.
+
+Modes
+~~~~~
+
+In mode ``shift`` (``scan_en`` = 1) every flop shifts along its chain and clock gates pass
+the clock. Bank and cluster-buffer contents are random after a shift, and the banks are
+cleared by the next core reset, so no frame may depend on them.
+
+Cluster format
+--------------
+
+A cluster is a header beat, then vertex beats, then code beats, 256 bits each. Beats are
+numbered from 0 in stream order.
+
+Header beat
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``anchor_x``
+     - X of the anchor, unsigned, in 1/16 pixel
+   * - 31:16
+     - ``anchor_y``
+     - Y of the anchor, unsigned, in 1/16 pixel
+   * - 55:32
+     - ``anchor_z``
+     - depth of the anchor, unsigned
+   * - 61:56
+     - ``vertex_count``
+     - vertices in the cluster, legal 1 to 32
+   * - 67:62
+     - ``triangle_count``
+     - triangles in the cluster, legal 1 to 48
+   * - 99:68
+     - ``id_base``
+     - triangle ID of the cluster's first triangle
+   * - 107:100
+     - ``bin_mask``
+     - bit ``t`` set: tile ``t`` rasterizes the cluster
+   * - 108
+     - ``frame_end``
+     - this beat ends the frame and is the whole cluster
+   * - 255:109
+     - reserved
+     - ignored
+
+Screen X grows to the right and Y grows downward. Pixel ``(i, j)`` of a bin has its sample
+point at ``(16 i + 8, 16 j + 8)`` in 1/16 pixel from the bin's top-left corner.
+
+Vertex beats
+~~~~~~~~~~~~
+
+There are ``ceil(vertex_count / 7)`` vertex beats. Vertex ``k`` of the cluster is in vertex
+beat ``k / 7`` at bits ``36 (k mod 7) + 35 : 36 (k mod 7)``. Bits 255:252 are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the vertex
+     - Field
+     - Meaning
+   * - 9:0
+     - ``x``
+     - X offset from ``anchor_x``, unsigned, 1/16 pixel
+   * - 19:10
+     - ``y``
+     - Y offset from ``anchor_y``, unsigned, 1/16 pixel
+   * - 35:20
+     - ``z``
+     - depth offset from ``anchor_z``, unsigned
+
+Slots of the last vertex beat beyond ``vertex_count`` are ignored.
+
+Code beats
+~~~~~~~~~~
+
+There are ``ceil(triangle_count / 36)`` code beats. Code ``n`` is in code beat ``n / 36`` at
+bits ``7 (n mod 36) + 6 : 7 (n mod 36)``. Bits 255:252 and unused slots are ignored.
+
+Frame end
+~~~~~~~~~
+
+A header beat with ``frame_end`` set is a whole cluster of one beat. Its other fields are
+ignored, and every tile takes it whatever ``bin_mask`` says. An empty frame (a frame end with
+no cluster before it) is legal and reads out cleared bins.
+
+Beat count and malformed clusters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a header with ``frame_end`` clear, the cluster is ``1 + ceil(vc / 7) + ceil(tc / 36)``
+beats, where ``vc`` and ``tc`` are the raw 6-bit fields. The stream has no other framing, so
+the sender must always send exactly that many beats.
+
+Ingest consumes every cluster whole. It drops the cluster, and counts it in the top register
+``DROPPED``, when any of these holds: ``vc`` is 0 or above 32, ``tc`` is 0 or above 48, or
+``bin_mask`` is zero. A dropped cluster has no other effect.
+
+Strip codes
+-----------
+
+The decoder keeps three vertex indices ``(v0, v1, v2)``, the last triangle, and the index
+``n`` of the next new vertex. At the start of every cluster ``(v0, v1, v2) = (0, 0, 0)`` and
+``n = 0``. Code ``c`` is taken as ``kind = c[6:5]`` and ``ref = c[4:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``kind``
+     - Name
+     - Triangle
+     - Then
+   * - 0
+     - restart
+     - ``(n, n+1, n+2)``
+     - ``n = n + 3``
+   * - 1
+     - left
+     - ``(v0, v2, n)``
+     - ``n = n + 1``
+   * - 2
+     - right
+     - ``(v2, v1, n)``
+     - ``n = n + 1``
+   * - 3
+     - back-reference
+     - ``(v2, v1, ref)``
+     - ``n`` unchanged
+
+The triangle becomes the new ``(v0, v1, v2)`` in the order given. ``n`` and every index
+computed from it saturate at 63.
+Triangle ``k`` of the cluster (``k`` from 0) has ID ``id_base + k``, modulo 2^32.
+
+A triangle with any index at or above ``vertex_count`` is dropped: it costs its issue cycle,
+touches no pixel, and still updates the decoder state. A triangle with two equal indices has
+zero area and is dropped the same way.
+
+Triangle setup
+--------------
+
+All arithmetic is on integers, exactly as written. ``>>`` is an arithmetic shift (floor),
+and a product is exact. The vertices of a triangle are ``(x_k, y_k, z_k)`` for ``k = 0, 1, 2``
+in the decoder's order, taken from the vertex fields.
+
+Bin origin
+~~~~~~~~~~
+
+The tile's active configuration gives ``bin_x`` and ``bin_y`` (8 bits each). The bin's
+top-left corner is at ``(256 bin_x, 256 bin_y)`` in 1/16 pixel, and
+
+* ``dxa = anchor_x - 256 bin_x`` and ``dya = anchor_y - 256 bin_y`` (18-bit signed).
+
+If the active ``enable`` bit is clear, every triangle is dropped.
+
+Area and orientation
+~~~~~~~~~~~~~~~~~~~~
+
+* ``dx1 = x1 - x0``, ``dy1 = y1 - y0``, ``dx2 = x2 - x0``, ``dy2 = y2 - y0``
+* ``area = dx1 dy2 - dx2 dy1`` (22-bit signed)
+
+A triangle with ``area = 0`` is dropped. Both windings are rasterized. Let ``s = -1`` if
+``area < 0`` and ``s = 1`` otherwise.
+
+Edges and the top-left rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the edges ``(i, j)`` = (0, 1), (1, 2) and (2, 0):
+
+* ``A_ij = s (y_i - y_j)`` and ``B_ij = s (x_j - x_i)``
+* ``E_ij(px, py) = A_ij (px - x_i) + B_ij (py - y_i)``, with ``(px, py)`` a sample point in
+  the cluster's coordinates (1/16 pixel from the anchor)
+* the edge is top-left when ``A_ij > 0``, or ``A_ij = 0`` and ``B_ij > 0``
+
+A sample point is covered when, for all three edges, ``E_ij > 0``, or ``E_ij = 0`` and the
+edge is top-left. With ``s`` applied the inside of the triangle is positive, so a point on a
+shared edge is covered by exactly one of the two triangles.
+
+Bounding box
+~~~~~~~~~~~~
+
+With ``xr_k = x_k + dxa`` and ``yr_k = y_k + dya`` (bin-relative):
+
+* ``i_lo = max(0, (min xr_k + 7) >> 4)`` and ``i_hi = min(15, (max xr_k - 8) >> 4)``
+* ``j_lo = max(0, (min yr_k + 7) >> 4)`` and ``j_hi = min(15, (max yr_k - 8) >> 4)``
+
+These are the first and last pixel columns and rows whose sample points lie in the box. The
+triangle is dropped when ``i_lo > i_hi`` or ``j_lo > j_hi``. Otherwise it touches the quads
+``(qx, qy)`` with ``i_lo >> 1 <= qx <= i_hi >> 1`` and ``j_lo >> 1 <= qy <= j_hi >> 1``, which
+the walker visits in rows, ``qy`` ascending and ``qx`` ascending within a row. Quad
+``(qx, qy)`` holds pixels ``(2 qx + a, 2 qy + b)`` for ``a, b`` in {0, 1}.
+
+For a pixel ``(i, j)`` the sample point in cluster coordinates is
+``px = 16 i + 8 - dxa`` and ``py = 16 j + 8 - dya``.
+
+Depth plane
+~~~~~~~~~~~
+
+* ``dz1 = z1 - z0`` and ``dz2 = z2 - z0`` (17-bit signed)
+* ``nx = dz1 dy2 - dz2 dy1`` and ``ny = dz2 dx1 - dz1 dx2`` (28-bit signed)
+* ``a = |area|``, which lies in 1 to 2^21 - 1
+
+Reciprocal of ``a``, by a seed table and one Newton step:
+
+* ``L`` is the position of the leading one of ``a`` (0 to 20), ``sh = 20 - L``, and
+  ``m = a << sh``, so ``2^20 <= m < 2^21``
+* ``t = (m >> 14) & 63`` and ``r0 = floor(2^24 / (2 t + 129))`` (17 bits)
+* ``p = (m r0) >> 20``, ``e = 2^18 - p``, ``r1 = (r0 e) >> 17``
+
+``r1`` approximates ``2^(37 - sh) / a``. The gradients are held with 16 fraction bits:
+
+* ``gx = (|nx| r1) >> (21 - sh)`` and ``gy = (|ny| r1) >> (21 - sh)``
+* each is limited to ``2^31 - 1``
+* ``GX = gx`` if ``nx`` and ``area`` have the same sign, else ``-gx``; ``GY`` likewise with
+  ``ny``. ``GX = 0`` when ``nx = 0``.
+
+Depth of a pixel
+~~~~~~~~~~~~~~~~
+
+* ``Z = 2^16 z0 + GX (px - x0) + GY (py - y0)``
+* ``zi`` is ``Z / 2^16`` rounded to the nearest integer, ties to the even one
+* ``depth = anchor_z + zi``, limited to 0 at the bottom and ``0xFFFFFF`` at the top
+
+Resolve
+-------
+
+Each bank holds one pixel of each quad of the tile's bin. Bank ``b = 2 (j & 1) + (i & 1)``
+holds pixel ``(i, j)`` at address ``8 (j >> 1) + (i >> 1)``, that is ``8 qy + qx``. A bank word
+is ``{8'h00, depth[23:0], id[31:0]}``. The cleared value is depth ``0xFFFFFF`` and ID 0.
+
+A covered pixel replaces the stored one when its depth is strictly less. On equal depth the
+earlier triangle stays, and a fragment at depth ``0xFFFFFF`` never replaces anything.
+Triangles of one tile are resolved in the order in which the decoder issued them, so the
+result of a frame depends only on its clusters and the tile's active configuration.
+
+Readout
+-------
+
+When every tile has finished a frame, the readout sends 512 beats: bin 0 quad 0 first, then
+quads 1 to 63 of bin 0, then bins 1 to 7. Beat ``(bin, quad)`` carries the quad's four pixels,
+bank ``b``'s word at ``vis_data[64 b + 63 : 64 b]``. A quad is cleared once its beat has been
+accepted (``vis_valid`` and ``vis_ready`` high on one edge). With ``vis_ready`` held high the
+512 beats are consecutive.
+
+Frames are read out in the order in which they end. A frame whose tiles finish while the
+previous frame is still streaming starts as soon as the previous one has ended and every tile
+has finished it.
+
+After every core reset the readout writes the cleared value to every address of all 32 banks
+(64 cycles), then hands each tile its banks.
+
+Configuration ring
+------------------
+
+The ring is a chain of units that carries 47-bit words, one a ``ring_clk`` cycle, with
+``ring_in_valid`` and ``ring_out_valid`` marking the cycles that hold one. The ring never
+stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:0
+     - ``data``
+     - write data, read data in a response
+   * - 35:32
+     - ``register``
+     - register number
+   * - 39:36
+     - ``target``
+     - 0 to 7 a tile, 15 the top's own registers
+   * - 43:40
+     - ``unit``
+     - the unit addressed, compared with the ``unit_id`` pins
+   * - 44
+     - ``write``
+     - 1 for a write
+   * - 45
+     - ``response``
+     - 0 in a request, 1 in a response
+   * - 46
+     - ``error``
+     - set in a response to an undefined register, a write to a read-only register or a target
+       that no tile answers
+
+Each ``ring_clk`` cycle the ring master looks at the word registered from ``ring_in``:
+
+* A request (``response`` clear) whose ``unit`` equals ``unit_id`` is accepted when the core
+  is out of reset and fewer than four accepted requests are still unanswered. Its slot then
+  leaves empty, unless a response is waiting, which leaves in it.
+* Any other word, and a request for this unit that cannot be accepted, leaves unchanged. The
+  sender sees a returned request as not taken and sends it again.
+* An empty slot carries the oldest waiting response, if there is one.
+
+An accepted request crosses into ``clk`` through a four-entry asynchronous FIFO, travels the
+internal ring through tiles 0 to 7, and its response crosses back through another. Requests
+for one unit are answered in the order in which they were accepted. A response is the request
+word with ``response`` set, ``data`` replaced by the read value (for a write, the written
+value) and ``error`` as above. A request whose target does not answer comes back with
+``error`` set and its data unchanged.
+
+Registers
+~~~~~~~~~
+
+Tile registers (target 0 to 7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Name
+     - Access
+     - Bits
+     - Reset
+   * - 0
+     - ``CONFIG``
+     - read/write
+     - ``[7:0] bin_x``, ``[15:8] bin_y``, ``[16] enable``
+     - ``bin_x`` = tile number, ``bin_y`` = 0, ``enable`` = 1
+   * - 1
+     - ``ACTIVE``
+     - read
+     - the copy of ``CONFIG`` in force, same layout
+     - as ``CONFIG``
+   * - 2
+     - ``FRAMES``
+     - read
+     - ``[15:0]`` frames taken since reset
+     - 0
+   * - 3
+     - ``TRIANGLES``
+     - read
+     - ``[15:0]`` triangles issued since reset, dropped ones included
+     - 0
+   * - 4
+     - ``CLUSTER_CYCLES``
+     - read
+     - ``[15:0]`` cycles from the first to the last issue of the last cluster,
+       ``[31:16]`` cycles from the last issue of the cluster before it to its first issue
+     - 0
+
+Top registers (target 15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Name
+     - Access
+     - Bits
+     - Reset
+   * - 0
+     - ``DROPPED``
+     - read
+     - ``[15:0]`` malformed clusters dropped since reset
+     - 0
+   * - 1
+     - ``FRAMES_OUT``
+     - read
+     - ``[15:0]`` frames read out since reset
+     - 0
+
+Other register numbers are undefined. Bits that a table does not name read as 0, the counters
+wrap, and the ``CLUSTER_CYCLES`` fields saturate at 0xFFFF.
+
+``CONFIG`` is a shadow register. A tile copies it into ``ACTIVE`` when its decoder takes the
+first item of a frame (a cluster or a frame end) after reset or after a frame end, and counts
+the copy in ``FRAMES``. Every triangle of a frame therefore uses one origin and enable. To
+change the configuration for frame ``N + 1`` (frames counted from 0), software writes it after
+``FRAMES`` has reached ``N + 1`` and before the first cluster of frame ``N + 1`` reaches the tile.
+A write and a copy on one edge copy the old value.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``unit_id``
+     - in
+     - 4
+     - static
+     - this unit's number on the ring
+   * - ``clu_valid``, ``clu_data``
+     - in
+     - 1, 256
+     - ``clk``
+     - cluster beats
+   * - ``clu_ready``
+     - out
+     - 1
+     - ``clk``
+     - beat accepted when high with ``clu_valid``
+   * - ``vis_valid``, ``vis_data``
+     - out
+     - 1, 256
+     - ``clk``
+     - readout beats
+   * - ``vis_ready``
+     - in
+     - 1
+     - ``clk``
+     - beat accepted when high with ``vis_valid``
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 47
+     - ``ring_clk``
+     - ring words in
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 47
+     - ``ring_clk``
+     - ring words out
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 5, 5
+     - ``clk`` (0 to 3), ``ring_clk`` (4)
+     - scan chains
+
+``clu_ready``, ``vis_valid``, ``vis_data``, ``ring_out_valid`` and ``ring_out_data`` come
+straight from flops. ``clu_valid``, ``clu_data``, ``vis_ready``, ``ring_in_valid`` and
+``ring_in_data`` go straight into flops. A beat that is not accepted must be held, with its
+valid, until it is.
+
+Tile ports
+----------
+
+The tile is instantiated with no parameter override. ``VERTEX_DEPTH`` is set in the shared
+package.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Meaning
+   * - ``chain_in_valid``
+     - in
+     - 1
+     - west
+     - beat present
+   * - ``chain_in_first``, ``chain_in_last``
+     - in
+     - 1, 1
+     - west
+     - first (header) and last beat of a cluster
+   * - ``chain_in_frame_end``
+     - in
+     - 1
+     - west
+     - the beat is a frame end
+   * - ``chain_in_bins``
+     - in
+     - 8
+     - west
+     - the cluster's bin mask, all ones for a frame end
+   * - ``chain_in_retire``
+     - in
+     - 8
+     - west
+     - cluster retire pulses, one bit a tile, valid in every cycle
+   * - ``chain_in_frame_retire``
+     - in
+     - 8
+     - west
+     - frame-end retire pulses, one bit a tile, valid in every cycle
+   * - ``chain_in_data``
+     - in
+     - 256
+     - west
+     - beat
+   * - ``chain_out_*``
+     - out
+     -
+     - east
+     - the same fields, at the heights of ``chain_in_*``
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 47
+     - west
+     - internal ring, core clock
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 47
+     - east
+     - internal ring, core clock
+   * - ``bank_raddr``, ``bank_ren``
+     - out
+     - 24, 4
+     - south
+     - read address and enable, six bits and one bit a bank
+   * - ``bank_waddr``, ``bank_wen``
+     - out
+     - 24, 4
+     - south
+     - write address and enable
+   * - ``bank_wdata``
+     - out
+     - 224
+     - south
+     - write data, 56 bits a bank (``{depth, id}``)
+   * - ``bank_rdata``
+     - in
+     - 224
+     - south
+     - read data, 56 bits a bank
+   * - ``bank_done``
+     - out
+     - 1
+     - south
+     - one-cycle pulse: the frame is resolved and the banks are free
+   * - ``bank_grant``
+     - in
+     - 1
+     - south
+     - one-cycle pulse: the banks are the tile's again
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - south
+     - clock; synchronous reset, active low, registered at the top
+   * - ``tile_id``
+     - in
+     - 3
+     - south
+     - tied at the top
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - south
+     - scan
+
+Bank ``b`` of the tile uses bits ``6 b + 5 : 6 b`` of the address buses, bit ``b`` of the
+enables and bits ``56 b + 55 : 56 b`` of the data buses.
+
+Chain
+-----
+
+The chain carries one beat a cycle from the chain master through tiles 0 to 3, the east turn,
+tiles 4 to 7 and back to the chain tail at the west end. Every tile registers every field at
+its west and east edges, so a tile adds two cycles. The chain never stalls, so no ready signal
+crosses a tile.
+
+A tile takes a beat when ``chain_in_valid`` is set and either ``chain_in_frame_end`` is set
+or bit ``tile_id`` of ``chain_in_bins`` is set. It ORs its own retire pulses into the two
+retire fields of every passing cycle, valid or not.
+
+Credit
+~~~~~~
+
+Each tile has two cluster slots, ``VERTEX_DEPTH`` vertex entries and two frame-end slots.
+The chain master keeps a copy of each tile's free slots and entries, and
+
+* sends a cluster only when every tile in its mask has a free cluster slot and at least
+  ``vertex_count`` free vertex entries,
+* sends a frame end only when every tile has a free frame-end slot,
+* sends all beats of a cluster on consecutive cycles, clusters in buffer order.
+
+A tile pulses its ``retire`` bit once for each cluster, when the decoder has read the
+cluster's last triangle, and the chain master then frees one slot and that cluster's vertex
+entries (clusters retire in the order in which they were sent). A tile pulses its
+``frame_retire`` bit once for each frame end, when the decoder takes it, and the chain master
+frees one frame-end slot.
+
+Cluster buffers
+~~~~~~~~~~~~~~~
+
+Two pairs of ``fakeram_256x128``, each pair 256 words of 256 bits on one address, buffer
+clusters whole. Ingest writes the filling pair from address 0. The pairs swap when the
+draining pair has been read to its end, the filling pair holds at least one whole cluster, and
+ingest is between clusters. Ingest holds a cluster whose beats do not fit in the rest of the
+filling pair until the swap. A single-port SRAM is never read and written in one cycle.
+
+Tile pipeline
+-------------
+
+Loader and vertex store
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The loader writes accepted clusters into the two cluster slots in turn. A slot holds the
+header fields and the 48 codes. Vertices go into the vertex store, a circular buffer of
+``VERTEX_DEPTH`` entries of 36 bits in flops, up to seven a cycle. Vertex ``k`` of a cluster
+whose first vertex went to entry ``base`` is at entry ``(base + k) mod VERTEX_DEPTH``. The store
+has three read ports, one for each vertex of a triangle.
+
+Accepted items (clusters and frame ends) are kept in arrival order, so a frame end follows
+every cluster that arrived before it.
+
+Decoder
+~~~~~~~
+
+The decoder takes items in order and issues one triangle a cycle. Its strip state closes in
+one cycle and is not pipelined. A frame end takes one issue cycle and travels down the
+pipeline behind the triangles before it. The anchor, ID and active configuration travel with
+each triangle, so a prefetched cluster or a configuration copy never changes a triangle in
+flight.
+
+Between two clusters of one tile the decoder waits only for the next cluster's beats. The
+``CLUSTER_CYCLES`` register reports the span and the gap.
+
+Quad walker and evaluator
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The walker visits one quad a cycle over the box (see Bounding box). A dropped triangle costs
+only its issue cycle. The evaluator tests the four sample points of the quad against the three
+edges and interpolates their depths, as in Triangle setup.
+
+Resolver
+~~~~~~~~
+
+The resolver reads the four banks at the quad's address, compares and writes back the pixels
+that changed. The read address leaves a flop in cycle ``n``, the bank reads on edge ``n + 1``,
+the data is registered on edge ``n + 2``, compared in cycle ``n + 2``, and written by the bank
+on edge ``n + 4``. A later quad at the same address that is read before that write (distances
+1, 2 and 3 cycles) takes the stored value of each pixel from the in-flight quad instead of from
+the bank, the most recent one first. The result therefore never depends on what the bank
+returns when a read and a write meet on one address.
+
+When a frame end reaches the resolver and its last write has completed, it pulses
+``bank_done`` and makes no bank access until ``bank_grant``. The decoder, setup and walker run
+on into the next frame meanwhile, and stop when the pipeline is full. After reset the resolver
+waits for its first ``bank_grant``.
+
+Bank model
+~~~~~~~~~~
+
+Our own 1R1W model of ``fakeregfile_64x64`` has the macro's pins. On a rising edge with
+``ren_in`` high, ``rdata_out`` takes the word at ``raddr_in``; with ``ren_in`` low it holds.
+On a rising edge with ``wen_in`` high, the word at ``waddr_in`` takes ``wdata_in`` under
+``wmask_in``. A read and a write of one address on one edge write the new word and return an
+unknown word, because the macro's behaviour in that case is not specified. Contents start
+random.
+
+Floorplan, clocks and power
+---------------------------
+
+The floorplan, the clock tree and the power grid are derived in the integration notes. The
+main figures are these:
+
+* Tiles are 2:1 rectangles at 58% utilization, in two rows of four with the south row at R180.
+  Channels are at most 10 um wide and hold no cells.
+* Banks stand unrotated (R0 or MY, 8.36 um wide and 28 um tall), in a band between the rows.
+* Tiles route on M1 to M6, the top on M1 to M7, and M8 and M9 carry power only.
+* Insertion delay is at most 595 ps to every register and macro clock pin, and skew across
+  the hierarchy at most 100 ps.
+* Static IR drop is at most 0.5% in a tile and 1.5% at the top, with 0.6 mW a bank and
+  1.5 mW a cluster-buffer SRAM.
+* SLVT cells are at most 25% of each level's cells.

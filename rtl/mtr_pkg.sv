@@ -1,0 +1,57 @@
+// Shared sizes, field positions and helper functions of Diphda-MTR.
+package mtr_pkg;
+
+  // SIZING
+  localparam int VERTEX_DEPTH = 32;            // vertex store entries a tile, 32 to 48
+  localparam int TILES = 8;
+
+  // STREAMS
+  localparam int BEAT_WIDTH = 256;
+  localparam int RING_WIDTH = 47;
+  localparam int SCAN_TILE = 4;                // scan chains a tile
+  localparam int SCAN_TOP = 5;                 // four core chains and one ring chain
+
+  // CLUSTER LIMITS
+  localparam int MAX_VERTICES = 32;
+  localparam int MAX_TRIANGLES = 48;
+  localparam int VERTICES_PER_BEAT = 7;
+  localparam int CODES_PER_BEAT = 36;
+  localparam int VERTEX_BITS = 36;
+  localparam int CODE_BITS = 7;
+
+  // HEADER FIELDS
+  localparam int HDR_ANCHOR_X_LSB = 0;         // 16 bits, 1/16 pixel
+  localparam int HDR_ANCHOR_Y_LSB = 16;        // 16 bits, 1/16 pixel
+  localparam int HDR_ANCHOR_Z_LSB = 32;        // 24 bits
+  localparam int HDR_VCOUNT_LSB = 56;          // 6 bits
+  localparam int HDR_TCOUNT_LSB = 62;          // 6 bits
+  localparam int HDR_ID_LSB = 68;              // 32 bits
+  localparam int HDR_MASK_LSB = 100;           // 8 bits
+  localparam int HDR_FRAME_END = 108;
+
+  // BANKS
+  localparam int BANKS = 4;                    // banks a tile, one per pixel parity
+  localparam int BANK_ADDR_BITS = 6;
+  localparam int PIXEL_BITS = 56;              // 24-bit depth above a 32-bit triangle ID
+  localparam int BANK_WIDTH = 64;              // macro word; the top 8 bits are written as zero
+  localparam logic [23:0] FAR_DEPTH = 24'hFF_FFFF;
+
+  // RING WORD FIELDS
+  localparam int RING_DATA_LSB = 0;            // 32 bits
+  localparam int RING_REG_LSB = 32;            // 4 bits
+  localparam int RING_TARGET_LSB = 36;         // 4 bits, 0 to 7 a tile, 15 the top
+  localparam int RING_UNIT_LSB = 40;           // 4 bits
+  localparam int RING_WRITE = 44;
+  localparam int RING_RESPONSE = 45;
+  localparam int RING_ERROR = 46;
+  localparam logic [3:0] TARGET_TOP = 4'hF;
+
+  // RECIPROCAL SEED
+  // Entry t approximates 2^17 over the mantissa 1 + (t + 0.5) / 64.
+  function automatic logic [16:0] seed_entry(input logic [5:0] t);
+    int unsigned divisor;
+    divisor = 2 * int'(t) + 129;
+    return 17'((32'h0100_0000) / divisor);
+  endfunction
+
+endpackage
