@@ -77,8 +77,9 @@ request that the ring side acknowledges:
 
 1. The synchronized ``rst_n`` sets the core reset request ``core_req``. It stays set until the
    core has been in reset and ``rst_n`` has been released.
-2. While ``core_req`` is set, ``clu_ready`` is low and the core side of the ring bridge reads
-   and writes no FIFO entry. The rest of the core keeps running.
+2. From the cycle after ``core_req`` is set, ``clu_ready`` is low, and the core side of the
+   ring bridge reads and writes no FIFO entry. The rest of the core keeps running, so a beat
+   accepted in the cycle in which the request is set is handled normally until the reset.
 3. The ring side synchronizes ``core_req``. While it sees the request it accepts no request
    for this unit (they pass on unchanged), holds both ring-side FIFO pointers and its count of
    outstanding requests at zero, and echoes the request back as the acknowledgement.
@@ -366,320 +367,10 @@ After every core reset the readout writes the cleared value to every address of 
 Configuration ring
 ------------------
 
-The ring is a chain of units that carries 47-bit words, one a ``ring_clk`` cycle, with
-``ring_in_valid`` and ``ring_out_valid`` marking the cycles that hold one. The ring never
-stalls.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bits
-     - Field
-     - Meaning
-   * - 31:0
-     - ``data``
-     - write data, read data in a response
-   * - 35:32
-     - ``register``
-     - register number
-   * - 39:36
-     - ``target``
-     - 0 to 7 a tile, 15 the top's own registers
-   * - 43:40
-     - ``unit``
-     - the unit addressed, compared with the ``unit_id`` pins
-   * - 44
-     - ``write``
-     - 1 for a write
-   * - 45
-     - ``response``
-     - 0 in a request, 1 in a response
-   * - 46
-     - ``error``
-     - set in a response to an undefined register, a write to a read-only register or a target
-       that no tile answers
-
-Each ``ring_clk`` cycle the ring master looks at the word registered from ``ring_in``:
-
-* A request (``response`` clear) whose ``unit`` equals ``unit_id`` is accepted when the core
-  is out of reset and fewer than four accepted requests are still unanswered. Its slot then
-  leaves empty, unless a response is waiting, which leaves in it.
-* Any other word, and a request for this unit that cannot be accepted, leaves unchanged. The
-  sender sees a returned request as not taken and sends it again.
-* An empty slot carries the oldest waiting response, if there is one.
-
-An accepted request crosses into ``clk`` through a four-entry asynchronous FIFO, travels the
-internal ring through tiles 0 to 7, and its response crosses back through another. Requests
-for one unit are answered in the order in which they were accepted. A response is the request
-word with ``response`` set, ``data`` replaced by the read value (for a write, the written
-value) and ``error`` as above. A request whose target does not answer comes back with
-``error`` set and its data unchanged.
-
-Registers
-~~~~~~~~~
-
-Tile registers (target 0 to 7):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Name
-     - Access
-     - Bits
-     - Reset
-   * - 0
-     - ``CONFIG``
-     - read/write
-     - ``[7:0] bin_x``, ``[15:8] bin_y``, ``[16] enable``
-     - ``bin_x`` = tile number, ``bin_y`` = 0, ``enable`` = 1
-   * - 1
-     - ``ACTIVE``
-     - read
-     - the copy of ``CONFIG`` in force, same layout
-     - as ``CONFIG``
-   * - 2
-     - ``FRAMES``
-     - read
-     - ``[15:0]`` frames taken since reset
-     - 0
-   * - 3
-     - ``TRIANGLES``
-     - read
-     - ``[15:0]`` triangles issued since reset, dropped ones included
-     - 0
-   * - 4
-     - ``CLUSTER_CYCLES``
-     - read
-     - ``[15:0]`` cycles from the first to the last issue of the last cluster,
-       ``[31:16]`` cycles from the last issue of the cluster before it to its first issue
-     - 0
-
-Top registers (target 15):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Name
-     - Access
-     - Bits
-     - Reset
-   * - 0
-     - ``DROPPED``
-     - read
-     - ``[15:0]`` malformed clusters dropped since reset
-     - 0
-   * - 1
-     - ``FRAMES_OUT``
-     - read
-     - ``[15:0]`` frames read out since reset
-     - 0
-
-Other register numbers are undefined. Bits that a table does not name read as 0, the counters
-wrap, and the ``CLUSTER_CYCLES`` fields saturate at 0xFFFF.
-
-``CONFIG`` is a shadow register. A tile copies it into ``ACTIVE`` when its decoder takes the
-first item of a frame (a cluster or a frame end) after reset or after a frame end, and counts
-the copy in ``FRAMES``. Every triangle of a frame therefore uses one origin and enable. To
-change the configuration for frame ``N + 1`` (frames counted from 0), software writes it after
-``FRAMES`` has reached ``N + 1`` and before the first cluster of frame ``N + 1`` reaches the tile.
-A write and a copy on one edge copy the old value.
-
-Top ports
----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Dir
-     - Width
-     - Clock
-     - Meaning
-   * - ``clk``
-     - in
-     - 1
-     -
-     - core clock
-   * - ``ring_clk``
-     - in
-     - 1
-     -
-     - ring clock
-   * - ``rst_n``
-     - in
-     - 1
-     - async
-     - core reset, active low
-   * - ``ring_rst_n``
-     - in
-     - 1
-     - async
-     - ring reset, active low
-   * - ``unit_id``
-     - in
-     - 4
-     - static
-     - this unit's number on the ring
-   * - ``clu_valid``, ``clu_data``
-     - in
-     - 1, 256
-     - ``clk``
-     - cluster beats
-   * - ``clu_ready``
-     - out
-     - 1
-     - ``clk``
-     - beat accepted when high with ``clu_valid``
-   * - ``vis_valid``, ``vis_data``
-     - out
-     - 1, 256
-     - ``clk``
-     - readout beats
-   * - ``vis_ready``
-     - in
-     - 1
-     - ``clk``
-     - beat accepted when high with ``vis_valid``
-   * - ``ring_in_valid``, ``ring_in_data``
-     - in
-     - 1, 47
-     - ``ring_clk``
-     - ring words in
-   * - ``ring_out_valid``, ``ring_out_data``
-     - out
-     - 1, 47
-     - ``ring_clk``
-     - ring words out
-   * - ``scan_en``
-     - in
-     - 1
-     -
-     - scan shift enable
-   * - ``scan_in``, ``scan_out``
-     - in, out
-     - 5, 5
-     - ``clk`` (0 to 3), ``ring_clk`` (4)
-     - scan chains
-
-``clu_ready``, ``vis_valid``, ``vis_data``, ``ring_out_valid`` and ``ring_out_data`` come
-straight from flops. ``clu_valid``, ``clu_data``, ``vis_ready``, ``ring_in_valid`` and
-``ring_in_data`` go straight into flops. A beat that is not accepted must be held, with its
-valid, until it is.
-
-Tile ports
-----------
-
-The tile is instantiated with no parameter override. ``VERTEX_DEPTH`` is set in the shared
-package.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Dir
-     - Width
-     - Edge
-     - Meaning
-   * - ``chain_in_valid``
-     - in
-     - 1
-     - west
-     - beat present
-   * - ``chain_in_first``, ``chain_in_last``
-     - in
-     - 1, 1
-     - west
-     - first (header) and last beat of a cluster
-   * - ``chain_in_frame_end``
-     - in
-     - 1
-     - west
-     - the beat is a frame end
-   * - ``chain_in_bins``
-     - in
-     - 8
-     - west
-     - the cluster's bin mask, all ones for a frame end
-   * - ``chain_in_retire``
-     - in
-     - 8
-     - west
-     - cluster retire pulses, one bit a tile, valid in every cycle
-   * - ``chain_in_frame_retire``
-     - in
-     - 8
-     - west
-     - frame-end retire pulses, one bit a tile, valid in every cycle
-   * - ``chain_in_data``
-     - in
-     - 256
-     - west
-     - beat
-   * - ``chain_out_*``
-     - out
-     -
-     - east
-     - the same fields, at the heights of ``chain_in_*``
-   * - ``ring_in_valid``, ``ring_in_data``
-     - in
-     - 1, 47
-     - west
-     - internal ring, core clock
-   * - ``ring_out_valid``, ``ring_out_data``
-     - out
-     - 1, 47
-     - east
-     - internal ring, core clock
-   * - ``bank_raddr``, ``bank_ren``
-     - out
-     - 24, 4
-     - south
-     - read address and enable, six bits and one bit a bank
-   * - ``bank_waddr``, ``bank_wen``
-     - out
-     - 24, 4
-     - south
-     - write address and enable
-   * - ``bank_wdata``
-     - out
-     - 224
-     - south
-     - write data, 56 bits a bank (``{depth, id}``)
-   * - ``bank_rdata``
-     - in
-     - 224
-     - south
-     - read data, 56 bits a bank
-   * - ``bank_done``
-     - out
-     - 1
-     - south
-     - one-cycle pulse: the frame is resolved and the banks are free
-   * - ``bank_grant``
-     - in
-     - 1
-     - south
-     - one-cycle pulse: the banks are the tile's again
-   * - ``clk``, ``rst_n``
-     - in
-     - 1, 1
-     - south
-     - clock; synchronous reset, active low, registered at the top
-   * - ``tile_id``
-     - in
-     - 3
-     - south
-     - tied at the top
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - in, in, out
-     - 1, 4, 4
-     - south
-     - scan
-
-Bank ``b`` of the tile uses bits ``6 b + 5 : 6 b`` of the address buses, bit ``b`` of the
-enables and bits ``56 b + 55 : 56 b`` of the data buses.
+Configuration rides a ring of 47-bit words on ``ring_clk``. The ring master accepts the
+requests for this unit, carries them through the tiles on an internal ring in the core clock,
+and returns the responses. The word format, the acceptance rule, the registers and the ports
+are given in the Diphda-MTR interface document.
 
 Chain
 -----
