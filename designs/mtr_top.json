@@ -12,6 +12,7 @@
     "rtl/mtr_loader.sv",
     "rtl/mtr_vertex_store.sv",
     "rtl/mtr_decoder.sv",
+    "rtl/mtr_carry_save_tree.sv",
     "rtl/mtr_reciprocal.sv",
     "rtl/mtr_setup.sv",
     "rtl/mtr_quad_walker.sv",
@@ -35,16 +36,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mtr_tb",
-    "files": ["tb/mtr_tb.sv"],
+    "files": [
+      "tb/mtr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -63,9 +86,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/mtr_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64", "mtr_tile"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "mtr_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/mtr_top.sdc"]},
-  "goal": {"figure": "bench_readout_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/mtr_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_readout_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
