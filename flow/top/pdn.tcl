@@ -1,0 +1,127 @@
+set build $::env(MTR_BUILD)
+source flow/common/platform.tcl
+source flow/top/top.tcl
+read_db $build/2_1_floorplan.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# BAND GEOMETRY BY QUERY
+# The tile's middle group of south pins, around clk
+set tile_master [$db findMaster mtr_tile]
+set bank_master [$db findMaster fakeregfile_64x64]
+set bank_width [$bank_master getWidth]
+set m5_pitch [[[$db getTech] findLayer M5] getPitchX]
+set middle_low {}
+set middle_high {}
+foreach mterm [$tile_master getMTerms] {
+  set box [$mterm getBBox]
+  if {[$box yMin] > 0 || [$mterm getSigType] ne "SIGNAL"
+      || [regexp {^bank_(raddr|waddr|wdata|rdata|ren|wen)} [$mterm getName]]} {
+    continue
+  }
+  set middle_low [expr {$middle_low eq "" ? [$box xMin] : min($middle_low, [$box xMin])}]
+  set middle_high [expr {$middle_high eq "" ? [$box xMax] : max($middle_high, [$box xMax])}]
+}
+
+# Columns and the first bank pair: bank 0 of tile 0 and bank 3 of tile 7
+set tiles [instances_by_index mtr_tile {^u_tile(\d)$}]
+set tile_box [[dict get $tiles 0] getBBox]
+set column_x [$tile_box xMin]
+set column_pitch [expr {[[[dict get $tiles 1] getBBox] xMin] - $column_x}]
+set banks [instances_by_index fakeregfile_64x64 {g_tile\[(\d)\]\.g_bank\[(\d)\]}]
+set pair_left [[[dict get $banks 0,0] getBBox] xMax]
+set pair_right [[[dict get $banks 7,3] getBBox] xMin]
+set bank_gap [expr {$pair_right - $pair_left}]
+set pair_centre [expr {($pair_left + $pair_right) / 2 - $column_x}]
+
+# How far the tile's bank 0 ports reach from the pair's centre
+set group_reach 0
+foreach mterm [$tile_master getMTerms] {
+  if {![regexp {^bank_(raddr|waddr|ren|wen|wdata|rdata)(?:\[(\d+)\])?$} [$mterm getName] -> bus bit]} {
+    continue
+  }
+  if {$bit ne "" && $bit / [dict get {raddr 6 waddr 6 ren 1 wen 1 wdata 56 rdata 56} $bus] != 0} {
+    continue
+  }
+  set box [$mterm getBBox]
+  set group_reach [expr {max($group_reach, abs([$box xMin] - $pair_centre), abs([$box xMax] - $pair_centre))}]
+}
+set outer [expr {$bank_width - ($group_reach - $bank_gap / 2) - 2 * $m5_pitch}]
+
+# CORE GRID
+# Rails on M1 and M2 follow the rows. M5 straps stand a quarter column apart, at the
+# channels between tiles and between the bank pairs, where no tile port wire crosses
+# the band: the pair under the middle of a tile straddles the tile's clk group. Rows
+# that end at macros on both sides (the gaps of the bank pairs and of the cluster
+# buffer pairs) get an M5 strap pair in their middle from pdngen's channel repair.
+# M6 straps run along the band and the ends. M7 straps cross the whole die at the
+# pitch of the tiles' M6 supply pins, and an M8 and M9 mesh carries the supply to the
+# M9 pins. The tiles draw most of the current, through M9 to M7 and their M6 pins:
+# at 30 mW a tile, the M7 pitch of 5.4 um and the mesh pitch of 10.8 um kept the
+# analysed drop at a tile under 1.5%, where pitches twice as wide gave 5%.
+set m5_width 120
+set m5_spacing [expr {$middle_high - $middle_low + 12 * $m5_pitch}]
+set m5_step [expr {$column_pitch / 4}]
+set m5_centre [expr {$column_x + ($middle_low + $middle_high) / 2 - 2 * $m5_step}]
+set m5_offset [expr {($m5_centre - $m5_spacing / 2 - $m5_width - [$core xMin]) % $m5_step}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width [expr {$m5_width / 1000.0}] \
+  -spacing [expr {$m5_spacing / 1000.0}] -pitch [expr {$m5_step / 1000.0}] \
+  -offset [expr {$m5_offset / 1000.0}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 cuts need 45 nm of spacing, more than pdngen's arrays leave
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+# wider cut pitch on V8, whose default arrays break the layout rules
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# BANKS
+# The banks' M4 supply stripes run east to west across each bank. A VDD and VSS strap
+# on M5 over the outer side of each bank, clear of the tile port wires over the pair,
+# joins them to the core's M6 straps.
+set strap_pair [expr {2 * $m5_width + 4 * $m5_pitch}]
+set outer_offset [expr {($outer - $strap_pair) / 2}]
+foreach {orient offset} [list MY $outer_offset R0 [expr {$bank_width - $outer + $outer_offset}]] {
+  define_pdn_grid -name bank_$orient -macro -cells fakeregfile_64x64 -orient $orient \
+    -grid_over_boundary
+  add_pdn_stripe -grid bank_$orient -layer M5 -width [expr {$m5_width / 1000.0}] \
+    -spacing [expr {4 * $m5_pitch / 1000.0}] -pitch [expr {$bank_width / 1000.0}] \
+    -offset [expr {$offset / 1000.0}]
+  add_pdn_connect -grid bank_$orient -layers {M4 M5}
+  add_pdn_connect -grid bank_$orient -layers {M5 M6}
+}
+
+# CLUSTER BUFFERS
+# The same over each cluster buffer, three strap pairs across it.
+define_pdn_grid -name cluster_buffer -macro -cells fakeram_256x128 -grid_over_boundary
+add_pdn_stripe -grid cluster_buffer -layer M5 -width [expr {$m5_width / 1000.0}] \
+  -spacing [expr {4 * $m5_pitch / 1000.0}] -pitch 5.4 -offset 2.0
+add_pdn_connect -grid cluster_buffer -layers {M4 M5}
+add_pdn_connect -grid cluster_buffer -layers {M5 M6}
+
+# TILES
+# The tiles' supply pins are their M6 straps, which the core's M7 straps cross.
+define_pdn_grid -name tile -macro -cells mtr_tile -grid_over_boundary
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $build/2_2_pdn.odb
