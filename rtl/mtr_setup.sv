@@ -1,7 +1,8 @@
-// Triangle setup of edges, bounding box and depth plane, one triangle a cycle and no stall.
+// Triangle setup of edges, bounding box and plane normal in six stages that stall together.
 module mtr_setup (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // ISSUE
   input  logic               issue_valid,
@@ -17,15 +18,18 @@ module mtr_setup (
   input  logic [7:0]         issue_bin_x,
   input  logic [7:0]         issue_bin_y,
   input  logic               issue_enable,
+  output logic               issue_ready,
 
   // RECIPROCAL
-  output logic [20:0]        area_magnitude,       // a, from a flop
-  input  logic [4:0]         reciprocal_shift,     // sh, one cycle after area_magnitude
-  input  logic [16:0]        reciprocal,           // r1, three cycles after area_magnitude
+  output logic               advance,              // every stage moves on
+  output logic [21:0]        area,                 // from the first stage
+  output logic [27:0]        normal_x,             // s nx, from the fourth stage
+  output logic [27:0]        normal_y,             // s ny
 
-  // TRIANGLE QUEUE
-  output logic               triangle_push,        // a triangle or a frame end leaves setup
-  output logic               triangle_discard,     // a dropped triangle leaves setup
+  // TRIANGLE TO THE WALKER, FROM THE SIXTH STAGE
+  output logic               triangle_valid,       // a triangle or a frame end
+  input  logic               triangle_ready,       // the walker takes it in this cycle
+  input  logic               triangle_ready_next,  // and in the next
   output logic               triangle_frame_end,
   output logic [31:0]        triangle_id,
   output logic               triangle_parity,      // anchor_z[0]
@@ -33,72 +37,132 @@ module mtr_setup (
   output logic [2:0]         triangle_quad_x_last,
   output logic [2:0]         triangle_quad_y_first,
   output logic [2:0]         triangle_quad_y_last,
-  output logic [2:0][22:0]   triangle_edge,        // E minus one unless top-left, at the first pixel
-  output logic [2:0][10:0]   triangle_edge_step_x, // A
-  output logic [2:0][10:0]   triangle_edge_step_y, // B
-  output logic [31:0]        triangle_gradient_x,  // GX
-  output logic [31:0]        triangle_gradient_y,  // GY
-  output logic [43:0]        triangle_depth_sum,   // 2^16 (z0 + anchor_z) + GX (px - x0) + GY (py - y0)
-  output logic [43:0]        triangle_depth_carry  // at the first pixel, in two rows
+  output logic [1:0][22:0]   triangle_edge,        // edges (0, 1) and (2, 0) at the first pixel
+  output logic [1:0][10:0]   triangle_edge_step_x, // A of both
+  output logic [1:0][10:0]   triangle_edge_step_y, // B of both
+  output logic [2:0]         triangle_top_left,    // edges (0, 1), (1, 2), (2, 0)
+  output logic [11:0]        triangle_pixel_dx,    // px - x0 at the first pixel
+  output logic [11:0]        triangle_pixel_dy,
+  output logic [27:0]        triangle_depth_base   // z0 + anchor_z with the row constant
 );
 
   // RADIX-4 RECODING
-  // A digit is {negative, one, two} for the bits {b(2k+1), b(2k), b(2k-1)} of a multiplier.
-  function automatic logic [2:0] booth_digit(input logic [2:0] bits, input logic negate);
-    logic negative;
-    logic one;
-    logic two;
-    one = bits[1] ^ bits[0];
-    two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-    negative = negate ? (~bits[2] & (bits[1] | bits[0])) : (bits[2] & ~(bits[1] & bits[0]));
-    return {negative, one, two};
+  // A digit of the bits {b(2k+1), b(2k), b(2k-1)} of a multiplier is one-hot as {minus two,
+  // minus one, plus two, plus one}. negate gives the digit of the negated multiplier.
+  function automatic logic [3:0] booth_digit(input logic [2:0] bits, input logic negate);
+    logic [3:0] digit;
+    case (bits)
+      3'b001, 3'b010: digit = 4'b0001;
+      3'b011:         digit = 4'b0010;
+      3'b100:         digit = 4'b1000;
+      3'b101, 3'b110: digit = 4'b0100;
+      default:        digit = 4'b0000;
+    endcase
+    return negate ? {digit[1:0], digit[3:2]} : digit;
   endfunction
 
-  // Six digits of a 12-bit signed multiplier, each {negative, one, two}.
-  function automatic logic [5:0][2:0] booth_digits(input logic [11:0] multiplier,
-                                                    input logic negate);
+  // Six digits of a 12-bit signed multiplier.
+  function automatic logic [23:0] booth_digits(input logic [11:0] multiplier, input logic negate);
     logic [12:0] extended;
-    logic [17:0] digits;
+    logic [23:0] digits;
     extended = {multiplier, 1'b0};
     for (int k = 0; k < 6; k++) begin
-      digits[3 * k +: 3] = booth_digit(extended[2 * k +: 3], negate);
+      digits[4 * k +: 4] = booth_digit(extended[2 * k +: 3], negate);
     end
     return digits;
   endfunction
 
-  // Nine digits of the reciprocal r1 taken as an unsigned 17-bit multiplier.
-  function automatic logic [8:0][2:0] reciprocal_digits(input logic [16:0] multiplier,
-                                                         input logic negate);
-    logic [18:0] extended;
-    logic [26:0] digits;
-    extended = {1'b0, multiplier, 1'b0};
-    for (int k = 0; k < 9; k++) begin
-      digits[3 * k +: 3] = booth_digit(extended[2 * k +: 3], negate);
+  // Row of a digit times a signed multiplicand of the given width, before its shift. A negative
+  // digit gives the inverted multiple, which needs one added at the shift position. The row
+  // keeps width + 1 bits with the sign bit inverted, which stands for the sign extension less
+  // 2^width; extension() adds these amounts back for all rows of a product.
+  function automatic logic [63:0] booth_row(input logic [3:0] digit, input logic [63:0] multiplicand,
+                                            input int width);
+    logic [63:0] double;
+    logic [63:0] row;
+    double = {multiplicand[62:0], 1'b0};
+    row = ({64{digit[0]}} & multiplicand) | ({64{digit[1]}} & double)
+        | ({64{digit[2]}} & ~multiplicand) | ({64{digit[3]}} & ~double);
+    row = row & ~(64'hFFFF_FFFF_FFFF_FFFF << (width + 1));
+    row[width] = ~row[width];
+    return row;
+  endfunction
+
+  function automatic logic [63:0] extension(input int width, input int digits);
+    logic [63:0] total;
+    total = '0;
+    for (int k = 0; k < digits; k++) begin
+      total = total - (64'd1 << (width + 2 * k));
     end
-    return digits;
+    return total;
   endfunction
 
   // The ones that the negative digits of two six-digit products add at bits 2k. Both may add
   // one at a bit, so their sum goes to bits 2k and 2k + 1.
-  function automatic logic [11:0] pair_corrections(input logic [17:0] first,
-                                                    input logic [17:0] second);
+  function automatic logic [11:0] pair_corrections(input logic [23:0] first, input logic [23:0] second);
     logic [11:0] corrections;
+    logic        first_negative;
+    logic        second_negative;
     for (int k = 0; k < 6; k++) begin
-      corrections[2 * k] = first[3 * k + 2] ^ second[3 * k + 2];
-      corrections[2 * k + 1] = first[3 * k + 2] & second[3 * k + 2];
+      first_negative = first[4 * k + 2] | first[4 * k + 3];
+      second_negative = second[4 * k + 2] | second[4 * k + 3];
+      corrections[2 * k] = first_negative ^ second_negative;
+      corrections[2 * k + 1] = first_negative & second_negative;
     end
     return corrections;
   endfunction
 
-  // Row of a digit times a signed multiplicand, before its shift. A negative digit gives the
-  // inverted multiple, which needs one added at the shift position.
-  function automatic logic [63:0] booth_row(input logic [2:0] digit, input logic [63:0] multiplicand);
-    logic [63:0] multiple;
-    multiple = ({64{digit[1]}} & multiplicand) | ({64{digit[0]}} & {multiplicand[62:0], 1'b0});
-    return multiple ^ {64{digit[2]}};
+  // Levels of 3:2 compressors that bring up to 14 rows of up to 28 bits down to a sum and a
+  // carry row. Missing rows and bits are zero.
+  function automatic logic [55:0] compress(input logic [14*28-1:0] rows);
+    logic [14*28-1:0] level;
+    logic [14*28-1:0] next;
+    logic [27:0]      first;
+    logic [27:0]      second;
+    logic [27:0]      third;
+    int               count;
+    int               groups;
+    level = rows;
+    count = 14;
+    for (int step = 0; step < 6; step++) begin
+      groups = count / 3;
+      next = '0;
+      for (int g = 0; g < 4; g++) begin
+        if (g < groups) begin
+          first = level[28 * (3 * g) +: 28];
+          second = level[28 * (3 * g + 1) +: 28];
+          third = level[28 * (3 * g + 2) +: 28];
+          next[28 * (2 * g) +: 28] = first ^ second ^ third;
+          next[28 * (2 * g + 1) +: 28] = {(first[26:0] & second[26:0]) | (first[26:0] & third[26:0])
+                                          | (second[26:0] & third[26:0]), 1'b0};
+        end
+      end
+      for (int k = 0; k < 14; k++) begin
+        if (k >= 3 * groups && k < count) begin
+          next[28 * (k - groups) +: 28] = level[28 * k +: 28];
+        end
+      end
+      level = next;
+      count = count - groups;
+    end
+    return level[55:0];
   endfunction
 
-  // STAGE 1: DIFFERENCES, AREA ROWS, BOX EXTREMES
+  // STAGE CLOCKS
+  logic [6:1] stage_clk;
+
+  for (genvar s = 1; s <= 6; s++) begin : stage_gate
+    mtr_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (advance),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[s])
+    );
+  end
+
+  // ISSUE: DIFFERENCES AND BOX
+  // A bin offset from which no vertex can reach the bin drops the triangle, so that the
+  // offsets fit 12 bits in the box sums.
   logic [9:0]  x0;
   logic [9:0]  x1;
   logic [9:0]  x2;
@@ -119,708 +183,560 @@ module mtr_setup (
   assign y2 = issue_vertex2[19:10];
   assign z2 = issue_vertex2[35:20];
 
-  logic [10:0] dx1;
-  logic [10:0] dy1;
-  logic [10:0] dx2;
-  logic [10:0] dy2;
-  logic [16:0] dz1;
-  logic [16:0] dz2;
-  logic [5:0][2:0] digits_dy2;
-  logic [5:0][2:0] digits_dy1_negated;
+  logic [17:0] offset_x_wide;              // dxa
+  logic [17:0] offset_y_wide;              // dya
+  logic        offset_far;
+  logic [11:0] offset_x;
+  logic [11:0] offset_y;
 
-  assign dx1 = {1'b0, x1} - {1'b0, x0};
-  assign dy1 = {1'b0, y1} - {1'b0, y0};
-  assign dx2 = {1'b0, x2} - {1'b0, x0};
-  assign dy2 = {1'b0, y2} - {1'b0, y0};
-  assign dz1 = {1'b0, z1} - {1'b0, z0};
-  assign dz2 = {1'b0, z2} - {1'b0, z0};
-  assign digits_dy2 = booth_digits({dy2[10], dy2}, 1'b0);
-  assign digits_dy1_negated = booth_digits({dy1[10], dy1}, 1'b1);
+  assign offset_x_wide = {2'b0, issue_anchor_x} - {2'b0, issue_bin_x, 8'b0};
+  assign offset_y_wide = {2'b0, issue_anchor_y} - {2'b0, issue_bin_y, 8'b0};
+  assign offset_far = ($signed(offset_x_wide) > 18'sd248) | ($signed(offset_x_wide) < -18'sd1015)
+                    | ($signed(offset_y_wide) > 18'sd248) | ($signed(offset_y_wide) < -18'sd1015);
+  assign offset_x = offset_x_wide[11:0];
+  assign offset_y = offset_y_wide[11:0];
 
-  // The rows add up to area - 1 = dx1 dy2 - dx2 dy1 - 1, so that -area = ~(area - 1) needs
-  // no increment in the next stage.
-  logic [13:0][21:0] area_rows;
-  logic [4:0][21:0]  area_reduced;
+  // Box extremes from three comparisons an axis
+  logic       x0_below_x1;
+  logic       x0_below_x2;
+  logic       x1_below_x2;
+  logic       y0_below_y1;
+  logic       y0_below_y2;
+  logic       y1_below_y2;
+  logic [9:0] x_min;
+  logic [9:0] x_max;
+  logic [9:0] y_min;
+  logic [9:0] y_max;
 
-  for (genvar k = 0; k < 6; k++) begin : area_digit
-    assign area_rows[k] = 22'(booth_row(digits_dy2[k], 64'(signed'(dx1)))) << (2 * k);
-    assign area_rows[6 + k] = 22'(booth_row(digits_dy1_negated[k], 64'(signed'(dx2)))) << (2 * k);
-  end
-
-  assign area_rows[12] = 22'(pair_corrections(digits_dy2, digits_dy1_negated));
-  assign area_rows[13] = '1;
-
-  mtr_carry_save_tree #(
-    .ROWS(14),
-    .OUTPUTS(5),
-    .WIDTH(22)
-  ) u_area_first (
-    .rows(area_rows),
-    .reduced(area_reduced)
-  );
-
-  // Box extremes and the bin offset
-  logic [17:0] offset_x;                   // dxa
-  logic [17:0] offset_y;                   // dya
-  logic [9:0]  x_min;
-  logic [9:0]  x_max;
-  logic [9:0]  y_min;
-  logic [9:0]  y_max;
-
-  assign offset_x = {2'b0, issue_anchor_x} - {2'b0, issue_bin_x, 8'b0};
-  assign offset_y = {2'b0, issue_anchor_y} - {2'b0, issue_bin_y, 8'b0};
-
-  assign x_min = (x0 <= x1 && x0 <= x2) ? x0 : (x1 <= x2) ? x1 : x2;
-  assign x_max = (x0 >= x1 && x0 >= x2) ? x0 : (x1 >= x2) ? x1 : x2;
-  assign y_min = (y0 <= y1 && y0 <= y2) ? y0 : (y1 <= y2) ? y1 : y2;
-  assign y_max = (y0 >= y1 && y0 >= y2) ? y0 : (y1 >= y2) ? y1 : y2;
-
-  // Edge coefficients before the winding is applied
-  logic [2:0][10:0] edge_a;
-  logic [2:0][10:0] edge_b;
-  logic [1:0][11:0] vertex_x;              // x_i + dxa, modulo 2^12
-  logic [1:0][11:0] vertex_y;
-
-  assign edge_a[0] = {1'b0, y0} - {1'b0, y1};
-  assign edge_a[1] = {1'b0, y1} - {1'b0, y2};
-  assign edge_a[2] = {1'b0, y2} - {1'b0, y0};
-  assign edge_b[0] = {1'b0, x1} - {1'b0, x0};
-  assign edge_b[1] = {1'b0, x2} - {1'b0, x1};
-  assign edge_b[2] = {1'b0, x0} - {1'b0, x2};
-  assign vertex_x[0] = {2'b0, x0} + offset_x[11:0];
-  assign vertex_x[1] = {2'b0, x1} + offset_x[11:0];
-  assign vertex_y[0] = {2'b0, y0} + offset_y[11:0];
-  assign vertex_y[1] = {2'b0, y1} + offset_y[11:0];
-
-  logic             valid_1;
-  logic             frame_end_1;
-  logic             drop_1;
-  logic [31:0]      id_1;
-  logic             parity_1;
-  logic [24:0]      depth_base_1;          // z0 + anchor_z
-  logic [4:0][21:0] area_rows_1;
-  logic [5:0][2:0]  digits_dy2_1;
-  logic [5:0][2:0]  digits_dy1_negated_1;
-  logic [5:0][2:0]  digits_dx1_1;
-  logic [5:0][2:0]  digits_dx2_negated_1;
-  logic [16:0]      dz1_1;
-  logic [16:0]      dz2_1;
-  logic [17:0]      offset_x_1;
-  logic [17:0]      offset_y_1;
-  logic [9:0]       x_min_1;
-  logic [9:0]       x_max_1;
-  logic [9:0]       y_min_1;
-  logic [9:0]       y_max_1;
-  logic [2:0][10:0] edge_a_1;
-  logic [2:0][10:0] edge_b_1;
-  logic [1:0][11:0] vertex_x_1;
-  logic [1:0][11:0] vertex_y_1;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_1 <= 1'b0;
-    end else begin
-      valid_1 <= issue_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    frame_end_1 <= issue_frame_end;
-    drop_1 <= issue_drop | ~issue_enable;
-    id_1 <= issue_id;
-    parity_1 <= issue_anchor_z[0];
-    depth_base_1 <= {9'b0, z0} + {1'b0, issue_anchor_z};
-    area_rows_1 <= area_reduced;
-    digits_dy2_1 <= digits_dy2;
-    digits_dy1_negated_1 <= digits_dy1_negated;
-    digits_dx1_1 <= booth_digits({dx1[10], dx1}, 1'b0);
-    digits_dx2_negated_1 <= booth_digits({dx2[10], dx2}, 1'b1);
-    dz1_1 <= dz1;
-    dz2_1 <= dz2;
-    offset_x_1 <= offset_x;
-    offset_y_1 <= offset_y;
-    x_min_1 <= x_min;
-    x_max_1 <= x_max;
-    y_min_1 <= y_min;
-    y_max_1 <= y_max;
-    edge_a_1 <= edge_a;
-    edge_b_1 <= edge_b;
-    vertex_x_1 <= vertex_x;
-    vertex_y_1 <= vertex_y;
-  end
-
-  // STAGE 2: AREA, PLANE NORMAL ROWS, BOX
-  logic [5:0][21:0] area_plus_rows;
-  logic [21:0]      area_minus_one;
-  logic [21:0]      area;
-  logic             area_negative;
-
-  assign area_plus_rows = {22'd1, area_rows_1};
-
-  mtr_carry_save_tree #(
-    .ROWS(5),
-    .OUTPUTS(1),
-    .WIDTH(22)
-  ) u_area_minus_one (
-    .rows(area_rows_1),
-    .reduced(area_minus_one)
-  );
-
-  mtr_carry_save_tree #(
-    .ROWS(6),
-    .OUTPUTS(1),
-    .WIDTH(22)
-  ) u_area (
-    .rows(area_plus_rows),
-    .reduced(area)
-  );
-
-  assign area_negative = area[21];
-
-  // nx = dz1 dy2 - dz2 dy1 and ny = dz2 dx1 - dz1 dx2, 28 bits signed
-  logic [12:0][27:0] normal_x_rows;
-  logic [12:0][27:0] normal_y_rows;
-  logic [1:0][27:0]  normal_x_pair;
-  logic [1:0][27:0]  normal_y_pair;
-
-  for (genvar k = 0; k < 6; k++) begin : normal_digit
-    assign normal_x_rows[k] = 28'(booth_row(digits_dy2_1[k], 64'(signed'(dz1_1)))) << (2 * k);
-    assign normal_x_rows[6 + k] = 28'(booth_row(digits_dy1_negated_1[k], 64'(signed'(dz2_1)))) << (2 * k);
-    assign normal_y_rows[k] = 28'(booth_row(digits_dx1_1[k], 64'(signed'(dz2_1)))) << (2 * k);
-    assign normal_y_rows[6 + k] = 28'(booth_row(digits_dx2_negated_1[k], 64'(signed'(dz1_1)))) << (2 * k);
-  end
-
-  assign normal_x_rows[12] = 28'(pair_corrections(digits_dy2_1, digits_dy1_negated_1));
-  assign normal_y_rows[12] = 28'(pair_corrections(digits_dx1_1, digits_dx2_negated_1));
-
-  mtr_carry_save_tree #(
-    .ROWS(13),
-    .OUTPUTS(2),
-    .WIDTH(28)
-  ) u_normal_x (
-    .rows(normal_x_rows),
-    .reduced(normal_x_pair)
-  );
-
-  mtr_carry_save_tree #(
-    .ROWS(13),
-    .OUTPUTS(2),
-    .WIDTH(28)
-  ) u_normal_y (
-    .rows(normal_y_rows),
-    .reduced(normal_y_pair)
-  );
+  assign x0_below_x1 = (x0 < x1);
+  assign x0_below_x2 = (x0 < x2);
+  assign x1_below_x2 = (x1 < x2);
+  assign y0_below_y1 = (y0 < y1);
+  assign y0_below_y2 = (y0 < y2);
+  assign y1_below_y2 = (y1 < y2);
+  assign x_min = x0_below_x1 ? (x0_below_x2 ? x0 : x2) : (x1_below_x2 ? x1 : x2);
+  assign x_max = x0_below_x1 ? (x1_below_x2 ? x2 : x1) : (x0_below_x2 ? x2 : x0);
+  assign y_min = y0_below_y1 ? (y0_below_y2 ? y0 : y2) : (y1_below_y2 ? y1 : y2);
+  assign y_max = y0_below_y1 ? (y1_below_y2 ? y2 : y1) : (y0_below_y2 ? y2 : y0);
 
   // Pixel columns and rows whose sample points lie in the box, as quads
-  logic [17:0] column_low;                 // min xr + 7
-  logic [17:0] column_high;                // max xr - 8
-  logic [17:0] row_low;
-  logic [17:0] row_high;
+  logic [11:0] column_low;                 // min xr + 7
+  logic [11:0] column_high;                // max xr - 8
+  logic [11:0] row_low;
+  logic [11:0] row_high;
   logic [3:0]  i_lo;
   logic [3:0]  i_hi;
   logic [3:0]  j_lo;
   logic [3:0]  j_hi;
   logic        box_empty;
 
-  assign column_low = {8'b0, x_min_1} + offset_x_1 + 18'd7;
-  assign column_high = {8'b0, x_max_1} + offset_x_1 - 18'd8;
-  assign row_low = {8'b0, y_min_1} + offset_y_1 + 18'd7;
-  assign row_high = {8'b0, y_max_1} + offset_y_1 - 18'd8;
-  assign i_lo = column_low[17] ? 4'd0 : column_low[7:4];
-  assign i_hi = (column_high[17:8] != 10'd0 && !column_high[17]) ? 4'd15 : column_high[7:4];
-  assign j_lo = row_low[17] ? 4'd0 : row_low[7:4];
-  assign j_hi = (row_high[17:8] != 10'd0 && !row_high[17]) ? 4'd15 : row_high[7:4];
+  assign column_low = {2'b0, x_min} + offset_x + 12'd7;
+  assign column_high = {2'b0, x_max} + offset_x - 12'd8;
+  assign row_low = {2'b0, y_min} + offset_y + 12'd7;
+  assign row_high = {2'b0, y_max} + offset_y - 12'd8;
+  assign i_lo = column_low[11] ? 4'd0 : column_low[7:4];
+  assign i_hi = (column_high[10:8] != 3'd0 && !column_high[11]) ? 4'd15 : column_high[7:4];
+  assign j_lo = row_low[11] ? 4'd0 : row_low[7:4];
+  assign j_hi = (row_high[10:8] != 3'd0 && !row_high[11]) ? 4'd15 : row_high[7:4];
 
   // A low edge at or past 256 or a high edge below 0 leaves no sample point in the bin.
-  assign box_empty = (column_low[17:8] != 10'd0 && !column_low[17])
-                   | column_high[17]
+  assign box_empty = (column_low[10:8] != 3'd0 && !column_low[11])
+                   | column_high[11]
                    | (i_lo > i_hi)
-                   | (row_low[17:8] != 10'd0 && !row_low[17])
-                   | row_high[17]
+                   | (row_low[10:8] != 3'd0 && !row_low[11])
+                   | row_high[11]
                    | (j_lo > j_hi);
 
-  logic             valid_2;
-  logic             frame_end_2;
-  logic             drop_2;
-  logic [31:0]      id_2;
-  logic             parity_2;
-  logic [24:0]      depth_base_2;
-  logic [20:0]      area_magnitude_2;
-  logic             area_negative_2;
-  logic [1:0][27:0] normal_x_pair_2;
-  logic [1:0][27:0] normal_y_pair_2;
-  logic [2:0]       quad_x_first_2;
-  logic [2:0]       quad_x_last_2;
-  logic [2:0]       quad_y_first_2;
-  logic [2:0]       quad_y_last_2;
-  logic [2:0][10:0] edge_a_2;
-  logic [2:0][10:0] edge_b_2;
-  logic [1:0][11:0] vertex_x_2;
-  logic [1:0][11:0] vertex_y_2;
+  // The constant of the walker's depth rows joins the base, above bit 16.
+  localparam logic [43:0] DEPTH_EXTENSION = 44'(extension(32, 6) << 1);
+
+  logic [27:0] depth_base;
+  logic [3:0]  middle_edge;                // {y1 < y2, y1 == y2, x2 < x1, x2 == x1}
+
+  assign depth_base = {12'b0, z0} + {4'b0, issue_anchor_z} + DEPTH_EXTENSION[43:16];
+  assign middle_edge = {y1_below_y2, y1 == y2, ~x1_below_x2 & (x1 != x2), x1 == x2};
+
+  // ISSUE QUEUE
+  // issue_ready is high in a cycle in which the queue is empty, or holds one item that leaves in
+  // that cycle, so the two items that it admits and one admitted earlier always find an entry.
+  // The first stage reads the head, entry 0, and the others move up behind it.
+  localparam int ITEM_BITS = 181;
+
+  logic [ITEM_BITS-1:0] issue_item;
+
+  assign issue_item = {issue_frame_end, issue_drop | ~issue_enable | offset_far | box_empty,
+                       issue_id, issue_anchor_z[0], depth_base,
+                       {1'b0, x1} - {1'b0, x0}, {1'b0, y1} - {1'b0, y0},
+                       {1'b0, x2} - {1'b0, x0}, {1'b0, y2} - {1'b0, y0},
+                       {1'b0, z1} - {1'b0, z0}, {1'b0, z2} - {1'b0, z0},
+                       i_lo[3:1], i_hi[3:1], j_lo[3:1], j_hi[3:1],
+                       {2'b0, x0} + offset_x, {2'b0, y0} + offset_y, middle_edge};
+
+  logic [1:0]                queue_count;
+  logic [1:0]                queue_count_next;
+  logic                      queue_pop;
+  logic                      advance_next;
+  logic [2:0]                entry_clk;
+  logic [2:0][ITEM_BITS-1:0] entry;
+
+  assign queue_pop = advance & (queue_count != 2'd0);
+  assign queue_count_next = queue_count + 2'(issue_valid) - 2'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_2 <= 1'b0;
+      queue_count <= 2'd0;
+      issue_ready <= 1'b0;
     end else begin
-      valid_2 <= valid_1;
+      queue_count <= queue_count_next;
+      issue_ready <= (queue_count_next == 2'd0) | ((queue_count_next == 2'd1) & advance_next);
     end
   end
 
-  always_ff @(posedge clk) begin
-    frame_end_2 <= frame_end_1;
-    drop_2 <= drop_1 | box_empty;
-    id_2 <= id_1;
-    parity_2 <= parity_1;
-    depth_base_2 <= depth_base_1;
-    area_magnitude_2 <= area_negative ? ~area_minus_one[20:0] : area[20:0];
-    area_negative_2 <= area_negative;
-    normal_x_pair_2 <= normal_x_pair;
-    normal_y_pair_2 <= normal_y_pair;
-    quad_x_first_2 <= i_lo[3:1];
-    quad_x_last_2 <= i_hi[3:1];
-    quad_y_first_2 <= j_lo[3:1];
-    quad_y_last_2 <= j_hi[3:1];
-    edge_a_2 <= edge_a_1;
-    edge_b_2 <= edge_b_1;
-    vertex_x_2 <= vertex_x_1;
-    vertex_y_2 <= vertex_y_1;
-  end
+  for (genvar k = 0; k < 3; k++) begin : queue_entry
+    logic                 move_up;         // entry k + 1 moves here
+    logic                 write;           // the issued item lands here
+    logic [ITEM_BITS-1:0] value;
 
-  assign area_magnitude = area_magnitude_2;
-
-  // STAGE 3: WINDING, FIRST PIXEL OFFSETS, NORMALS
-  logic [27:0]      normal_x;
-  logic [27:0]      normal_y;
-  logic [2:0][10:0] step_x;                // A = s (y_i - y_j)
-  logic [2:0][10:0] step_y;                // B = s (x_j - x_i)
-  logic [2:0]       top_left;
-  logic [1:0][11:0] pixel_dx;              // px - x_i at the first pixel
-  logic [1:0][11:0] pixel_dy;
-
-  assign normal_x = normal_x_pair_2[0] + normal_x_pair_2[1];
-  assign normal_y = normal_y_pair_2[0] + normal_y_pair_2[1];
-
-  for (genvar e = 0; e < 3; e++) begin : winding
-    logic a_positive;
-    logic a_zero;
-    logic b_positive;
-
-    assign step_x[e] = area_negative_2 ? 11'd0 - edge_a_2[e] : edge_a_2[e];
-    assign step_y[e] = area_negative_2 ? 11'd0 - edge_b_2[e] : edge_b_2[e];
-    assign a_zero = (edge_a_2[e] == 11'd0);
-    assign a_positive = ~a_zero & (edge_a_2[e][10] == area_negative_2);
-    assign b_positive = (edge_b_2[e] != 11'd0) & (edge_b_2[e][10] == area_negative_2);
-    assign top_left[e] = a_positive | (a_zero & b_positive);
-  end
-
-  // px = 16 i + 8 - dxa with i = 2 qx, so px - x_i = 32 qx + 8 - (x_i + dxa).
-  for (genvar e = 0; e < 2; e++) begin : offset
-    assign pixel_dx[e] = {4'b0, quad_x_first_2, 5'd8} - vertex_x_2[e];
-    assign pixel_dy[e] = {4'b0, quad_y_first_2, 5'd8} - vertex_y_2[e];
-  end
-
-  logic             valid_3;
-  logic             frame_end_3;
-  logic             drop_3;
-  logic [31:0]      id_3;
-  logic             parity_3;
-  logic [24:0]      depth_base_3;
-  logic [20:0]      area_magnitude_3;
-  logic             area_negative_3;
-  logic [27:0]      normal_x_3;
-  logic [27:0]      normal_y_3;
-  logic [2:0]       quad_x_first_3;
-  logic [2:0]       quad_x_last_3;
-  logic [2:0]       quad_y_first_3;
-  logic [2:0]       quad_y_last_3;
-  logic [2:0][10:0] step_x_3;
-  logic [2:0][10:0] step_y_3;
-  logic [2:0]       top_left_3;
-  logic [11:0]      pixel_dx0_3;
-  logic [11:0]      pixel_dy0_3;
-  logic [1:0][5:0][2:0] digits_pixel_dx_3;
-  logic [1:0][5:0][2:0] digits_pixel_dy_3;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_3 <= 1'b0;
-    end else begin
-      valid_3 <= valid_2;
+    if (k < 2) begin : behind
+      assign move_up = queue_pop & (2'(k + 1) < queue_count);
+    end else begin : last
+      assign move_up = 1'b0;
     end
+
+    assign write = issue_valid & (queue_count - 2'(queue_pop) == 2'(k));
+
+    mtr_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (move_up | write),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[k])
+    );
+
+    if (k < 2) begin : shift
+      always_ff @(posedge entry_clk[k]) begin
+        value <= write ? issue_item : entry[k + 1];
+      end
+    end else begin : fill
+      always_ff @(posedge entry_clk[k]) begin
+        value <= issue_item;
+      end
+    end
+
+    assign entry[k] = value;
   end
 
-  always_ff @(posedge clk) begin
-    frame_end_3 <= frame_end_2;
-    drop_3 <= drop_2 | (area_magnitude_2 == 21'd0);
-    id_3 <= id_2;
-    parity_3 <= parity_2;
-    depth_base_3 <= depth_base_2;
-    area_magnitude_3 <= area_magnitude_2;
-    area_negative_3 <= area_negative_2;
-    normal_x_3 <= normal_x;
-    normal_y_3 <= normal_y;
-    quad_x_first_3 <= quad_x_first_2;
-    quad_x_last_3 <= quad_x_last_2;
-    quad_y_first_3 <= quad_y_first_2;
-    quad_y_last_3 <= quad_y_last_2;
-    step_x_3 <= step_x;
-    step_y_3 <= step_y;
-    top_left_3 <= top_left;
-    pixel_dx0_3 <= pixel_dx[0];
-    pixel_dy0_3 <= pixel_dy[0];
-    digits_pixel_dx_3[0] <= booth_digits(pixel_dx[0], 1'b0);
-    digits_pixel_dx_3[1] <= booth_digits(pixel_dx[1], 1'b0);
-    digits_pixel_dy_3[0] <= booth_digits(pixel_dy[0], 1'b0);
-    digits_pixel_dy_3[1] <= booth_digits(pixel_dy[1], 1'b0);
+  // STAGE 1: AREA
+  // Fields that pass a stage unchanged are held inverted in stages 1, 3 and 5. The kit's flops
+  // have an inverted output only, so a field that alternates needs no inverter between stages.
+  logic        frame_end_0;
+  logic        drop_0;
+  logic [31:0] id_0;
+  logic        parity_0;
+  logic [27:0] depth_base_0;
+  logic [10:0] dx1;
+  logic [10:0] dy1;
+  logic [10:0] dx2;
+  logic [10:0] dy2;
+  logic [16:0] dz1_0;
+  logic [16:0] dz2_0;
+  logic [2:0]  quad_x_first_0;
+  logic [2:0]  quad_x_last_0;
+  logic [2:0]  quad_y_first_0;
+  logic [2:0]  quad_y_last_0;
+  logic [11:0] vertex_x_0;                 // x0 + dxa
+  logic [11:0] vertex_y_0;
+  logic [3:0]  middle_edge_0;
+
+  assign {frame_end_0, drop_0, id_0, parity_0, depth_base_0, dx1, dy1, dx2, dy2, dz1_0, dz2_0,
+          quad_x_first_0, quad_x_last_0, quad_y_first_0, quad_y_last_0,
+          vertex_x_0, vertex_y_0, middle_edge_0} = entry[0];
+
+  // px = 16 i + 8 - dxa with i = 2 qx, so px - x0 = 32 qx + 8 - (x0 + dxa).
+  logic [11:0] pixel_dx;                   // px - x0 at the first pixel
+  logic [11:0] pixel_dy;
+
+  assign pixel_dx = {4'b0, quad_x_first_0, 5'd8} - vertex_x_0;
+  assign pixel_dy = {4'b0, quad_y_first_0, 5'd8} - vertex_y_0;
+
+  // area = dx1 dy2 - dx2 dy1. The constant of the rows lies above their corrections.
+  localparam logic [21:0] AREA_EXTENSION = 22'(extension(11, 6) << 1);
+
+  logic [23:0]       digits_dy2;
+  logic [23:0]       digits_dy1_negated;
+  logic [12:0][21:0] area_rows;
+
+  assign digits_dy2 = booth_digits({dy2[10], dy2}, 1'b0);
+  assign digits_dy1_negated = booth_digits({dy1[10], dy1}, 1'b1);
+
+  for (genvar k = 0; k < 6; k++) begin : area_digit
+    assign area_rows[k] = 22'(booth_row(digits_dy2[4 * k +: 4], 64'(signed'(dx1)), 11)) << (2 * k);
+    assign area_rows[6 + k] = 22'(booth_row(digits_dy1_negated[4 * k +: 4], 64'(signed'(dx2)), 11)) << (2 * k);
   end
 
-  // STAGE 4: EDGE ROWS, DEPTH DIGITS
-  // E - 1 + top_left = A (px - x_i) + B (py - y_i) - 1 + top_left, so that a sample point is
-  // covered exactly when the sum is not negative. The third edge follows in the next stage.
-  logic [1:0][1:0][22:0] edge_pair;        // edge, then row
+  assign area_rows[12] = AREA_EXTENSION | 22'(pair_corrections(digits_dy2, digits_dy1_negated));
+
+  logic        valid_1;
+  logic        frame_end_1;
+  logic        drop_1;
+  logic [31:0] id_1;
+  logic        parity_1;
+  logic [27:0] depth_base_1;
+  logic [10:0] dx1_1;
+  logic [10:0] dy1_1;
+  logic [10:0] dx2_1;
+  logic [10:0] dy2_1;
+  logic [16:0] dz1_1;
+  logic [16:0] dz2_1;
+  logic [2:0]  quad_x_first_1;
+  logic [2:0]  quad_x_last_1;
+  logic [2:0]  quad_y_first_1;
+  logic [2:0]  quad_y_last_1;
+  logic [11:0] pixel_dx_1;
+  logic [11:0] pixel_dy_1;
+  logic [3:0]  middle_edge_1;
+
+  always_ff @(posedge stage_clk[1]) begin
+    frame_end_1 <= ~frame_end_0;
+    drop_1 <= ~drop_0;
+    id_1 <= ~id_0;
+    parity_1 <= ~parity_0;
+    depth_base_1 <= ~depth_base_0;
+    dx1_1 <= ~dx1;
+    dy1_1 <= ~dy1;
+    dx2_1 <= ~dx2;
+    dy2_1 <= ~dy2;
+    dz1_1 <= ~dz1_0;
+    dz2_1 <= ~dz2_0;
+    area <= area_rows[0] + area_rows[1] + area_rows[2] + area_rows[3] + area_rows[4]
+          + area_rows[5] + area_rows[6] + area_rows[7] + area_rows[8] + area_rows[9]
+          + area_rows[10] + area_rows[11] + area_rows[12];
+    quad_x_first_1 <= ~quad_x_first_0;
+    quad_x_last_1 <= ~quad_x_last_0;
+    quad_y_first_1 <= ~quad_y_first_0;
+    quad_y_last_1 <= ~quad_y_last_0;
+    pixel_dx_1 <= ~pixel_dx;
+    pixel_dy_1 <= ~pixel_dy;
+    middle_edge_1 <= ~middle_edge_0;
+  end
+
+  // STAGE 2: WINDING
+  // The reciprocal takes the area in this stage. A_ij = s (y_i - y_j) and B_ij = s (x_j - x_i);
+  // edges (0, 1) and (2, 0) are kept, and the walker finds edge (1, 2) from them. Stage 1 holds
+  // the differences inverted, so dy1 is ~dy1_1 and -dy1 is dy1_1 + 1.
+  logic        area_negative;
+  logic [10:0] step_x01;                   // A01 = -s dy1
+  logic [10:0] step_y01;                   // B01 = s dx1
+  logic [10:0] step_x20;                   // A20 = s dy2
+  logic [10:0] step_y20;                   // B20 = -s dx2
+  logic [2:0]  top_left;
+
+  assign area_negative = area[21];
+  assign step_x01 = area_negative ? ~dy1_1 : dy1_1 + 11'd1;
+  assign step_y01 = area_negative ? dx1_1 + 11'd1 : ~dx1_1;
+  assign step_x20 = area_negative ? dy2_1 + 11'd1 : ~dy2_1;
+  assign step_y20 = area_negative ? ~dx2_1 : dx2_1 + 11'd1;
+
+  // s r > 0 for r = y_i - y_j or x_j - x_i when r is not zero and its sign is that of the area.
+  logic dy1_zero;
+  logic dx1_zero;
+  logic dy2_zero;
+  logic dx2_zero;
+
+  assign dy1_zero = (dy1_1 == 11'h7FF);
+  assign dx1_zero = (dx1_1 == 11'h7FF);
+  assign dy2_zero = (dy2_1 == 11'h7FF);
+  assign dx2_zero = (dx2_1 == 11'h7FF);
+  assign top_left[0] = (~dy1_zero & (dy1_1[10] == area_negative))
+                     | (dy1_zero & ~dx1_zero & (~dx1_1[10] == area_negative));
+  assign top_left[1] = (middle_edge_1[2] & (~middle_edge_1[3] == area_negative))
+                     | (~middle_edge_1[2] & middle_edge_1[0] & (~middle_edge_1[1] == area_negative));
+  assign top_left[2] = (~dy2_zero & (~dy2_1[10] == area_negative))
+                     | (dy2_zero & ~dx2_zero & (dx2_1[10] == area_negative));
+
+  logic        valid_2;
+  logic        frame_end_2;
+  logic        drop_2;
+  logic [31:0] id_2;
+  logic        parity_2;
+  logic [27:0] depth_base_2;
+  logic [10:0] step_x01_2;
+  logic [10:0] step_y01_2;
+  logic [10:0] step_x20_2;
+  logic [10:0] step_y20_2;
+  logic [16:0] dz1_2;
+  logic [16:0] dz2_2;
+  logic [2:0]  quad_x_first_2;
+  logic [2:0]  quad_x_last_2;
+  logic [2:0]  quad_y_first_2;
+  logic [2:0]  quad_y_last_2;
+  logic [11:0] pixel_dx_2;
+  logic [11:0] pixel_dy_2;
+  logic [2:0]  top_left_2;
+
+  always_ff @(posedge stage_clk[2]) begin
+    frame_end_2 <= ~frame_end_1;
+    drop_2 <= ~drop_1 | (area == 22'd0);
+    id_2 <= ~id_1;
+    parity_2 <= ~parity_1;
+    depth_base_2 <= ~depth_base_1;
+    step_x01_2 <= step_x01;
+    step_y01_2 <= step_y01;
+    step_x20_2 <= step_x20;
+    step_y20_2 <= step_y20;
+    dz1_2 <= ~dz1_1;
+    dz2_2 <= ~dz2_1;
+    quad_x_first_2 <= ~quad_x_first_1;
+    quad_x_last_2 <= ~quad_x_last_1;
+    quad_y_first_2 <= ~quad_y_first_1;
+    quad_y_last_2 <= ~quad_y_last_1;
+    pixel_dx_2 <= ~pixel_dx_1;
+    pixel_dy_2 <= ~pixel_dy_1;
+    top_left_2 <= top_left;
+  end
+
+  // STAGE 3: PLANE NORMAL ROWS
+  // With the winding applied, s nx = dz1 A20 + dz2 A01 and s ny = dz2 B01 + dz1 B20. GX is
+  // negative exactly when s nx is.
+  localparam logic [27:0] NORMAL_EXTENSION = 28'(extension(17, 6) << 1);
+
+  logic [23:0]       digits_x20;
+  logic [23:0]       digits_x01;
+  logic [23:0]       digits_y01;
+  logic [23:0]       digits_y20;
+  logic [12:0][27:0] normal_x_rows;
+  logic [12:0][27:0] normal_y_rows;
+
+  assign digits_x20 = booth_digits({step_x20_2[10], step_x20_2}, 1'b0);
+  assign digits_x01 = booth_digits({step_x01_2[10], step_x01_2}, 1'b0);
+  assign digits_y01 = booth_digits({step_y01_2[10], step_y01_2}, 1'b0);
+  assign digits_y20 = booth_digits({step_y20_2[10], step_y20_2}, 1'b0);
+
+  for (genvar k = 0; k < 6; k++) begin : normal_digit
+    assign normal_x_rows[k] = 28'(booth_row(digits_x20[4 * k +: 4], 64'(signed'(dz1_2)), 17)) << (2 * k);
+    assign normal_x_rows[6 + k] = 28'(booth_row(digits_x01[4 * k +: 4], 64'(signed'(dz2_2)), 17)) << (2 * k);
+    assign normal_y_rows[k] = 28'(booth_row(digits_y01[4 * k +: 4], 64'(signed'(dz2_2)), 17)) << (2 * k);
+    assign normal_y_rows[6 + k] = 28'(booth_row(digits_y20[4 * k +: 4], 64'(signed'(dz1_2)), 17)) << (2 * k);
+  end
+
+  assign normal_x_rows[12] = NORMAL_EXTENSION | 28'(pair_corrections(digits_x20, digits_x01));
+  assign normal_y_rows[12] = NORMAL_EXTENSION | 28'(pair_corrections(digits_y01, digits_y20));
+
+  logic [55:0] normal_x_pair;
+  logic [55:0] normal_y_pair;
+
+  assign normal_x_pair = compress({28'd0, normal_x_rows});
+  assign normal_y_pair = compress({28'd0, normal_y_rows});
+
+  logic        valid_3;
+  logic        frame_end_3;
+  logic        drop_3;
+  logic [31:0] id_3;
+  logic        parity_3;
+  logic [27:0] depth_base_3;
+  logic [10:0] step_x01_3;
+  logic [10:0] step_y01_3;
+  logic [10:0] step_x20_3;
+  logic [10:0] step_y20_3;
+  logic [55:0] normal_x_pair_3;          // sum and carry rows
+  logic [55:0] normal_y_pair_3;
+  logic [2:0]  quad_x_first_3;
+  logic [2:0]  quad_x_last_3;
+  logic [2:0]  quad_y_first_3;
+  logic [2:0]  quad_y_last_3;
+  logic [11:0] pixel_dx_3;
+  logic [11:0] pixel_dy_3;
+  logic [2:0]  top_left_3;
+
+  always_ff @(posedge stage_clk[3]) begin
+    frame_end_3 <= ~frame_end_2;
+    drop_3 <= ~drop_2;
+    id_3 <= ~id_2;
+    parity_3 <= ~parity_2;
+    depth_base_3 <= ~depth_base_2;
+    step_x01_3 <= ~step_x01_2;
+    step_y01_3 <= ~step_y01_2;
+    step_x20_3 <= ~step_x20_2;
+    step_y20_3 <= ~step_y20_2;
+    normal_x_pair_3 <= normal_x_pair;
+    normal_y_pair_3 <= normal_y_pair;
+    quad_x_first_3 <= ~quad_x_first_2;
+    quad_x_last_3 <= ~quad_x_last_2;
+    quad_y_first_3 <= ~quad_y_first_2;
+    quad_y_last_3 <= ~quad_y_last_2;
+    pixel_dx_3 <= ~pixel_dx_2;
+    pixel_dy_3 <= ~pixel_dy_2;
+    top_left_3 <= ~top_left_2;
+  end
+
+  // STAGE 4: PLANE NORMAL
+  logic        valid_4;
+  logic        frame_end_4;
+  logic        drop_4;
+  logic [31:0] id_4;
+  logic        parity_4;
+  logic [27:0] depth_base_4;
+  logic [10:0] step_x01_4;
+  logic [10:0] step_y01_4;
+  logic [10:0] step_x20_4;
+  logic [10:0] step_y20_4;
+  logic [2:0]  quad_x_first_4;
+  logic [2:0]  quad_x_last_4;
+  logic [2:0]  quad_y_first_4;
+  logic [2:0]  quad_y_last_4;
+  logic [11:0] pixel_dx_4;
+  logic [11:0] pixel_dy_4;
+  logic [2:0]  top_left_4;
+
+  always_ff @(posedge stage_clk[4]) begin
+    frame_end_4 <= ~frame_end_3;
+    drop_4 <= ~drop_3;
+    id_4 <= ~id_3;
+    parity_4 <= ~parity_3;
+    depth_base_4 <= ~depth_base_3;
+    step_x01_4 <= ~step_x01_3;
+    step_y01_4 <= ~step_y01_3;
+    step_x20_4 <= ~step_x20_3;
+    step_y20_4 <= ~step_y20_3;
+    normal_x <= normal_x_pair_3[27:0] + normal_x_pair_3[55:28];
+    normal_y <= normal_y_pair_3[27:0] + normal_y_pair_3[55:28];
+    quad_x_first_4 <= ~quad_x_first_3;
+    quad_x_last_4 <= ~quad_x_last_3;
+    quad_y_first_4 <= ~quad_y_first_3;
+    quad_y_last_4 <= ~quad_y_last_3;
+    pixel_dx_4 <= ~pixel_dx_3;
+    pixel_dy_4 <= ~pixel_dy_3;
+    top_left_4 <= ~top_left_3;
+  end
+
+  // STAGE 5: EDGE ROWS
+  // E - 1 + top_left = A (px - x0) + B (py - y0) - 1 + top_left for both edges through vertex 0,
+  // so that a sample point is covered exactly when the value is not negative.
+  localparam logic [22:0] EDGE_EXTENSION = 23'(extension(11, 6) << 1);
+
+  logic [23:0]            digits_pixel_dx;
+  logic [23:0]            digits_pixel_dy;
+  logic [1:0][10:0]       edge_step_x;
+  logic [1:0][10:0]       edge_step_y;
+  logic [1:0]             edge_top_left;
+  logic [1:0][13:0][22:0] edge_rows;       // edges (0, 1) and (2, 0)
+  logic [1:0][14*28-1:0]  edge_padded;
+  logic [1:0][55:0]       edge_pair;
+
+  assign digits_pixel_dx = booth_digits(pixel_dx_4, 1'b0);
+  assign digits_pixel_dy = booth_digits(pixel_dy_4, 1'b0);
+  assign edge_step_x = {step_x20_4, step_x01_4};
+  assign edge_step_y = {step_y20_4, step_y01_4};
+  assign edge_top_left = {top_left_4[2], top_left_4[0]};
 
   for (genvar e = 0; e < 2; e++) begin : edge_function
-    logic [13:0][22:0] rows;
-
     for (genvar k = 0; k < 6; k++) begin : digit
-      assign rows[k] = 23'(booth_row(digits_pixel_dx_3[e][k], 64'(signed'(step_x_3[e])))) << (2 * k);
-      assign rows[6 + k] = 23'(booth_row(digits_pixel_dy_3[e][k], 64'(signed'(step_y_3[e])))) << (2 * k);
+      assign edge_rows[e][k] = 23'(booth_row(digits_pixel_dx[4 * k +: 4],
+                                             64'(signed'(edge_step_x[e])), 11)) << (2 * k);
+      assign edge_rows[e][6 + k] = 23'(booth_row(digits_pixel_dy[4 * k +: 4],
+                                                 64'(signed'(edge_step_y[e])), 11)) << (2 * k);
     end
 
-    assign rows[12] = 23'(pair_corrections(digits_pixel_dx_3[e], digits_pixel_dy_3[e]));
-    assign rows[13] = {23{~top_left_3[e]}};
+    assign edge_rows[e][12] = EDGE_EXTENSION | 23'(pair_corrections(digits_pixel_dx, digits_pixel_dy));
+    assign edge_rows[e][13] = {23{~edge_top_left[e]}};
 
-    mtr_carry_save_tree #(
-      .ROWS(14),
-      .OUTPUTS(2),
-      .WIDTH(23)
-    ) u_edge (
-      .rows(rows),
-      .reduced(edge_pair[e])
-    );
+    for (genvar k = 0; k < 14; k++) begin : row
+      assign edge_padded[e][28 * k +: 28] = 28'(edge_rows[e][k]);
+    end
+
+    assign edge_pair[e] = compress(edge_padded[e]);
   end
 
-  // GX (px - x0) = gx (+-(px - x0)), so the sign of GX goes into the depth multipliers.
-  logic gradient_x_negative;
-  logic gradient_y_negative;
+  logic        valid_5;
+  logic        frame_end_5;
+  logic        drop_5;
+  logic [31:0] id_5;
+  logic        parity_5;
+  logic [27:0] depth_base_5;
+  logic [10:0] step_x01_5;
+  logic [10:0] step_y01_5;
+  logic [10:0] step_x20_5;
+  logic [10:0] step_y20_5;
+  logic [2:0]  quad_x_first_5;
+  logic [2:0]  quad_x_last_5;
+  logic [2:0]  quad_y_first_5;
+  logic [2:0]  quad_y_last_5;
+  logic [11:0] pixel_dx_5;
+  logic [11:0] pixel_dy_5;
+  logic [2:0]  top_left_5;
+  logic [1:0][55:0] edge_pair_5;           // sum and carry rows
 
-  assign gradient_x_negative = normal_x_3[27] ^ area_negative_3;
-  assign gradient_y_negative = normal_y_3[27] ^ area_negative_3;
+  always_ff @(posedge stage_clk[5]) begin
+    frame_end_5 <= ~frame_end_4;
+    drop_5 <= ~drop_4;
+    id_5 <= ~id_4;
+    parity_5 <= ~parity_4;
+    depth_base_5 <= ~depth_base_4;
+    step_x01_5 <= ~step_x01_4;
+    step_y01_5 <= ~step_y01_4;
+    step_x20_5 <= ~step_x20_4;
+    step_y20_5 <= ~step_y20_4;
+    quad_x_first_5 <= ~quad_x_first_4;
+    quad_x_last_5 <= ~quad_x_last_4;
+    quad_y_first_5 <= ~quad_y_first_4;
+    quad_y_last_5 <= ~quad_y_last_4;
+    pixel_dx_5 <= ~pixel_dx_4;
+    pixel_dy_5 <= ~pixel_dy_4;
+    top_left_5 <= ~top_left_4;
+    edge_pair_5 <= edge_pair;
+  end
 
-  logic             valid_4;
-  logic             frame_end_4;
-  logic             drop_4;
-  logic [31:0]      id_4;
-  logic             parity_4;
-  logic [24:0]      depth_base_4;
-  logic [20:0]      area_magnitude_4;
-  logic             gradient_x_negative_4;
-  logic             gradient_y_negative_4;
-  logic [47:0]      normal_x_4;            // nx << sh
-  logic [47:0]      normal_y_4;
-  logic [2:0]       quad_x_first_4;
-  logic [2:0]       quad_x_last_4;
-  logic [2:0]       quad_y_first_4;
-  logic [2:0]       quad_y_last_4;
-  logic [2:0][10:0] step_x_4;
-  logic [2:0][10:0] step_y_4;
-  logic [2:0]       top_left_4;
-  logic [1:0][1:0][22:0] edge_pair_4;
-  logic [5:0][2:0]  digits_depth_x_4;
-  logic [5:0][2:0]  digits_depth_y_4;
+  // STAGE 6: EDGES (0, 1) AND (2, 0)
+  logic        valid_6;
+
+  always_ff @(posedge stage_clk[6]) begin
+    triangle_frame_end <= ~frame_end_5;
+    triangle_id <= ~id_5;
+    triangle_parity <= ~parity_5;
+    triangle_depth_base <= ~depth_base_5;
+    triangle_edge_step_x <= ~{step_x20_5, step_x01_5};
+    triangle_edge_step_y <= ~{step_y20_5, step_y01_5};
+    triangle_quad_x_first <= ~quad_x_first_5;
+    triangle_quad_x_last <= ~quad_x_last_5;
+    triangle_quad_y_first <= ~quad_y_first_5;
+    triangle_quad_y_last <= ~quad_y_last_5;
+    triangle_pixel_dx <= ~pixel_dx_5;
+    triangle_pixel_dy <= ~pixel_dy_5;
+    triangle_top_left <= ~top_left_5;
+    triangle_edge[0] <= edge_pair_5[0][22:0] + edge_pair_5[0][50:28];
+    triangle_edge[1] <= edge_pair_5[1][22:0] + edge_pair_5[1][50:28];
+  end
+
+  // STAGE VALIDS
+  // The walker tells a cycle ahead whether it takes a triangle, so the stages move on from
+  // flops. A dropped triangle leaves the last stage on its own.
+  logic drop_6;
+  logic triangle_valid_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
       valid_4 <= 1'b0;
-    end else begin
-      valid_4 <= valid_3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    frame_end_4 <= frame_end_3;
-    drop_4 <= drop_3;
-    id_4 <= id_3;
-    parity_4 <= parity_3;
-    depth_base_4 <= depth_base_3;
-    area_magnitude_4 <= area_magnitude_3;
-    gradient_x_negative_4 <= gradient_x_negative;
-    gradient_y_negative_4 <= gradient_y_negative;
-    normal_x_4 <= 48'(signed'(normal_x_3)) << reciprocal_shift;
-    normal_y_4 <= 48'(signed'(normal_y_3)) << reciprocal_shift;
-    quad_x_first_4 <= quad_x_first_3;
-    quad_x_last_4 <= quad_x_last_3;
-    quad_y_first_4 <= quad_y_first_3;
-    quad_y_last_4 <= quad_y_last_3;
-    step_x_4 <= step_x_3;
-    step_y_4 <= step_y_3;
-    top_left_4 <= top_left_3;
-    edge_pair_4 <= edge_pair;
-    digits_depth_x_4 <= booth_digits(pixel_dx0_3, gradient_x_negative);
-    digits_depth_y_4 <= booth_digits(pixel_dy0_3, gradient_y_negative);
-  end
-
-  // STAGE 5: EDGE VALUES
-  // The three edge functions add up to |area| at every point, so the third is the area less
-  // the other two. Each value is one lower unless its edge is top-left, so the count of such
-  // edges corrects the sum.
-  logic [2:0][22:0] edge_value;
-  logic [1:0]       not_top_left_count;
-
-  assign not_top_left_count = {1'b0, ~top_left_4[0]} + {1'b0, ~top_left_4[1]} + {1'b0, ~top_left_4[2]};
-  assign edge_value[0] = edge_pair_4[0][0] + edge_pair_4[0][1];
-  assign edge_value[1] = edge_pair_4[1][0] + edge_pair_4[1][1];
-  assign edge_value[2] = 23'(area_magnitude_4) + ~edge_pair_4[0][0] + ~edge_pair_4[0][1]
-                       + ~edge_pair_4[1][0] + ~edge_pair_4[1][1] + 23'd4 - 23'(not_top_left_count);
-
-  logic             valid_5;
-  logic             frame_end_5;
-  logic             drop_5;
-  logic [31:0]      id_5;
-  logic             parity_5;
-  logic [24:0]      depth_base_5;
-  logic             gradient_x_negative_5;
-  logic             gradient_y_negative_5;
-  logic [47:0]      normal_x_5;
-  logic [47:0]      normal_y_5;
-  logic [2:0]       quad_x_first_5;
-  logic [2:0]       quad_x_last_5;
-  logic [2:0]       quad_y_first_5;
-  logic [2:0]       quad_y_last_5;
-  logic [2:0][10:0] step_x_5;
-  logic [2:0][10:0] step_y_5;
-  logic [2:0][22:0] edge_value_5;
-  logic [5:0][2:0]  digits_depth_x_5;
-  logic [5:0][2:0]  digits_depth_y_5;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       valid_5 <= 1'b0;
-    end else begin
-      valid_5 <= valid_4;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    frame_end_5 <= frame_end_4;
-    drop_5 <= drop_4;
-    id_5 <= id_4;
-    parity_5 <= parity_4;
-    depth_base_5 <= depth_base_4;
-    gradient_x_negative_5 <= gradient_x_negative_4;
-    gradient_y_negative_5 <= gradient_y_negative_4;
-    normal_x_5 <= normal_x_4;
-    normal_y_5 <= normal_y_4;
-    quad_x_first_5 <= quad_x_first_4;
-    quad_x_last_5 <= quad_x_last_4;
-    quad_y_first_5 <= quad_y_first_4;
-    quad_y_last_5 <= quad_y_last_4;
-    step_x_5 <= step_x_4;
-    step_y_5 <= step_y_4;
-    edge_value_5 <= edge_value;
-    digits_depth_x_5 <= digits_depth_x_4;
-    digits_depth_y_5 <= digits_depth_y_4;
-  end
-
-  // STAGE 6: GRADIENT ROWS
-  // gx = (|nx| r1) >> (21 - sh) = ((|nx| << sh) r1) >> 21, and |nx| r1 is nx times r1 with
-  // the digits of r1 negated for a negative nx.
-  logic [9:0][64:0] gradient_x_rows;
-  logic [9:0][64:0] gradient_y_rows;
-  logic [1:0][64:0] gradient_x_pair;
-  logic [1:0][64:0] gradient_y_pair;
-  logic [17:0]      gradient_x_corrections;
-  logic [17:0]      gradient_y_corrections;
-  logic [8:0][2:0] digits_reciprocal_x;
-  logic [8:0][2:0] digits_reciprocal_y;
-
-  assign digits_reciprocal_x = reciprocal_digits(reciprocal, normal_x_5[47]);
-  assign digits_reciprocal_y = reciprocal_digits(reciprocal, normal_y_5[47]);
-
-  for (genvar k = 0; k < 9; k++) begin : gradient_digit
-    logic [63:0] row_x;
-    logic [63:0] row_y;
-
-    assign row_x = booth_row(digits_reciprocal_x[k], 64'(signed'(normal_x_5)));
-    assign row_y = booth_row(digits_reciprocal_y[k], 64'(signed'(normal_y_5)));
-    assign gradient_x_rows[k] = {row_x[63], row_x} << (2 * k);
-    assign gradient_y_rows[k] = {row_y[63], row_y} << (2 * k);
-  end
-
-  for (genvar k = 0; k < 9; k++) begin : gradient_correction
-    assign gradient_x_corrections[2 * k] = digits_reciprocal_x[k][2];
-    assign gradient_x_corrections[2 * k + 1] = 1'b0;
-    assign gradient_y_corrections[2 * k] = digits_reciprocal_y[k][2];
-    assign gradient_y_corrections[2 * k + 1] = 1'b0;
-  end
-
-  assign gradient_x_rows[9] = 65'(gradient_x_corrections);
-  assign gradient_y_rows[9] = 65'(gradient_y_corrections);
-
-  mtr_carry_save_tree #(
-    .ROWS(10),
-    .OUTPUTS(2),
-    .WIDTH(65)
-  ) u_gradient_x (
-    .rows(gradient_x_rows),
-    .reduced(gradient_x_pair)
-  );
-
-  mtr_carry_save_tree #(
-    .ROWS(10),
-    .OUTPUTS(2),
-    .WIDTH(65)
-  ) u_gradient_y (
-    .rows(gradient_y_rows),
-    .reduced(gradient_y_pair)
-  );
-
-  logic             valid_6;
-  logic             frame_end_6;
-  logic             drop_6;
-  logic [31:0]      id_6;
-  logic             parity_6;
-  logic [24:0]      depth_base_6;
-  logic             gradient_x_negative_6;
-  logic             gradient_y_negative_6;
-  logic [1:0][64:0] gradient_x_pair_6;
-  logic [1:0][64:0] gradient_y_pair_6;
-  logic [2:0]       quad_x_first_6;
-  logic [2:0]       quad_x_last_6;
-  logic [2:0]       quad_y_first_6;
-  logic [2:0]       quad_y_last_6;
-  logic [2:0][10:0] step_x_6;
-  logic [2:0][10:0] step_y_6;
-  logic [2:0][22:0] edge_value_6;
-  logic [5:0][2:0]  digits_depth_x_6;
-  logic [5:0][2:0]  digits_depth_y_6;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       valid_6 <= 1'b0;
-    end else begin
+    end else if (advance) begin
+      valid_1 <= (queue_count != 2'd0);
+      valid_2 <= valid_1;
+      valid_3 <= valid_2;
+      valid_4 <= valid_3;
+      valid_5 <= valid_4;
       valid_6 <= valid_5;
     end
   end
 
-  always_ff @(posedge clk) begin
-    frame_end_6 <= frame_end_5;
-    drop_6 <= drop_5;
-    id_6 <= id_5;
-    parity_6 <= parity_5;
-    depth_base_6 <= depth_base_5;
-    gradient_x_negative_6 <= gradient_x_negative_5;
-    gradient_y_negative_6 <= gradient_y_negative_5;
-    gradient_x_pair_6 <= gradient_x_pair;
-    gradient_y_pair_6 <= gradient_y_pair;
-    quad_x_first_6 <= quad_x_first_5;
-    quad_x_last_6 <= quad_x_last_5;
-    quad_y_first_6 <= quad_y_first_5;
-    quad_y_last_6 <= quad_y_last_5;
-    step_x_6 <= step_x_5;
-    step_y_6 <= step_y_5;
-    edge_value_6 <= edge_value_5;
-    digits_depth_x_6 <= digits_depth_x_5;
-    digits_depth_y_6 <= digits_depth_y_5;
+  always_ff @(posedge stage_clk[6]) begin
+    drop_6 <= ~drop_5;
   end
 
-  // STAGE 7: GRADIENTS AND THEIR LIMIT
-  logic [63:0] gradient_x_product;         // (|nx| << sh) r1
-  logic [63:0] gradient_y_product;
-  logic [30:0] gx;
-  logic [30:0] gy;
-
-  assign gradient_x_product = 64'(gradient_x_pair_6[0] + gradient_x_pair_6[1]);
-  assign gradient_y_product = 64'(gradient_y_pair_6[0] + gradient_y_pair_6[1]);
-  assign gx = (gradient_x_product[63:52] != 12'd0) ? 31'h7FFF_FFFF : gradient_x_product[51:21];
-  assign gy = (gradient_y_product[63:52] != 12'd0) ? 31'h7FFF_FFFF : gradient_y_product[51:21];
-
-  logic             valid_7;
-  logic             frame_end_7;
-  logic             drop_7;
-  logic [31:0]      id_7;
-  logic             parity_7;
-  logic [24:0]      depth_base_7;
-  logic             gradient_x_negative_7;
-  logic             gradient_y_negative_7;
-  logic [30:0]      gx_7;
-  logic [30:0]      gy_7;
-  logic [2:0]       quad_x_first_7;
-  logic [2:0]       quad_x_last_7;
-  logic [2:0]       quad_y_first_7;
-  logic [2:0]       quad_y_last_7;
-  logic [2:0][10:0] step_x_7;
-  logic [2:0][10:0] step_y_7;
-  logic [2:0][22:0] edge_value_7;
-  logic [5:0][2:0]  digits_depth_x_7;
-  logic [5:0][2:0]  digits_depth_y_7;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_7 <= 1'b0;
-    end else begin
-      valid_7 <= valid_6;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    frame_end_7 <= frame_end_6;
-    drop_7 <= drop_6;
-    id_7 <= id_6;
-    parity_7 <= parity_6;
-    depth_base_7 <= depth_base_6;
-    gradient_x_negative_7 <= gradient_x_negative_6;
-    gradient_y_negative_7 <= gradient_y_negative_6;
-    gx_7 <= gx;
-    gy_7 <= gy;
-    quad_x_first_7 <= quad_x_first_6;
-    quad_x_last_7 <= quad_x_last_6;
-    quad_y_first_7 <= quad_y_first_6;
-    quad_y_last_7 <= quad_y_last_6;
-    step_x_7 <= step_x_6;
-    step_y_7 <= step_y_6;
-    edge_value_7 <= edge_value_6;
-    digits_depth_x_7 <= digits_depth_x_6;
-    digits_depth_y_7 <= digits_depth_y_6;
-  end
-
-  // STAGE 8: DEPTH AT THE FIRST PIXEL
-  logic [12:0][43:0] depth_rows;
-  logic [1:0][43:0]  depth_pair;
-
-  for (genvar k = 0; k < 6; k++) begin : depth_digit
-    assign depth_rows[k] = 44'(booth_row(digits_depth_x_7[k], 64'(gx_7))) << (2 * k);
-    assign depth_rows[6 + k] = 44'(booth_row(digits_depth_y_7[k], 64'(gy_7))) << (2 * k);
-  end
-
-  // The corrections of both products fit below bit 16 of the base row.
-  assign depth_rows[12] = {3'b0, depth_base_7, 4'b0, pair_corrections(digits_depth_x_7, digits_depth_y_7)};
-
-  mtr_carry_save_tree #(
-    .ROWS(13),
-    .OUTPUTS(2),
-    .WIDTH(44)
-  ) u_depth (
-    .rows(depth_rows),
-    .reduced(depth_pair)
-  );
-
-  // OUTPUTS
-  assign triangle_push = valid_7 & (frame_end_7 | ~drop_7);
-  assign triangle_discard = valid_7 & ~frame_end_7 & drop_7;
-  assign triangle_frame_end = frame_end_7;
-  assign triangle_id = id_7;
-  assign triangle_parity = parity_7;
-  assign triangle_quad_x_first = quad_x_first_7;
-  assign triangle_quad_x_last = quad_x_last_7;
-  assign triangle_quad_y_first = quad_y_first_7;
-  assign triangle_quad_y_last = quad_y_last_7;
-  assign triangle_edge = edge_value_7;
-  assign triangle_edge_step_x = step_x_7;
-  assign triangle_edge_step_y = step_y_7;
-  assign triangle_gradient_x = gradient_x_negative_7 ? 32'd0 - {1'b0, gx_7} : {1'b0, gx_7};
-  assign triangle_gradient_y = gradient_y_negative_7 ? 32'd0 - {1'b0, gy_7} : {1'b0, gy_7};
-  assign triangle_depth_sum = depth_pair[0];
-  assign triangle_depth_carry = depth_pair[1];
+  assign triangle_valid = valid_6 & (triangle_frame_end | ~drop_6);
+  assign triangle_valid_next = advance ? valid_5 & (~frame_end_5 | drop_5) : triangle_valid;
+  assign advance = ~triangle_valid | triangle_ready;
+  assign advance_next = ~triangle_valid_next | triangle_ready_next;
 
 endmodule

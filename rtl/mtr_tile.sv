@@ -267,6 +267,7 @@ module mtr_tile
   mtr_raster u_raster (
     .clk             (clk),
     .rst_n           (reset_n),
+    .scan_en         (scan_en),
     .issue_valid     (issue_valid),
     .issue_frame_end (issue_frame_end),
     .issue_drop      (issue_drop),

@@ -7,7 +7,7 @@ export DESIGN_NAME = mtr_tile
 # The clock gate is read as the kit's ICG cell instead of its RTL latch.
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(addprefix $(MTR_ROOT)/rtl/, \
-  mtr_pkg.sv mtr_fifo.sv mtr_carry_save_tree.sv \
+  mtr_pkg.sv mtr_fifo.sv \
   mtr_chain_node.sv mtr_ring_node.sv mtr_loader.sv mtr_vertex_store.sv \
   mtr_decoder.sv mtr_reciprocal.sv mtr_setup.sv mtr_quad_walker.sv mtr_quad_eval.sv \
   mtr_raster.sv mtr_resolver.sv mtr_tile.sv) \
