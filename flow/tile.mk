@@ -13,7 +13,7 @@ TILE_VT := LVT RVT SLVT
 # on the command line.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-TILE_RTL := $(addprefix rtl/, mtr_pkg.sv mtr_fifo.sv mtr_carry_save_tree.sv mtr_chain_node.sv \
+TILE_RTL := $(addprefix rtl/, mtr_pkg.sv mtr_fifo.sv mtr_chain_node.sv \
   mtr_ring_node.sv mtr_loader.sv mtr_vertex_store.sv mtr_decoder.sv mtr_reciprocal.sv \
   mtr_setup.sv mtr_quad_walker.sv mtr_quad_eval.sv mtr_raster.sv mtr_resolver.sv mtr_tile.sv)
 TILE_SDC := constraints/mtr_tile.sdc
@@ -21,7 +21,7 @@ TILE_SDC := constraints/mtr_tile.sdc
 TILE_ENV := MTR_BUILD=$(TILE_BUILD) ASAP7_USE_VT="$(TILE_VT)"
 TILE_OPENROAD := /usr/bin/time -v openroad -no_init -exit -threads $(TILE_CORES)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-check
+.PHONY: tile-synth tile-floorplan tile-place tile-check tile-gates
 
 # SYNTHESIS
 tile-synth: $(TILE_BUILD)/1_synth.v
@@ -66,3 +66,11 @@ $(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/2_floorplan.odb flow/tile/place.tcl flo
 # FLOORPLAN AND SCAN TARGETS
 tile-check: $(TILE_BUILD)/3_place.odb
 	CHECK_DB=$(TILE_BUILD)/3_place.odb openroad -no_init -exit flow/check/check_tile_floorplan.tcl
+
+# PLACEMENT GATES
+# Shift mode is left to the sign-off tool's early run: with scan_en held at 1, OpenSTA
+# passes no clock through the clock gates, so its own check_setup reports their
+# registers as unconstrained.
+tile-gates: $(TILE_BUILD)/3_place.odb
+	MTR_DB=$(TILE_BUILD)/3_place.odb MTR_SDC=$(TILE_SDC) MTR_MODE=func $(TILE_ENV) \
+	  openroad -no_init -exit flow/check/place_gates.tcl

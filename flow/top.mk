@@ -24,7 +24,7 @@ TOP_ENV = MTR_BUILD=$(TOP_BUILD) ASAP7_USE_VT="$(TOP_VT)" QT_QPA_PLATFORM=offscr
   TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB)
 TOP_OPENROAD := /usr/bin/time -v openroad -no_init -exit -threads $(TOP_CORES)
 
-.PHONY: top-synth top-floorplan top-place top-check
+.PHONY: top-synth top-floorplan top-place top-check top-gates
 
 # PRELIMINARY TILE VIEWS
 $(TOP_BUILD)/tile/mtr_tile.lef: $(TOP_TILE_DB) flow/top/tile_abstract.tcl constraints/mtr_tile.sdc
@@ -80,3 +80,8 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/place.tcl flow/t
 # FLOORPLAN TARGETS
 top-check: $(TOP_BUILD)/3_place.odb
 	$(TOP_ENV) openroad -no_init -exit flow/check/check_top_floorplan.tcl
+
+# PLACEMENT GATES
+top-gates: $(TOP_BUILD)/3_place.odb
+	MTR_DB=$(TOP_BUILD)/3_place.odb MTR_SDC=$(TOP_SDC) MTR_MODE=func $(TOP_ENV) \
+	  openroad -no_init -exit flow/check/place_gates.tcl

@@ -186,6 +186,9 @@ set m5 [[$db getTech] findLayer M5]
 set m5_grid [$block findTrackGrid $m5]
 set m5_offset [lindex [$m5_grid getGridX] 0]
 set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_offset}]
+if {[info exists ::env(BANK_SPANS_FILE)]} {
+  source $::env(BANK_SPANS_FILE)
+}
 if {[info exists ::env(BANK_SPANS)]} {
   set bank_spans $::env(BANK_SPANS)
 }
@@ -227,6 +230,10 @@ for {set bank 0} {$bank < 4} {incr bank} {
       lappend pins "$bus\[[expr {$bank * $width + $bit}]\]"
     }
   }
+  # The band's M5 supply pair runs about 1.2 um either side of the pair's centre, so
+  # 30 pin slots (2.9 um) stay free there.
+  set half [expr {[llength $pins] / 2}]
+  set pins [concat [lrange $pins 0 [expr {$half - 1}]] [lrepeat 30 {}] [lrange $pins $half end]]
   lassign [lindex $bank_spans $bank] left right
   place_south_group $pins [expr {($left + $right) / 2.0}]
 }

@@ -31,8 +31,13 @@ source flow/tile/scan_stitch.tcl
 write_db $build/3_2_scan_stitch.odb
 
 # REPAIR AND LEGALIZATION
+# Case analysis hides scan_en from repair_design, which would leave one buffer driving
+# every scan flop and clock gate. It is lifted while the design is repaired, so that
+# scan_en gets its buffer tree.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,0 +1,44 @@
+PYTHON ?= python3
+NUM_CORES ?= 8
+SIGNOFF_CORES ?= 8
+
+.PHONY: all cases model-test check check-function check-early check-floorplan signoff clean-build
+
+all: tile-place top-place
+
+# MODEL AND CASES
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+include flow/tile.mk
+include flow/top.mk
+
+# FUNCTION
+# Bench and mutants at both levels; the tile is tested where it stands, by the top's bench.
+check-function:
+	signoff run signoff/mtr_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff/check_top_function
+	signoff run signoff/mtr_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff/check_tile_function
+
+# EARLY CONSTRAINT AND TAP CHECKS
+check-early: tile-place top-place
+	signoff run signoff/mtr_tile.toml --early build/mtr_tile/3_place.odb -j $(SIGNOFF_CORES)
+	signoff run signoff/mtr_top.toml --early build/mtr_top/3_place.odb -j $(SIGNOFF_CORES)
+
+# FLOORPLAN, SCAN AND PLACEMENT GATES
+check-floorplan: tile-check tile-gates top-check top-gates
+
+# CONTINUOUS INTEGRATION
+check: model-test check-function check-floorplan check-early
+
+# SIGN-OFF
+signoff: tile-place top-place
+	signoff run signoff/mtr_tile.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/mtr_top.toml -j $(SIGNOFF_CORES)
+
+clean-build:
+	rm -rf build/mtr_tile build/mtr_top build/signoff
