@@ -64,13 +64,37 @@ class Case:
         write_hex(folder, "config.hex", [pack_config(c) for c in self.configs], 64)
         write_hex(folder, "vis.hex", vis, 64)
         write_hex(folder, "status.hex", model.status(), 8)
+        write_hex(folder, "cycles.hex", self.spans(), 8)
         taken = sum(1 for _, kind in model.cluster_log if kind == "taken")
         written = sum(1 for beat in vis if beat != CLEARED_BEAT)
         print("%-15s unit %2d  beats %5d  frames %2d  clusters %4d  dropped %3d  triangles %6d  "
               "written quads %5d" % (self.name, self.unit_id, len(self.beats), frames, taken,
                                      model.dropped, sum(model.status()[:8]), written))
 
+    def spans(self):
+        """Least CLUSTER_CYCLES span of each tile's last cluster, NO_CLUSTER for a tile without one.
 
+        Written to the optional cycles.hex, eight 32-bit words, one a tile: the decoder issues
+        one triangle a cycle at best, so the span is at least the triangle count less one. The
+        bench checks the span against it, and a gap above zero, when the file is there.
+        """
+        spans = [NO_CLUSTER] * m.TILES
+        position = 0
+        while position < len(self.beats):
+            header = m.parse_header(self.beats[position])
+            if header["frame_end"]:
+                position += 1
+                continue
+            position += m.cluster_length(header["vertex_count"], header["triangle_count"])
+            if m.header_is_malformed(header):
+                continue
+            for t in range(m.TILES):
+                if header["bin_mask"] >> t & 1:
+                    spans[t] = header["triangle_count"] - 1
+        return spans
+
+
+NO_CLUSTER = 0xFFFFFFFF
 CLEARED_BEAT = m.readout_beat([m.bank_word(m.FAR_DEPTH, 0)] * 4)
 
 
@@ -355,6 +379,240 @@ def quad_triangle(rng, bin_x, bin_y, qx, qy, z, wanted=None):
         return points, quads[0][1]
 
 
+# MUTATION SEARCH
+
+def triangle_pixels(offsets, anchor, triangle, bin_x, bin_y):
+    """Covered pixels of one decoded triangle as (bank, address) to depth."""
+    i0, i1, i2, dropped = triangle
+    if dropped:
+        return {}
+    quads = m.setup_triangle(offsets[i0], offsets[i1], offsets[i2], *anchor, bin_x, bin_y, 1)
+    if quads is None:
+        return {}
+    return {(b, address): depths[b] for address, covered, depths in quads for b in range(m.BANKS) if covered[b]}
+
+
+def winners(layers):
+    best = {}
+    for k, layer in enumerate(layers):
+        for pixel, depth in layer.items():
+            if pixel not in best or depth < best[pixel][0]:
+                best[pixel] = (depth, k)
+    return best
+
+
+def reference_kills(offsets, anchor, codes, bin_x, bin_y, pairs):
+    """Of the (code position, reference bit) pairs, those whose flip changes the tile's picture."""
+    cache = {}
+
+    def layers_of(code_list):
+        layers = []
+        for triangle in m.decode_cluster(code_list, len(offsets), len(code_list)):
+            if triangle not in cache:
+                cache[triangle] = triangle_pixels(offsets, anchor, triangle, bin_x, bin_y)
+            layers.append(cache[triangle])
+        return layers
+
+    base = winners(layers_of(codes))
+    kills = set()
+    for n, bit in pairs:
+        flipped = list(codes)
+        flipped[n] ^= 1 << bit
+        if winners(layers_of(flipped)) != base:
+            kills.add((n, bit))
+    return kills
+
+
+# BACK-REFERENCE FANS
+
+def back_reference_cluster(case, tile, missing, tries=12):
+    """48 back-reference codes with varied references around vertex 0, sent to one tile.
+
+    Of several random fans the one where most still missing reference bit flips change a
+    pixel is kept; bin of tile t at (t, 0) as after reset.
+    """
+    rng = case.rng
+    best = None
+    for _ in range(tries):
+        left = BIN * tile
+        center = (left + rng.randint(96, 160), rng.randint(96, 160), 0x300000 + rng.randint(0, 0x4000))
+        points = [center]
+        for _ in range(31):
+            points.append((left + rng.randint(0, 255), rng.randint(0, 255), 0x300000 + rng.randint(0, 0x9000)))
+        codes = [m.make_code(m.BACK, rng.randrange(32)) for _ in range(48)]
+        anchor, offsets = place(points, rng)
+        kills = reference_kills(offsets, anchor, codes, tile, 0, missing)
+        if best is None or len(kills) > len(best[0]):
+            best = (kills, anchor, offsets, codes)
+        if kills == missing:
+            break
+    kills, anchor, offsets, codes = best
+    return cluster_beats(case, anchor, offsets, codes, mask=1 << tile), kills
+
+
+def loader_slot(case, tile):
+    """Loader slot of the tile's next cluster: well-formed clusters so far, modulo two."""
+    count = 0
+    position = 0
+    while position < len(case.beats):
+        header = m.parse_header(case.beats[position])
+        if header["frame_end"]:
+            position += 1
+            continue
+        if not m.header_is_malformed(header) and header["bin_mask"] >> tile & 1:
+            count += 1
+        position += m.cluster_length(header["vertex_count"], header["triangle_count"])
+    return count & 1
+
+
+def back_reference_frames(case, frames=6):
+    """One fan cluster a tile per frame, three for each loader slot of every tile.
+
+    Every code position and reference bit must change a pixel in each slot of each tile.
+    """
+    missing = {(t, s): {(n, bit) for n in range(48) for bit in range(5)} for t in range(m.TILES) for s in range(2)}
+    for _ in range(frames):
+        case.open_frame()
+        for tile in range(m.TILES):
+            slot = loader_slot(case, tile)
+            beats, kills = back_reference_cluster(case, tile, missing[(tile, slot)])
+            missing[(tile, slot)] -= kills
+            case.add(beats)
+        case.end_frame()
+    left = sum(len(pairs) for pairs in missing.values())
+    assert left <= 4, left
+    return left
+
+
+# DEPTH TIES
+
+def raw_depth(d, v0, i, j):
+    """Depth plane value at pixel (i, j) before rounding, 16 fraction bits."""
+    px = 16 * i + 8 - d["dxa"]
+    py = 16 * j + 8 - d["dya"]
+    x0, y0, z0 = v0
+    return (z0 << 16) + d["GX"] * (px - x0) + d["GY"] * (py - y0)
+
+
+def tie_triangle(rng, bin_x, qx, qy, z_base):
+    """A triangle whose covered pixels all lie exactly half way between two depths.
+
+    Depth grows by an odd number of sixteenths a 1/16 pixel along x only, and v0 sits on
+    a pixel border, so every sample point has fraction 0x8000 when the gradient comes out
+    exact; the search keeps only such triangles, with both integer parities.
+    """
+    while True:
+        x0 = BIN * bin_x + 32 * qx + 16 * rng.randint(0, 1)
+        y0 = 32 * qy + rng.randint(0, 15)
+        dx1, dx2 = 16 * rng.randint(2, 5), 16 * rng.randint(-1, 3)
+        dy1, dy2 = rng.randint(-8, 24), rng.randint(24, 70)
+        slope = rng.choice((-1, 1)) * (2 * rng.randint(0, 40) + 1)
+        z0 = z_base + rng.randint(0, 0x4000)
+        points = [(x0, max(0, y0), z0), (x0 + dx1, max(0, y0 + dy1), z0 + slope * dx1 // 16),
+                  (x0 + dx2, max(0, y0 + dy2), z0 + slope * dx2 // 16)]
+        if min(p[0] for p in points) < 0:
+            continue
+        anchor, offsets = place(points, rng)
+        d = m.setup_details(*offsets, *anchor, bin_x, 0, 1)
+        if d["drop"] is not None:
+            continue
+        quads = m.setup_triangle(*offsets, *anchor, bin_x, 0, 1)
+        parities = set()
+        banks = set()
+        exact = True
+        for address, covered, depths in quads:
+            for b in range(m.BANKS):
+                if not covered[b]:
+                    continue
+                i = 2 * (address % 8) + (b & 1)
+                j = 2 * (address // 8) + (b >> 1)
+                z = raw_depth(d, offsets[0], i, j)
+                exact = exact and (z & 0xFFFF) == 0x8000
+                parities.add((z >> 16) & 1)
+                banks.add(b)
+        if exact and len(parities) == 2 and len(banks) == 4:
+            return points
+
+
+def tie_parities(beats, bin_x):
+    """Bank to the set of integer part parities among the cluster's tied pixels."""
+    header = m.parse_header(beats[0])
+    vc = header["vertex_count"]
+    vertices = m.unpack_vertices(beats[1:1 + (vc + 6) // 7], vc)
+    codes = m.unpack_codes(beats[1 + (vc + 6) // 7:], header["triangle_count"])
+    anchor = (header["anchor_x"], header["anchor_y"], header["anchor_z"])
+    found = {b: set() for b in range(m.BANKS)}
+    for i0, i1, i2, _ in m.decode_cluster(codes, vc, header["triangle_count"]):
+        v = (vertices[i0], vertices[i1], vertices[i2])
+        d = m.setup_details(*v, *anchor, bin_x, 0, 1)
+        for address, covered, _ in m.setup_triangle(*v, *anchor, bin_x, 0, 1):
+            for b in range(m.BANKS):
+                z = raw_depth(d, v[0], 2 * (address % 8) + (b & 1), 2 * (address // 8) + (b >> 1))
+                if covered[b] and (z & 0xFFFF) == 0x8000:
+                    found[b].add((z >> 16) & 1)
+    return found
+
+
+def tie_frame(case):
+    """Tie triangles in four quad blocks of every bin, each tile alone, both parities in every bank."""
+    rng = case.rng
+    case.open_frame()
+    for bin_x in range(m.TILES):
+        while True:
+            z_base = rng.randint(0x1000, 0xF00000)
+            triangles = [tie_triangle(rng, bin_x, qx, qy, z_base) for qx, qy in ((0, 0), (4, 0), (0, 4), (4, 4))]
+            beats = explicit_cluster(case, triangles, mask=1 << bin_x)
+            if all(len(p) == 2 for p in tie_parities(beats, bin_x).values()):
+                break
+        case.add(beats)
+    case.end_frame()
+
+
+# CREDIT CORNERS
+
+CREDIT_COUNTS = [(12, 20), (32, 32), (20, 12), (31, 1), (1, 31), (16, 16), (32, 3), (3, 29)]
+
+
+def tile0_cluster(case, vertex_count, triangle_count):
+    """Random small triangles over bin 0, sent to tile 0 only."""
+    rng = case.rng
+    points = [(rng.randint(8, 240), rng.randint(8, 240), 0x200000 + rng.randint(0, 0x8000))
+              for _ in range(vertex_count)]
+    codes = [m.make_code(m.RESTART)]
+    for _ in range(triangle_count - 1):
+        kind = rng.choice((m.LEFT, m.RIGHT, m.BACK))
+        codes.append(m.make_code(kind, rng.randrange(vertex_count)))
+    anchor, offsets = place(points, rng)
+    return cluster_beats(case, anchor, offsets, codes, mask=0x01)
+
+
+def credit_frame(case):
+    """Back-to-back pairs to tile 0 whose vertex counts fill the vertex store exactly."""
+    rng = case.rng
+    case.open_frame()
+    for first, second in CREDIT_COUNTS:
+        for vc in (first, second):
+            case.add(tile0_cluster(case, vc, rng.choice((1, 8, 48, 48))))
+    case.end_frame()
+
+
+# LONG MALFORMED BODIES
+
+def malformed_swap_frame(case):
+    """Twelve-beat malformed clusters before good ones, crossing buffer swaps at every phase."""
+    rng = case.rng
+    case.open_frame()
+    start = len(case.beats)
+    while len(case.beats) - start < 600:
+        case.add(malformed_cluster(case, rng.choice(("vc63", "tc63", "vc63tc63", "vc63tc63"))))
+        if rng.random() < 0.3:
+            case.add(malformed_cluster(case, "vc63tc63"))
+        case.add(random_mesh(case, rng.randrange(8), rows=rng.choice((2, 3, 4)), columns=rng.choice((3, 5, 8)),
+                             target=rng.randint(1, 48)))
+    case.add(malformed_cluster(case, "vc63tc63"))
+    case.end_frame()
+
+
 # CASES
 
 def case_workload():
@@ -387,6 +645,13 @@ def one_quad_cluster(case):
     raise ValueError("no encoding gives 48 single-quad triangles")
 
 
+def span_frame(case):
+    """A last frame whose one cluster of 48 triangles reaches every tile."""
+    case.open_frame()
+    case.add(one_quad_cluster(case))
+    case.end_frame()
+
+
 def case_stalls():
     case = Case("stalls", 3, 202)
     rng = case.rng
@@ -402,6 +667,9 @@ def case_stalls():
             else:
                 case.add(malformed_cluster(case, rng.choice(("vc0", "vc33", "tc0", "tc49", "mask0"))))
         case.end_frame()
+    back_reference_frames(case)
+    credit_frame(case)
+    span_frame(case)
     return case
 
 
@@ -484,6 +752,7 @@ def case_hazards():
                     triangles.append(points)
                 case.add(flat_cluster_beats(case, triangles, bin_x))
         case.end_frame()
+    span_frame(case)
     return case
 
 
@@ -575,6 +844,8 @@ def case_geometry():
     case.add(cluster_beats(case, anchor, offsets, codes, mask=0x07, id_base=0xFFFFFFFE))
     case.add(random_mesh(case, 2, rows=4, columns=8, target=48))
     case.end_frame()
+    tie_frame(case)
+    span_frame(case)
     return case
 
 
@@ -593,6 +864,8 @@ def malformed_cluster(case, kind):
         tc = 49
     elif kind == "tc63":
         tc = 63
+    elif kind == "vc63tc63":
+        vc, tc = 63, 63
     elif kind == "mask0":
         mask = 0
     header = m.make_header(rng.randrange(2048), rng.randrange(256), rng.randrange(1 << 24), vc, tc,
@@ -637,6 +910,8 @@ def case_malformed():
         case.add(beats)
         case.add(random_mesh(case, rng.randrange(8)))
         case.end_frame(filler=rng.getrandbits(256) if frame else 0)
+    malformed_swap_frame(case)
+    span_frame(case)
     return case
 
 
@@ -681,6 +956,8 @@ def case_small_clusters():
                               rng.randint(0x1000, 0xF00000), rng.randint(-500, 500),
                               rng.randint(-500, 500), 200, mask=1 << bin_x))
     case.end_frame()
+    credit_frame(case)
+    span_frame(case)
     return case
 
 

@@ -7,6 +7,57 @@ synth = "build/mtr_tile/1_synth.v"
 odb = "build/mtr_tile/6_final.odb"
 gds = "build/mtr_tile/6_final.gds"
 
+# PORT BUDGETS
+# The tile's own budgets, derived from the channel and band timing in the integration notes.
+[[timing.port]]
+name = ["chain_in_*", "ring_in_*"]
+input_ns = [-0.02, 0.12]         # the neighbour's edge flop, its wire and the channel; the tile pads for hold
+
+[[timing.port]]
+name = ["chain_out_*", "ring_out_*"]
+output_ns = [0.0, 0.12]
+
+[[timing.port]]
+name = ["bank_raddr*", "bank_ren*", "bank_waddr*", "bank_wen*", "bank_wdata*"]
+output_ns = [0.0, 0.6]           # channel, top mux and bank setup
+
+[[timing.port]]
+name = ["bank_rdata*"]
+input_ns = [0.0, 0.7]            # bank access with its derate, the wire over the bank and the channel
+
+[[timing.port]]
+name = ["bank_grant", "rst_n", "tile_id*"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["bank_done"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]            # half of the shift period for the tester
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
 # MODES
 [[mode]]
 name = "func"

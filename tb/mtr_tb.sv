@@ -125,6 +125,7 @@ module mtr_tb;
   logic [255:0] config_mem [MAX_FRAMES];
   logic [255:0] vis_mem [MAX_VIS];
   logic [31:0] status_mem [9];
+  logic [31:0] cycles_mem [TILES];              // least CLUSTER_CYCLES span, all ones without a cluster
 
   task automatic load_case(input string name);
     string path;
@@ -144,6 +145,18 @@ module mtr_tb;
     $readmemh({path, "config.hex"}, config_mem, 0, frame_count - 1);
     $readmemh({path, "vis.hex"}, vis_mem, 0, vis_count - 1);
     $readmemh({path, "status.hex"}, status_mem);
+
+    // cycles.hex is optional
+    for (int t = 0; t < TILES; t++)
+      cycles_mem[t] = '1;
+    begin
+      int handle;
+      handle = $fopen({path, "cycles.hex"}, "r");
+      if (handle != 0) begin
+        $fclose(handle);
+        $readmemh({path, "cycles.hex"}, cycles_mem);
+      end
+    end
     case_name = name;
     $display("case %s: %0d beats, %0d frames, unit %0d", name, clu_count, frame_count, meta_mem[3][3:0]);
   endtask
@@ -1082,6 +1095,16 @@ module mtr_tb;
     expect_register(tile, REG_FRAMES, 32'(frame_count), "FRAMES");
     expect_register(tile, REG_CONFIG, frame_config(frame_count - 1, tile), "CONFIG");
     expect_register(tile, REG_ACTIVE, frame_config(frame_count - 1, tile), "ACTIVE");
+    if (cycles_mem[tile] != '1) begin
+      logic [31:0] data;
+      bit ok;
+      ring_read(tile, REG_CLUSTER_CYCLES, data, ok);
+      if (!ok)
+        fail($sformatf("CLUSTER_CYCLES of tile %0d not read", tile));
+      else if (data[15:0] < cycles_mem[tile][15:0] || data[31:16] == 16'd0)
+        fail($sformatf("tile %0d CLUSTER_CYCLES span %0d gap %0d, the last cluster needs a span of %0d and a gap",
+                       tile, data[15:0], data[31:16], cycles_mem[tile][15:0]));
+    end
     jobs--;
   endtask
 
@@ -1277,6 +1300,27 @@ module mtr_tb;
     finish_case();
   endtask
 
+  // Tile register reads queued for consecutive ring slots, each (target, register) not already live.
+  task automatic tile_burst(input int count);
+    for (int k = 0; k < count; k++) begin
+      logic [46:0] word;
+      word = make_request(1'b0, k % TILES, REG_FRAMES + (k / TILES) % 3, 32'($urandom));
+      if (!live_keys.exists(request_key(word)))
+        send_queue.push_back(new_request(word));
+    end
+  endtask
+
+  // Ring reset a few ring_clk cycles after a burst, so that taken requests are still in flight.
+  task automatic burst_reset(input int delay, input int low_edges);
+    wait_ring_idle();
+    @(negedge ring_clk);
+    tile_burst(8);
+    wait_ring(latency + delay);
+    $display("ring reset %0d ring_clk cycles after a burst at cycle %0d, %0d requests outstanding", delay, cycle,
+             outstanding.size());
+    ring_reset(low_edges);
+  endtask
+
   // Ring resets in mid ring traffic while the case streams.
   task automatic run_ring_reset();
     prepare_case("config");
@@ -1285,11 +1329,17 @@ module mtr_tb;
       stream_case(1'b0);
     join_none
     wait_beats(clu_count / 3);
+    tile_burst(6);
+    wait_ring(latency + 2);
     $display("ring reset 0 at cycle %0d, %0d requests outstanding", cycle, outstanding.size());
     ring_reset(12);
     wait_beats(2 * clu_count / 3);
+    tile_burst(6);
+    wait_ring(latency + 4);
     $display("ring reset 1 at cycle %0d, %0d requests outstanding", cycle, outstanding.size());
     ring_reset(3);
+    for (int delay = 0; delay < 8; delay++)
+      burst_reset(delay, 3 + 4 * (delay % 3));
     finish_case();
   endtask
 
