@@ -7,6 +7,18 @@ synth = "build/mtr_top/1_synth.v"
 odb = "build/mtr_top/6_final.odb"
 gds = "build/mtr_top/6_final.gds"
 
+# PORT BUDGETS NOT IN THE LIMITS
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]            # scan ports are idle in functional mode
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["unit_id*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]            # static strap, timed as a ring input
+
 # MODES
 [[mode]]
 name = "func"
