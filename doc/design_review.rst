@@ -78,8 +78,9 @@ plusargs.
      - Four banks turned on their side are wider than a 25,000-cell tile at 2:1.
      - serious
      - Superseded by S4: the banks stand unrotated, four of them span 33 um, and the tile
-       width follows from its own area. ``VERTEX_DEPTH`` is set from the trial synthesis.
-     - trial synthesis count; tile floorplan check
+       width follows from its own area (158 um at 47,000 cells). ``VERTEX_DEPTH`` stays at
+       32, because the tile is already above its planned count.
+     - trial synthesis count (runs 001 and 003); tile floorplan check
    * - R10
      - A 100 ps skew budget breaks hold at FF on every channel hop and at every bank input,
        and no cell may stand in a channel.

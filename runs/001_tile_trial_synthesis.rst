@@ -36,7 +36,7 @@ also over the 25% limit.
 Fix: setup stages advance together behind clock gates, so the queue shrinks to the issue
 interface's slack, queued records hold resolved sums instead of carry-save pairs, and the
 placement stage swaps SLVT cells with slack back to LVT. The next synthesis gave 47,872 cells
-(run 003).
+(run 002) and the one after 46,960 (run 003).
 
 ``VERTEX_DEPTH`` stays at 32, the bottom of its range, since every depth above it moves the
 tile further from the planned count (each step of 8 entries adds about 1,100 cells).
