@@ -78,7 +78,8 @@ Open:
 The project needs the tools of this machine kind: the `signoff` command (the project's
 sign-off; only its SIGNOFF PASS counts as signed off), OpenROAD and OpenROAD-flow-scripts
 in `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus
-Verilog 13 and Python 3.11. `.ci/run` installs the Debian packages that it uses.
+Verilog 13, KLayout and Python 3.11. No other package is needed, and `.ci/run` stops if a
+tool is missing.
 
 ## Use
 
