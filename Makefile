@@ -1,4 +1,5 @@
 PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python
 NUM_CORES ?= 8
 SIGNOFF_CORES ?= 8
 
@@ -13,15 +14,16 @@ cases:
 model-test:
 	$(PYTHON) model/test_model.py
 
+include flow/stages.mk
 include flow/tile.mk
 include flow/top.mk
 
 # FUNCTION
-# Bench and mutants at both levels; the tile is tested where it stands, by the top's bench.
+# Bench, coverage and mutants at both levels; the tile is tested where it stands, by the top's bench.
 check-function:
-	signoff run signoff/mtr_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/mtr_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out build/signoff/check_top_function
-	signoff run signoff/mtr_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/mtr_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out build/signoff/check_tile_function
 
 # EARLY CONSTRAINT AND TAP CHECKS

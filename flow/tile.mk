@@ -74,3 +74,14 @@ tile-check: $(TILE_BUILD)/3_place.odb
 tile-gates: $(TILE_BUILD)/3_place.odb
 	MTR_DB=$(TILE_BUILD)/3_place.odb MTR_SDC=$(TILE_SDC) MTR_MODE=func $(TILE_ENV) \
 	  openroad -no_init -exit flow/check/place_gates.tcl
+
+# CLOCK TREE, ROUTING, GDS AND VIEWS
+TILE_CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(eval $(call physical_stages,tile,$(TILE_BUILD),$(TILE_ENV),$(TILE_OPENROAD),$(TILE_CELL_LEFS),$(TILE_CELL_GDS)))
+
+.PHONY: tile-cts tile-route tile-final tile-views
+tile-cts: $(TILE_BUILD)/4_cts.odb
+tile-route: $(TILE_BUILD)/5_route.odb
+tile-final: $(TILE_BUILD)/6_final.gds
+tile-views: $(addprefix $(TILE_BUILD)/mtr_tile, .lef _slow.lib _fast.lib _typical.lib)

@@ -85,3 +85,21 @@ top-check: $(TOP_BUILD)/3_place.odb
 top-gates: $(TOP_BUILD)/3_place.odb
 	MTR_DB=$(TOP_BUILD)/3_place.odb MTR_SDC=$(TOP_SDC) MTR_MODE=func $(TOP_ENV) \
 	  openroad -no_init -exit flow/check/place_gates.tcl
+
+# CLOCK TREE, ROUTING, GDS AND VIEWS
+# The top's stages after placement need the routed tile's views at every corner.
+TOP_CELL_LEFS := $(foreach vt,L R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+  $(TOP_TILE_LEF)
+TOP_CELL_GDS := $(foreach vt,L R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  build/mtr_tile/6_final.gds
+$(eval $(call physical_stages,top,$(TOP_BUILD),$(TOP_ENV),$(TOP_OPENROAD),$(TOP_CELL_LEFS),$(TOP_CELL_GDS)))
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_TILE_VIEWS)/mtr_tile_fast.lib
+$(TOP_BUILD)/6_final.gds: build/mtr_tile/6_final.gds
+
+.PHONY: top-cts top-route top-final top-views
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-final: $(TOP_BUILD)/6_final.gds
+top-views: $(addprefix $(TOP_BUILD)/mtr_top, .lef _slow.lib _fast.lib _typical.lib)

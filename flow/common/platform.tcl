@@ -16,15 +16,36 @@ foreach tag $vt_tags {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 
-# Slow corner only: these stages close setup, hold comes after the tree.
+# Placement closes setup at the slow corner alone. The clock tree and routing stages
+# load the fast corner as well, for hold (MTR_CORNERS = "slow fast").
+set corners slow
+if {[info exists ::env(MTR_CORNERS)]} {
+  set corners $::env(MTR_CORNERS)
+}
+set corner_tags [dict create slow SS fast FF typical TT]
 set vt_names [dict create L LVT R RVT SL SLVT]
-foreach tag $vt_tags {
-  set flavour [dict get $vt_names $tag]
-  read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+
+proc read_corner_liberty {corner file} {
+  if {[llength $::corners] > 1} {
+    read_liberty -corner $corner $file
+  } else {
+    read_liberty $file
+  }
+}
+
+foreach corner $corners {
+  set tag [dict get $corner_tags $corner]
+  foreach vt $vt_tags {
+    set flavour [dict get $vt_names $vt]
+    read_corner_liberty $corner $lib_dir/asap7sc7p5t_AO_${flavour}_${tag}_nldm_211120.lib.gz
+    read_corner_liberty $corner $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
+    read_corner_liberty $corner $lib_dir/asap7sc7p5t_OA_${flavour}_${tag}_nldm_211120.lib.gz
+    read_corner_liberty $corner $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+    read_corner_liberty $corner $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz
+  }
 }
 
 # Cells the tile never uses. DFFHQx4 has no scan twin, and the platform's

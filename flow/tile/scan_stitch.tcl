@@ -51,6 +51,31 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
+  # Flops that share a gated clock stay together, in the order above, and the groups
+  # follow each other by their mean position on the path. A link between two clock
+  # gates' trees meets their skew and takes hold buffers; the first tree of the tile
+  # stitched by location alone needed about 1,100 of them at FF on scan links only.
+  set groups [dict create]
+  set position 0
+  foreach inst $order {
+    dict lappend groups [[$inst findITerm CLK] getNet] [list $position $inst]
+    incr position
+  }
+  set keyed {}
+  dict for {clock members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend keyed [list [expr {double($sum) / [llength $members]}] $members]
+  }
+  set order {}
+  foreach group [lsort -real -index 0 $keyed] {
+    foreach member [lindex $group 1] {
+      lappend order [lindex $member 1]
+    }
+  }
+
   # A chain must not end on a synchronizer's first stage.
   if {[string match *sync_meta* [[lindex $order end] getName]]} {
     set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]

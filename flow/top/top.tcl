@@ -8,11 +8,14 @@ proc read_top_lefs {} {
   read_lef $::env(TILE_LEF)
 }
 
+# The tile's view of each corner lies beside TILE_LIB, the slow one.
 proc read_top_libs {} {
   global lib_dir
-  read_liberty $lib_dir/fakeram_256x128.lib
-  read_liberty $lib_dir/fakeregfile_64x64.lib
-  read_liberty $::env(TILE_LIB)
+  foreach corner $::corners {
+    read_corner_liberty $corner $lib_dir/fakeram_256x128.lib
+    read_corner_liberty $corner $lib_dir/fakeregfile_64x64.lib
+    read_corner_liberty $corner [string map [list _slow.lib _$corner.lib] $::env(TILE_LIB)]
+  }
 }
 
 # Parasitics and routing layers

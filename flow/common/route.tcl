@@ -1,0 +1,21 @@
+source flow/common/load.tcl
+load_stage 5_1_grt.odb
+
+# DETAILED ROUTE
+if {![grt::have_routes]} {
+  error "no global routes in 5_1_grt.odb"
+}
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -output_maze $build/reports/5_2_maze.log \
+  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+write_db $build/5_2_route.odb
+
+# FILLER
+# Filler cells only: decap cells placed after routing can break spacing to wires.
+filler_placement [list FILLERxp5_ASAP7_75t_$primary_vt FILLER_ASAP7_75t_$primary_vt]
+global_connect
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_stage 5_2_route
+write_db $build/5_route.odb

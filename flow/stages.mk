@@ -1,0 +1,58 @@
+# CLOCK TREE, ROUTING AND HAND-OFF FILES
+# The same stages serve both levels: $(1) is the level (tile or top), $(2) its build
+# folder, $(3) its environment, $(4) the openroad command, $(5) the level's own LEF
+# files for the GDS and $(6) the GDS files of its macros.
+define physical_stages
+
+$(2)/4_cts.odb: $(2)/3_place.odb flow/$(1)/cts.tcl flow/common/load.tcl constraints/mtr_$(1).sdc
+	rm -f $$@
+	$(3) MTR_LEVEL=$(1) MTR_CORNERS="slow fast" $(4) flow/$(1)/cts.tcl > $(2)/logs/4_cts.log 2>&1 \
+	  || (tail -20 $(2)/logs/4_cts.log; exit 1)
+
+$(2)/5_1_grt.odb: $(2)/4_cts.odb flow/common/grt.tcl
+	rm -f $$@
+	$(3) MTR_LEVEL=$(1) MTR_CORNERS="slow fast" $(4) flow/common/grt.tcl > $(2)/logs/5_1_grt.log 2>&1 \
+	  || (tail -20 $(2)/logs/5_1_grt.log; exit 1)
+
+$(2)/5_route.odb: $(2)/5_1_grt.odb flow/common/route.tcl
+	rm -f $$@
+	$(3) MTR_LEVEL=$(1) MTR_CORNERS="slow fast" $(4) flow/common/route.tcl > $(2)/logs/5_2_route.log 2>&1 \
+	  || (tail -20 $(2)/logs/5_2_route.log; exit 1)
+
+$(2)/6_final.odb: $(2)/5_route.odb flow/common/final.tcl
+	rm -f $$@
+	$(3) MTR_LEVEL=$(1) MTR_CORNERS="slow fast" $(4) flow/common/final.tcl > $(2)/logs/6_final.log 2>&1 \
+	  || (tail -20 $(2)/logs/6_final.log; exit 1)
+
+$(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef: $(2)/6_final.odb
+
+# GDS
+# KLayout streams the DEF with the cells' and macros' GDS, through a technology file
+# that the flow's generator writes for this level's LEF files.
+$(2)/6_final.gds: $(2)/6_final.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(2)/klayout.lyt \
+	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(5) \
+	  --reference-dir $(2) --map-files $(wildcard $(FLOW_HOME)/platforms/asap7/*map)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=mtr_$(1) -rd in_def=$(2)/6_final.def \
+	  -rd in_files="$(6)" -rd seal_file="" -rd out_file=$$@ -rd tech_file=$(2)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(2)/logs/6_gds.log 2>&1 \
+	  || (tail -20 $(2)/logs/6_gds.log; exit 1)
+
+# VIEWS
+# LEF and Liberty, one corner a session.
+$(2)/mtr_$(1)_slow.lib: $(2)/6_final.odb flow/common/views.tcl constraints/mtr_$(1).sdc
+	$(3) MTR_LEVEL=$(1) MTR_CORNERS=slow $(4) flow/common/views.tcl > $(2)/logs/7_views_slow.log 2>&1 \
+	  || (tail -20 $(2)/logs/7_views_slow.log; exit 1)
+
+$(2)/mtr_$(1).lef: $(2)/mtr_$(1)_slow.lib
+
+$(2)/mtr_$(1)_fast.lib: $(2)/6_final.odb flow/common/views.tcl constraints/mtr_$(1).sdc
+	$(3) MTR_LEVEL=$(1) MTR_CORNERS=fast $(4) flow/common/views.tcl > $(2)/logs/7_views_fast.log 2>&1 \
+	  || (tail -20 $(2)/logs/7_views_fast.log; exit 1)
+
+$(2)/mtr_$(1)_typical.lib: $(2)/6_final.odb flow/common/views.tcl constraints/mtr_$(1).sdc
+	$(3) MTR_LEVEL=$(1) MTR_CORNERS=typical $(4) flow/common/views.tcl > $(2)/logs/7_views_typical.log 2>&1 \
+	  || (tail -20 $(2)/logs/7_views_typical.log; exit 1)
+
+endef
