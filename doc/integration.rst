@@ -83,6 +83,26 @@ Clocks
   covers the banks' 55 ps of derated hold.
 * ``ring_clk`` has a small tree at the west end.
 
+The core clock enters on M5 at the south edge, in the channel between columns 1 and 2, under
+the middle of the band. The top builds two trees from it:
+
+* A hand-placed tree to the eight tile pins: a root in the band over the clock pin, one buffer
+  for each half of the die and one for each column, which drives both tile pins of that
+  column. The four columns see equal wire, so adjacent tiles differ only by their own trees.
+* The tree builder's tree to the top's own flops and clock gates, behind a delay line at its
+  root. The line is sized after the tree is built, so that the mean arrival at the top's flops
+  reaches the tile pins' arrival plus the tile view's largest clock tree path.
+* Each bank has a clock buffer of its own on its column's net, so its clock pins arrive ahead
+  of the tile flops that write it by about the tile's own insertion delay. The cluster-buffer
+  SRAMs join the nearest leaf of the register tree, beside the flops that they talk to.
+
+The tree builder is not used for the tile pins, because it puts the tiles and the memories on
+one macro tree with the clock gates and balances the register tree against it: a first run
+clocked the top's flops between 467 and 1,108 ps at SS (run 006).
+
+Inside the tile the scan stitch keeps the flops of one gated clock together, so that a scan
+link rarely joins two clock gates' trees (run 005).
+
 Power
 -----
 

@@ -158,17 +158,17 @@ result "empty channels" [expr {[llength $channels] && ![llength $problems]}] \
   [expr {[llength $problems] ? "[llength $problems] cells, [join [lrange $problems 0 2] {; }]" : "no cell in any channel"}]
 
 # PINS ON THEIR EDGES
-# Cluster stream, ring, clocks, resets, unit number and scan on the west edge, the
-# visibility stream on the east edge.
+# Cluster stream, ring, ring_clk, resets, unit number and scan on the west edge, the
+# visibility stream on the east edge, clk on the south edge.
 set die [$block getDieArea]
 set problems {}
-set counts {west 0 east 0}
+set counts {west 0 east 0 south 0}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  set edge [expr {[string match vis_* $name] ? "east" : "west"}]
+  set edge [expr {[string match vis_* $name] ? "east" : $name eq "clk" ? "south" : "west"}]
   set pins [$bterm getBPins]
   if {![llength $pins]} {
     lappend problems "$name unplaced"
@@ -176,7 +176,8 @@ foreach bterm [$block getBTerms] {
   }
   foreach bpin $pins {
     set box [$bpin getBBox]
-    set on_edge [expr {$edge eq "west" ? [$box xMin] == [$die xMin] : [$box xMax] == [$die xMax]}]
+    set on_edge [dict get [dict create west [expr {[$box xMin] == [$die xMin]}] \
+      east [expr {[$box xMax] == [$die xMax]}] south [expr {[$box yMin] == [$die yMin]}]] $edge]
     if {!$on_edge} {
       lappend problems "$name off the $edge edge"
     }
@@ -184,7 +185,7 @@ foreach bterm [$block getBTerms] {
   dict incr counts $edge
 }
 result "pin edges" [expr {![llength $problems]}] \
-  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "[dict get $counts west] west, [dict get $counts east] east"}]
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "[dict get $counts west] west, [dict get $counts east] east, [dict get $counts south] south"}]
 
 # ROUTING LAYERS
 set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]

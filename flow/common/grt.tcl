@@ -17,7 +17,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 100 -setup_margin 5
-repair_hold 5
+# At the top, hold repair on global-route parasitics ran for over an hour at 689
+# endpoints without finishing, so the top keeps the hold repair of its clock tree stage.
+if {$level eq "tile"} {
+  repair_hold 5
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_final.rpt

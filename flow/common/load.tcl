@@ -47,7 +47,7 @@ proc repair_hold {margin} {
   set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_$::primary_vt]
   unset_dont_use $hold_cells
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $margin -max_buffer_percent 20
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 30
   set_case_analysis 0 [get_ports scan_en]
   set_dont_use $hold_cells
 }

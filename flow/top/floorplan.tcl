@@ -283,9 +283,9 @@ tapcell -distance 25 \
 
 # PINS
 # Pins are on M4, every second track like the tile's where there is room. The
-# cluster stream, the ring, the clocks, resets, unit number and scan are on the west
+# cluster stream, the ring, ring_clk, resets, unit number and scan are on the west
 # edge between the cluster buffers, and the visibility stream on the east edge at
-# the height of the band, where the readout ends.
+# the height of the band, where the readout ends. clk enters on the south edge.
 set pin_width 24
 set pin_length 192
 
@@ -321,7 +321,7 @@ proc place_edge_pins {pins x centre step} {
 set west_pins {}
 foreach field {
   ring_in_valid ring_in_data ring_out_valid ring_out_data
-  ring_clk ring_rst_n unit_id scan_en scan_in scan_out rst_n clk
+  ring_clk ring_rst_n unit_id scan_en scan_in scan_out rst_n
   clu_valid clu_data clu_ready
 } {
   lappend west_pins {*}[bus_bits $field] {*}[bus_bits "$field\\\[*"]
@@ -341,6 +341,15 @@ place_edge_pins $west_pins [expr {$pin_length / 2}] [expr {($west_low + $north_b
 set east_pins [concat [bus_bits vis_valid] [bus_bits "vis_data\\\[*"] [bus_bits vis_ready]]
 place_edge_pins $east_pins [expr {$die_width - $pin_length / 2}] [expr {($band_y + $band_top) / 2}] \
   [expr {2 * $m4_pitch}]
+
+# The core clock enters on M5 at the south edge, in the channel between columns 1 and
+# 2, so that its trees start under the middle of the band. From the west edge the
+# tile pins were 480 ps away at SS.
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+set clock_x [snap_down [expr {$column_x + 2 * $column_pitch - $column_channel / 2}] $m5_pitch \
+  [lindex [$m5_grid getGridX] 0]]
+place_pin -pin_name clk -layer M5 -location [list [expr {$clock_x / 1000.0}] [expr {$pin_length / 2000.0}]] \
+  -pin_size [list [expr {$pin_width / 1000.0}] [expr {$pin_length / 1000.0}]] -force_to_die_boundary
 
 foreach bterm [$block getBTerms] {
   if {![llength [$bterm getBPins]]} {
