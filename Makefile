@@ -17,6 +17,9 @@ model-test:
 include flow/stages.mk
 include flow/tile.mk
 include flow/top.mk
+include flow/check/sim.mk
+include flow/check/flat.mk
+include flow/check/targets.mk
 
 # FUNCTION
 # Bench, coverage and mutants at both levels; the tile is tested where it stands, by the top's bench.
@@ -38,9 +41,21 @@ check-floorplan: tile-check tile-gates top-check top-gates
 check: model-test check-function check-floorplan check-early
 
 # SIGN-OFF
-signoff: tile-place top-place
-	signoff run signoff/mtr_tile.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/mtr_top.toml -j $(SIGNOFF_CORES)
+# Both levels to GDS and views, the sign-off command at each level, then the
+# project's own scripts for what the command does not measure. Every step runs, and
+# the target fails if any of them failed.
+OWN_CHECKS := check-scan-shift check-four-state check-flat-timing check-clock-tree check-pins \
+  check-channels check-utilization check-slvt check-ir
+
+# The top is made in a second pass, so that it takes the routed tile's views.
+signoff:
+	$(MAKE) tile-final tile-views
+	$(MAKE) top-final top-views
+	status=0; \
+	signoff run signoff/mtr_tile.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/mtr_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 clean-build:
 	rm -rf build/mtr_tile build/mtr_top build/signoff

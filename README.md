@@ -83,7 +83,27 @@ tool is missing.
 
 ## Use
 
-    make check          # the CI test: model self-checks, sign-off function checks, tile to placement, early checks
-    make tile-place     # tile synthesis, floorplan, power grid, scan and placement
-    make top-place      # the same for the top
-    make signoff        # every level to GDS and the full sign-off run
+    make check          # the CI test: model self-checks, sign-off function checks with coverage and
+                        # mutants, both levels to placement with their floorplan checks, early checks
+    make tile-final     # the tile through clock tree, routing and GDS (build/mtr_tile/6_final.gds)
+    make tile-views     # the tile's LEF and Liberty at slow, fast and typical, one corner a session
+    make top-final      # the top to GDS, on the routed tile's views
+    make signoff        # both levels to GDS and views, the sign-off command at both levels, our own checks
+
+## Checks of our own
+
+The sign-off command does not measure these targets, so the project checks them itself. Each
+target prints `PASS` or `FAIL` lines and a last `RESULT` line, and has a `-bad` twin that runs
+it on a deliberately broken copy and succeeds only if the check fails.
+
+| Target | Checks | Pass rule |
+|---|---|---|
+| `check-scan-shift` | every scan chain of both levels, shifted in Verilator on the final netlists | each chain delays a pattern by its recorded length and polarity |
+| `check-four-state` | Icarus on the final netlists with no initial values, both resets, one cluster and one ring read | no control output unknown in a 700-cycle window after reset |
+| `check-flat-timing` | both final netlists linked flat in OpenSTA with every copy's SPEF, both modes, SS and FF | every slack at least 0, also per channel and per bank |
+| `check-clock-tree` | clock arrivals at every register and SRAM clock pin across the hierarchy | insertion at most 595 ps, skew at most 100 ps, neighbours within 15 ps at FF, banks ahead of the tile flops that feed them |
+| `check-pins` | chain, ring and bank-port pins and wires across every channel | within one track |
+| `check-channels` | channels between tiles and to the band | at most 10 um, no cell |
+| `check-utilization` | the tile's cells and taps over its core | 58.0 +/- 0.5% at placement |
+| `check-slvt` | SLVT cells at each level | at most 25% |
+| `check-ir` | the sign-off command's static drop of the tile and of the top, added | at most 2% per rail |
