@@ -14,12 +14,12 @@ $(2)/5_1_grt.odb: $(2)/4_cts.odb flow/common/grt.tcl
 	$(3) MTR_LEVEL=$(1) MTR_CORNERS="slow fast" $(4) flow/common/grt.tcl > $(2)/logs/5_1_grt.log 2>&1 \
 	  || (tail -20 $(2)/logs/5_1_grt.log; exit 1)
 
-$(2)/5_route.odb: $(2)/5_1_grt.odb flow/common/route.tcl
+$(2)/5_2_route.odb: $(2)/5_1_grt.odb flow/common/route.tcl
 	rm -f $$@
 	$(3) MTR_LEVEL=$(1) MTR_CORNERS="slow fast" $(4) flow/common/route.tcl > $(2)/logs/5_2_route.log 2>&1 \
 	  || (tail -20 $(2)/logs/5_2_route.log; exit 1)
 
-$(2)/6_final.odb: $(2)/5_route.odb flow/common/final.tcl
+$(2)/6_final.odb: $(2)/5_2_route.odb flow/common/final.tcl
 	rm -f $$@
 	$(3) MTR_LEVEL=$(1) MTR_CORNERS="slow fast" $(4) flow/common/final.tcl > $(2)/logs/6_final.log 2>&1 \
 	  || (tail -20 $(2)/logs/6_final.log; exit 1)
@@ -38,6 +38,11 @@ $(2)/6_final.gds: $(2)/6_final.def
 	  -rd in_files="$(6)" -rd seal_file="" -rd out_file=$$@ -rd tech_file=$(2)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(2)/logs/6_gds.log 2>&1 \
 	  || (tail -20 $(2)/logs/6_gds.log; exit 1)
+
+# PICTURE
+$(2)/route.png: $(2)/6_final.odb flow/common/picture.tcl
+	MTR_BUILD=$(2) MTR_LEVEL=$(1) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl \
+	  > $(2)/logs/6_picture.log 2>&1 || (tail -20 $(2)/logs/6_picture.log; exit 1)
 
 # VIEWS
 # LEF and Liberty, one corner a session.

@@ -82,6 +82,6 @@ $(eval $(call physical_stages,tile,$(TILE_BUILD),$(TILE_ENV),$(TILE_OPENROAD),$(
 
 .PHONY: tile-cts tile-route tile-final tile-views
 tile-cts: $(TILE_BUILD)/4_cts.odb
-tile-route: $(TILE_BUILD)/5_route.odb
-tile-final: $(TILE_BUILD)/6_final.gds
+tile-route: $(TILE_BUILD)/5_2_route.odb
+tile-final: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/route.png
 tile-views: $(addprefix $(TILE_BUILD)/mtr_tile, .lef _slow.lib _fast.lib _typical.lib)

@@ -100,6 +100,6 @@ $(TOP_BUILD)/6_final.gds: build/mtr_tile/6_final.gds
 
 .PHONY: top-cts top-route top-final top-views
 top-cts: $(TOP_BUILD)/4_cts.odb
-top-route: $(TOP_BUILD)/5_route.odb
-top-final: $(TOP_BUILD)/6_final.gds
+top-route: $(TOP_BUILD)/5_2_route.odb
+top-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/route.png
 top-views: $(addprefix $(TOP_BUILD)/mtr_top, .lef _slow.lib _fast.lib _typical.lib)

@@ -37,7 +37,21 @@ Detailed routing on 8 threads took most of the run. Its violations by iteration:
      - 31
    * - 7
      - 7
+   * - 8
+     - 5
+   * - 9 to 11
+     - 4
+   * - 12
+     - 0
 
-Iterations 0 to 2 took about 25 minutes each and the later ones about 20 minutes each for a
-few dozen violations, so the router was about two and a half hours of the tile's flow. M2
-carries half of the global-route demand.
+Detailed routing took 3 h 28 min (15 h 50 min of processor time), of which iterations 0 to 2
+took about 25 minutes each, 3 to 7 about 20 minutes each, and the last five 3 to 6 minutes
+each for four violations. Those four, read from the report after iteration 10, were two cut
+spacing errors on V3 and V4 and a metal spacing error on M5 beside the ``g_entry[5]`` clock
+net of the vertex store, and a short between a signal and ``VSS`` on M3 near the west edge.
+M2 carries half of the global-route demand. The routing stage now stops after 20 iterations
+and lists what is left, rather than run to the default 64.
+
+The first filler placement stopped with ``DPL-0050 No fillers found for RVTN``: rows with
+cells of three flavours need fillers of each flavour. The filler moved to the final stage
+with all three flavours.

@@ -1,11 +1,22 @@
 source flow/common/load.tcl
-load_stage 5_route.odb
+load_stage 5_2_route.odb
+
+# FILLER
+# Filler cells only, of every flavour in the rows: decap cells placed after routing can
+# break spacing to wires.
+set fillers {}
+foreach vt $vt_tags {
+  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
 
 # HAND-OFF FILES
 # The netlist leaves out taps and fillers, as do the views.
 write_db $build/6_final.odb
 write_def $build/6_final.def
-set physical [list TAPCELL_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt FILLER_ASAP7_75t_$primary_vt]
+set physical [concat TAPCELL_ASAP7_75t_$primary_vt $fillers]
 write_verilog -remove_cells $physical $build/6_final.v
 write_verilog -include_pwr_gnd $build/6_final_pg.v
 

@@ -63,10 +63,11 @@ foreach column {0 1 2 3} {
   lappend column_x [expr {([lindex $pins 0 0] + [lindex $pins 1 0]) / 2}]
   set band_y [expr {([lindex $pins 0 1] + [lindex $pins 1 1]) / 2}]
 }
+# Verilator refuses a net that has the name of an instance, so each output net adds "_net".
 proc clock_buffer {name master x y input} {
   set buffer [odb::dbInst_create $::block $master $name]
   [$buffer findITerm A] connect $input
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
@@ -153,7 +154,24 @@ foreach inst [$block getInsts] {
   }
   set net [[$inst findITerm CLK] getNet]
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+
+  # Only leaves with no clock gate between them and the port: the first routed top hung
+  # a cluster SRAM on a gated leaf, and sign-off's equivalence and workload on the final
+  # netlist failed on it.
+  set gated 0
+  set upstream $net
+  while {[set source [$upstream getFirstOutput]] ne "NULL"} {
+    set master [[[$source getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated 1
+      break
+    }
+    set upstream [[[$source getInst] findITerm A] getNet]
+  }
+  if {!$gated} {
     dict set leaves [$net getName] [list [$driver getInst] $net]
   }
 }
@@ -167,7 +185,7 @@ foreach iterm $memory_pins {
   set distance 1e12
   set memory [$iterm getInst]
   if {[[$memory getMaster] getName] eq "fakeregfile_64x64"} {
-    set best [$block findNet [$memory getName]_clock]
+    set best [$block findNet [$memory getName]_clock_net]
     if {$best eq "NULL"} {
       foreach column {0 1 2 3} {
         set d [expr {abs([lindex $column_x $column] - $x)}]
