@@ -73,7 +73,8 @@ plusargs.
      - serious
      - The tile has its own address and enable pins for each bank, grouped opposite that
        bank.
-     - pin alignment script at the top
+     - pin alignment script at the top: chain and ring partner pins at 0 offset; the top's
+       bank-port wires leave their tile pins by up to 138 um along the channel (miss, listed)
    * - R9
      - Four banks turned on their side are wider than a 25,000-cell tile at 2:1.
      - serious
@@ -88,7 +89,9 @@ plusargs.
      - Adjacent tiles arrive within 15 ps at FF, bank clock pins arrive before the tile flops
        that feed them, and the tile's SDC gives ``chain_in`` and ``ring_in`` a negative
        minimum input delay so that the tile pads its own inputs.
-     - flat timing script, hold at FF on every channel hop and bank input
+     - clock tree script across the hierarchy: every bank clock arrives at least 150 ps
+       ahead of the tile registers that feed it at SS; flat timing script: not yet run on a
+       correct top (listed)
    * - R11
      - The cell limits are twice the estimates.
      - not adopted

@@ -2,9 +2,9 @@ Runs
 ====
 
 Every run that decided something, at SS with 5% OCV and 30 ps setup uncertainty, with ideal
-clocks before the clock tree. Hold, overflow and DRC are given once the clock tree and the
-routing exist. Cells are the placed standard cells without taps. The commit is that of the
-RTL and scripts the run used.
+clocks before the clock tree. Hold is at FF. Figures before sign-off come from the flow's
+own estimates or extraction, and sign-off figures from the sign-off command's report. Cells
+are the placed standard cells without taps or fillers.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +59,43 @@ RTL and scripts the run used.
      - not run
      - 20,238 cells and 44 macros, 716.3 x 204.4 um
      - 004_top_placement.rst
+   * - 005
+     - tile
+     - clock tree
+     - +10.3
+     - 0
+     - +7.9
+     - not run
+     - not run
+     - 49,937 cells, 2,223 hold buffers
+     - 005_tile_clock_tree.rst
+   * - 006
+     - top
+     - clock tree
+     - -34.9
+     - not read
+     - -24.1
+     - not run
+     - not run
+     - 26,456 cells, 1,926 hold buffers
+     - 006_top_clock_plan.rst
+   * - 007
+     - tile
+     - GDS and views
+     - +22.6 (sign-off)
+     - 0
+     - +2.7 (sign-off)
+     - 0
+     - 0
+     - 49,945 cells, 61.7% of the core
+     - 007_tile_route.rst, 009_first_signoff.rst
+   * - 008
+     - top
+     - GDS and views
+     - -61.3 (sign-off)
+     - see record
+     - -56.6 (sign-off)
+     - 0
+     - see record
+     - 26,452 cells and 44 macros
+     - 008_top_route.rst, 009_first_signoff.rst

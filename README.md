@@ -7,36 +7,45 @@ that gave it. It is one ASAP7 hard macro at 1.0 GHz: eight identical raster tile
 (`mtr_tile`) and a top level (`mtr_top`) with four 256x128 cluster-buffer SRAMs and 32 64x64
 depth banks.
 
-![placed top level: eight tiles, the bank band between the rows, cluster buffers at the west end](runs/top_place.png)
+![routed top level: eight tiles, the bank band between the rows with the readout, the cluster buffers at the west end and the clock entering from the south](runs/top_route.png)
 
-**Not signed off.** Both levels are built at full size and placed on their designed
-floorplans with timing met at SS after placement. The clock trees, routing, GDS, hand-off
-views and the full sign-off run are the next work. Figures below come from commit 9b98373, rebuilt
-from a clean checkout, and the runs named in `runs/runs.rst`.
+**Not signed off.** Both levels are routed to GDS at full size and have had one full run of
+the sign-off command. The tile passes everything but three checks; the top has open timing,
+clock and electrical misses and a clock-tree error that breaks its final netlist. Every miss
+stands in `signoff/pending`. Figures below come from the runs named in `runs/runs.rst`, made
+with the scripts of this commit except where a run record says otherwise (the top of run 008
+was built on the tile's clock-tree views and an older clock-tree script).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | WNS +29.5 ps after placement, ideal clocks | 003 |
-| Core clock, top | as above | WNS +55.1 ps after placement, ideal clocks, tile views from placement | 004 |
-| Hold at FF, skew, insertion delay | 8 ps uncertainty; 100 ps; 595 ps | not run: no clock tree yet | |
-| Tile cells | about 25,000 planned, 50,000 limit | 46,960 at synthesis, 46,162 placed | 003 |
-| Top cells of its own | about 14,000 planned, 28,000 limit | 16,932 at synthesis (2,379 ties), 20,238 placed | 004 |
+| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +22.6 ps at sign-off | 007 |
+| Hold, tile | 8 ps uncertainty, at FF | +2.7 ps at sign-off | 007 |
+| Core clock, top | as above | setup -61.3 ps at sign-off, 9 endpoints | 008 |
+| Hold, top | as above | -56.6 ps at FF, 414 endpoints | 008 |
+| Insertion delay | at most 595 ps, tile flops included | 682.5 ps at SS, flat over both levels (tile alone 277 ps from its pin) | own check on 007 and 008 |
+| Skew | at most 100 ps across the hierarchy | 340.9 ps at SS, flat, the early bank clocks included (tile alone 54.8 ps); `ring_clk` 16.5 ps | own check on 007 and 008 |
+| Neighbours within 15 ps at FF | tiles, west end and east turn | the six tile-to-tile hops within 14.9 ps; the west end and east turn hops 24.2 to 61.0 ps | own check on 007 and 008 |
+| Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 150 ps ahead at SS | own check on 007 and 008 |
+| Tile cells | about 25,000 planned, 50,000 limit | 46,960 at synthesis, 49,945 routed | 007 |
+| Top cells of its own | about 14,000 planned, 28,000 limit | 26,452 routed | 008 |
 | `VERTEX_DEPTH` | 32 to 48 | 32 | 003 |
-| Tile utilization | 58% | 58.0% at floorplan, 57.7% placed | 003 |
-| Tile outline | 2:1 | 158.28 x 79.13 um | 003 |
-| Top outline | | 716.26 x 204.41 um | 004 |
-| Channels | at most 10 um, no cells | 5.1 to 6.8 um, empty | 004 |
-| Chain, ring and bank pins aligned | within one track | 1,992 partner pairs at 0 offset, 4,032 bank ports over their bank pairs | 004 |
-| SLVT share | at most 25% | tile 18.0%, top 0% | 003, 004 |
-| Routing layers | tile M1-M6, top M1-M7 | set in both flows; not routed yet | |
-| Static IR drop | 0.5% tile, 1.5% top | not run | |
+| Tile utilization | 58% | 58.0% at floorplan, 57.7% placed, 61.7% routed | 007 |
+| Tile outline | 2:1 | 158.28 x 79.13 um | 007 |
+| Top outline | | 716.26 x 204.41 um | 008 |
+| Channels | at most 10 um, no cells | 5.1 to 6.8 um, empty | own check on 008 |
+| Chain, ring and bank pins aligned | within one track | chain and ring pins at 0 offset, a few chain wires jog 0.15 um; bank-port wires up to 138 um off their pins | own check on 008 |
+| SLVT share | at most 25% | tile 17.0%, top 0% | own check, 007 and 008 |
+| Routing layers | tile M1-M6, top M1-M7 | routed within them | 007, 008 |
+| Static IR drop | 0.5% tile, 1.5% top | tile 0.33%; top not measured (its workload fails on the final netlist) | 007 |
+| Tile power | | 8.89 mW on the workload at TT | 007 |
 | Readout | at most 512 cycles a frame | 512 | bench workload |
 | Cluster issue | at most 48 cycles for 48 triangles | 47 | bench workload |
-| Bench | bit-exact against the model | 12 of 12 runs pass | sign-off function check |
-| Coverage | 90% lines and branches | 99.8% lines, 99.3% branches over the whole RTL | sign-off coverage check |
-| Mutants | 85% of 30, 70% of 20 in control | top 90% and 80%, tile 96.7% and 85% | sign-off mutants check |
+| Bench | bit-exact against the model | every run passes on the RTL and on the tile's netlists | sign-off bench and gatesim |
+| Coverage | 90% lines and branches | passes at both levels | sign-off coverage check |
+| Mutants | 85% of 30, 70% of 20 in control | tile passes | sign-off mutants check |
+| Scan shift | every chain | 4 tile chains of 1,843 and 1,844, 4 top chains of 15,557 to 15,565 and the ring chain of 312 shift as recorded | own check |
 
 ## Closed and open
 
@@ -46,19 +55,43 @@ Closed:
   at both levels and prints both throughput figures.
 - Constraints of both modes at both levels; the sign-off tool's early run passes at both
   levels on the placed databases.
-- Synthesis, floorplan, power grid, scan swap and stitch, and placement of both levels, with
-  their floorplan checks.
+- Both levels through synthesis, floorplan, power grid, scan, placement, clock tree, routing,
+  GDS and views, from `make`.
+- The tile's drc, lvs, routing, slack, clocks, ir, power, gatesim, coverage and mutants at
+  sign-off.
+- Coverage in CI.
 
-Open:
+Open (each stands in `signoff/pending` with its figure):
+- The top's clock-tree script hung a cluster SRAM on a gated leaf of the register tree, so
+  the top's final netlist fails equivalence and every bench run; the script is mended and the
+  top is not yet rebuilt with it.
+- The top's own skew (its flops spread over about 200 ps at SS), hold at FF and one readout
+  path at SS; the tile flops' insertion delay sits near the 595 ps limit.
+- The tile: 99 registers of the reciprocal that the sign-off command does not match to the RTL,
+  128 unread ID bits of the bank read ports, and 27 clock-gate test enables over the slew
+  limit.
+- The four-state simulation: both reset controllers' handshake flops stay unknown at gate level.
+- Flat timing, the clock tree across the hierarchy, pin alignment on the routed top and the IR
+  drop of both levels together: not yet run on a correct top.
 - Mutant survivors at the top, each still to get a better test: the chain master's credit
   corners, the ring bridge's in-flight count at a ring reset, the east turn's reset value, a
   `CLUSTER_CYCLES` span bit, the ingest's body write and a setup frame-end valid.
 - The tile is about 1.9 times its planned cell count, set by the setup and reciprocal
   multipliers.
-- Clock trees, routing, GDS, hand-off views, flat timing, IR drop and the full sign-off run.
 - Reset fan-out at the top crosses the die in one cycle; a local reset register near the east
   end would relieve it.
-- Scan chains are stitched but no shift simulation has been run.
+
+## RTL freeze
+
+The RTL is frozen as it stands since commit 2764a43, the last commit that changed `rtl/`. After freeze an RTL
+change needs a reason from a report, a review or a failing test. Two are already called for:
+narrowing the tile's bank read ports to the depth (the sign-off structure check's 128 unread
+inputs), and a known power-up state for the reset handshake (the four-state simulation).
+
+| Level | Die width | Die height | Die area |
+|---|---|---|---|
+| `mtr_tile` | 158.280 um | 79.128 um | 12,524 um2 |
+| `mtr_top` | 716.256 um | 204.408 um | 146,409 um2 |
 
 ## Layout of the repository
 
