@@ -45,15 +45,16 @@ Top
 ---
 
 The top of run 008 was built on the tile views of its clock-tree database. The sign-off run,
-against the routed tile's views, found:
+against the routed tile's views, ended ``SIGNOFF FAIL mtr_top: 16 passed`` with setup -61.3 ps
+and hold -56.6 ps, and found:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - lvs, placement, grid, corners, parasitics, bench, coverage, size, design, lock, sdc, constrained, exceptions
-     - pass
+   * - drc, lvs, placement, grid, corners, parasitics, bench, coverage, mutants, size, design, lock, sdc, constrained, exceptions, goals
+     - pass; drc took 50 minutes of the 66-minute run
    * - equiv
      - fail: 8 of 9,716 macro inputs differ from the synthesized netlist: the four ``scan_in`` of
        ``u_tile0`` (the top's scan segment comes ahead of tile 0) and the clock pins of the four
@@ -76,6 +77,11 @@ against the routed tile's views, found:
    * - macros
      - fail: the tile LEF differs from the one the top was built with (the clock-tree
        database's abstract, whose obstructions end 0.49 um lower)
+   * - levels
+     - fail: the tile has no passing run of its own on this GDS
+   * - record
+     - error: no row for the top in ``runs/signoff.csv`` yet; it needs a whole run with
+       ``--record``
    * - crossings, structure
      - fail: no ``[[crossing]]`` entries, and 32 constant ``vis_data`` bits; both are now listed in
        the configuration with their reasons, and pass when run alone on the same netlist
@@ -102,11 +108,11 @@ Checks of our own on these layouts
      - Input
      - Result
    * - scan shift
-     - routed tile netlist, the top's global-route netlist
+     - final netlists of both levels
      - pass: four tile chains (1,843 and 1,844), four top chains of 15,557 to 15,565 and the
        ring chain of 312 shift by their recorded lengths
    * - four-state
-     - the same netlists
+     - routed tile netlist, the top's global-route netlist
      - fail: ``clu_ready`` unknown 400 cycles after ``rst_n`` rose; no beat taken
    * - clock tree, SS
      - sign-off netlists and SPEF of both levels
@@ -120,6 +126,11 @@ Checks of our own on these layouts
      - routed top
      - chain and ring pins at 0 offset; chain wires jog 0.15 um in each channel once or twice;
        bank-port wires up to 138 um off their pins (fail)
+   * - flat timing, SS, func
+     - as the clock tree
+     - setup -61.3 ps (readout column data) and hold -45.0 ps (east turn) over the design; every
+       tile-to-tile hop and every bank input and output passes (least hold 49.8 ps on bank read
+       data); the hop from tile 3 into the east turn misses hold by 45.0 ps
    * - channels, utilization, SLVT
      - routed databases
      - pass: 5.1 to 6.8 um and empty; 57.72% placed and 61.67% routed; tile 17.0%, top 0%

@@ -86,16 +86,16 @@ are the placed standard cells without taps or fillers.
      - 0
      - +2.7 (sign-off)
      - 0
-     - 0
+     - 0, deck clean
      - 49,945 cells, 61.7% of the core
      - 007_tile_route.rst, 009_first_signoff.rst
    * - 008
      - top
      - GDS and views
      - -61.3 (sign-off)
-     - see record
+     - -173.6
      - -56.6 (sign-off)
      - 0
-     - see record
+     - 11 router markers, deck clean
      - 26,452 cells and 44 macros
      - 008_top_route.rst, 009_first_signoff.rst

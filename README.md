@@ -24,6 +24,7 @@ was built on the tile's clock-tree views and an older clock-tree script).
 | Hold, tile | 8 ps uncertainty, at FF | +2.7 ps at sign-off | 007 |
 | Core clock, top | as above | setup -61.3 ps at sign-off, 9 endpoints | 008 |
 | Hold, top | as above | -56.6 ps at FF, 414 endpoints | 008 |
+| Neighbour and bank timing, flat | closes at SS and FF | at SS every tile-to-tile hop and every bank port closes (least hold 49.8 ps); the hop from tile 3 into the east turn misses hold by 45.0 ps | own check on 007 and 008 |
 | Insertion delay | at most 595 ps, tile flops included | 682.5 ps at SS, flat over both levels (tile alone 277 ps from its pin) | own check on 007 and 008 |
 | Skew | at most 100 ps across the hierarchy | 340.9 ps at SS, flat, the early bank clocks included (tile alone 54.8 ps); `ring_clk` 16.5 ps | own check on 007 and 008 |
 | Neighbours within 15 ps at FF | tiles, west end and east turn | the six tile-to-tile hops within 14.9 ps; the west end and east turn hops 24.2 to 61.0 ps | own check on 007 and 008 |
@@ -38,6 +39,7 @@ was built on the tile's clock-tree views and an older clock-tree script).
 | Chain, ring and bank pins aligned | within one track | chain and ring pins at 0 offset, a few chain wires jog 0.15 um; bank-port wires up to 138 um off their pins | own check on 008 |
 | SLVT share | at most 25% | tile 17.0%, top 0% | own check, 007 and 008 |
 | Routing layers | tile M1-M6, top M1-M7 | routed within them | 007, 008 |
+| DRC and LVS | the kit's deck | pass at both levels; the top's router left 11 violations that its own checker reports | 007, 008 |
 | Static IR drop | 0.5% tile, 1.5% top | tile 0.33%; top not measured (its workload fails on the final netlist) | 007 |
 | Tile power | | 8.89 mW on the workload at TT | 007 |
 | Readout | at most 512 cycles a frame | 512 | bench workload |
@@ -45,7 +47,7 @@ was built on the tile's clock-tree views and an older clock-tree script).
 | Bench | bit-exact against the model | every run passes on the RTL and on the tile's netlists | sign-off bench and gatesim |
 | Coverage | 90% lines and branches | passes at both levels | sign-off coverage check |
 | Mutants | 85% of 30, 70% of 20 in control | tile passes | sign-off mutants check |
-| Scan shift | every chain | 4 tile chains of 1,843 and 1,844, 4 top chains of 15,557 to 15,565 and the ring chain of 312 shift as recorded | own check |
+| Scan shift | every chain | 4 tile chains of 1,843 and 1,844, 4 top chains of 15,557 to 15,565 and the ring chain of 312 shift as recorded on the final netlists | own check on 007 and 008 |
 
 ## Closed and open
 
