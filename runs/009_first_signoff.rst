@@ -131,6 +131,11 @@ Checks of our own on these layouts
      - setup -61.3 ps (readout column data) and hold -45.0 ps (east turn) over the design; every
        tile-to-tile hop and every bank input and output passes (least hold 49.8 ps on bank read
        data); the hop from tile 3 into the east turn misses hold by 45.0 ps
+   * - flat timing, FF, func
+     - as the clock tree
+     - hold -56.6 ps over the design, as sign-off reads the top alone; tile-to-tile hops and all
+       bank ports close; the hops into the east turn (-46.1 ps) and into the west end (-29.9 ps)
+       miss hold. The shift-mode sessions had not finished when this record was written
    * - channels, utilization, SLVT
      - routed databases
      - pass: 5.1 to 6.8 um and empty; 57.72% placed and 61.67% routed; tile 17.0%, top 0%

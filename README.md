@@ -24,7 +24,7 @@ was built on the tile's clock-tree views and an older clock-tree script).
 | Hold, tile | 8 ps uncertainty, at FF | +2.7 ps at sign-off | 007 |
 | Core clock, top | as above | setup -61.3 ps at sign-off, 9 endpoints | 008 |
 | Hold, top | as above | -56.6 ps at FF, 414 endpoints | 008 |
-| Neighbour and bank timing, flat | closes at SS and FF | at SS every tile-to-tile hop and every bank port closes (least hold 49.8 ps); the hop from tile 3 into the east turn misses hold by 45.0 ps | own check on 007 and 008 |
+| Neighbour and bank timing, flat | closes at SS and FF | every tile-to-tile hop and every bank port closes at SS and FF in func mode (least hold 49.8 ps at SS); the hops from tile 3 into the east turn and from tile 7 into the west end miss hold at FF by 46.1 and 29.9 ps | own check on 007 and 008 |
 | Insertion delay | at most 595 ps, tile flops included | 682.5 ps at SS, flat over both levels (tile alone 277 ps from its pin) | own check on 007 and 008 |
 | Skew | at most 100 ps across the hierarchy | 340.9 ps at SS, flat, the early bank clocks included (tile alone 54.8 ps); `ring_clk` 16.5 ps | own check on 007 and 008 |
 | Neighbours within 15 ps at FF | tiles, west end and east turn | the six tile-to-tile hops within 14.9 ps; the west end and east turn hops 24.2 to 61.0 ps | own check on 007 and 008 |
