@@ -406,9 +406,10 @@ package.
      - write data, 56 bits a bank (``{depth, id}``)
    * - ``bank_rdata``
      - in
-     - 224
+     - 96
      - south
-     - read data, 56 bits a bank
+     - read depth, the 24-bit depth field (bits 55 to 32) of each bank's word; the triangle ID
+       goes to the top's readout only
    * - ``bank_done``
      - out
      - 1

@@ -68,6 +68,15 @@ into its own domain, and every register is reset synchronously after that, becau
 flops have no asynchronous reset. Both clocks must run while either reset is asserted, and
 each reset must stay asserted for at least three cycles of its own clock.
 
+At power-up both resets must be held low together for at least 200 ns (20 cycles of
+``ring_clk``). The reset handshake registers below have no reset of their own, since they make
+the reset: a reset pin that has been low for 64 cycles of ``clk`` (core reset) or 8 cycles of
+``ring_clk`` (ring reset) in a row raises its request whatever state these registers are in,
+which gives them a known state at power-up. Both counts exceed the round trip of the other
+domain's acknowledgement, so a forced request never meets the acknowledgement of an earlier
+one. After such a long reset, the core leaves reset eight cycles, and the ring side two cycles,
+after the synchronized pin rises (the shortest stay in reset, counted again).
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 

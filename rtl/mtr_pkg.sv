@@ -33,6 +33,7 @@ package mtr_pkg;
   localparam int BANKS = 4;                    // banks a tile, one per pixel parity
   localparam int BANK_ADDR_BITS = 6;
   localparam int PIXEL_BITS = 56;              // 24-bit depth above a 32-bit triangle ID
+  localparam int DEPTH_BITS = 24;              // the depth field, all that a tile reads back
   localparam int BANK_WIDTH = 64;              // macro word; the top 8 bits are written as zero
   localparam logic [23:0] FAR_DEPTH = 24'hFF_FFFF;
 

@@ -122,28 +122,40 @@ module mtr_reciprocal
     assign normalized[step + 1] = sh[4 - step] ? normalized[step] << SPAN : normalized[step];
   end
 
+  // TABLE READ
+  // The tables are read in this stage, ahead of the register. Synthesis moved the read there
+  // when it was written behind the register, and sign-off could then not match the registers
+  // to the RTL.
+  logic [5:0] t;
+
+  assign t = normalized[5][30:25];
+
   logic [20:0] magnitude_1;
-  logic [19:0] mantissa_1;                 // m[19:0] for m = a << sh
+  logic [13:0] mantissa_1;                 // m[13:0] for m = a << sh
   logic [4:0]  leading_1;
+  logic [16:0] r0_1;
+  logic [18:0] r0_triple_1;
+  logic [16:0] high_product_1;
 
   always_ff @(posedge stage_clk[0]) begin
     magnitude_1 <= a;
-    mantissa_1 <= normalized[5][30:11];
+    mantissa_1 <= normalized[5][24:11];
     leading_1 <= 5'd20 - sh;
+    r0_1 <= SEED[17 * t +: 17];
+    r0_triple_1 <= TRIPLE[19 * t +: 19];
+    high_product_1 <= HIGH_PRODUCT[17 * t +: 17];
   end
 
   // SEED AND PRODUCT
   // m r0 modulo 2^31, one row for each two bits of m[13:0] and the table row for m[20:14].
   // d = p - 2^17 lies within -1017 to 1014, so it is bits 30:20 of m r0 as a signed number.
-  logic [5:0]       t;
   logic [16:0]      r0;
   logic [18:0]      r0_triple;
   logic [7:0][30:0] product_rows;
   logic [30:0]      product;
 
-  assign t = mantissa_1[19:14];
-  assign r0 = SEED[17 * t +: 17];
-  assign r0_triple = TRIPLE[19 * t +: 19];
+  assign r0 = r0_1;
+  assign r0_triple = r0_triple_1;
 
   for (genvar k = 0; k < 7; k++) begin : low_digit
     logic [1:0]  bits;
@@ -157,7 +169,7 @@ module mtr_reciprocal
     assign product_rows[k] = 31'(multiple) << (2 * k);
   end
 
-  assign product_rows[7] = {HIGH_PRODUCT[17 * t +: 17], 14'b0};
+  assign product_rows[7] = {high_product_1, 14'b0};
 
   logic [10*44-1:0] product_padded;
   logic [87:0]      mantissa_pair;

@@ -21,7 +21,7 @@ module mtr_resolver
   output logic [BANKS*BANK_ADDR_BITS-1:0]  bank_waddr,
   output logic [BANKS-1:0]                 bank_wen,
   output logic [BANKS*PIXEL_BITS-1:0]      bank_wdata,
-  input  logic [BANKS*PIXEL_BITS-1:0]      bank_rdata,
+  input  logic [BANKS*DEPTH_BITS-1:0]      bank_rdata,
   output logic                             bank_done,
   input  logic                             bank_grant
 );
@@ -180,7 +180,7 @@ module mtr_resolver
     );
 
     always_ff @(posedge read_data_clk) begin
-      bank_depth <= bank_rdata[PIXEL_BITS*b+32 +: 24];
+      bank_depth <= bank_rdata[DEPTH_BITS*b +: DEPTH_BITS];
     end
 
     always_comb begin

@@ -54,8 +54,11 @@ module mtr_ring_master
   // RESETS
   // The core stays in reset for at least eight cycles, so that every registered copy of
   // core_reset in the top and the tiles overlaps the others.
+  // The request is forced after 64 core cycles with the pin low: the acknowledgement's round
+  // trip is three ring cycles and three core cycles, 33 ns.
   mtr_reset_ctrl #(
-    .MIN_CYCLES (8)
+    .MIN_CYCLES      (8),
+    .POWER_ON_CYCLES (64)
   ) u_core_reset (
     .clk           (clk),
     .reset_pin_n   (rst_n),
@@ -67,8 +70,11 @@ module mtr_ring_master
 
   // The ring side stays in reset for at least two cycles, so that its pointers are zero one ring
   // cycle before ring_request falls and the core side sees them first.
+  // Forced after 8 ring cycles with the pin low: the acknowledgement's round trip is two ring
+  // cycles and three core cycles.
   mtr_reset_ctrl #(
-    .MIN_CYCLES (2)
+    .MIN_CYCLES      (2),
+    .POWER_ON_CYCLES (8)
   ) u_ring_reset (
     .clk           (ring_clk),
     .reset_pin_n   (ring_rst_n),

@@ -32,7 +32,7 @@ module mtr_tile
   output logic [BANKS*BANK_ADDR_BITS-1:0]  bank_waddr,
   output logic [BANKS-1:0]                 bank_wen,
   output logic [BANKS*PIXEL_BITS-1:0]      bank_wdata,
-  input  logic [BANKS*PIXEL_BITS-1:0]      bank_rdata,
+  input  logic [BANKS*DEPTH_BITS-1:0]      bank_rdata,
   output logic                             bank_done,
   input  logic                             bank_grant,
 

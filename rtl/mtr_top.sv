@@ -85,6 +85,7 @@ module mtr_top
   logic [TILES-1:0][BANKS-1:0]      bank_write_enable;
   logic [TILES-1:0][QUAD_BITS-1:0]  bank_write_data;
   logic [TILES-1:0][QUAD_BITS-1:0]  bank_read_data;
+  logic [TILES-1:0][BANKS*DEPTH_BITS-1:0] bank_read_depth;   // the part of each word that a tile reads
   logic [TILES-1:0]                 bank_done;
   logic [TILES-1:0]                 bank_grant;
   logic [TILES-1:0]                 readout_owns;
@@ -239,6 +240,15 @@ module mtr_top
     .readout_write_enable  (readout_write_enable)
   );
 
+  // Each tile reads back only the depth field of its four banks' words; the readout takes the
+  // whole words.
+  for (genvar t = 0; t < TILES; t++) begin : g_read_depth
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign bank_read_depth[t][DEPTH_BITS*b +: DEPTH_BITS] =
+        bank_read_data[t][PIXEL_BITS*b + PIXEL_BITS - DEPTH_BITS +: DEPTH_BITS];
+    end
+  end
+
   mtr_readout u_readout (
     .clk              (clk),
     .reset            (unit_reset),
@@ -293,7 +303,7 @@ module mtr_top
     .bank_waddr             (bank_write_address[0]),
     .bank_wen               (bank_write_enable[0]),
     .bank_wdata             (bank_write_data[0]),
-    .bank_rdata             (bank_read_data[0]),
+    .bank_rdata             (bank_read_depth[0]),
     .bank_done              (bank_done[0]),
     .bank_grant             (bank_grant[0]),
     .scan_en                (scan_en),
@@ -330,7 +340,7 @@ module mtr_top
     .bank_waddr             (bank_write_address[1]),
     .bank_wen               (bank_write_enable[1]),
     .bank_wdata             (bank_write_data[1]),
-    .bank_rdata             (bank_read_data[1]),
+    .bank_rdata             (bank_read_depth[1]),
     .bank_done              (bank_done[1]),
     .bank_grant             (bank_grant[1]),
     .scan_en                (scan_en),
@@ -367,7 +377,7 @@ module mtr_top
     .bank_waddr             (bank_write_address[2]),
     .bank_wen               (bank_write_enable[2]),
     .bank_wdata             (bank_write_data[2]),
-    .bank_rdata             (bank_read_data[2]),
+    .bank_rdata             (bank_read_depth[2]),
     .bank_done              (bank_done[2]),
     .bank_grant             (bank_grant[2]),
     .scan_en                (scan_en),
@@ -404,7 +414,7 @@ module mtr_top
     .bank_waddr             (bank_write_address[3]),
     .bank_wen               (bank_write_enable[3]),
     .bank_wdata             (bank_write_data[3]),
-    .bank_rdata             (bank_read_data[3]),
+    .bank_rdata             (bank_read_depth[3]),
     .bank_done              (bank_done[3]),
     .bank_grant             (bank_grant[3]),
     .scan_en                (scan_en),
@@ -441,7 +451,7 @@ module mtr_top
     .bank_waddr             (bank_write_address[4]),
     .bank_wen               (bank_write_enable[4]),
     .bank_wdata             (bank_write_data[4]),
-    .bank_rdata             (bank_read_data[4]),
+    .bank_rdata             (bank_read_depth[4]),
     .bank_done              (bank_done[4]),
     .bank_grant             (bank_grant[4]),
     .scan_en                (scan_en),
@@ -478,7 +488,7 @@ module mtr_top
     .bank_waddr             (bank_write_address[5]),
     .bank_wen               (bank_write_enable[5]),
     .bank_wdata             (bank_write_data[5]),
-    .bank_rdata             (bank_read_data[5]),
+    .bank_rdata             (bank_read_depth[5]),
     .bank_done              (bank_done[5]),
     .bank_grant             (bank_grant[5]),
     .scan_en                (scan_en),
@@ -515,7 +525,7 @@ module mtr_top
     .bank_waddr             (bank_write_address[6]),
     .bank_wen               (bank_write_enable[6]),
     .bank_wdata             (bank_write_data[6]),
-    .bank_rdata             (bank_read_data[6]),
+    .bank_rdata             (bank_read_depth[6]),
     .bank_done              (bank_done[6]),
     .bank_grant             (bank_grant[6]),
     .scan_en                (scan_en),
@@ -552,7 +562,7 @@ module mtr_top
     .bank_waddr             (bank_write_address[7]),
     .bank_wen               (bank_write_enable[7]),
     .bank_wdata             (bank_write_data[7]),
-    .bank_rdata             (bank_read_data[7]),
+    .bank_rdata             (bank_read_depth[7]),
     .bank_done              (bank_done[7]),
     .bank_grant             (bank_grant[7]),
     .scan_en                (scan_en),

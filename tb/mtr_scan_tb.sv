@@ -66,7 +66,7 @@ module mtr_scan_tb;
     .bank_waddr(),
     .bank_wen(),
     .bank_wdata(),
-    .bank_rdata(224'd0),
+    .bank_rdata(96'd0),
     .bank_done(),
     .bank_grant(1'b0),
     .clk(clk),

@@ -148,8 +148,8 @@ for {set bank 0} {$bank < 4} {incr bank} {
   set xs {}
   foreach pin [dict get $sides south] {
     lassign $pin name x
-    if {[regexp {^bank_(r|w)(addr|data)\[(\d+)\]$} $name -> - bus bit]} {
-      set width [expr {$bus eq "addr" ? 6 : 56}]
+    if {[regexp {^bank_(r|w)(addr|data)\[(\d+)\]$} $name -> rw bus bit]} {
+      set width [dict get {raddr 6 waddr 6 wdata 56 rdata 24} "$rw$bus"]
       if {$bit / $width == $bank} {
         lappend xs $x
       }
@@ -157,8 +157,8 @@ for {set bank 0} {$bank < 4} {incr bank} {
       lappend xs $x
     }
   }
-  if {[llength $xs] != 126} {
-    lappend faults "bank $bank has [llength $xs] of 126 pins"
+  if {[llength $xs] != 94} {
+    lappend faults "bank $bank has [llength $xs] of 94 pins"
     continue
   }
   set left [tcl::mathfunc::min {*}$xs]

@@ -273,7 +273,7 @@ dict for {key bank} $banks {
     if {![regexp {^bank_(raddr|waddr|ren|wen|wdata|rdata)(?:\[(\d+)\])?$} $name -> bus bit]} {
       continue
     }
-    set width [dict get {raddr 6 waddr 6 ren 1 wen 1 wdata 56 rdata 56} $bus]
+    set width [dict get {raddr 6 waddr 6 ren 1 wen 1 wdata 56 rdata 24} $bus]
     if {$bit eq ""} {
       set bit 0
     }

@@ -225,7 +225,7 @@ proc place_south_group {pins center} {
 
 for {set bank 0} {$bank < 4} {incr bank} {
   set pins {}
-  foreach {bus width} {bank_raddr 6 bank_ren 1 bank_waddr 6 bank_wen 1 bank_wdata 56 bank_rdata 56} {
+  foreach {bus width} {bank_raddr 6 bank_ren 1 bank_waddr 6 bank_wen 1 bank_wdata 56 bank_rdata 24} {
     for {set bit 0} {$bit < $width} {incr bit} {
       lappend pins "$bus\[[expr {$bank * $width + $bit}]\]"
     }
