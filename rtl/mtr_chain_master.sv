@@ -42,11 +42,15 @@ module mtr_chain_master
   logic [TILES-1:0]         bins_held;
   logic [TILES-1:0]         retire;
   logic [TILES-1:0]         frame_retire;
-  logic [1:0]               slots_free [TILES];
-  logic [FREE_BITS-1:0]     vertex_free [TILES];
-  logic [1:0]               frame_free [TILES];
-  logic [5:0]               sent_first [TILES];   // vertex count of the oldest cluster out
-  logic [5:0]               sent_second [TILES];
+
+  // Packed, so that synthesis keeps the credits as flops. Unpacked, they become a memory that
+  // synthesis widens to four tiles a word, whose names then clash with the RTL's.
+  logic [TILES-1:0][1:0]           slots_free;
+  logic [TILES-1:0][FREE_BITS-1:0] vertex_free;
+  logic [TILES-1:0][1:0]           frame_free;
+  logic [TILES-1:0][5:0]           sent_first;   // vertex count of the oldest cluster out
+  logic [TILES-1:0][5:0]           sent_second;
+
   logic [TILES-1:0]         fits_any;
   logic [TILES-1:0]         fits_header;
   logic [TILES-1:0]         frame_slot;

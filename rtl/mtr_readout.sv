@@ -56,15 +56,18 @@ module mtr_readout
   // Stages 0 to 3 carry a read west from column 3 to column 0. Stage 3 + c reads column c,
   // whose data is registered while the read sits in stage 4 + c, so every bin sees the same
   // latency. Stage 8 pairs the read with its data at the east end.
-  logic [READ_STAGES-1:0] read_valid;
-  logic [INDEX_BITS-1:0]  read_index [READ_STAGES];
+  // The index pipelines here and below are packed, so that synthesis keeps them as flops.
+  // Unpacked, they become memories that synthesis widens, with word names that clash with
+  // the RTL's.
+  logic [READ_STAGES-1:0]                 read_valid;
+  logic [READ_STAGES-1:0][INDEX_BITS-1:0] read_index;
 
   // CLEAR COMMANDS
   // Stage c writes column c. Clears enter at column 3 and travel west.
-  logic [COLUMNS-1:0]    clear_valid;
-  logic [COLUMNS-1:0]    clear_all;              // clear after reset, every bin
-  logic [COLUMNS-1:0]    clear_last;             // last quad of its bin
-  logic [INDEX_BITS-1:0] clear_index [COLUMNS];
+  logic [COLUMNS-1:0]                 clear_valid;
+  logic [COLUMNS-1:0]                 clear_all;    // clear after reset, every bin
+  logic [COLUMNS-1:0]                 clear_last;   // last quad of its bin
+  logic [COLUMNS-1:0][INDEX_BITS-1:0] clear_index;
 
   // OUTPUT BUFFER
   logic                            skid_ready;
