@@ -120,5 +120,7 @@ Scan
 
 Every flop is swapped to the scan flop of its drive after the floorplan and stitched by
 location after global placement: four chains in each tile, and at the top four core chains
-that run through the top's own flops and then through tiles 0 to 7, and one ``ring_clk`` chain.
+that run through tiles 0 to 7 and then through the top's own flops, and one ``ring_clk``
+chain. The top's segment comes last, so that every tile's ``scan_in`` keeps its RTL
+connection.
 No chain ends on a synchronizer, and every clock gate has its test enable on ``scan_en``.

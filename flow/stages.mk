@@ -24,7 +24,8 @@ $(2)/6_final.odb: $(2)/5_2_route.odb flow/common/final.tcl
 	$(3) MTR_LEVEL=$(1) MTR_CORNERS="slow fast" $(4) flow/common/final.tcl > $(2)/logs/6_final.log 2>&1 \
 	  || (tail -20 $(2)/logs/6_final.log; exit 1)
 
-$(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef: $(2)/6_final.odb
+# The empty recipe makes make read their new dates once the odb is rebuilt.
+$(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef: $(2)/6_final.odb ;
 
 # GDS
 # KLayout streams the DEF with the cells' and macros' GDS, through a technology file
@@ -50,7 +51,7 @@ $(2)/mtr_$(1)_slow.lib: $(2)/6_final.odb flow/common/views.tcl constraints/mtr_$
 	$(3) MTR_LEVEL=$(1) MTR_CORNERS=slow $(4) flow/common/views.tcl > $(2)/logs/7_views_slow.log 2>&1 \
 	  || (tail -20 $(2)/logs/7_views_slow.log; exit 1)
 
-$(2)/mtr_$(1).lef: $(2)/mtr_$(1)_slow.lib
+$(2)/mtr_$(1).lef: $(2)/mtr_$(1)_slow.lib ;
 
 $(2)/mtr_$(1)_fast.lib: $(2)/6_final.odb flow/common/views.tcl constraints/mtr_$(1).sdc
 	$(3) MTR_LEVEL=$(1) MTR_CORNERS=fast $(4) flow/common/views.tcl > $(2)/logs/7_views_fast.log 2>&1 \

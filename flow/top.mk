@@ -33,7 +33,7 @@ $(TOP_BUILD)/tile/mtr_tile.lef: $(TOP_TILE_DB) flow/top/tile_abstract.tcl constr
 	  $(TOP_OPENROAD) flow/top/tile_abstract.tcl > $(TOP_BUILD)/logs/0_tile_views.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/logs/0_tile_views.log; exit 1)
 
-$(TOP_BUILD)/tile/mtr_tile_slow.lib: $(TOP_BUILD)/tile/mtr_tile.lef
+$(TOP_BUILD)/tile/mtr_tile_slow.lib: $(TOP_BUILD)/tile/mtr_tile.lef ;
 
 # SYNTHESIS
 top-synth: $(TOP_BUILD)/1_synth.v

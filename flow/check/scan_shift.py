@@ -341,7 +341,7 @@ def read_record(path):
 
 def expected_chains(tile_record, top_record):
     """Length and output polarity of every chain at both levels, from the records alone. A
-    core chain of the top is its own segment followed by the same chain of the eight tiles."""
+    core chain of the top is the same chain of the eight tiles followed by its own segment."""
     expected = {"tile": {}, "top": {}}
     for chain, entries in tile_record.items():
         expected["tile"][chain] = (len(entries), segment_polarity(entries))
@@ -399,17 +399,17 @@ def check_top(modules, cell_outputs, record, tile_record):
             result(item, False, "chain missing from the record")
             continue
         order, end, polarity, fault = walk(level, fed, ("port", f"scan_in[{chain}]"), len(sinks))
-        fault = fault or compare(order, entries)
-        if not fault and polarity != segment_polarity(entries):
-            fault = f"top segment output inverted {polarity}, {segment_polarity(entries)} expected from the record"
-        length = len(entries)
-        segments = [f"top {length}"]
+        length = 0
+        segments = []
 
-        # Core chains go on through the tiles in order, chain c to chain c, with plain links.
+        # Core chains run through the tiles in order, chain c to chain c, with plain links,
+        # and then through the top's own segment.
         if chain < 4 and not fault:
             tile_entries = tile_record.get(chain)
             if not tile_entries:
                 fault = "tile chain missing from the tile record"
+            elif order:
+                fault = f"{len(order)} flops ahead of u_tile0 scan_in[{chain}]"
             for tile in tiles:
                 if fault:
                     break
@@ -419,8 +419,21 @@ def check_top(modules, cell_outputs, record, tile_record):
                 polarity ^= segment_polarity(tile_entries)
                 length += len(tile_entries)
                 segments.append(f"{tile} {len(tile_entries)}")
-                _, end, link_polarity, fault = walk(level, fed, ("pin", tile, f"scan_out[{chain}]"), 0)
+                order, end, link_polarity, fault = walk(level, fed, ("pin", tile, f"scan_out[{chain}]"),
+                                                        len(sinks))
+                if not fault and tile != tiles[-1] and order:
+                    fault = f"{len(order)} flops between {tile} and the next tile"
+                if not fault and tile == tiles[-1] and link_polarity != segment_polarity(entries):
+                    fault = (f"top segment output inverted {link_polarity}, "
+                             f"{segment_polarity(entries)} expected from the record")
                 polarity ^= link_polarity
+        elif not fault and polarity != segment_polarity(entries):
+            fault = f"top segment output inverted {polarity}, {segment_polarity(entries)} expected from the record"
+
+        # The last walk holds the top's segment.
+        fault = fault or compare(order, entries)
+        length += len(entries)
+        segments.append(f"top {len(entries)}")
         if not fault and end != ("port", f"scan_out[{chain}]"):
             fault = f"ends on {end}"
         result(item, not fault, fault or f"{' + '.join(segments)} = {length} flops, scan_out inverted {polarity}")

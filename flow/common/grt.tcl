@@ -2,16 +2,29 @@ source flow/common/load.tcl
 load_stage 4_cts.odb
 
 # GLOBAL ROUTE
-# The platform's 25% capacity reduction on every routing layer.
-set layers [expr {$level eq "top" ? "M2-M7" : "M2-M6"}]
-set_global_routing_layer_adjustment $layers 0.25
+# The platform's 25% capacity reduction on every routing layer of the top. The tile's
+# first detailed route spent three of its three and a half hours on Metal2 end-of-line
+# and spacing markers (5,748 of its 20,863 first-pass markers were M2 end-of-line
+# keep-outs), so its global route keeps more of M2 and M3 free and moves wires up.
+if {$level eq "top"} {
+  set_global_routing_layer_adjustment M2-M7 0.25
+} else {
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.4
+  set_global_routing_layer_adjustment M4-M6 0.25
+}
 pin_access
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 write_db $build/5_1_grt_initial.odb
 
 # REPAIR ON GLOBAL ROUTES
+# scan_en is freed of its case analysis, as at placement, so that its tree is repaired
+# too. Routed slews read up to 15% above the global-route estimate (27 clock-gate test
+# enables of the tile at 0.366 ns against 0.32 ns), hence the margins.
 estimate_parasitics -global_routing
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt

@@ -6,16 +6,36 @@ tile_parasitics
 set_dont_use $dont_use_cells
 
 # CLOCK TREE
-# One LVT buffer tree from the clk port to the 7,373 flops and 83 clock gates. Clock
-# nets are estimated on M5 (set by tile_parasitics), where the tree is routed.
-# Without sink clustering the flops' arrivals at SS spread over 50 ps rather than 71.
+# One buffer tree from the clk port to the flops and clock gates. Clock nets are
+# estimated on M5 (set by tile_parasitics), where the tree is routed. Without sink
+# clustering the flops' arrivals at SS spread over 50 ps rather than 71. The buffers
+# are SLVT: with LVT the flops sat 279 to 329 ps behind the clk pin, which leaves the
+# top too little of the 595 ps insertion delay that the whole hierarchy is allowed.
 set clock_buffers {}
 foreach drive {4 8 12} {
-  lappend clock_buffers BUFx${drive}_ASAP7_75t_$primary_vt
+  lappend clock_buffers BUFx${drive}_ASAP7_75t_SL
 }
 repair_clock_inverters
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_vt -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers \
   -repair_clock_nets
+
+# The double-spacing rule stays on the tree from the clk port. The short trees behind
+# clock gates lose it: in the vertex store those nets were where the last routing
+# markers stood.
+set ndr_kept 0
+set ndr_dropped 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  if {[regexp {^clknet_\d+_(\d+__leaf_)?clk$} [$net getName]]} {
+    incr ndr_kept
+  } else {
+    $net setNonDefaultRule NULL
+    incr ndr_dropped
+  }
+}
+puts "clock nets with double spacing: $ndr_kept kept, $ndr_dropped behind clock gates cleared"
 estimate_parasitics -placement
 detailed_placement
 

@@ -23,7 +23,10 @@ insert_buffer -net [get_nets [$scan_en_net getName]] -buffer_cell BUFx4_ASAP7_75
   -buffer_name scan_en_buffer
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.70
+# At a target density of 0.70 the vertex store's 32 entries packed into a hot spot, where
+# the last routing markers took two hours to clear. A lower target with routability
+# inflation spreads them; the die stays at its 58% utilization.
+global_placement -timing_driven -routability_driven -density 0.65
 write_db $build/3_1_global_place.odb
 
 # SCAN STITCH

@@ -8,12 +8,12 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # CLOCK PLAN
-# The tiles' flops are clocked through their own trees, about 300 ps at SS behind the
-# tile's clk pin, so the top builds two trees from the clk port: one to the eight tile
-# pins, and one to its own flops and clock gates that starts behind a delay line of
-# about the tile's insertion delay. The 64 bank clock pins hang on the tile tree and
-# the four cluster SRAMs on the register tree. Left to the tree builder, the tiles and
-# memories share a macro tree, which put the top's flops between 467 and 1,108 ps.
+# The tiles' flops are clocked through their own trees, 208 to 277 ps at SS behind the
+# tile's clk pin, so the top builds two hand placed trees from the clk port. One
+# reaches the eight tile pins and, through delay cells, the banks. The other reaches
+# six taps along the band, under which the tree builder builds the top's own trees.
+# Left to the tree builder, the tiles and memories share a macro tree, which put the
+# top's flops between 467 and 1,108 ps.
 set clock_port_net [[$block findBTerm clk] getNet]
 set tile_pins {}
 set memory_pins {}
@@ -32,23 +32,11 @@ foreach inst [$block getInsts] {
 }
 puts "clock pins off the tree: [llength $tile_pins] tiles, [llength $memory_pins] memories"
 
-# REGISTER TREES
-set clock_buffers {}
-foreach drive {4 8 12} {
-  lappend clock_buffers BUFx${drive}_ASAP7_75t_$primary_vt
-}
-set root_buffer [$db findMaster BUFx12_ASAP7_75t_$primary_vt]
-repair_clock_inverters
-clock_tree_synthesis -root_buf [$root_buffer getName] -buf_list $clock_buffers -repair_clock_nets \
-  -sink_clustering_enable
-
 # TILE TREE
 # The eight tile pins face the band, a column's two pins one above the other. A hand
 # placed tree reaches them with equal wire: a root in the band over the clk pin, which
 # stands in the channel between columns 1 and 2, one buffer for each half, and one for
-# each column that drives both of its pins. The tree builder stopped with CTS-0065
-# when called a second time in one session.
-set core_roots [$clock_port_net getITerms]
+# each column that drives both of its pins.
 set columns {}
 foreach iterm $tile_pins {
   regexp {u_tile(\d)} [[$iterm getInst] getName] -> index
@@ -57,12 +45,13 @@ foreach iterm $tile_pins {
   dict lappend columns $column [list $x $y $iterm]
 }
 set column_x {}
-set band_y 0
 foreach column {0 1 2 3} {
   set pins [dict get $columns $column]
   lappend column_x [expr {([lindex $pins 0 0] + [lindex $pins 1 0]) / 2}]
+  set band_bottom [expr {min([lindex $pins 0 1], [lindex $pins 1 1])}]
   set band_y [expr {([lindex $pins 0 1] + [lindex $pins 1 1]) / 2}]
 }
+
 # Verilator refuses a net that has the name of an instance, so each output net adds "_net".
 proc clock_buffer {name master x y input} {
   set buffer [odb::dbInst_create $::block $master $name]
@@ -74,16 +63,64 @@ proc clock_buffer {name master x y input} {
   $buffer setPlacementStatus PLACED
   return $net
 }
-set root_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2}]
-set root_net [clock_buffer tile_clock_root $root_buffer $root_x $band_y $clock_port_net]
 
-# halves and columns
+# The top's own sinks, the cluster SRAMs among them, leave the port's net for a tap
+# at the nearest column, or at the west or east end beyond the tile rows.
+set tile_west 1e12
+set tile_east 0
+foreach iterm $tile_pins {
+  set box [[$iterm getInst] getBBox]
+  set tile_west [expr {min($tile_west, [$box xMin])}]
+  set tile_east [expr {max($tile_east, [$box xMax])}]
+}
+set anchors [list west $tile_west 0 [lindex $column_x 0] 1 [lindex $column_x 1] 2 [lindex $column_x 2] \
+  3 [lindex $column_x 3] east $tile_east]
+set sram_pins {}
+foreach iterm $memory_pins {
+  if {[[[$iterm getInst] getMaster] getName] eq "fakeram_256x128"} {
+    lappend sram_pins $iterm
+  }
+}
+set core_sinks {}
+set gate_sinks {}
+foreach iterm [concat [$clock_port_net getITerms] $sram_pins] {
+  lassign [$iterm getAvgXY] found x y
+  set distance 1e12
+  dict for {tap anchor_x} $anchors {
+    set d [expr {abs($anchor_x - $x)}]
+    if {$d < $distance} {
+      set distance $d
+      set nearest $tap
+    }
+  }
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    dict lappend gate_sinks $nearest $iterm
+  } else {
+    dict lappend core_sinks $nearest $iterm
+  }
+  $iterm disconnect
+}
+
+# roots
+# Both roots stand at the band's lower edge, right above the channel that brings the
+# port's wire, and BUFx24 drives the long M5 runs along the band. The top's own root
+# is kept off the tile tree, whose pins arrived 30 ps later with the taps on it.
+set root_buffer [$db findMaster BUFx12_ASAP7_75t_$primary_vt]
+set trunk_buffer [$db findMaster BUFx24_ASAP7_75t_$primary_vt]
+set root_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2}]
+set root_y [expr {$band_bottom + 2700}]
+set root_net [clock_buffer tile_clock_root $trunk_buffer $root_x $root_y $clock_port_net]
+set core_root_net [clock_buffer core_clock_root $trunk_buffer $root_x $root_y $clock_port_net]
+
+# halves, columns and taps
+set gate_buffer [$db findMaster BUFx8_ASAP7_75t_$primary_vt]
 set column_nets {}
+set tap_nets {}
 foreach half {0 1} {
   set left [lindex $column_x [expr {2 * $half}]]
   set right [lindex $column_x [expr {2 * $half + 1}]]
-  set half_net [clock_buffer tile_clock_half_$half $root_buffer [expr {($left + $right) / 2}] $band_y \
-    $root_net]
+  set half_x [expr {($left + $right) / 2}]
+  set half_net [clock_buffer tile_clock_half_$half $trunk_buffer $half_x $band_y $root_net]
   foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
     set column_net [clock_buffer tile_clock_column_$column $root_buffer [lindex $column_x $column] $band_y \
       $half_net]
@@ -92,19 +129,103 @@ foreach half {0 1} {
       [lindex $pin 2] connect $column_net
     }
   }
+  set core_half_net [clock_buffer core_clock_half_$half $trunk_buffer $half_x [expr {$band_y + 2700}] \
+    $core_root_net]
+  foreach tap [lindex {{west 0 1} {2 3 east}} $half] {
+    if {![dict exists $core_sinks $tap]} {
+      continue
+    }
+    set tap_net [clock_buffer core_clock_tap_$tap $root_buffer [dict get $anchors $tap] [expr {$band_y + 2700}] \
+      $core_half_net]
+    foreach iterm [dict get $core_sinks $tap] {
+      $iterm connect $tap_net
+    }
+    lappend tap_nets [$tap_net getName]
+
+    # The clock gates of a tap get a buffer of their own beside them, so that the
+    # gated trees start a level earlier than the tap's tree.
+    if {[dict exists $gate_sinks $tap]} {
+      set gates [dict get $gate_sinks $tap]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $gates {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set gate_net [clock_buffer core_clock_gates_$tap $gate_buffer [expr {$sum_x / [llength $gates]}] \
+        [expr {$sum_y / [llength $gates]}] $core_half_net]
+      foreach iterm $gates {
+        $iterm connect $gate_net
+      }
+    }
+  }
 }
+
+# REGISTER TREES
+# Each tap's net, each clock gate's output and the ring clock get a tree from the
+# tree builder, which is called once: it stopped with CTS-0065 when called a second
+# time in one session. It balances none of them against another, and its own long
+# wire repair buffered the hand placed trunk again, so it is left out.
+# The list is read by a whitespace split, so names keep the database's escapes.
+set clock_nets $tap_nets
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend clock_nets ring_clk
+set clock_buffers {}
+foreach drive {4 8 12} {
+  lappend clock_buffers BUFx${drive}_ASAP7_75t_$primary_vt
+}
+repair_clock_inverters
+clock_tree_synthesis -root_buf [$root_buffer getName] -buf_list $clock_buffers -sink_clustering_enable \
+  -clk_nets [join $clock_nets]
+
+# BANK BRANCHES
+# Each column's eight banks hang on a branch of their own off the column's tile net:
+# delay cells, a driver, and one buffer per bank, whose two clock pins load 50 fF.
+# On the tile nets themselves the banks came 240 ps ahead of the tile flops.
+set bank_chains {}
+foreach iterm $memory_pins {
+  set memory [$iterm getInst]
+  if {[[$memory getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set distance 1e12
+  foreach column {0 1 2 3} {
+    set d [expr {abs([lindex $column_x $column] - $x)}]
+    if {$d < $distance} {
+      set distance $d
+      set nearest $column
+    }
+  }
+  if {![dict exists $bank_chains $nearest]} {
+    set driver_net [clock_buffer bank_clock_column_$nearest $root_buffer [lindex $column_x $nearest] $band_y \
+      [dict get $column_nets $nearest]]
+    dict set bank_chains $nearest [list [[$block findInst bank_clock_column_$nearest] findITerm A] $driver_net]
+  }
+  set net [$block findNet [$memory getName]_clock_net]
+  if {$net eq "NULL"} {
+    set net [clock_buffer [$memory getName]_clock $root_buffer $x $y [lindex [dict get $bank_chains $nearest] 1]]
+  }
+  $iterm connect $net
+}
+
 set ::clock_tree_built 1
 read_sdc constraints/mtr_top.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# DELAY LINE
-# The tile view's largest clock tree path at SS is the target for the top's flops
-# behind the tile pins' own arrival. Buffers go one at a time between the clk port
-# and the register tree's root until the flops' mean arrival reaches it.
+# TILE VIEW
 set view [open [string map [list _slow.lib _[lindex $corners 0].lib] $::env(TILE_LIB)]]
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> tile_insertion
+set text [read $view]
 close $view
+regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> tile_earliest
+regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> tile_latest
+# Late arrivals, which are the slow corner's in a session with both corners
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -116,99 +237,161 @@ set tile_clock_pins {}
 foreach iterm $tile_pins {
   lappend tile_clock_pins [get_pins [[$iterm getInst] getName]/clk]
 }
+set tile_arrival [mean_arrival $tile_clock_pins]
+
+# BANK DELAY
+# Banks arrive 15 ps ahead of the tile view's earliest flop, so that the tile's bank
+# outputs keep their hold and the banks stay inside the skew target. The kit's hold
+# buffer HB4xp67 gives 55 ps at SS in one cell. The platform's dont_use list keeps it
+# from the repair only.
+set bank_clock_pins {}
+foreach iterm $memory_pins {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    lappend bank_clock_pins [get_pins -of_objects [get_cells [string map {\\ ""} [$inst getName]]] -filter "is_clock"]
+  }
+}
+set bank_clock_pins [concat {*}$bank_clock_pins]
+set bank_target [expr {$tile_arrival + $tile_earliest - 15}]
+set delay_cell [$db findMaster HB4xp67_ASAP7_75t_$primary_vt]
+set stages 0
+while {[mean_arrival $bank_clock_pins] < $bank_target - 10 && $stages < 10} {
+  dict for {column chain} $bank_chains {
+    lassign $chain input
+    set net [clock_buffer bank_clock_delay_${column}_$stages $delay_cell [lindex $column_x $column] $band_y \
+      [dict get $column_nets $column]]
+    $input disconnect
+    $input connect $net
+    dict set bank_chains $column [list [[$block findInst bank_clock_delay_${column}_$stages] findITerm A]]
+  }
+  incr stages
+  estimate_parasitics -placement
+}
+puts [format "bank delay: %d stages, tile pins %.1f ps, banks %.1f ps, target %.1f ps" \
+  $stages $tile_arrival [mean_arrival $bank_clock_pins] $bank_target]
+
+# BALANCE
+# The tree builder leaves the top's flops spread over about 250 ps, between gated and
+# ungated branches and along the readout strip. Each leaf that arrives early gets
+# delay cells, in three passes, so that every leaf ends within a window of 30 ps
+# below the latest one. About 900 cells.
 set flop_clock_pins {}
 foreach pin [all_registers -clock clk -clock_pins] {
   if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
     lappend flop_clock_pins $pin
   }
 }
-set target [expr {[mean_arrival $tile_clock_pins] + $tile_insertion}]
-set delay_buffer [$db findMaster BUFx4_ASAP7_75t_$primary_vt]
-set stages 0
-while {[mean_arrival $flop_clock_pins] < $target - 10 && $stages < 40} {
-  set net [clock_buffer core_clock_delay_$stages $delay_buffer $root_x $band_y $clock_port_net]
-  foreach iterm $core_roots {
-    $iterm disconnect
-    $iterm connect $net
+set sink_pins $flop_clock_pins
+foreach iterm $sram_pins {
+  lappend sink_pins [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/clk]
+}
+set delay_steps {}
+foreach {cell delay} {HB4xp67 57 HB2xp67 32 BUFx2 22} {
+  lappend delay_steps [list [$db findMaster ${cell}_ASAP7_75t_$primary_vt] $delay]
+}
+proc leaf_arrivals {pins} {
+  set leaves {}
+  foreach pin $pins {
+    set net [[[sta::sta_to_db_pin $pin] getNet] getName]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![dict exists $leaves $net] || $arrival > [dict get $leaves $net]} {
+      dict set leaves $net $arrival
+    }
   }
-  set core_roots [list [[$block findInst core_clock_delay_$stages] findITerm A]]
-  incr stages
+  return $leaves
+}
+set pad_driver [$db findMaster BUFx8_ASAP7_75t_$primary_vt]
+set window 30
+set padded 0
+foreach pass {1 2 3} {
+  set leaves [leaf_arrivals $sink_pins]
+  set latest [tcl::mathfunc::max {*}[dict values $leaves]]
+  set earliest [tcl::mathfunc::min {*}[dict values $leaves]]
+  puts [format "balance pass %d: %d leaves from %.1f to %.1f ps" $pass [dict size $leaves] $earliest $latest]
+  dict for {name arrival} $leaves {
+    set need [expr {$latest - $window / 2 - $arrival}]
+    if {$need < $window / 2} {
+      continue
+    }
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+
+    # A leaf buffer that drives only sinks gets the cells at its input. Elsewhere the
+    # cells go after the net and a buffer takes over its sinks.
+    set sinks {}
+    set pure [string match BUF* [[$driver getMaster] getName]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} {
+        lappend sinks $iterm
+      } else {
+        set pure 0
+      }
+    }
+    if {$pure} {
+      set input [$driver findITerm A]
+    } else {
+      # the new BUFx8 takes about 35 ps
+      set need [expr {$need - 35}]
+      set sink_net [clock_buffer clock_pad_$padded $pad_driver $x $y $net]
+      set input [[$block findInst clock_pad_$padded] findITerm A]
+      incr padded
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $sink_net
+      }
+    }
+    foreach step $delay_steps {
+      lassign $step master delay
+      while {$need > $delay * 0.75} {
+        set source [$input getNet]
+        $input disconnect
+        set pad_net [clock_buffer clock_pad_$padded $master $x $y $source]
+        $input connect $pad_net
+        incr padded
+        set need [expr {$need - $delay}]
+      }
+    }
+  }
   estimate_parasitics -placement
 }
-puts [format "delay line: %d stages, tile pins %.1f ps, top flops %.1f ps, target %.1f ps" \
-  $stages [mean_arrival $tile_clock_pins] [mean_arrival $flop_clock_pins] $target]
+set leaves [leaf_arrivals $sink_pins]
+puts [format "balance: %d delay cells, leaves from %.1f to %.1f ps" $padded \
+  [tcl::mathfunc::min {*}[dict values $leaves]] [tcl::mathfunc::max {*}[dict values $leaves]]]
 
-# MEMORY CLOCK PINS
-# Banks take their column's tile clock through a buffer each, ahead of the tile flops
-# that write them by the tile's own insertion delay: on the register tree, their write
-# ports missed hold by up to 126 ps at FF. A bank's two clock pins load 50 fF. The cluster SRAMs at the west end join the register tree's
-# nearest leaf, beside the flops that they talk to.
-set core_flops {}
-foreach pin $flop_clock_pins {
-  dict set core_flops [get_full_name [get_cells -of_objects $pin]] 1
+# DELAY LINE
+# The top's flops meet the tile's flops midway through the tile's own tree. The
+# earlier of the two trees gets buffers between the clk port and its root until the
+# means meet. The banks hang on the tile tree and move with it.
+proc tile_centre {} {
+  return [expr {[mean_arrival $::tile_clock_pins] + ($::tile_earliest + $::tile_latest) / 2}]
 }
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![dict exists $core_flops [string map {\\ ""} [$inst getName]]]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-
-  # Only leaves with no clock gate between them and the port: the first routed top hung
-  # a cluster SRAM on a gated leaf, and sign-off's equivalence and workload on the final
-  # netlist failed on it.
-  set gated 0
-  set upstream $net
-  while {[set source [$upstream getFirstOutput]] ne "NULL"} {
-    set master [[[$source getInst] getMaster] getName]
-    if {[string match ICG* $master]} {
-      set gated 1
+set line_cell [$db findMaster BUFx2_ASAP7_75t_$primary_vt]
+set stages 0
+foreach root {core_clock_root tile_clock_root} {
+  set line_input [[$block findInst $root] findITerm A]
+  while {$stages < 20} {
+    set difference [expr {[mean_arrival $flop_clock_pins] - [tile_centre]}]
+    if {$root eq "tile_clock_root"} {
+      set difference [expr {-$difference}]
+    }
+    if {$difference > -12} {
       break
     }
-    set upstream [[[$source getInst] findITerm A] getNet]
-  }
-  if {!$gated} {
-    dict set leaves [$net getName] [list [$driver getInst] $net]
+    $line_input disconnect
+    $line_input connect [clock_buffer ${root}_delay_$stages $line_cell $root_x $root_y $clock_port_net]
+    set line_input [[$block findInst ${root}_delay_$stages] findITerm A]
+    incr stages
+    estimate_parasitics -placement
   }
 }
-set leaves [dict values $leaves]
-if {![llength $leaves]} {
-  error "no leaf buffers of the register tree"
-}
-foreach iterm $memory_pins {
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set distance 1e12
-  set memory [$iterm getInst]
-  if {[[$memory getMaster] getName] eq "fakeregfile_64x64"} {
-    set best [$block findNet [$memory getName]_clock_net]
-    if {$best eq "NULL"} {
-      foreach column {0 1 2 3} {
-        set d [expr {abs([lindex $column_x $column] - $x)}]
-        if {$d < $distance} {
-          set distance $d
-          set column_net [dict get $column_nets $column]
-        }
-      }
-      set best [clock_buffer [$memory getName]_clock $root_buffer $x $y $column_net]
-    }
-  } else {
-    foreach leaf $leaves {
-      lassign $leaf inst net
-      lassign [$inst getLocation] leaf_x leaf_y
-      set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$d < $distance} {
-        set distance $d
-        set best $net
-      }
-    }
-  }
-  $iterm connect $best
-}
+puts [format "delay line: %d stages, tile pins %.1f ps, tile flops about %.1f ps, top flops %.1f ps" \
+  $stages [mean_arrival $tile_clock_pins] [tile_centre] [mean_arrival $flop_clock_pins]]
+
 # PROPAGATED CLOCKS
 estimate_parasitics -placement
 report_clock_skew > $build/reports/4_cts_skew.rpt
@@ -219,8 +402,10 @@ if {[info exists ::env(MTR_TREE_ONLY)]} {
 }
 
 # TIMING REPAIR
+# Hold is repaired here with 15 ps of margin, because the top's hold repair on
+# global-route parasitics did not finish in an hour.
 repair_timing -setup -repair_tns 100 -max_passes 200 -setup_margin 10
-repair_hold 8
+repair_hold 15
 repair_timing -setup -repair_tns 100 -max_passes 100 -setup_margin 10
 detailed_placement
 check_placement -verbose

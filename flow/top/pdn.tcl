@@ -47,7 +47,7 @@ foreach mterm [$tile_master getMTerms] {
   if {![regexp {^bank_(raddr|waddr|ren|wen|wdata|rdata)(?:\[(\d+)\])?$} [$mterm getName] -> bus bit]} {
     continue
   }
-  if {$bit ne "" && $bit / [dict get {raddr 6 waddr 6 ren 1 wen 1 wdata 56 rdata 56} $bus] != 0} {
+  if {$bit ne "" && $bit / [dict get {raddr 6 waddr 6 ren 1 wen 1 wdata 56 rdata 24} $bus] != 0} {
     continue
   }
   set box [$mterm getBBox]

@@ -49,8 +49,8 @@ proc loop_order {part} {
 }
 
 # The core flops are dealt to the four chains in turn from west to east, so every
-# chain spans the die, starts beside the scan ports on the west edge and ends near
-# tile 0, where the tiles' chains of the same number begin.
+# chain spans the die and starts and ends at the west end, beside tile 7, whose chains
+# of the same number lead into it, and beside the scan ports.
 set core_flops [lsort -integer -index 1 [dict get $flops clk]]
 set orders {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
@@ -109,15 +109,16 @@ proc end_driver {chain order net load} {
 
 set record [open $build/scan_chains.txt w]
 
-# Core chains: scan_in, the top's segment, then the tiles from tile 0 to tile 7
-set first_tile [$block findInst u_tile0]
+# Core chains: scan_in, the tiles from tile 0 to tile 7, then the top's segment ahead of
+# scan_out. With the segment at the end, every tile's scan_in keeps the connection that
+# the RTL gives it, and only the scan_out ports change.
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set order [lindex $orders $chain]
-  set tile_input [$first_tile findITerm "scan_in\[$chain\]"]
-  set net [$tile_input getNet]
-  $tile_input disconnect
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set net [$scan_out getNet]
+  $scan_out disconnect
   set net [stitch $chain $order $net]
-  end_driver $chain $order $net $tile_input
+  end_driver $chain $order $net $scan_out
 }
 
 # Ring chain: scan_in[4] drives nothing in the netlist and scan_out[4] is tied low.

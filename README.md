@@ -85,10 +85,14 @@ Open (each stands in `signoff/pending` with its figure):
 
 ## RTL freeze
 
-The RTL is frozen as it stands since commit 2764a43, the last commit that changed `rtl/`. After freeze an RTL
-change needs a reason from a report, a review or a failing test. Two are already called for:
-narrowing the tile's bank read ports to the depth (the sign-off structure check's 128 unread
-inputs), and a known power-up state for the reset handshake (the four-state simulation).
+The RTL was frozen at commit 2764a43. After freeze an RTL change needs a reason from a report,
+a review or a failing test. These have been made since, each for the report line given:
+
+| Change | Report that called for it |
+|---|---|
+| The tile's `bank_rdata` carries only the 24-bit depth of each bank word (96 bits, not 224) | sign-off structure check of the tile: 128 unread inputs, the triangle-ID half of each bank word |
+| Each reset controller forces its request once its pin has been low for 64 core or 8 ring cycles, and the specification asks for a 200 ns power-up reset | four-state simulation: the handshake flops of both reset controllers unknown after reset at gate level |
+| The reciprocal's seed tables are read ahead of the stage-1 register (`r0_1`, `r0_triple_1`, `high_product_1`) rather than behind it | sign-off rtl check of the tile: 99 registers unmatched; synthesis had moved the register through the table read |
 
 | Level | Die width | Die height | Die area |
 |---|---|---|---|
