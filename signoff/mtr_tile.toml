@@ -82,3 +82,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
+
+# RESTRUCTURED REGISTERS
+[[retimed]]
+registers = ["u_raster.u_walker.depth_row_sum[42]", "u_raster.u_walker.depth_row_sum[43]",
+  "u_raster.u_walker.depth_row_carry[43]", "u_raster.u_walker.quad_depth_sum[42]",
+  "u_raster.u_walker.quad_depth_sum[43]", "u_raster.u_walker.quad_depth_carry[43]"]
+reason = "synthesis restructures the top bits of the walker's carry-save depth pairs, which are read only through their sum modulo 2^44; the rtl check finds their next states changed, while equiv from synthesis to layout, gatesim and the bench pass"
