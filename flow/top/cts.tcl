@@ -8,7 +8,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # CLOCK PLAN
-# The tiles' flops are clocked through their own trees, 208 to 277 ps at SS behind the
+# The tiles' flops are clocked through their own trees, 181 to 245 ps at SS behind the
 # tile's clk pin, so the top builds two hand placed trees from the clk port. One
 # reaches the eight tile pins and, through delay cells, the banks. The other reaches
 # six taps along the band, under which the tree builder builds the top's own trees.
@@ -82,7 +82,7 @@ foreach iterm $memory_pins {
   }
 }
 set core_sinks {}
-set gate_sinks {}
+set gate_pins {}
 foreach iterm [concat [$clock_port_net getITerms] $sram_pins] {
   lassign [$iterm getAvgXY] found x y
   set distance 1e12
@@ -94,7 +94,7 @@ foreach iterm [concat [$clock_port_net getITerms] $sram_pins] {
     }
   }
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    dict lappend gate_sinks $nearest $iterm
+    lappend gate_pins $iterm
   } else {
     dict lappend core_sinks $nearest $iterm
   }
@@ -113,8 +113,8 @@ set root_net [clock_buffer tile_clock_root $trunk_buffer $root_x $root_y $clock_
 set core_root_net [clock_buffer core_clock_root $trunk_buffer $root_x $root_y $clock_port_net]
 
 # halves, columns and taps
-set gate_buffer [$db findMaster BUFx8_ASAP7_75t_$primary_vt]
 set column_nets {}
+set core_half_nets {}
 set tap_nets {}
 foreach half {0 1} {
   set left [lindex $column_x [expr {2 * $half}]]
@@ -141,25 +141,47 @@ foreach half {0 1} {
       $iterm connect $tap_net
     }
     lappend tap_nets [$tap_net getName]
-
-    # The clock gates of a tap get a buffer of their own beside them, so that the
-    # gated trees start a level earlier than the tap's tree.
-    if {[dict exists $gate_sinks $tap]} {
-      set gates [dict get $gate_sinks $tap]
-      set sum_x 0
-      set sum_y 0
-      foreach iterm $gates {
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set gate_net [clock_buffer core_clock_gates_$tap $gate_buffer [expr {$sum_x / [llength $gates]}] \
-        [expr {$sum_y / [llength $gates]}] $core_half_net]
-      foreach iterm $gates {
-        $iterm connect $gate_net
-      }
-    }
   }
+  dict set core_half_nets $half $core_half_net
+}
+
+# CLOCK GATES
+# Clock gates within 40 um of each other share a buffer beside them, straight off
+# their half. With one buffer for each tap the readout strip's gates hung 130 um
+# away and their clock pins saw 170 ps of slew.
+set gate_buffer [$db findMaster BUFx12_ASAP7_75t_$primary_vt]
+set gate_groups {}
+foreach iterm $gate_pins {
+  lassign [$iterm getAvgXY] found x y
+  lappend gate_groups [list $x $y $iterm]
+}
+set gate_groups [lsort -integer -index 0 $gate_groups]
+set groups {}
+set group {}
+foreach gate $gate_groups {
+  if {[llength $group] && [lindex $gate 0] - [lindex $group 0 0] > 40000} {
+    lappend groups $group
+    set group {}
+  }
+  lappend group $gate
+}
+lappend groups $group
+set index 0
+foreach group $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach gate $group {
+    incr sum_x [lindex $gate 0]
+    incr sum_y [lindex $gate 1]
+  }
+  set x [expr {$sum_x / [llength $group]}]
+  set half [expr {$x < $root_x ? 0 : 1}]
+  set gate_net [clock_buffer core_clock_gates_$index $gate_buffer $x [expr {$sum_y / [llength $group]}] \
+    [dict get $core_half_nets $half]]
+  foreach gate $group {
+    [lindex $gate 2] connect $gate_net
+  }
+  incr index
 }
 
 # REGISTER TREES
@@ -239,11 +261,32 @@ foreach iterm $tile_pins {
 }
 set tile_arrival [mean_arrival $tile_clock_pins]
 
+# DELAY CELLS
+# In a chain the kit's hold buffers give about 67 ps (HB4xp67) and 36 ps (HB2xp67) at
+# SS. The platform's dont_use list keeps them from the repair only. A step is taken
+# while no more than 8 ps of it is surplus, so a padded pin ends within about 10 ps of
+# its aim.
+set delay_steps {}
+foreach {cell delay} {HB4xp67 67 HB2xp67 36 BUFx2 18} {
+  lappend delay_steps [list [$db findMaster ${cell}_ASAP7_75t_$primary_vt] $delay]
+}
+set padded 0
+proc delay_input {input need x y} {
+  foreach step $::delay_steps {
+    lassign $step master delay
+    while {$need > $delay - 8} {
+      set source [$input getNet]
+      $input disconnect
+      $input connect [clock_buffer clock_pad_$::padded $master $x $y $source]
+      incr ::padded
+      set need [expr {$need - $delay}]
+    }
+  }
+}
+
 # BANK DELAY
-# Banks arrive 15 ps ahead of the tile view's earliest flop, so that the tile's bank
-# outputs keep their hold and the banks stay inside the skew target. The kit's hold
-# buffer HB4xp67 gives 55 ps at SS in one cell. The platform's dont_use list keeps it
-# from the repair only.
+# Banks arrive 25 ps ahead of the tile view's earliest flop, so that the tile's bank
+# outputs keep their hold and the banks stay inside the skew target.
 set bank_clock_pins {}
 foreach iterm $memory_pins {
   set inst [$iterm getInst]
@@ -252,29 +295,18 @@ foreach iterm $memory_pins {
   }
 }
 set bank_clock_pins [concat {*}$bank_clock_pins]
-set bank_target [expr {$tile_arrival + $tile_earliest - 15}]
-set delay_cell [$db findMaster HB4xp67_ASAP7_75t_$primary_vt]
-set stages 0
-while {[mean_arrival $bank_clock_pins] < $bank_target - 10 && $stages < 10} {
+set bank_target [expr {$tile_arrival + $tile_earliest - 25}]
+foreach pass {1 2} {
+  set need [expr {$bank_target - [mean_arrival $bank_clock_pins]}]
   dict for {column chain} $bank_chains {
-    lassign $chain input
-    set net [clock_buffer bank_clock_delay_${column}_$stages $delay_cell [lindex $column_x $column] $band_y \
-      [dict get $column_nets $column]]
-    $input disconnect
-    $input connect $net
-    dict set bank_chains $column [list [[$block findInst bank_clock_delay_${column}_$stages] findITerm A]]
+    delay_input [lindex $chain 0] $need [lindex $column_x $column] $band_y
   }
-  incr stages
   estimate_parasitics -placement
 }
-puts [format "bank delay: %d stages, tile pins %.1f ps, banks %.1f ps, target %.1f ps" \
-  $stages $tile_arrival [mean_arrival $bank_clock_pins] $bank_target]
+puts [format "bank delay: tile pins %.1f ps, banks %.1f ps, target %.1f ps" \
+  $tile_arrival [mean_arrival $bank_clock_pins] $bank_target]
 
-# BALANCE
-# The tree builder leaves the top's flops spread over about 250 ps, between gated and
-# ungated branches and along the readout strip. Each leaf that arrives early gets
-# delay cells, in three passes, so that every leaf ends within a window of 30 ps
-# below the latest one. About 900 cells.
+# LEAVES
 set flop_clock_pins {}
 foreach pin [all_registers -clock clk -clock_pins] {
   if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -284,10 +316,6 @@ foreach pin [all_registers -clock clk -clock_pins] {
 set sink_pins $flop_clock_pins
 foreach iterm $sram_pins {
   lappend sink_pins [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/clk]
-}
-set delay_steps {}
-foreach {cell delay} {HB4xp67 57 HB2xp67 32 BUFx2 22} {
-  lappend delay_steps [list [$db findMaster ${cell}_ASAP7_75t_$primary_vt] $delay]
 }
 proc leaf_arrivals {pins} {
   set leaves {}
@@ -300,16 +328,140 @@ proc leaf_arrivals {pins} {
   }
   return $leaves
 }
-set pad_driver [$db findMaster BUFx8_ASAP7_75t_$primary_vt]
+proc tile_flops_latest {} {
+  return [expr {[mean_arrival $::tile_clock_pins] + $::tile_latest}]
+}
+
+# LATE LEAVES
+# A leaf later than the tile view's latest flop takes its input one level up the tree,
+# which skips a buffer and the long wire to it. The readout strip's trees reach 220 um
+# and left one leaf 25 ps after the tile's latest flop.
+set leaves [leaf_arrivals $sink_pins]
+dict for {name arrival} $leaves {
+  if {$arrival < [tile_flops_latest]} {
+    continue
+  }
+  set input [[[[$block findNet $name] getFirstOutput] getInst] findITerm A]
+  if {$input eq "NULL"} {
+    continue
+  }
+  set parent [[$input getNet] getFirstOutput]
+  if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+    continue
+  }
+  $input disconnect
+  $input connect [[[$parent getInst] findITerm A] getNet]
+}
+estimate_parasitics -placement
+
+# DELAY LINE
+# The top's latest leaf meets the tile view's latest flop. The earlier of the two
+# trees gets buffers between the clk port and its root, the tile's only as far as the
+# specification's insertion limit of 595 ps. The banks hang on the tile tree and move
+# with it.
+set insertion_limit 595
+set line_cell [$db findMaster BUFx2_ASAP7_75t_$primary_vt]
+set stages 0
+foreach root {core_clock_root tile_clock_root} {
+  set line_input [[$block findInst $root] findITerm A]
+  while {$stages < 20} {
+    set difference [expr {[tcl::mathfunc::max {*}[dict values [leaf_arrivals $sink_pins]]] - [tile_flops_latest]}]
+    if {$root eq "core_clock_root" && $difference > -30} {
+      break
+    }
+    if {$root eq "tile_clock_root" && ($difference < 30 || [tile_flops_latest] + 20 > $insertion_limit)} {
+      break
+    }
+    $line_input disconnect
+    $line_input connect [clock_buffer ${root}_delay_$stages $line_cell $root_x $root_y $clock_port_net]
+    set line_input [[$block findInst ${root}_delay_$stages] findITerm A]
+    incr stages
+    estimate_parasitics -placement
+  }
+}
+set tile_arrival [mean_arrival $tile_clock_pins]
+puts [format "delay line: %d stages, tile pins %.1f ps, tile flops up to %.1f ps, banks %.1f ps" \
+  $stages $tile_arrival [tile_flops_latest] [mean_arrival $bank_clock_pins]]
+
+# BALANCE
+# Every leaf ends within 30 ps below the tile view's latest flop. The aim stays fixed,
+# so that a padded leaf never raises it. A clock gate whose leaves all arrive early
+# gets the delay at its own clock pin, which keeps its enable paths short.
 set window 30
-set padded 0
-foreach pass {1 2 3} {
+set aim [expr {[tile_flops_latest] - $window / 2}]
+proc clock_gate_of {net} {
+  while {[$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# The registers that capture the cluster stream, within three cells of its ports, aim
+# 20 ps earlier. Their input delay counts from the mean arrival, and when they sat at
+# the mean the hold repair at FF gave each path about 150 ps at SS, more than its
+# setup had left.
+set port_leaves {}
+foreach bterm [$block getBTerms] {
+  if {![string match clu_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set nets [list [$bterm getNet] 0]
+  while {[llength $nets]} {
+    set nets [lassign $nets net depth]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output [$inst findITerm Y]
+      if {[$iterm isOutputSignal]} {
+        continue
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        dict set port_leaves [[[$inst findITerm CLK] getNet] getName] 20
+      } elseif {$depth < 3 && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet] [expr {$depth + 1}]
+      }
+    }
+  }
+}
+proc leaf_aim {name} {
+  if {[dict exists $::port_leaves $name]} {
+    return [expr {$::aim - [dict get $::port_leaves $name]}]
+  }
+  return $::aim
+}
+
+set leaves [leaf_arrivals $sink_pins]
+puts [format "balance: %d leaves from %.1f to %.1f ps, aim %.1f ps, %d leaves at ports" [dict size $leaves] \
+  [tcl::mathfunc::min {*}[dict values $leaves]] [tcl::mathfunc::max {*}[dict values $leaves]] $aim \
+  [dict size $port_leaves]]
+set gate_needs {}
+dict for {name arrival} $leaves {
+  set gate [clock_gate_of [$block findNet $name]]
+  set need [expr {[leaf_aim $name] - $arrival}]
+  if {$gate ne "" && (![dict exists $gate_needs $gate] || $need < [dict get $gate_needs $gate])} {
+    dict set gate_needs $gate $need
+  }
+}
+dict for {gate need} $gate_needs {
+  lassign [$gate getLocation] x y
+  delay_input [$gate findITerm CLK] [expr {$need - $window / 3}] $x $y
+}
+estimate_parasitics -placement
+
+set pad_driver [$db findMaster BUFx8_ASAP7_75t_$primary_vt]
+foreach pass {1 2} {
   set leaves [leaf_arrivals $sink_pins]
-  set latest [tcl::mathfunc::max {*}[dict values $leaves]]
-  set earliest [tcl::mathfunc::min {*}[dict values $leaves]]
-  puts [format "balance pass %d: %d leaves from %.1f to %.1f ps" $pass [dict size $leaves] $earliest $latest]
+  puts [format "balance pass %d: leaves from %.1f to %.1f ps" $pass \
+    [tcl::mathfunc::min {*}[dict values $leaves]] [tcl::mathfunc::max {*}[dict values $leaves]]]
   dict for {name arrival} $leaves {
-    set need [expr {$latest - $window / 2 - $arrival}]
+    set need [expr {[leaf_aim $name] - $arrival}]
     if {$need < $window / 2} {
       continue
     }
@@ -345,52 +497,14 @@ foreach pass {1 2 3} {
         $iterm connect $sink_net
       }
     }
-    foreach step $delay_steps {
-      lassign $step master delay
-      while {$need > $delay * 0.75} {
-        set source [$input getNet]
-        $input disconnect
-        set pad_net [clock_buffer clock_pad_$padded $master $x $y $source]
-        $input connect $pad_net
-        incr padded
-        set need [expr {$need - $delay}]
-      }
-    }
+    delay_input $input $need $x $y
   }
   estimate_parasitics -placement
 }
 set leaves [leaf_arrivals $sink_pins]
-puts [format "balance: %d delay cells, leaves from %.1f to %.1f ps" $padded \
-  [tcl::mathfunc::min {*}[dict values $leaves]] [tcl::mathfunc::max {*}[dict values $leaves]]]
-
-# DELAY LINE
-# The top's flops meet the tile's flops midway through the tile's own tree. The
-# earlier of the two trees gets buffers between the clk port and its root until the
-# means meet. The banks hang on the tile tree and move with it.
-proc tile_centre {} {
-  return [expr {[mean_arrival $::tile_clock_pins] + ($::tile_earliest + $::tile_latest) / 2}]
-}
-set line_cell [$db findMaster BUFx2_ASAP7_75t_$primary_vt]
-set stages 0
-foreach root {core_clock_root tile_clock_root} {
-  set line_input [[$block findInst $root] findITerm A]
-  while {$stages < 20} {
-    set difference [expr {[mean_arrival $flop_clock_pins] - [tile_centre]}]
-    if {$root eq "tile_clock_root"} {
-      set difference [expr {-$difference}]
-    }
-    if {$difference > -12} {
-      break
-    }
-    $line_input disconnect
-    $line_input connect [clock_buffer ${root}_delay_$stages $line_cell $root_x $root_y $clock_port_net]
-    set line_input [[$block findInst ${root}_delay_$stages] findITerm A]
-    incr stages
-    estimate_parasitics -placement
-  }
-}
-puts [format "delay line: %d stages, tile pins %.1f ps, tile flops about %.1f ps, top flops %.1f ps" \
-  $stages [mean_arrival $tile_clock_pins] [tile_centre] [mean_arrival $flop_clock_pins]]
+puts [format "balance: %d delay cells, leaves from %.1f to %.1f ps, top flops %.1f ps" $padded \
+  [tcl::mathfunc::min {*}[dict values $leaves]] [tcl::mathfunc::max {*}[dict values $leaves]] \
+  [mean_arrival $flop_clock_pins]]
 
 # PROPAGATED CLOCKS
 estimate_parasitics -placement
