@@ -84,21 +84,32 @@ Clocks
 * ``ring_clk`` has a small tree at the west end.
 
 The core clock enters on M5 at the south edge, in the channel between columns 1 and 2, under
-the middle of the band. The top builds two trees from it:
+the middle of the band. Two hand-placed trees start from it at the band's lower edge, each
+with a BUFx24 root and a BUFx24 for each half of the die:
 
-* A hand-placed tree to the eight tile pins: a root in the band over the clock pin, one buffer
-  for each half of the die and one for each column, which drives both tile pins of that
-  column. The four columns see equal wire, so adjacent tiles differ only by their own trees.
-* The tree builder's tree to the top's own flops and clock gates, behind a delay line at its
-  root. The line is sized after the tree is built, so that the mean arrival at the top's flops
-  reaches the tile pins' arrival plus the tile view's largest clock tree path.
-* Each bank has a clock buffer of its own on its column's net, so its clock pins arrive ahead
-  of the tile flops that write it by about the tile's own insertion delay. The cluster-buffer
-  SRAMs join the nearest leaf of the register tree, beside the flops that they talk to.
+* The tile tree has one buffer for each column, which drives both tile pins of that column.
+  The four columns see equal wire, so adjacent tiles differ only by their own trees.
+* Each column's eight banks hang on a branch of the column net: hold-buffer delay cells, a
+  driver and one buffer for each bank. The banks arrive 25 ps ahead of the tile view's
+  earliest flop, so that they are earlier than every tile flop that feeds them and still
+  inside the skew target.
+* The top tree has six taps (west end, the four columns, east end) for the top's flops and
+  the cluster-buffer SRAMs. Clock gates within 40 um of each other share a buffer beside
+  them, fed from their half. The tree builder builds the trees below the taps, below every
+  clock gate and for ``ring_clk``.
+* After the trees are built, a leaf later than the tile view's latest flop takes its input one
+  level up, and every earlier leaf gets delay cells until it ends within 30 ps below that
+  flop. A clock gate whose leaves are all early gets the delay at its own clock pin. The
+  registers that capture the cluster stream aim 20 ps earlier, because their input budget
+  counts from the mean arrival.
 
-The tree builder is not used for the tile pins, because it puts the tiles and the memories on
-one macro tree with the clock gates and balances the register tree against it: a first run
-clocked the top's flops between 467 and 1,108 ps at SS (run 006).
+The tree builder alone is not used, because it puts the tiles and the memories on one macro
+tree with the clock gates and balances the register tree against it: a first run clocked the
+top's flops between 467 and 1,108 ps at SS (run 006).
+
+The tile's own tree is built of SLVT buffers, which keep its flops 181 to 245 ps behind its
+``clk`` pin at SS (the tile view's clock tree paths), so that the top's part of the 595 ps
+insertion delay is about 330 ps.
 
 Inside the tile the scan stitch keeps the flops of one gated clock together, so that a scan
 link rarely joins two clock gates' trees (run 005).
@@ -112,8 +123,8 @@ Power
 * The 2% static drop of each rail is shared: 0.5% in a tile and 1.5% at the top, because the
   drops of the two levels add. The banks count 0.6 mW each and the cluster-buffer SRAMs
   1.5 mW each.
-* SLVT cells are at most 25% of each level's cells. LVT is the first flavour, so flops and
-  clock buffers are LVT.
+* SLVT cells are at most 25% of each level's cells. LVT is the first flavour, so flops are
+  LVT. The tile's clock buffers are SLVT, the top's LVT.
 
 Scan
 ----

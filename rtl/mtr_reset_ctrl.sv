@@ -38,6 +38,8 @@ module mtr_reset_ctrl #(
   // low for POWER_ON_CYCLES cycles in a row, the request is raised whatever state they are in, so
   // that they leave power-up in a known state. POWER_ON_CYCLES exceeds the round trip of the
   // acknowledgement, so a forced request never meets the acknowledgement of an earlier one.
+  // While forced, active follows the acknowledgement alone: a term that kept its own value
+  // stayed unknown in gate-level simulation.
   always_ff @(posedge clk) begin
     low_history <= {low_history[POWER_ON_CYCLES-2:0], ~pin_sync_n};
   end
@@ -74,7 +76,7 @@ module mtr_reset_ctrl #(
     if (power_on) begin
       pending <= 1'b0;
       request <= 1'b1;
-      active <= active | ack_sync;
+      active <= ack_sync;
     end else if (active) begin
       pending <= 1'b0;
       if (leave) begin

@@ -11,6 +11,12 @@ module mtr_tb;
   localparam int SHOW_LIMIT = 6;               // mismatching beats printed in full
   localparam int ERROR_LIMIT = 40;             // error lines printed
   localparam int RESET_GRACE = 4;              // two synchronizer flops, the request flop and the clu_ready flop
+  localparam int PIN_SYNC = 2;                 // synchronizer flops on a reset pin
+  localparam real POWER_UP_NS = 200.0;         // both resets low together at power-up
+  localparam int CORE_FORCED = 64;             // rst_n low cycles that force the core reset request
+  localparam int RING_FORCED = 8;              // ring_rst_n low cycles that force the ring reset request
+  localparam int CORE_LONG_STAY = 8;           // core cycles in reset after a forced request's pin rises
+  localparam int RING_LONG_STAY = 2;           // ring_clk cycles in reset after a forced request's pin rises
   localparam int HISTORY = 64;                 // ring slots remembered
   localparam logic [31:0] CONFIG_MASK = 32'h0001_FFFF;
 
@@ -200,6 +206,7 @@ module mtr_tb;
   bit core_checks = 1'b0;
   int window_edges = 0;
   int since_release = 0;
+  int pin_low_cycles = 0;                      // rst_n low cycles of the current reset
   bit low_confirmed = 1'b0;
 
   // CLUSTER DRIVER STATE
@@ -229,9 +236,15 @@ module mtr_tb;
       window_edges++;
       if (rst_n)
         since_release++;
+      else
+        pin_low_cycles++;
       if (window_edges > RESET_GRACE && clu_ready === 1'b0)
         low_confirmed = 1'b1;
-      if (window_edges > RESET_GRACE && (!rst_n || !low_confirmed || since_release <= 2)) begin
+
+      // A pin low long enough to force the request keeps the core in reset for its shortest stay
+      // after the synchronized pin rises.
+      if (window_edges > RESET_GRACE && (!rst_n || !low_confirmed
+          || since_release <= PIN_SYNC + (pin_low_cycles >= CORE_FORCED ? CORE_LONG_STAY : 0))) begin
         no_beat_in_reset: assert (!(clu_valid && clu_ready))
           else fail($sformatf("cluster beat %0d accepted during the reset sequence", clu_next));
         no_ready_in_reset: assert (clu_ready !== 1'b1)
@@ -239,7 +252,8 @@ module mtr_tb;
       end else if (clu_ready === 1'b1 && rst_n && low_confirmed) begin
         core_window = 1'b0;
         core_checks = 1'b1;
-        $display("core out of reset at cycle %0d", cycle);
+        $display("core out of reset at cycle %0d, clu_ready high %0d cycles after rst_n rose, %0d cycles low",
+                 cycle, since_release, pin_low_cycles);
       end
     end
 
@@ -258,6 +272,7 @@ module mtr_tb;
       core_window = 1'b1;
       window_edges = 0;
       since_release = 0;
+      pin_low_cycles = 0;
       low_confirmed = 1'b0;
       epoch++;
     end
@@ -389,6 +404,19 @@ module mtr_tb;
       !$isunknown({ring_out_valid, ring_out_data}))
     else fail("ring_out_valid or ring_out_data unknown");
 
+  // POWER-UP LENGTH
+  bit powered = 1'b0;
+
+  always @(posedge rst_n or posedge ring_rst_n) begin
+    if (!powered) begin
+      powered = 1'b1;
+      if ($realtime < POWER_UP_NS)
+        fail($sformatf("power-up reset released after %0.1f ns, %0.1f ns asked", $realtime, POWER_UP_NS));
+      else
+        $display("power-up: both resets low together for %0.1f ns", $realtime);
+    end
+  end
+
   // RING WORDS
   function automatic logic [46:0] make_request(input bit write, input int target, input int register,
                                                input logic [31:0] data);
@@ -491,6 +519,8 @@ module mtr_tb;
   longint slot_edge [HISTORY] = '{default: -1};
   bit slot_doomed [HISTORY] = '{default: 1'b0};   // sent before a reset was released
   bit slot_maybe [HISTORY] = '{default: 1'b0};    // sent while a reset was settling
+  bit slot_closed [HISTORY] = '{default: 1'b0};   // sent while a long ring reset still holds the ring side
+  bit slot_opening [HISTORY] = '{default: 1'b0};  // first slot after a long ring reset ends
   int own_streak = 0;
   int burst = 0;
 
@@ -501,6 +531,7 @@ module mtr_tb;
   longint ring_fall_edge = 0;
   longint ring_relax_until = 64'h7fff_ffff_ffff_ffff;
   longint ring_doom_edge = -1;
+  longint ring_open_edge = -1;                 // first slot after a long ring reset
   longint last_fall_edge = 0;
   bit ring_release_request = 1'b0;
   int seen_epoch = 0;
@@ -654,6 +685,19 @@ module mtr_tb;
       int id;
       int class_of;
       id = slot_id[index];
+
+      // the ring side is still in reset: nothing is taken or passed on
+      if (slot_closed[index]) begin
+        if (out_valid && out_word === word)
+          fail($sformatf("request %s passed on while the ring side was in reset", describe(word)));
+        else if (out_valid)
+          take_response(out_word);
+        finish_request(id, OWN_LOST);
+        return;
+      end
+      if (slot_opening[index] && out_valid && out_word === word)
+        fail($sformatf("request %s not taken in the first ring_clk cycle after a long ring reset", describe(word)));
+
       if (out_valid && out_word === word) begin
         if (!relaxed && !slot_maybe[index] && !slot_doomed[index] && !core_settling && all_certain()
             && outstanding.size() < 4)
@@ -777,6 +821,15 @@ module mtr_tb;
       ring_relax_until = ring_edge + 12;
       ring_doom_edge = ring_edge + latency + 3;
       first_own = (latency > 0);
+
+      // A pin low long enough to force the request holds the ring side for the synchronizer and its
+      // shortest stay. Requests go in every slot up to the first after that: the earlier ones are
+      // dropped, and from that one on every request must be taken.
+      if (latency > 0 && ring_low_count >= RING_FORCED && !core_low && !core_settling) begin
+        ring_open_edge = ring_edge + PIN_SYNC + RING_LONG_STAY;
+        ring_relax_until = ring_open_edge - 1;
+        burst = PIN_SYNC + RING_LONG_STAY + 1;
+      end
     end
     if (ring_low)
       ring_low_count++;
@@ -863,6 +916,9 @@ module mtr_tb;
         word = own_word[id];
       if (first_own)
         $display("request %s in the first ring_clk cycle after a reset, at cycle %0d", describe(word), cycle);
+      if (kind == SLOT_OWN && ring_edge == ring_open_edge)
+        $display("request %s in the first ring_clk cycle after a long ring reset ends, at cycle %0d",
+                 describe(word), cycle);
       own_streak = (kind == SLOT_OWN) ? own_streak + 1 : 0;
     end
 
@@ -873,6 +929,9 @@ module mtr_tb;
     slot_edge[index] = ring_edge;
     slot_doomed[index] = ring_low || core_low;
     slot_maybe[index] = core_settling || ring_edge <= ring_relax_until;
+    slot_closed[index] = kind == SLOT_OWN && ring_edge < ring_open_edge
+                         && ring_edge + PIN_SYNC + RING_LONG_STAY >= ring_open_edge;
+    slot_opening[index] = (kind == SLOT_OWN && ring_edge == ring_open_edge);
     ring_in_valid <= (kind != SLOT_EMPTY);
     ring_in_data <= word;
   end
@@ -1173,7 +1232,7 @@ module mtr_tb;
 
   // First power-up reset of both domains, the ring side released first.
   task automatic power_up();
-    wait_ring(8);
+    #(POWER_UP_NS);
     @(negedge ring_clk);
     ring_release_request = 1'b1;
     wait_ring(3);
@@ -1294,6 +1353,14 @@ module mtr_tb;
       end else
         core_reset(120, "stalls", -1);
       wait_core_ready();
+
+      // rst_n falls again while the ring side still acknowledges the last reset, and stays low
+      // long enough for the forced request
+      if (round == 1) begin
+        $display("core reset at cycle %0d, right after the last one", cycle);
+        core_reset(CORE_FORCED + 8, "", -1);
+        wait_core_ready();
+      end
       check_reset_values();
     end
     stream_case(1'b0);

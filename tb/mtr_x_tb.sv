@@ -8,6 +8,7 @@ module mtr_x_tb;
   localparam int FRAME_END = 108;              // header bit
   localparam int MAX_BEATS = 16384;
   localparam int RING_DELAY = 8;               // ring cycles from the window start to the ring read
+  localparam real POWER_UP_NS = 200.0;         // both resets low together, the least that the specification allows
 
   // PORTS
   // Inputs idle: no beat, no ring word, readout always taken, scan off.
@@ -190,10 +191,14 @@ module mtr_x_tb;
     load_cluster(case_path);
 
     // POWER-UP
-    // Both resets start low with both clocks running. The ring side is released first.
-    repeat (8) @(posedge ring_clk);
+    // Both resets start low with both clocks running, for no longer than the specification asks, so
+    // that the forced requests alone bring the reset handshakes out of their unknown state. The ring
+    // side is released first.
+    #(POWER_UP_NS);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    $display("%s  power-up: both resets low together for %0.1f ns, at least %0.1f ns asked",
+             $realtime >= POWER_UP_NS ? "PASS" : "FAIL", $realtime, POWER_UP_NS);
     repeat (3) @(posedge ring_clk);
     @(negedge clk);
     rst_n = 1'b1;
