@@ -74,8 +74,8 @@ the reset: a reset pin that has been low for 64 cycles of ``clk`` (core reset) o
 ``ring_clk`` (ring reset) in a row raises its request whatever state these registers are in,
 which gives them a known state at power-up. Both counts exceed the round trip of the other
 domain's acknowledgement, so a forced request never meets the acknowledgement of an earlier
-one. After such a long reset, the core leaves reset eight cycles, and the ring side two cycles,
-after the synchronized pin rises (the shortest stay in reset, counted again).
+one. After such a long reset the core leaves reset eight cycles, and the ring side two cycles,
+later than after a shorter one, since the shortest stay in reset is counted again.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

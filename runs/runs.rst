@@ -99,3 +99,13 @@ are the placed standard cells without taps or fillers.
      - 11 router markers, deck clean
      - 26,452 cells and 44 macros
      - 008_top_route.rst, 009_first_signoff.rst
+   * - 010
+     - tile
+     - GDS and views
+     - +8.6 (sign-off)
+     - 0
+     - +2.2 (sign-off)
+     - 0
+     - 0, deck clean
+     - 50,099 cells at global route
+     - 010_tile_rebuild.rst

@@ -69,6 +69,20 @@ if {[string match *sync_meta* [[lindex $order end] getName]]} {
 }
 lappend orders $order
 
+# Every chain ends on a flop with a synchronous reset (Yosys names them $_SDFF*), the
+# nearest one to the chain's end, so that scan_out is known after reset in functional
+# mode. The four-state simulation found it unknown behind a data flop.
+set ended {}
+foreach order $orders {
+  set index [llength $order]
+  while {[incr index -1] >= 0 && ![string match {*$_SDFF*} [[lindex $order $index] getName]]} {}
+  if {$index < 0} {
+    error "scan_stitch: a chain has no flop with a reset"
+  }
+  lappend ended [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+}
+set orders $ended
+
 # STITCH
 # SDFH has QN only, so each link inverts. An inverter after an odd segment and a
 # buffer after an even one make every segment a plain delay of its length, as in the
