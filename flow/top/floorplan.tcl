@@ -273,18 +273,6 @@ foreach channel $channels {
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }
 
-# The band channels carry only wires that cross them. Routing obstructions on the
-# horizontal layers keep each tile port's wire straight over its pin, as the pin
-# alignment target asks: on the first routed top, bank-port wires ran up to 138 um
-# along these channels.
-set tech [ord::get_db_tech]
-foreach channel [lrange $channels 0 1] {
-  lassign $channel x0 y0 x1 y1
-  foreach layer {M2 M4 M6} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
-  }
-}
-
 # TAPS
 # Rows reach to four sites from a macro and one row from its top and bottom, since the
 # gaps between banks are only a few microns wide.
