@@ -21,8 +21,13 @@ write_db $build/5_1_grt_initial.odb
 # scan_en is freed of its case analysis, as at placement, so that its tree is repaired
 # too. Routed slews read up to 15% above the global-route estimate (27 clock-gate test
 # enables of the tile at 0.366 ns against 0.32 ns), hence the margins.
+# In the tile a fanout limit of 24 splits the vertex store's read selects: one with 45
+# loads on a BUFx6f reached 0.352 ns of slew at sign-off against 0.32 ns.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
+if {$level eq "tile"} {
+  set_max_fanout 24 [current_design]
+}
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
