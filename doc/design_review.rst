@@ -65,8 +65,11 @@ plusargs.
        are replayed after release.
      - serious
      - Each reset is latched as a request that the other domain acknowledges. Both pointers
-       of both FIFOs are held at zero while either reset is active.
-     - ``+test=core_reset``, ``+test=ring_reset``
+       of both FIFOs are held at zero while either reset is active. A pin held low for 64
+       core or 8 ring cycles forces the request, so the handshake registers also leave
+       power-up in a known state.
+     - ``+test=core_reset``, ``+test=ring_reset``; four-state simulation on the synthesized
+       top (every control output known after a 200 ns power-up reset)
    * - R8
      - With the muxes behind the banks and one shared address, most tile bank pins have no
        partner across the channel.

@@ -131,6 +131,10 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set net [$scan_out getNet]
   $scan_out disconnect
+
+  # The old port net keeps the port's name, which the written netlist would take for the
+  # port itself.
+  $net rename "scan_segment_${chain}_start"
   set net [stitch $chain $order $net]
   end_driver $chain $order $net $scan_out
 }
