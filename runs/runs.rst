@@ -109,3 +109,23 @@ are the placed standard cells without taps or fillers.
      - 0, deck clean
      - 50,099 cells at global route
      - 010_tile_rebuild.rst
+   * - 011
+     - tile
+     - GDS and views
+     - +3.8 (sign-off)
+     - 0
+     - +0.7 (sign-off)
+     - 0
+     - 0, deck clean
+     - 50,845 cells at global route
+     - 011_tile_slew.rst, 013_signoff.rst
+   * - 012
+     - top
+     - GDS and views
+     - -4.0 (sign-off)
+     - -7.9
+     - -15.8 (sign-off)
+     - 0
+     - 4 router markers, deck clean
+     - 26,404 cells at global route and 44 macros
+     - 012_top_rebuild.rst, 013_signoff.rst

@@ -9,45 +9,45 @@ depth banks.
 
 ![routed top level: eight tiles, the bank band between the rows with the readout, the cluster buffers at the west end and the clock entering from the south](runs/top_route.png)
 
-**Not signed off.** Both levels are routed to GDS at full size and have had one full run of
-the sign-off command. The tile passes everything but three checks; the top has open timing,
-clock and electrical misses and a clock-tree error that breaks its final netlist. Every miss
-stands in `signoff/pending`. Figures below come from the runs named in `runs/runs.rst`, made
-with the scripts of this commit except where a run record says otherwise (the top of run 008
-was built on the tile's clock-tree views and an older clock-tree script).
+**Not signed off.** Both levels are routed to GDS at full size from the RTL and scripts of
+this commit and have had a full run of the sign-off command (run 013). The tile passes every
+check but one electrical item, 15 pins over the slew limit. The top passes bench, gatesim,
+equivalence, rtl, crossings, lvs, drc, power and mutants, and misses timing by a few ps, its
+port skew and clock slew, the IR drop at its banks, and a scan netlist fault that is mended in
+the scripts but not yet rebuilt. Every miss stands in `signoff/pending`. Figures below come
+from the runs named in `runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +22.6 ps at sign-off | 007 |
-| Hold, tile | 8 ps uncertainty, at FF | +2.7 ps at sign-off | 007 |
-| Core clock, top | as above | setup -61.3 ps at sign-off, 9 endpoints | 008 |
-| Hold, top | as above | -56.6 ps at FF, 414 endpoints | 008 |
-| Neighbour and bank timing, flat | closes at SS and FF | every tile-to-tile hop and every bank port closes at SS and FF in func mode (least hold 49.8 ps at SS); the hops from tile 3 into the east turn and from tile 7 into the west end miss hold at FF by 46.1 and 29.9 ps | own check on 007 and 008 |
-| Insertion delay | at most 595 ps, tile flops included | 682.5 ps at SS, flat over both levels (tile alone 277 ps from its pin) | own check on 007 and 008 |
-| Skew | at most 100 ps across the hierarchy | 340.9 ps at SS, flat, the early bank clocks included (tile alone 54.8 ps); `ring_clk` 16.5 ps | own check on 007 and 008 |
-| Neighbours within 15 ps at FF | tiles, west end and east turn | the six tile-to-tile hops within 14.9 ps; the west end and east turn hops 24.2 to 61.0 ps | own check on 007 and 008 |
-| Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 150 ps ahead at SS | own check on 007 and 008 |
-| Tile cells | about 25,000 planned, 50,000 limit | 46,960 at synthesis, 49,945 routed | 007 |
-| Top cells of its own | about 14,000 planned, 28,000 limit | 26,452 routed | 008 |
+| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +3.8 ps at sign-off | 013 |
+| Hold, tile | 8 ps uncertainty, at FF | +0.7 ps at sign-off | 013 |
+| Core clock, top | as above | setup -4.0 ps at sign-off, 2 readout endpoints | 013 |
+| Hold, top | as above | -15.8 ps at FF on 104 endpoints, -2.0 ps at TT on one, all readout scan links | 013 |
+| Neighbour and bank timing, flat | closes at SS and FF | see `check-flat-timing` in `signoff/pending` | 013 |
+| Insertion delay | at most 595 ps, tile flops included | 553.0 ps at SS, flat over both levels | own check on 013 |
+| Skew | at most 100 ps across the hierarchy | 129.4 ps at SS, flat, from the cluster-buffer SRAMs (424 ps) to the readout skid (553 ps); `ring_clk` 15.0 ps | own check on 013 |
+| Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 40.8 ps ahead at SS | own check on 013 |
+| Tile cells | about 25,000 planned, 50,000 limit | 46,960 at synthesis, 50,845 at global route | 011 |
+| Top cells of its own | about 14,000 planned, 28,000 limit | 17,133 at synthesis, 26,404 at global route | 012 |
 | `VERTEX_DEPTH` | 32 to 48 | 32 | 003 |
-| Tile utilization | 58% | 58.0% at floorplan, 57.7% placed, 61.7% routed | 007 |
-| Tile outline | 2:1 | 158.28 x 79.13 um | 007 |
-| Top outline | | 716.26 x 204.41 um | 008 |
-| Channels | at most 10 um, no cells | 5.1 to 6.8 um, empty | own check on 008 |
-| Chain, ring and bank pins aligned | within one track | chain and ring pins at 0 offset, a few chain wires jog 0.15 um; bank-port wires up to 138 um off their pins | own check on 008 |
-| SLVT share | at most 25% | tile 17.0%, top 0% | own check, 007 and 008 |
-| Routing layers | tile M1-M6, top M1-M7 | routed within them | 007, 008 |
-| DRC and LVS | the kit's deck | pass at both levels; the top's router left 11 violations that its own checker reports | 007, 008 |
-| Static IR drop | 0.5% tile, 1.5% top | tile 0.33%; top not measured (its workload fails on the final netlist) | 007 |
-| Tile power | | 8.89 mW on the workload at TT | 007 |
+| Tile utilization | 58% | 58.0% at floorplan, 57.9% placed, 62.3% routed | own check on 011 |
+| Tile outline | 2:1 | 158.28 x 79.13 um | 011 |
+| Top outline | | 716.26 x 204.41 um | 012 |
+| Channels | at most 10 um, no cells | 5.1 to 6.8 um, empty | own check on 012 |
+| Chain, ring and bank pins aligned | within one track | chain and ring pins at 0 offset, a few chain wires jog 0.15 um; bank-port wires up to 135 um off their pins | own check on 012 |
+| SLVT share | at most 25% | tile 17.8%, top 0% of the final cells | own check on 011, 012 |
+| Routing layers | tile M1-M6, top M1-M7 | routed within them | 011, 012 |
+| DRC and LVS | the kit's deck | pass at both levels; the top's router left 4 end-of-line markers that its own checker reports | 013 |
+| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile within its 0.5%; top 3.88% (VDD) and 3.93% (VSS) at the banks | 013 |
+| Power | | tile 9.67 mW on the workload at TT | 013 |
 | Readout | at most 512 cycles a frame | 512 | bench workload |
 | Cluster issue | at most 48 cycles for 48 triangles | 47 | bench workload |
-| Bench | bit-exact against the model | every run passes on the RTL and on the tile's netlists | sign-off bench and gatesim |
-| Coverage | 90% lines and branches | passes at both levels | sign-off coverage check |
-| Mutants | 85% of 30, 70% of 20 in control | tile passes | sign-off mutants check |
-| Scan shift | every chain | 4 tile chains of 1,843 and 1,844, 4 top chains of 15,557 to 15,565 and the ring chain of 312 shift as recorded on the final netlists | own check on 007 and 008 |
+| Bench | bit-exact against the model | every run passes on the RTL and on both levels' final netlists | sign-off bench and gatesim, 013 |
+| Coverage | 90% lines and branches | top 100.0% and 99.5%, tile 100.0% and 99.2% | sign-off coverage check |
+| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 15 of 20, tile 29 of 30 and 17 of 20 | sign-off mutants check |
+| Scan shift | every chain | the 4 tile chains and the top's ring chain shift as recorded; the 4 core chains of the top are broken in the written netlist (see `signoff/pending`) | own check on 011 and 012 |
 
 ## Closed and open
 
@@ -58,30 +58,33 @@ Closed:
 - Constraints of both modes at both levels; the sign-off tool's early run passes at both
   levels on the placed databases.
 - Both levels through synthesis, floorplan, power grid, scan, placement, clock tree, routing,
-  GDS and views, from `make`.
-- The tile's drc, lvs, routing, slack, clocks, ir, power, gatesim, coverage and mutants at
-  sign-off.
+  GDS and views, from `make`. The tile routes in under half an hour.
+- At sign-off the tile's drc, lvs, routing, slack, clocks, ir, power, equiv, rtl, structure,
+  gatesim, coverage and mutants pass; at the top bench, gatesim, equiv, rtl, crossings, drc,
+  lvs, power, coverage and mutants pass.
+- Insertion delay across the hierarchy and the banks' clock lead (R10).
 - Coverage in CI.
 
 Open (each stands in `signoff/pending` with its figure):
-- The top's clock-tree script hung a cluster SRAM on a gated leaf of the register tree, so
-  the top's final netlist fails equivalence and every bench run; the script is mended and the
-  top is not yet rebuilt with it.
-- The top's own skew (its flops spread over about 200 ps at SS), hold at FF and one readout
-  path at SS; the tile flops' insertion delay sits near the 595 ps limit.
-- The tile: 99 registers of the reciprocal that the sign-off command does not match to the RTL,
-  128 unread ID bits of the bank read ports, and 27 clock-gate test enables over the slew
-  limit.
-- The four-state simulation: both reset controllers' handshake flops stay unknown at gate level.
-- Flat timing, the clock tree across the hierarchy, pin alignment on the routed top and the IR
-  drop of both levels together: not yet run on a correct top.
-- Mutant survivors at the top, each still to get a better test: the chain master's credit
-  corners, the ring bridge's in-flight count at a ring reset, the east turn's reset value, a
-  `CLUSTER_CYCLES` span bit, the ingest's body write and a setup frame-end valid.
+- The top's scan stitch left each core chain's old port net named like its port, so the
+  written netlist drives `scan_out[3:0]` twice. This fails the structure check, the scan
+  shift check and the four-state check on `scan_out`. The stitch is mended; the top is not
+  yet rebuilt with it.
+- The top's static IR drop at the banks, 3.9% against 1.5%: the band's grid needs more metal.
+- Top timing: setup -4.0 ps, hold -15.8 ps at FF on readout scan links whose clocks are
+  balanced with delay cells at SS and drift apart at FF; port skew 52.3 ps and clock slew at
+  the readout skid's output register. The top has no hold repair after global routing.
+- Skew across the hierarchy, 129.4 ps, set by the cluster-buffer SRAMs' early clocks.
+- Slew: 15 pins of one vertex-store select net in the tile, 19 readout pins in the top.
+- The tile was routed again after the top had read its LEF, so the top's macros check finds
+  the implant-layer obstructions changed.
+- A routing ECO that keeps the wires of unchanged nets: a full-reroute ECO fixed the tile's
+  slew but lost 30 ps of setup (run 011).
+- Bank-port wires run along the band channels up to 135 um from their pins.
+- `make signoff` from a clean checkout has not been run in one piece.
+- Mutant survivors, each still to get a better test (listed in run 013).
 - The tile is about 1.9 times its planned cell count, set by the setup and reciprocal
   multipliers.
-- Reset fan-out at the top crosses the die in one cycle; a local reset register near the east
-  end would relieve it.
 
 ## RTL freeze
 
