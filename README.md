@@ -25,7 +25,8 @@ from the runs named in `runs/runs.rst`.
 | Hold, tile | 8 ps uncertainty, at FF | +0.7 ps at sign-off | 013 |
 | Core clock, top | as above | setup -4.0 ps at sign-off, 2 readout endpoints | 013 |
 | Hold, top | as above | -15.8 ps at FF on 104 endpoints, -2.0 ps at TT on one, all readout scan links | 013 |
-| Neighbour and bank timing, flat | closes at SS and FF | see `check-flat-timing` in `signoff/pending` | 013 |
+| Neighbour and bank timing, flat | closes at SS and FF | func mode: every tile-to-tile hop, the west end and east turn hops and all 64 bank port groups close at SS and FF (least hold 5.7 ps, tile 3 into the east turn at FF); the design as a whole misses by 4.0 ps (setup, SS) and 15.8 ps (hold, FF) in the readout | own check on 013 |
+| Neighbours within 15 ps at FF | tiles, west end and east turn | 8 of 9 hops within 15 ps; tile 0 to tile 1 is 16.0 ps | own check on 013 |
 | Insertion delay | at most 595 ps, tile flops included | 553.0 ps at SS, flat over both levels | own check on 013 |
 | Skew | at most 100 ps across the hierarchy | 129.4 ps at SS, flat, from the cluster-buffer SRAMs (424 ps) to the readout skid (553 ps); `ring_clk` 15.0 ps | own check on 013 |
 | Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 40.8 ps ahead at SS | own check on 013 |
@@ -40,8 +41,8 @@ from the runs named in `runs/runs.rst`.
 | SLVT share | at most 25% | tile 17.8%, top 0% of the final cells | own check on 011, 012 |
 | Routing layers | tile M1-M6, top M1-M7 | routed within them | 011, 012 |
 | DRC and LVS | the kit's deck | pass at both levels; the top's router left 4 end-of-line markers that its own checker reports | 013 |
-| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile within its 0.5%; top 3.88% (VDD) and 3.93% (VSS) at the banks | 013 |
-| Power | | tile 9.67 mW on the workload at TT | 013 |
+| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.29% and 0.32%; top 3.88% (VDD) and 3.93% (VSS) at the banks; 4.18% and 4.25% together | 013, own check |
+| Power | | tile 9.67 mW; top 219.6 mW, in which the tiles and macros count only what their Liberty views and the configured macro estimates give; both on the workload at TT | 013 |
 | Readout | at most 512 cycles a frame | 512 | bench workload |
 | Cluster issue | at most 48 cycles for 48 triangles | 47 | bench workload |
 | Bench | bit-exact against the model | every run passes on the RTL and on both levels' final netlists | sign-off bench and gatesim, 013 |
