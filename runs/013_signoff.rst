@@ -77,6 +77,14 @@ Own checks
      - insertion 553.0 ps (pass), skew 129.4 ps from the cluster SRAMs at 423.7 ps to the
        readout skid at 553.0 ps (miss), banks at least 40.8 ps ahead of their tile registers
        (pass), ``ring_clk`` 15.0 ps; 8 tile instances read their SPEF only in part (miss)
+   * - clock tree, FF
+     - insertion 392.0 ps, skew 113.2 ps (miss), banks at least 34.2 ps ahead; eight of nine
+       neighbour hops within 15 ps, tile 0 to tile 1 at 16.0 ps (miss); in run 009 the west
+       end and east turn hops were 24 to 61 ps apart, now 9.4 ps and 7.0 ps
+   * - flat timing, func, SS and FF
+     - every tile-to-tile hop, the west end and east turn hops and all 64 bank port groups
+       close (least hold 5.7 ps, tile 3 into the east turn at FF); the design misses setup by
+       4.0 ps at SS and hold by 15.8 ps at FF in the readout, as sign-off reads the top
    * - scan shift
      - the tile's four chains and the top's ring chain pass; the top's four core chains fail,
        broken by the netlist fault above
