@@ -81,10 +81,11 @@ Own checks
      - insertion 392.0 ps, skew 113.2 ps (miss), banks at least 34.2 ps ahead; eight of nine
        neighbour hops within 15 ps, tile 0 to tile 1 at 16.0 ps (miss); in run 009 the west
        end and east turn hops were 24 to 61 ps apart, now 9.4 ps and 7.0 ps
-   * - flat timing, func, SS and FF
+   * - flat timing, func and shift, SS and FF
      - every tile-to-tile hop, the west end and east turn hops and all 64 bank port groups
-       close (least hold 5.7 ps, tile 3 into the east turn at FF); the design misses setup by
-       4.0 ps at SS and hold by 15.8 ps at FF in the readout, as sign-off reads the top
+       close in both modes (least hold 5.7 ps, tile 3 into the east turn at FF); the design
+       misses setup by 4.0 ps at SS in func mode and hold by 15.8 ps at FF in both modes in
+       the readout, as sign-off reads the top
    * - scan shift
      - the tile's four chains and the top's ring chain pass; the top's four core chains fail,
        broken by the netlist fault above

@@ -25,7 +25,7 @@ from the runs named in `runs/runs.rst`.
 | Hold, tile | 8 ps uncertainty, at FF | +0.7 ps at sign-off | 013 |
 | Core clock, top | as above | setup -4.0 ps at sign-off, 2 readout endpoints | 013 |
 | Hold, top | as above | -15.8 ps at FF on 104 endpoints, -2.0 ps at TT on one, all readout scan links | 013 |
-| Neighbour and bank timing, flat | closes at SS and FF | func mode: every tile-to-tile hop, the west end and east turn hops and all 64 bank port groups close at SS and FF (least hold 5.7 ps, tile 3 into the east turn at FF); the design as a whole misses by 4.0 ps (setup, SS) and 15.8 ps (hold, FF) in the readout | own check on 013 |
+| Neighbour and bank timing, flat | closes at SS and FF | func and shift modes: every tile-to-tile hop, the west end and east turn hops and all 64 bank port groups close at SS and FF (least hold 5.7 ps, tile 3 into the east turn at FF); the design as a whole misses by 4.0 ps (setup, SS) and 15.8 ps (hold, FF) in the readout | own check on 013 |
 | Neighbours within 15 ps at FF | tiles, west end and east turn | 8 of 9 hops within 15 ps; tile 0 to tile 1 is 16.0 ps | own check on 013 |
 | Insertion delay | at most 595 ps, tile flops included | 553.0 ps at SS, flat over both levels | own check on 013 |
 | Skew | at most 100 ps across the hierarchy | 129.4 ps at SS, flat, from the cluster-buffer SRAMs (424 ps) to the readout skid (553 ps); `ring_clk` 15.0 ps | own check on 013 |
