@@ -1,7 +1,7 @@
 TOP_BUILD ?= build/mtr_top
 TOP_ORFS = $(TOP_BUILD)/orfs
 TOP_RESULTS = $(TOP_ORFS)/results/asap7/mtr_top/base
-TOP_CORES ?= 6
+TOP_CORES ?= 8
 TOP_VT := LVT RVT
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
