@@ -82,6 +82,7 @@ foreach iterm $memory_pins {
   }
 }
 set core_sinks {}
+set sram_taps {}
 set gate_pins {}
 foreach iterm [concat [$clock_port_net getITerms] $sram_pins] {
   lassign [$iterm getAvgXY] found x y
@@ -95,6 +96,8 @@ foreach iterm [concat [$clock_port_net getITerms] $sram_pins] {
   }
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
     lappend gate_pins $iterm
+  } elseif {$iterm in $sram_pins} {
+    dict lappend sram_taps $nearest $iterm
   } else {
     dict lappend core_sinks $nearest $iterm
   }
@@ -141,6 +144,7 @@ foreach half {0 1} {
       $iterm connect $tap_net
     }
     lappend tap_nets [$tap_net getName]
+    dict set tap_net_of $tap $tap_net
   }
   dict set core_half_nets $half $core_half_net
 }
@@ -234,6 +238,22 @@ foreach iterm $memory_pins {
     set net [clock_buffer [$memory getName]_clock $root_buffer $x $y [lindex [dict get $bank_chains $nearest] 1]]
   }
   $iterm connect $net
+}
+
+# CLUSTER BUFFER SRAMS
+# Each SRAM takes a buffer beside its clock pin, off its tap and outside the built tree,
+# and the balance below pads it like any leaf. On the built tree one buffer 65 um away
+# drove two SRAMs: the estimate put their pins 100 ps after it and at the registers' aim,
+# and sign-off found them 120 ps before the registers (run 013).
+dict for {tap iterms} $sram_taps {
+  if {![dict exists $tap_net_of $tap]} {
+    error "cluster buffer SRAMs at tap $tap, which has no registers"
+  }
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    $iterm connect [clock_buffer [[$iterm getInst] getName]_clock $root_buffer $x $y \
+      [dict get $tap_net_of $tap]]
+  }
 }
 
 set ::clock_tree_built 1

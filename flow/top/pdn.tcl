@@ -92,19 +92,34 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # BANKS
-# The banks' M4 supply stripes run east to west across each bank. A VDD and VSS strap
-# on M5 over the outer side of each bank, clear of the tile port wires over the pair,
-# joins them to the core's M6 straps.
-set strap_pair [expr {2 * $m5_width + 4 * $m5_pitch}]
-set outer_offset [expr {($outer - $strap_pair) / 2}]
+# The banks' M4 supply stripes run east to west across each bank. Four VDD and VSS strap
+# pairs on M5 fill the outer side of each bank, clear of the tile port wires over the
+# pair, at 0.408 um, the widest that the M5 rules allow. M6 straps every 2.16 um, midway
+# between the core's, cross them and reach the core's M7 straps. Each bank draws about
+# 6 mW: with one pair of 0.12 um straps and the core's M6 alone, sign-off read 3.9% of
+# static drop at the banks (run 013); this grid read 0.79% in the same analysis on the
+# power grid and macros alone.
+set bank_m5_width 408
+set bank_pairs 4
+set bank_m6_pitch 2160
+set strap_pair [expr {2 * $bank_m5_width + 4 * $m5_pitch}]
+set pair_step [expr {$strap_pair + 4 * $m5_pitch}]
+set outer_offset [expr {($outer - $bank_pairs * $pair_step + 4 * $m5_pitch) / 2}]
+set bank_y [[[dict get $banks 0,0] getBBox] yMin]
+set m6_offset [expr {([$core yMin] + 500 + $bank_m6_pitch / 2 - $bank_y) % $bank_m6_pitch}]
 foreach {orient offset} [list MY $outer_offset R0 [expr {$bank_width - $outer + $outer_offset}]] {
   define_pdn_grid -name bank_$orient -macro -cells fakeregfile_64x64 -orient $orient \
     -grid_over_boundary
-  add_pdn_stripe -grid bank_$orient -layer M5 -width [expr {$m5_width / 1000.0}] \
-    -spacing [expr {4 * $m5_pitch / 1000.0}] -pitch [expr {$bank_width / 1000.0}] \
-    -offset [expr {$offset / 1000.0}]
+  for {set pair 0} {$pair < $bank_pairs} {incr pair} {
+    add_pdn_stripe -grid bank_$orient -layer M5 -width [expr {$bank_m5_width / 1000.0}] \
+      -spacing [expr {4 * $m5_pitch / 1000.0}] -pitch [expr {$bank_width / 1000.0}] \
+      -offset [expr {($offset + $pair * $pair_step) / 1000.0}]
+  }
+  add_pdn_stripe -grid bank_$orient -layer M6 -width 0.288 -spacing 0.096 \
+    -pitch [expr {$bank_m6_pitch / 1000.0}] -offset [expr {$m6_offset / 1000.0}]
   add_pdn_connect -grid bank_$orient -layers {M4 M5}
   add_pdn_connect -grid bank_$orient -layers {M5 M6}
+  add_pdn_connect -grid bank_$orient -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 
 # CLUSTER BUFFERS
