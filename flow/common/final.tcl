@@ -1,5 +1,5 @@
 source flow/common/load.tcl
-load_stage 5_2_route.odb
+load_stage 5_3_eco.odb
 
 # FILLER
 # Filler cells only, of every flavour in the rows: decap cells placed after routing can

@@ -1,0 +1,209 @@
+source flow/common/load.tcl
+load_stage 5_2_route.odb
+set block [ord::get_db_block]
+
+# GLOBAL ROUTES
+# The routed database keeps its global routes only as guides. They are loaded back,
+# so that the incremental global route below routes only the changed nets again.
+if {![grt::have_routes]} {
+  error "no global route guides in 5_2_route.odb"
+}
+
+# EXTRACTED PARASITICS
+# Extraction rewrites every wire in its own order, which the detailed router then
+# reads as broken (665,969 markers in the first pass), so each wire is put back from
+# a copy.
+define_process_corner -ext_model_index 0 X
+proc extract {spef} {
+  set block [ord::get_db_block]
+  set copies {}
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set copy [odb::dbWire_create $block]
+      $copy append [$net getWire]
+      dict set copies $net $copy
+    }
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  dict for {net copy} $copies {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+  }
+}
+
+proc read_extracted {spef} {
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# The extracted wires replace the global route estimate on every net. Nets that the
+# repairs change fall back to the estimate on their new global routes.
+extract $build/5_3_eco_before.spef
+estimate_parasitics -global_routing
+read_extracted $build/5_3_eco_before.spef
+
+# CLOCK SLEW
+# Sign-off holds every clock pin to 60 ps at the typical corner. Without it loaded,
+# the slow corner judges, which is stricter.
+set clock_slew_limit 60
+set clock_scene [sta::find_scene [expr {"typical" in $corners ? "typical" : "slow"}]]
+proc clock_slew {pin} {
+  set worst 0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list $::clock_scene] max 0 3])}]
+    }
+  }
+  return $worst
+}
+
+proc slow_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[clock_slew $pin] > $::clock_slew_limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc report_violators {stage} {
+  puts "$stage: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
+    capacitance violators, [llength [slow_clock_pins]] clock pins over $::clock_slew_limit ps"
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+report_stage 5_3_eco_before
+report_violators 5_3_eco_before
+
+# Pins of every signal net, with their cells' masters and places
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# SLEW AND CAPACITANCE
+# scan_en is free, as at global route, so that its tree is repaired too.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
+# CLOCK PIN SLEW
+# Sinks far from their leaf driver see the wire's resistance. Each group of them
+# within 25 um of its first sink gets a buffer at its center.
+set clock_buffer_cell BUFx12_ASAP7_75t_$primary_vt
+proc pin_place {pin} {
+  lmap metres [sta::pin_location $pin] {expr {$metres * 1e6}}
+}
+set clock_buffers 0
+set sinks_by_net {}
+set net_objects {}
+foreach pin [slow_clock_pins] {
+  set net [get_nets -of_objects $pin]
+  dict lappend sinks_by_net [get_full_name $net] $pin
+  dict set net_objects [get_full_name $net] $net
+}
+dict for {net sinks} $sinks_by_net {
+  while {[llength $sinks]} {
+    lassign [pin_place [lindex $sinks 0]] seed_x seed_y
+    set group {}
+    set others {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $sinks {
+      lassign [pin_place $pin] x y
+      if {abs($x - $seed_x) <= 25 && abs($y - $seed_y) <= 25} {
+        lappend group $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      } else {
+        lappend others $pin
+      }
+    }
+    set center [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    insert_buffer -buffer_cell $clock_buffer_cell -net [dict get $net_objects $net] -load_pins $group -location $center \
+      -buffer_name clock_slew_$clock_buffers -net_name clock_slew_${clock_buffers}_net
+    incr clock_buffers
+    set sinks $others
+  }
+}
+puts "clock slew: $clock_buffers buffers on [dict size $sinks_by_net] nets"
+
+# HOLD AND SETUP
+repair_hold 5
+repair_timing -setup -repair_tns 100 -max_passes 50 -setup_margin 5
+
+# PLACEMENT
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# NETS TO ROUTE AGAIN
+# Only nets whose pins changed or moved lose their wires. Every other net keeps its
+# wires and its guides.
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+    continue
+  }
+  lappend rerouted $name
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $masters_before]}]
+set resized 0
+dict for {name master} $masters_before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+    incr resized
+  }
+}
+puts "eco: $added cells added, $resized resized, [llength $rerouted] nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
+puts "eco: [drt::detailed_route_num_drvs] routing markers"
+write_db $build/5_3_eco.odb
+
+# REPORTS
+extract $build/5_3_eco.spef
+read_extracted $build/5_3_eco.spef
+report_stage 5_3_eco
+report_violators 5_3_eco
