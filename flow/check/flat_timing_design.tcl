@@ -140,9 +140,10 @@ if {$parasitics} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set report [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.} $report -> - listed partial]} {
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n?(.*)} $report -> - listed partial partial_listed]} {
     error "cannot read report_parasitic_annotation"
   }
+  set partial_names [lmap name [split [string trim $partial_listed] \n] {string trim $name}]
   set missing {}
   foreach name [split [string trim $listed] \n] {
     set pin [sta::find_pin [string trim $name]]
@@ -155,7 +156,7 @@ if {$parasitics} {
     }
   }
   result "$corner/$mode parasitics" [expr {![llength $missing] && $partial == 0}] \
-    "top and [llength $tiles] tiles read, [llength $missing] loaded drivers without parasitics[expr {[llength $missing] ? " (first [lindex $missing 0])" : ""}], $partial only in part"
+    "top and [llength $tiles] tiles read, [llength $missing] loaded drivers without parasitics[expr {[llength $missing] ? " (first [lindex $missing 0])" : ""}], $partial only in part[expr {$partial ? " (first [lindex $partial_names 0])" : ""}]"
 } else {
   result "$corner/$mode parasitics" 0 "none read (development run)"
 }
