@@ -1,7 +1,8 @@
 # CLOCK TREE, ROUTING AND HAND-OFF FILES
 # The same stages serve both levels: $(1) is the level (tile or top), $(2) its build
 # folder, $(3) its environment, $(4) the openroad command, $(5) the level's own LEF
-# files for the GDS and $(6) the GDS files of its macros.
+# files for the GDS, $(6) the GDS files of its macros and $(7) the routed database
+# that the final stage takes (5_2_route, or 5_3_eco after the ECO).
 define physical_stages
 
 $(2)/4_cts.odb: $(2)/3_place.odb flow/$(1)/cts.tcl flow/common/load.tcl constraints/mtr_$(1).sdc
@@ -26,9 +27,9 @@ $(2)/5_3_eco.odb: $(2)/5_2_route.odb flow/common/eco.tcl flow/common/load.tcl
 	$(3) MTR_LEVEL=$(1) MTR_CORNERS="slow fast typical" $(4) flow/common/eco.tcl > $(2)/logs/5_3_eco.log 2>&1 \
 	  || (tail -20 $(2)/logs/5_3_eco.log; exit 1)
 
-$(2)/6_final.odb: $(2)/5_3_eco.odb flow/common/final.tcl
+$(2)/6_final.odb: $(2)/$(7).odb flow/common/final.tcl
 	rm -f $$@
-	$(3) MTR_LEVEL=$(1) MTR_CORNERS="slow fast" $(4) flow/common/final.tcl > $(2)/logs/6_final.log 2>&1 \
+	$(3) MTR_LEVEL=$(1) MTR_ROUTED=$(7).odb MTR_CORNERS="slow fast" $(4) flow/common/final.tcl > $(2)/logs/6_final.log 2>&1 \
 	  || (tail -20 $(2)/logs/6_final.log; exit 1)
 
 # The empty recipe makes make read their new dates once the odb is rebuilt.

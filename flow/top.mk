@@ -93,7 +93,7 @@ TOP_CELL_LEFS := $(foreach vt,L R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_2
   $(TOP_TILE_LEF)
 TOP_CELL_GDS := $(foreach vt,L R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
   build/mtr_tile/6_final.gds
-$(eval $(call physical_stages,top,$(TOP_BUILD),$(TOP_ENV),$(TOP_OPENROAD),$(TOP_CELL_LEFS),$(TOP_CELL_GDS)))
+$(eval $(call physical_stages,top,$(TOP_BUILD),$(TOP_ENV),$(TOP_OPENROAD),$(TOP_CELL_LEFS),$(TOP_CELL_GDS),5_3_eco))
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_TILE_VIEWS)/mtr_tile_fast.lib
 $(TOP_BUILD)/6_final.gds: build/mtr_tile/6_final.gds

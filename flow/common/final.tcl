@@ -1,5 +1,5 @@
 source flow/common/load.tcl
-load_stage 5_3_eco.odb
+load_stage $::env(MTR_ROUTED)
 
 # FILLER
 # Filler cells only, of every flavour in the rows: decap cells placed after routing can
