@@ -44,6 +44,14 @@ extract $build/5_3_eco_before.spef
 estimate_parasitics -global_routing
 read_extracted $build/5_3_eco_before.spef
 
+# The port budgets count from the clock arrival at the register nearest the mean, which
+# the SDC picks when it is read: here first without parasitics. On run 014's top that
+# register read 623 ps where sign-off's read 557 ps. The SDC is read again on the extracted
+# parasitics, and they again after it, as in sign-off.
+read_sdc constraints/mtr_$level.sdc
+set_propagated_clock [all_clocks]
+read_extracted $build/5_3_eco_before.spef
+
 # CLOCK SLEW
 # Sign-off holds every clock pin to 60 ps at the typical corner. Without it loaded,
 # the slow corner judges, which is stricter.
@@ -88,10 +96,19 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
+# Wires of every signal net, by their number of entries. A buffer that a repair inserts
+# and a later repair removes leaves the net's pins as they were but takes part of its
+# wire: in run 015 the ring_clk port lost its way to its buffer so.
+proc wire_entries {net} {
+  set wire [$net getWire]
+  return [expr {$wire eq "NULL" ? 0 : [$wire count]}]
+}
 set pins_before {}
+set wires_before {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set pins_before [$net getName] [net_pins $net]
+    dict set wires_before [$net getName] [wire_entries $net]
   }
 }
 set masters_before {}
@@ -170,16 +187,20 @@ check_placement -verbose
 global_connect
 
 # NETS TO ROUTE AGAIN
-# Only nets whose pins changed or moved lose their wires. Every other net keeps its
+# Only nets whose pins or wires changed lose their wires. Every other net keeps its
 # wires and its guides.
 set rerouted {}
+set broken 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
-    continue
+    if {[dict get $wires_before $name] == [wire_entries $net]} {
+      continue
+    }
+    incr broken
   }
   lappend rerouted $name
   if {[$net getWire] ne "NULL"} {
@@ -194,7 +215,8 @@ dict for {name master} $masters_before {
     incr resized
   }
 }
-puts "eco: $added cells added, $resized resized, [llength $rerouted] nets to route again"
+puts "eco: $added cells added, $resized resized, [llength $rerouted] nets to route again,\
+  $broken of them with their pins as before and their wires changed"
 global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
 
 # DETAILED ROUTE
