@@ -129,3 +129,33 @@ are the placed standard cells without taps or fillers.
      - 4 router markers, deck clean
      - 26,404 cells at global route and 44 macros
      - 012_top_rebuild.rst, 013_signoff.rst
+   * - 014
+     - tile
+     - GDS and views, from a clean checkout
+     - +3.8 (sign-off)
+     - 0
+     - +0.7 (sign-off)
+     - 0
+     - 0, deck clean
+     - 50,845 cells at global route
+     - 014_clean_signoff.rst
+   * - 014
+     - top
+     - GDS and views, from a clean checkout
+     - -71.4 (sign-off)
+     - -126.4
+     - -26.8 (sign-off)
+     - 0
+     - 5 router markers, deck clean
+     - 26,119 cells at global route and 44 macros
+     - 014_clean_signoff.rst
+   * - 015
+     - top
+     - ECO, GDS and views
+     - +24.7 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 0
+     - 3 router markers, deck clean; ring_clk open
+     - 26,065 placed cells and 44 macros
+     - 015_top_eco.rst

@@ -10,47 +10,52 @@ depth banks.
 ![routed top level: eight tiles, the bank band between the rows with the readout, the cluster buffers at the west end and the clock entering from the south](runs/top_route.png)
 
 **Not signed off.** Both levels are routed to GDS at full size from the RTL and scripts of
-this commit and have had a full run of the sign-off command (run 013). The tile passes every
-check but one electrical item, 15 pins over the slew limit. The top passes bench, gatesim,
-equivalence, rtl, crossings, lvs, drc, power and mutants, and misses timing by a few ps, its
-port skew and clock slew, the IR drop at its banks, and a scan netlist fault that is mended in
-the scripts but not yet rebuilt. Every miss stands in `signoff/pending`. Figures below come
-from the runs named in `runs/runs.rst`.
+this repository, and `make signoff` has run in one piece from a clean checkout (run 014, commit
+5545fa1). The top then took an ECO on its routed database (run 015, commit 565eddf), after
+which it meets setup and hold at every corner at sign-off. The tile passes every check but
+one electrical item, 15 pins over the slew limit. The top misses its static IR drop at the
+two skids at the ends of the band, its port skew, 3 router markers, and, from the ECO of run
+015, an open on `ring_clk`, which the ECO script now avoids but which no build has yet
+shown gone. Every miss stands in `signoff/pending`. Figures below come from the runs named
+in `runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +3.8 ps at sign-off | 013 |
-| Hold, tile | 8 ps uncertainty, at FF | +0.7 ps at sign-off | 013 |
-| Core clock, top | as above | setup -4.0 ps at sign-off, 2 readout endpoints | 013 |
-| Hold, top | as above | -15.8 ps at FF on 104 endpoints, -2.0 ps at TT on one, all readout scan links | 013 |
-| Neighbour and bank timing, flat | closes at SS and FF | func and shift modes: every tile-to-tile hop, the west end and east turn hops and all 64 bank port groups close at SS and FF (least hold 5.7 ps, tile 3 into the east turn at FF); the design as a whole misses by 4.0 ps (setup, SS) and 15.8 ps (hold, FF) in the readout | own check on 013 |
-| Neighbours within 15 ps at FF | tiles, west end and east turn | 8 of 9 hops within 15 ps; tile 0 to tile 1 is 16.0 ps | own check on 013 |
-| Insertion delay | at most 595 ps, tile flops included | 553.0 ps at SS, flat over both levels | own check on 013 |
-| Skew | at most 100 ps across the hierarchy | 129.4 ps at SS, flat, from the cluster-buffer SRAMs (424 ps) to the readout skid (553 ps); `ring_clk` 15.0 ps | own check on 013 |
-| Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 40.8 ps ahead at SS | own check on 013 |
-| Tile cells | about 25,000 planned, 50,000 limit | 46,960 at synthesis, 50,845 at global route | 011 |
-| Top cells of its own | about 14,000 planned, 28,000 limit | 17,133 at synthesis, 26,404 at global route | 012 |
+| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +3.8 ps at sign-off | 014, 015 |
+| Hold, tile | 8 ps uncertainty, at FF | +0.7 ps at sign-off | 014, 015 |
+| Core clock, top | as above | setup +24.7 ps at SS at sign-off after the ECO; -71.4 ps before it (run 014) | 015 |
+| Hold, top | as above | +1.9 ps at FF, +9.3 ps at TT, +14.7 ps at SS at sign-off after the ECO; -26.8 ps at FF before it (run 014) | 015 |
+| Neighbour and bank timing, flat | closes at SS and FF | func and shift modes, SS and FF: every tile-to-tile hop, the west end and east turn hops, all 64 bank port groups and the whole design close (setup +3.8 ps, hold +0.7 ps, both in the tile); the check's parasitics item fails on `ring_clk`, read only in part (the ECO's open) | own check on 015 |
+| Neighbours within 15 ps at FF | tiles, west end and east turn | 8 of 10 hops within 15 ps; tile 1 to tile 2 is 37.7 ps and tile 5 to tile 6 is 37.5 ps | own check on 014 |
+| Insertion delay | at most 595 ps, tile flops included | 582.3 ps at SS, flat over both levels | own check on 014 |
+| Skew | at most 100 ps across the hierarchy | 153.2 ps at SS, flat, from bank `g_tile[0].g_bank[2]` (429.2 ps) to a tile 5 flop (582.3 ps); `ring_clk` 16.0 ps | own check on 014 |
+| Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 35.1 ps ahead at SS, 31.1 ps at FF | own check on 014 |
+| Tile cells | about 25,000 planned, 50,000 limit | 46,960 at synthesis, 50,845 at global route | 014 |
+| Top cells of its own | about 14,000 planned, 28,000 limit | 17,089 at synthesis, 26,119 at global route, 26,065 after the ECO | 014, 015 |
 | `VERTEX_DEPTH` | 32 to 48 | 32 | 003 |
-| Tile utilization | 58% | 58.0% at floorplan, 57.9% placed, 62.3% routed | own check on 011 |
-| Tile outline | 2:1 | 158.28 x 79.13 um | 011 |
-| Top outline | | 716.26 x 204.41 um | 012 |
-| Channels | at most 10 um, no cells | 5.1 to 6.8 um, empty | own check on 012 |
-| Chain, ring and bank pins aligned | within one track | chain and ring pins at 0 offset, a few chain wires jog 0.15 um; bank-port wires up to 135 um off their pins | own check on 012 |
-| SLVT share | at most 25% | tile 17.8%, top 0% of the final cells | own check on 011, 012 |
-| Routing layers | tile M1-M6, top M1-M7 | routed within them | 011, 012 |
-| DRC and LVS | the kit's deck | pass at both levels; the top's router left 4 end-of-line markers that its own checker reports | 013 |
-| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.29% and 0.32%; top 3.88% (VDD) and 3.93% (VSS) at the banks; 4.18% and 4.25% together | 013, own check |
-| Power | | tile 9.67 mW; top 219.6 mW, in which the tiles and macros count only what their Liberty views and the configured macro estimates give; both on the workload at TT | 013 |
+| Tile utilization | 58% | 58.0% at floorplan, 57.9% placed, 62.3% routed | own check on 014 |
+| Tile outline | 2:1 | 158.28 x 79.13 um | 014 |
+| Top outline | | 716.26 x 204.41 um | 014 |
+| Channels | at most 10 um, no cells | 5.1 to 6.8 um, empty | own check on 014 |
+| Chain, ring and bank pins aligned | within one track | chain and ring pins at 0 offset, a few chain wires jog 0.15 um; bank-port wires up to 137 um off their pins | own check on 014 |
+| SLVT share | at most 25% | tile 17.8%, top 0% of the final cells | own check on 014 |
+| Routing layers | tile M1-M6, top M1-M7 | routed within them | 014, 015 |
+| DRC and LVS | the kit's deck | drc passes at both levels; lvs passes at the tile, and at the top before the ECO (run 014); after it `ring_clk` is open (run 015); the top's router left 3 markers that its own checker reports | 014, 015 |
+| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.29% and 0.32%; top 2.29% (VDD) and 3.03% (VSS) at the skids at the ends of the band, the banks now below that; 2.59% and 3.36% together | 014, own check |
+| Power | | tile 9.67 mW; top 297.05 mW with each tile at its own run's 9.67 mW, the SRAMs and banks at what their Liberty and the configured macro estimates give; both on the workload at TT. Run 015 read 219.67 mW, with the tiles at their Liberty views only, since the tile's run was writing its report at the same time | 014 |
 | Readout | at most 512 cycles a frame | 512 | bench workload |
 | Cluster issue | at most 48 cycles for 48 triangles | 47 | bench workload |
-| Bench | bit-exact against the model | every run passes on the RTL and on both levels' final netlists | sign-off bench and gatesim, 013 |
-| Coverage | 90% lines and branches | top 100.0% and 99.5%, tile 100.0% and 99.2% | sign-off coverage check |
-| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 15 of 20, tile 29 of 30 and 17 of 20 | sign-off mutants check |
-| Scan shift | every chain | the 4 tile chains and the top's ring chain shift as recorded; the 4 core chains of the top are broken in the written netlist (see `signoff/pending`) | own check on 011 and 012 |
+| Bench | bit-exact against the model | every run passes on the RTL and on both levels' final netlists | sign-off bench and gatesim, 014, 015 |
+| Coverage | 90% lines and branches | top 100.0% and 99.5%, tile 100.0% and 99.2% | sign-off coverage check, 015 |
+| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 15 of 20, tile 29 of 30 and 17 of 20 | sign-off mutants check, 015 |
+| Scan shift | every chain | every chain of both levels shifts as recorded: the tile's 4, the top's 4 core chains and its ring chain | own check on 014 and 015 |
 
 ## Closed and open
+
+Figures come from runs 014 (commit 5545fa1, `make signoff` from a clean checkout) and 015
+(commit 565eddf, the top's ECO on run 014's databases).
 
 Closed:
 - Specification, interface, integration notes and the design review table (`doc/`).
@@ -59,33 +64,48 @@ Closed:
 - Constraints of both modes at both levels; the sign-off tool's early run passes at both
   levels on the placed databases.
 - Both levels through synthesis, floorplan, power grid, scan, placement, clock tree, routing,
-  GDS and views, from `make`. The tile routes in under half an hour.
+  GDS and views, and `make signoff` in one piece from a clean checkout: 59 min for the tile,
+  76 min for the top, then the sign-off command and our own checks (run 014).
+- An ECO stage on the routed database that keeps the wires of unchanged nets; on the top it
+  brought setup from -71.4 ps to +24.7 ps and hold from -26.8 ps to +1.9 ps at sign-off,
+  and cleared every slew, capacitance and clock-slew violator (run 015).
 - At sign-off the tile's drc, lvs, routing, slack, clocks, ir, power, equiv, rtl, structure,
-  gatesim, coverage and mutants pass; at the top bench, gatesim, equiv, rtl, crossings, drc,
-  lvs, power, coverage and mutants pass.
+  gatesim, coverage and mutants pass; at the top bench, gatesim, equiv, rtl, structure,
+  crossings, drc, macros, power, coverage and mutants pass, and slack and electrical pass
+  every item, failing only on their pending rows, which were out of date and are removed
+  (run 015).
+- Scan: every chain of both levels shifts as recorded, and no control output is unknown
+  after reset at gate level, `scan_out` included.
+- Flat timing across the hierarchy closes in both modes at SS and FF (run 015).
 - Insertion delay across the hierarchy and the banks' clock lead (R10).
 - Coverage in CI.
 
 Open (each stands in `signoff/pending` with its figure):
-- The top's scan stitch left each core chain's old port net named like its port, so the
-  written netlist drives `scan_out[3:0]` twice. This fails the structure check, the scan
-  shift check and the four-state check on `scan_out`. The stitch is mended; the top is not
-  yet rebuilt with it.
-- The top's static IR drop at the banks, 3.9% against 1.5%: the band's grid needs more metal.
-- Top timing: setup -4.0 ps, hold -15.8 ps at FF on readout scan links whose clocks are
-  balanced with delay cells at SS and drift apart at FF; port skew 52.3 ps and clock slew at
-  the readout skid's output register. The top has no hold repair after global routing.
-- Skew across the hierarchy, 129.4 ps, set by the cluster-buffer SRAMs' early clocks.
-- Slew: 15 pins of one vertex-store select net in the tile, 19 readout pins in the top.
-- The tile was routed again after the top had read its LEF, so the top's macros check finds
-  the implant-layer obstructions changed.
-- A routing ECO that keeps the wires of unchanged nets: a full-reroute ECO fixed the tile's
-  slew but lost 30 ps of setup (run 011).
-- Bank-port wires run along the band channels up to 135 um from their pins.
-- `make signoff` from a clean checkout has not been run in one piece.
-- Mutant survivors, each still to get a better test (listed in run 013).
+- `ring_clk` is open at the top after run 015's ECO, which left the net's pins as they were
+  and part of its wire gone, most likely through a buffer that one repair inserted and a
+  later one removed.
+  The ECO now routes such nets again (on the same database it found this one net); no build
+  has yet taken the mended ECO through sign-off. The open also fails the parasitics check
+  and the flat check's parasitics item.
+- The top's static IR drop, 2.42% (VDD) and 3.03% (VSS) against 1.5%, in the skids at the two
+  ends of the band, whose rows reach M5 straps about 40 um apart only through the M1 and M2
+  rails; with the tile, 2.59% and 3.36% against 2%.
+- Skew across the hierarchy, 153.2 ps at SS, from the earliest bank clock (429.2 ps) to the
+  latest tile flop (582.3 ps); neighbour hops tile 1 to 2 and tile 5 to 6 at 37.7 and 37.5 ps
+  at FF (limit 15). Both grew from run 013 (129.4 ps and 16.0 ps), with the banks' new
+  straps on M5 and M6 among the changes; not yet traced.
+- Port skew 58.0 ps against 50 ps, from the early capture flops of the ingest skid.
+- Slew: 15 pins of one vertex-store select net in the tile. The ECO stage clears them on a
+  copy of the routed tile, but the tile's flow does not take it yet, since a new tile
+  needs the top built again on its views.
+- 3 router markers at the top beside two banks.
+- Bank-port wires run along the band channels up to 137 um from their pins.
+- Mutant survivors, each still to get a better test (listed in run 014's record).
 - The tile is about 1.9 times its planned cell count, set by the setup and reciprocal
   multipliers.
+- Global routing lays some clock trunk wire on M2 although the clock nets are given M5 to
+  M7 (run 015's record); a placement change that closed the `vis_ready` clock-gate path
+  was taken back because of it.
 
 ## RTL freeze
 
