@@ -77,7 +77,8 @@ plusargs.
      - The tile has its own address and enable pins for each bank, grouped opposite that
        bank.
      - pin alignment script at the top: chain and ring partner pins at 0 offset; the top's
-       bank-port wires leave their tile pins by up to 138 um along the channel (miss, listed)
+       bank-port wires leave their tile pins by up to 137 um along the channel (run 014; miss,
+       listed)
    * - R9
      - Four banks turned on their side are wider than a 25,000-cell tile at 2:1.
      - serious
@@ -92,9 +93,11 @@ plusargs.
      - Adjacent tiles arrive within 15 ps at FF, bank clock pins arrive before the tile flops
        that feed them, and the tile's SDC gives ``chain_in`` and ``ring_in`` a negative
        minimum input delay so that the tile pads its own inputs.
-     - clock tree script across the hierarchy: every bank clock arrives at least 150 ps
-       ahead of the tile registers that feed it at SS; flat timing script: not yet run on a
-       correct top (listed)
+     - clock tree script across the hierarchy: every bank clock arrives at least 35.1 ps
+       ahead of the tile registers that feed it at SS and 31.1 ps at FF (run 014); adjacent
+       tiles within 15 ps at FF on 8 of 10 hops, 37.7 and 37.5 ps on two (miss, listed);
+       flat timing script: every channel hop and bank input closes at SS and FF in both
+       modes (runs 014 and 015)
    * - R11
      - The cell limits are twice the estimates.
      - not adopted

@@ -159,3 +159,13 @@ are the placed standard cells without taps or fillers.
      - 3 router markers, deck clean; ring_clk open
      - 26,065 placed cells and 44 macros
      - 015_top_eco.rst
+   * - 016
+     - top
+     - ECO stage alone, on a copy of run 014's routed top
+     - +19.0 (ECO extraction)
+     - 0
+     - +4.3 (ECO extraction)
+     - 0
+     - 3 router markers; ring_clk still open
+     - 112 cells added to run 014's
+     - 015_top_eco.rst

@@ -10,14 +10,16 @@ depth banks.
 ![routed top level: eight tiles, the bank band between the rows with the readout, the cluster buffers at the west end and the clock entering from the south](runs/top_route.png)
 
 **Not signed off.** Both levels are routed to GDS at full size from the RTL and scripts of
-this repository, and `make signoff` has run in one piece from a clean checkout (run 014, commit
-5545fa1). The top then took an ECO on its routed database (run 015, commit 565eddf), after
-which it meets setup and hold at every corner at sign-off. The tile passes every check but
-one electrical item, 15 pins over the slew limit. The top misses its static IR drop at the
-two skids at the ends of the band, its port skew, 3 router markers, and, from the ECO of run
-015, an open on `ring_clk`, which the ECO script now avoids but which no build has yet
-shown gone. Every miss stands in `signoff/pending`. Figures below come from the runs named
-in `runs/runs.rst`.
+this repository, and `make signoff` has run in one piece from a clean checkout (run 014,
+commit 5545fa1). The top then took the ECO stage that `make` now runs after its routing, on
+run 014's databases (run 015, commit 565eddf), after which it meets setup and hold at every
+corner at sign-off; no clean `make signoff` has run with that stage yet. The tile passes
+every check but one electrical item, 15 pins over the slew limit. The top misses its static
+IR drop at the two skids at the ends of the band, its port skew and 3 router markers, and has
+an open on `ring_clk` between its port and its first buffer from the ECO, which a mended ECO
+(run 016) has not yet removed. Across the hierarchy the clock skew (153 ps) and two
+neighbour hops miss. Every miss stands in `signoff/pending`. Figures below come from the runs
+named in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -84,9 +86,10 @@ Open (each stands in `signoff/pending` with its figure):
 - `ring_clk` is open at the top after run 015's ECO, which left the net's pins as they were
   and part of its wire gone, most likely through a buffer that one repair inserted and a
   later one removed.
-  The ECO now routes such nets again (on the same database it found this one net); no build
-  has yet taken the mended ECO through sign-off. The open also fails the parasitics check
-  and the flat check's parasitics item.
+  The ECO now routes such nets again, but on the same database (run 016) the detailed
+  router's new route of `ring_clk` again stops short of the port's pin at the die's west
+  edge; not yet traced. The open also fails the parasitics check and the flat check's
+  parasitics item.
 - The top's static IR drop, 2.42% (VDD) and 3.03% (VSS) against 1.5%, in the skids at the two
   ends of the band, whose rows reach M5 straps about 40 um apart only through the M1 and M2
   rails; with the tile, 2.59% and 3.36% against 2%.
