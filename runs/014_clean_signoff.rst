@@ -35,7 +35,7 @@ Top
 ---
 
 Global routing had no overflow; the detailed router stopped with 5 markers after 20
-iterations (10,163, 1,410, 851, 60, 12, then 5 to 6). The sign-off verdict was FAIL:
+iterations (10,163, 1,410, 851, 60 and 12 after the first five, then 12 down to 5). The sign-off verdict was FAIL:
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +79,8 @@ iterations (10,163, 1,410, 851, 60, 12, then 5 to 6). The sign-off verdict was F
 The power check now counts each tile with the 9.674 mW of its own run (its note says so):
 the eight tiles add 77.4 mW of the 77.5 mW against run 013. The static drop at the banks
 went from 3.9% to below the new worst spot with the banks' own M5 and M6 straps. The drop
-map of the sign-off run (its ``ir/VSS.voltage.csv``, read in 40 um bins) puts 7 to 9 mV
-along the band's cell rows and 21 mV in the bins of the two skids at its ends: those rows
+map of the sign-off run (its ``ir/VSS.voltage.csv``, read in 40 um bins) puts 7 to 15 mV
+along the band's cell rows and 18 to 21 mV in the bins of the skids at its two ends: those rows
 reach the M5 straps, a quarter column (about 40 um) apart, only through the 18 nm M1 and M2
 rails.
 
