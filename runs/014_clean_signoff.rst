@@ -34,8 +34,18 @@ worst ``u_vertex_store/_11464_/B1`` at 0.3403 ns against 0.32 ns). Setup +3.8 ps
 Top
 ---
 
-Global routing had no overflow; the detailed router stopped with 5 markers after 20
-iterations (10,163, 1,410, 851, 60 and 12 after the first five, then 12 down to 5). The sign-off verdict was FAIL:
+Global routing had no overflow; its final congestion report::
+
+   Layer   Resource   Demand   Usage
+   M2        990683   199824   20.17%
+   M3       1187792   263853   22.21%
+   M4        924137   191433   20.71%
+   M5        986261   163920   16.62%
+   M6        808690   186521   23.06%
+   M7        683835    27767    4.06%
+
+The detailed router stopped with 5 markers after 20 iterations (10,163, 1,410, 851, 60 and
+12 after the first five, then 12 down to 5). The sign-off verdict was FAIL:
 
 .. list-table::
    :header-rows: 1

@@ -86,6 +86,20 @@ alone) and on the top. The top's verdict was FAIL:
      - drc passes; the tile's run open
      - drc passes on 303 windows; the tile's run open
 
+The worst setup path at SS after the ECO (sign-off's ``timing/func/SS/setup.rpt``, delays in
+ns) runs from the readout's write address across the band to a bank of tile 4::
+
+   0.5886 ^ u_readout/write_address[21]$_DFF_P_/CLK
+   0.6668 v u_readout/write_address[21]$_DFF_P_/QN (SDFHx1)
+   0.7617 ^ u_readout/_8821_/Y (INVx1)
+   0.8832 ^ u_bank_band/place7055/Y (BUFx2)
+   1.0234 ^ u_bank_band/_0459_/Y (AND2x2)
+   1.1799 ^ u_bank_band/place6754/Y (BUFx2)
+   1.2940 ^ u_bank_band/_0460_/Y (AO21x1)
+   1.3488 ^ u_bank_band/g_tile[4].g_bank[0].u_bank/place5966/Y (BUFx2)
+   1.3513 ^ u_bank_band/g_tile[4].g_bank[0].u_bank/u_macro/waddr_in[3]
+   1.4610   capture clock at the bank's wclk, 1.3760 required: slack +0.0247
+
 The sign-off timing differs from the ECO's own report (-26.4 ps) at the ports: the port
 budgets count from the clock arrival at the register nearest the mean, which the SDC picks
 when it is read. The ECO read it before any parasitics, and its register then read 623 ps
