@@ -106,20 +106,24 @@ when it is read. The ECO read it before any parasitics, and its register then re
 where sign-off's reads 557 ps, so the ECO took every input as arriving 67 ps later, and
 every output as due 67 ps later, than sign-off does.
 
-The ``ring_clk`` open comes from the ECO, most likely thus: its slew repair put a buffer on the port's net,
-its setup repair took the buffer out again, and the net was left with its two loads, as
-before, and part of its wire (82 wire entries before, 48 after). The ECO rerouted only nets
-whose pins had changed. Commit 15875f0 routes also the nets whose wires changed, and
-reads the SDC again on the extracted parasitics. Run on a copy of run 014's routed top, the
-mended stage (run 016, at 8 threads, 49 min) found one such net and routed it again, and
-``ring_clk`` still ends without its port: the extractor again warns that the net does not
-start from a pin, and its wire again has 48 entries. The detailed router, routing the net
-anew, does not reach the port's pin on M4 at the die's west edge, which the first route of
-run 014 reached; why is not yet traced. With the SDC read again, the ECO judged the ports as
-sign-off does and changed less: 8 hold buffers, 21 cells resized, 112 cells added in all and
-245 nets routed again (against 729), ending at setup +19.0 ps at SS and hold +4.3 ps at FF on
-its own extraction, with the same 3 router markers. Run 016's database was not taken through
-sign-off.
+The ``ring_clk`` open comes from the ECO's detailed route. The ECO rerouted only nets whose
+pins had changed; ``ring_clk``'s had not, and after the ECO its wire had 48 entries where it
+had 82, and no longer reached the port. Commit 15875f0 routes also the nets whose wires
+changed, and reads the SDC again on the extracted parasitics. Run on a copy of run 014's
+routed top, the mended stage (run 016, at 8 threads, 49 min) found one such net, net2973,
+whose wire the repairs had taken whole (1,023 entries; printed by a repeat that also kept the
+clock ports' nets from the repairs, made the same 112, 21 and 245 changes, and was stopped
+before its detailed route), and not ``ring_clk``: its wire was unchanged up to the
+detailed route, and after it again had 48 entries and ended without its port, which the
+extractor warns of. So the detailed router, in the ECO, takes up ``ring_clk``'s wire and
+routes it again without reaching the port's pin on M4 at the die's west edge, which the
+first route of run 014 reached. One difference between the two: the routing stage's global
+route runs ``pin_access`` first, and the ECO does not. Not yet traced further.
+
+With the SDC read again, the ECO judged the ports as sign-off does and changed less: 8 hold
+buffers, 21 cells resized, 112 cells added in all and 245 nets routed again (against 729),
+ending at setup +19.0 ps at SS and hold +4.3 ps at FF on its own extraction, with the same 3
+router markers. Run 016's database was not taken through sign-off.
 
 Own checks on this run: scan shift and four-state pass; flat timing closes in every session
 (func and shift, SS and FF: setup +3.8 ps and hold +0.7 ps, both inside the tile) and fails

@@ -96,9 +96,9 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-# Wires of every signal net, by their number of entries. A buffer that a repair inserts
-# and a later repair removes leaves the net's pins as they were but takes part of its
-# wire: in run 015 the ring_clk port lost its way to its buffer so.
+# Wires of every signal net, by their number of entries. The repairs can leave a net's
+# pins as they were and its wire changed: on run 014's top, net2973 kept its pins and lost
+# all 1,023 entries of its wire (run 016).
 proc wire_entries {net} {
   set wire [$net getWire]
   return [expr {$wire eq "NULL" ? 0 : [$wire count]}]
@@ -201,6 +201,8 @@ foreach net [$block getNets] {
       continue
     }
     incr broken
+    puts "eco: $name has its pins as before and [wire_entries $net] of its\
+      [dict get $wires_before $name] wire entries"
   }
   lappend rerouted $name
   if {[$net getWire] ne "NULL"} {

@@ -83,12 +83,12 @@ Closed:
 - Coverage in CI.
 
 Open (each stands in `signoff/pending` with its figure):
-- `ring_clk` is open at the top after run 015's ECO, which left the net's pins as they were
-  and part of its wire gone, most likely through a buffer that one repair inserted and a
-  later one removed.
-  The ECO now routes such nets again, but on the same database (run 016) the detailed
-  router's new route of `ring_clk` again stops short of the port's pin at the die's west
-  edge; not yet traced. The open also fails the parasitics check and the flat check's
+- `ring_clk` is open at the top after run 015's ECO, between its port and its first buffer:
+  the ECO's detailed route took up its wire, which the repairs had left as it was, and routed
+  it again without reaching the port's pin at the die's west edge. The same happened with the
+  mended ECO (run 016), which routes again nets whose wires the repairs changed (it found one,
+  not `ring_clk`). The routing stage runs `pin_access` before routing and the ECO does not;
+  not yet traced further. The open also fails the parasitics check and the flat check's
   parasitics item.
 - The top's static IR drop, 2.42% (VDD) and 3.03% (VSS) against 1.5%, in the skids at the two
   ends of the band, whose rows reach M5 straps about 40 um apart only through the M1 and M2
