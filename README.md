@@ -78,7 +78,8 @@ Closed:
   (run 015).
 - Scan: every chain of both levels shifts as recorded, and no control output is unknown
   after reset at gate level, `scan_out` included.
-- Flat timing across the hierarchy closes in both modes at SS and FF (run 015).
+- Flat timing across the hierarchy: every slack closes in both modes at SS and FF (run 015);
+  the check itself fails on its parasitics item, from the `ring_clk` open below.
 - Insertion delay across the hierarchy and the banks' clock lead (R10).
 - Coverage in CI.
 
