@@ -1,42 +1,247 @@
 Diphda-MTR integration notes
 ============================
 
-These notes derive the floorplan, the port budgets between the levels, the clock plan and
-the power plan of Diphda-MTR. Figures that come from a run name it; the runs are listed in
-the run table.
+Diphda-MTR goes into the GPU as one hard macro, ``mtr_top``, once for each geometry pipe. The
+macro carries its eight raster tiles (``mtr_tile``), 32 depth banks and four cluster-buffer
+SRAMs inside it, so the integrators place and route one block. It is not signed off, and the
+section What is open says what still misses. Every figure below names the run that made it,
+and figures that rest on the kit's typical-only SRAM views are estimates.
 
-Tile outline
-------------
+Outline
+-------
 
-The tile is sized from its own synthesized area, not from the banks, because the banks stand
-unrotated in the band and four of them span only 33 um.
+.. list-table::
+   :header-rows: 1
 
-* The tile's floorplan stage takes the cell area after the scan swap (every flop becomes the
-  scan flop of the same drive and flavour) plus the tap cells, and makes the core 58% full.
-* Width is twice the height. Die height and width are 24 nm above a multiple of 48 nm, so
-  that a copy at R180 keeps the M4 and M5 tracks of a copy at R0 when every tile sits on a
-  48 nm grid.
-* Chain and ring pins are on M4, every second track, with each east pin at the height of its
-  west partner. In both rows a tile's east edge faces its successor's west edge and both
-  copies have one orientation, so partner pins line up for any bit order.
-* Bank ports are on M5, every second track, one group a bank, centred on the bank pair that
-  serves it. Thirty pin slots stay free at the centre of each group, where the band's M5
-  supply pair runs.
+   * - Level
+     - Size
+     - Area
+     - Signal layers
+     - Supply pins
+   * - ``mtr_top``
+     - 716.256 x 204.408 um
+     - 146,409 um2
+     - M1 to M7
+     - VDD and VSS on M9
+   * - ``mtr_tile``
+     - 158.280 x 79.128 um
+     - 12,524 um2
+     - M1 to M6
+     - VDD and VSS on M6
 
-Top outline
------------
+The top's abstract is a block with its origin at the lower left corner. It obstructs M1 to
+M9 over the whole outline but a 2.0 um strip along the north edge, so no chip wire crosses the
+macro and every signal meets it at a pin on its edge.
+
+Inside the top the floorplan follows the data flow:
 
 * North row: ``u_tile0`` to ``u_tile3`` at R0, west to east. South row: ``u_tile7`` to
-  ``u_tile4`` at R180, so that tile ``7 - c`` sits under tile ``c``.
-* The band holds one row of eight banks a column: pair ``k`` holds bank ``k`` of the north tile
-  and bank ``3 - k`` of the south tile, one bank at MY with its pins east and one at R0 with its
-  pins west, with the mux cells of both in the gap between them. The readout strip runs under
-  the banks.
+  ``u_tile4`` at R180, so that tile ``7 - c`` sits under tile ``c``. The column pitch is
+  164.160 um (run 004).
+* The band between the rows holds one row of eight banks a column: pair ``k`` holds bank ``k``
+  of the north tile and bank ``3 - k`` of the south tile, one bank at MY with its pins east and
+  one at R0 with its pins west, with the mux cells of both in the gap between them. The readout
+  strip runs under the banks.
 * The west end holds the four cluster-buffer SRAMs, two in each corner with their pins turned
   to the middle, and between them ingest, the chain master, the ring master and every west pin.
-  The east end holds the east turn and the ``vis_`` pins.
-* Channels between tiles, and between a tile row and the band, are under 10 um and carry
-  placement blockages, so no cell stands in them.
+  The east end holds the east turn and the readout's output buffer beside the ``vis_`` pins.
+* Channels are 5.880 um between tiles and 5.112 and 6.800 um between the rows and the band
+  (run 004). They carry placement blockages, so no cell stands in them.
+
+The tile is sized from its own synthesized area, not from the banks, because the banks stand
+unrotated in the band and four of them span only 33 um:
+
+* The floorplan stage takes the cell area after the scan swap (every flop becomes the scan
+  flop of the same drive and flavour) plus the tap cells, and makes the core 58% full.
+* Width is twice the height. Die height and width are 24 nm above a multiple of 48 nm, so that
+  a copy at R180 keeps the M4 and M5 tracks of a copy at R0 when every tile sits on a 48 nm
+  grid.
+
+SLVT cells are 17.8% of the tile's cells and none of the top's (run 014), against 25%. LVT is
+the first flavour, so flops are LVT. The tile's clock buffers are SLVT, the top's LVT.
+
+Pins
+----
+
+Every signal pin of the top is a 0.192 x 0.024 um rectangle on the die edge, on a track of its
+layer. The bits of a bus run from bit 0 in the south to the highest bit in the north. Figures
+are from the top's abstract (run 015), which the floorplan script's placement gives in every
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Position
+     - Pitch
+   * - Configuration ring in
+     - ``ring_in_valid``, ``ring_in_data[46:0]``
+     - west
+     - M4
+     - y = 93.264 to 95.544 um
+     - 0.048 um
+   * - Configuration ring out
+     - ``ring_out_valid``, ``ring_out_data[46:0]``
+     - west
+     - M4
+     - y = 95.568 to 97.848 um
+     - 0.048 um
+   * - Ring clock and reset
+     - ``ring_clk``, ``ring_rst_n``
+     - west
+     - M4
+     - y = 97.872 and 97.920 um
+     - 0.048 um
+   * - Unit number
+     - ``unit_id[3:0]``
+     - west
+     - M4
+     - y = 97.968 to 98.136 um
+     - 0.048 um
+   * - Scan
+     - ``scan_en``, ``scan_in[4:0]``, ``scan_out[4:0]``
+     - west
+     - M4
+     - y = 98.160 to 98.664 um
+     - 0.048 um
+   * - Core reset
+     - ``rst_n``
+     - west
+     - M4
+     - y = 98.688 um
+     -
+   * - Cluster stream
+     - ``clu_valid``, ``clu_data[255:0]``, ``clu_ready``
+     - west
+     - M4
+     - y = 98.736 to 111.096 um
+     - 0.048 um
+   * - Visibility stream
+     - ``vis_valid``, ``vis_data[255:0]``, ``vis_ready``
+     - east
+     - M4
+     - y = 88.992 to 113.688 um
+     - 0.096 um
+   * - Core clock
+     - ``clk``
+     - south
+     - M5
+     - x = 373.296 to 373.320 um
+     -
+   * - Supplies
+     - ``VSS``, ``VDD``
+     - over the die
+     - M9
+     - 66 stripes each, 1.6 um wide, y = 2.151 to 202.239 um, the first VSS at x = 4.496 um
+       and the first VDD at x = 7.696 um
+     - 10.8 um
+
+The 372 west pins sit between the cluster-buffer SRAMs on every M4 track, because every second
+track leaves too little room there. The east pins take every second track, centred on the band,
+where the readout ends. ``clk`` enters in the channel between columns 1 and 2, under the middle
+of the band, where both clock trees start (section Clocks).
+
+Inside, the tile's chain and ring pins are on M4 at every second track, with each east pin at
+the height of its west partner, so a tile's east edge meets its successor's west edge in both
+rows for any bit order. Its bank ports are on M5 at every second track on the south edge, one
+group a bank centred on the bank pair that serves it, with 30 pin slots free at the centre of
+each group, where the band's M5 supply pair runs. ``clk``, ``rst_n``, ``tile_id``,
+``bank_done``, ``bank_grant`` and scan sit in the middle of the south edge.
+
+Port budgets of the top
+-----------------------
+
+The budgets are the specification's targets. The binning stage, across the GPU, takes 650 ps
+of each cycle on the cluster stream, the adjacent tile buffer 400 ps on the visibility stream,
+and the ring 5 ns of its 10 ns period. The top's limits hold these figures and its SDC sets
+them as input and output delays. The rest of the cycle, less the 30 ps setup uncertainty, is
+the macro's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input delay, min and max
+     - Output delay, min and max
+     - Left inside the macro
+   * - ``clu_valid``, ``clu_data``
+     - func
+     - ``clk``
+     - 0, 650 ps
+     -
+     - 320 ps
+   * - ``clu_ready``
+     - func
+     - ``clk``
+     -
+     - 0, 650 ps
+     - 320 ps
+   * - ``vis_ready``
+     - func
+     - ``clk``
+     - 0, 400 ps
+     -
+     - 570 ps
+   * - ``vis_valid``, ``vis_data``
+     - func
+     - ``clk``
+     -
+     - 0, 400 ps
+     - 570 ps
+   * - ``ring_in_valid``, ``ring_in_data``, ``unit_id``
+     - func
+     - ``ring_clk``
+     - 0, 5 ns
+     -
+     - 4.97 ns
+   * - ``ring_out_valid``, ``ring_out_data``
+     - func
+     - ``ring_clk``
+     -
+     - 0, 5 ns
+     - 4.97 ns
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - func
+     - ``clk``
+     - 0, 500 ps
+     - 0, 500 ps
+     - idle in this mode
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - func
+     - ``ring_clk``
+     - 0, 5 ns
+     - 0, 5 ns
+     - idle in this mode
+   * - every port
+     - shift
+     - ``clk`` or ``ring_clk``, both 10 ns
+     - 0, 5 ns
+     - 0, 5 ns
+     - 4.97 ns
+
+``unit_id`` is a static strap that only the ring side reads, so it is timed as a ring input.
+In shift mode the tester takes half of the 10 ns period at every port. The budgets assume a
+``BUFx4_ASAP7_75t_L`` driving every input, the clock pins included, and 10 fF on every port.
+
+A delay counts from the mean clock arrival at the macro's registers, not from the ``clk`` pin.
+The SDC reads that arrival from the layout when it is loaded, and sign-off judges the ports the
+same way. At SS the register that sign-off took as the reference sat 557 ps after the ``clk``
+pin, and the 747 port registers had a mean arrival of 521.5 ps (run 015). The top's Liberty
+views give every port's setup, hold and clock-to-output from the ``clk`` pin with this tree
+inside them, so chip timing on those views needs no separate latency figure. The minimum
+delays of 0 mean that a driver outside must hold its value until the macro's mean register
+arrival, and the macro holds its outputs at least that long.
+
+Sign-off also keeps the port registers within 50 ps of their mean at SS. The ingest skid's
+capture flops sit 58.0 ps early (run 015), which stays open (section What is open).
+
+The reset pins are asynchronous. Each reaches only the first flop of its two-flop synchronizer,
+on a path bounded to 1 ns from the pin without clock latency and without a hold check.
 
 Port budgets of the tile
 ------------------------
@@ -75,28 +280,57 @@ leaves the tile 300 ps of its cycle (input delay 700 ps). ``bank_done``, ``bank_
 Clocks
 ------
 
-* Insertion delay is at most 595 ps to every register and macro clock pin, tile flops
-  included, and skew across the hierarchy at most 100 ps.
-* Adjacent tiles, and the west end and east turn against their tiles, arrive within 15 ps of
-  each other at FF, because the channel hops have no room for hold cells.
-* Bank clock pins arrive earlier than the tile flops that feed them, so that the wire detour
-  covers the banks' 55 ps of derated hold.
-* ``ring_clk`` has a small tree at the west end.
+.. list-table::
+   :header-rows: 1
 
-The core clock enters on M5 at the south edge, in the channel between columns 1 and 2, under
-the middle of the band. Two hand-placed trees start from it at the band's lower edge, each
-with a BUFx24 root and a BUFx24 for each half of the die:
+   * - Clock
+     - Pin
+     - Period
+     - Sinks
+     - Arrival at SS
+     - Arrival at FF
+   * - ``clk``
+     - south edge, M5
+     - 1.0 ns, 10 ns in shift mode
+     - every register and SRAM clock pin, the tiles' flops included
+     - 429.2 to 582.3 ps (run 014)
+     - 281.2 to 409.5 ps (run 014)
+   * - ``ring_clk``
+     - west edge, M4
+     - 10 ns, asynchronous to ``clk``
+     - the 320 flops of the ring master's ring side
+     - 142.0 to 157.5 ps (run 015, estimate)
+     - 80.4 to 89.7 ps (run 015, estimate)
+
+The latest ``clk`` sink is a tile flop, 582.3 ps after the pin at SS against the specification's
+595 ps. The earliest are the banks, which the plan clocks ahead of the tile flops that feed
+them (at least 35.1 ps at SS and 31.1 ps at FF), so the skew across the hierarchy is 153.2 ps at
+SS against 100 ps, which stays open. Run 015's own clock-tree check read the same within 0.2 ps
+after the ECO.
+
+``ring_clk`` skew is 16.0 ps at SS (run 014). Run 014's record gives no ``ring_clk`` arrival.
+The arrivals in the table come from the log of run 015's clock-tree check, which read
+``ring_clk``'s wire only in part because of the open from its port (section What is open), so
+we take them as estimates.
+
+The two clocks meet only in the ring master. Every path between them ends on a two-flop
+synchronizer (the reset request and acknowledgement levels and the Gray write pointers of the
+two four-entry FIFOs) or reads FIFO storage behind a synchronized pointer. The constraints bound
+each such path to 1 ns without clock latency and give it no hold check, so the chip needs no
+phase relation between the two clocks. Both clocks must run while either reset is asserted.
+
+The core clock's two trees are hand-placed from the pin, each with a BUFx24 root at the band's
+lower edge and a BUFx24 for each half of the die:
 
 * The tile tree has one buffer for each column, which drives both tile pins of that column.
   The four columns see equal wire, so adjacent tiles differ only by their own trees.
 * Each column's eight banks hang on a branch of the column net: hold-buffer delay cells, a
-  driver and one buffer for each bank. The banks arrive 25 ps ahead of the tile view's
-  earliest flop, so that they are earlier than every tile flop that feeds them and still
-  inside the skew target.
+  driver and one buffer for each bank. The banks aim 25 ps ahead of the tile view's earliest
+  flop, so that they are earlier than every tile flop that feeds them.
 * The top tree has six taps (west end, the four columns, east end) for the top's flops and
-  the cluster-buffer SRAMs. Clock gates within 40 um of each other share a buffer beside
-  them, fed from their half. The tree builder builds the trees below the taps, below every
-  clock gate and for ``ring_clk``.
+  the cluster-buffer SRAMs, each SRAM with a buffer beside its clock pin. Clock gates within
+  40 um of each other share a buffer beside them, fed from their half. The tree builder builds
+  the trees below the taps, below every clock gate and for ``ring_clk``.
 * After the trees are built, a leaf later than the tile view's latest flop takes its input one
   level up, and every earlier leaf gets delay cells until it ends within 30 ps below that
   flop. A clock gate whose leaves are all early gets the delay at its own clock pin. The
@@ -105,33 +339,236 @@ with a BUFx24 root and a BUFx24 for each half of the die:
 
 The tree builder alone is not used, because it puts the tiles and the memories on one macro
 tree with the clock gates and balances the register tree against it: a first run clocked the
-top's flops between 467 and 1,108 ps at SS (run 006).
+top's flops between 467 and 1,108 ps at SS (run 006). The tile's own tree is built of SLVT
+buffers. The tile's sign-off reads a clock latency of 242 ps at SS (run 013), and run 014
+rebuilt the same tile. Inside the tile the scan stitch keeps the flops of one gated clock
+together, so that a scan link rarely joins two clock gates' trees (run 005).
 
-The tile's own tree is built of SLVT buffers, which keep its flops 181 to 245 ps behind its
-``clk`` pin at SS (the tile view's clock tree paths), so that the top's part of the 595 ps
-insertion delay is about 330 ps.
+Resets
+------
 
-Inside the tile the scan stitch keeps the flops of one gated clock together, so that a scan
-link rarely joins two clock gates' trees (run 005).
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - Resets
+     - Shortest stay in reset
+     - Forced after the pin is low for
+   * - ``rst_n``
+     - west edge, M4
+     - ingest, cluster buffers, chain master, east turn, readout, the ring master's core side
+       and all eight tiles
+     - 8 ``clk`` cycles
+     - 64 ``clk`` cycles
+   * - ``ring_rst_n``
+     - west edge, M4
+     - the ring master's ring side
+     - 2 ``ring_clk`` cycles
+     - 8 ``ring_clk`` cycles
+
+Both resets are active low and asynchronous at the pins, and each is synchronized by two flops
+into its own domain. Neither domain enters reset until the other has acknowledged, so a reset
+of one domain alone leaves the other consistent. The specification, section Clocks, resets
+and modes, gives the handshake step by step. Seen from outside:
+
+* A core reset alone stops the cluster stream. ``clu_ready`` can still accept a beat on the
+  first four ``clk`` edges after ``rst_n`` falls, and such a beat is lost with the rest of the
+  core's state. While the core is in reset the ring side passes this unit's requests on
+  unchanged, so the ring keeps serving the other units. Requests that the ring side accepted
+  before are lost without a response. After release the readout clears the banks in 64 cycles,
+  and every tile's ``CONFIG`` is back at its reset value.
+* A ring reset alone drops every word that reaches this unit's ring port, other units' words
+  included, from about the fourth ``ring_clk`` edge after ``ring_rst_n`` falls until the ring
+  side leaves reset. Requests accepted before it get no response, although one that has already
+  reached its tile still acts. Clusters and readout go on.
+
+We sequence them as follows:
+
+1. At power-up, and after scan shift, both resets are held low together for at least 200 ns
+   with both clocks running. The reset handshake registers have no reset of their own, and this
+   long reset sets them. The two resets may be released in either order.
+2. Later, either reset may be asserted alone at any time, for at least three cycles of its own
+   clock, with both clocks running.
+3. Because a ring reset drops the words that pass the unit, the ring resets of all units on one
+   ring are asserted together, or the senders hold their traffic until every unit's ring side
+   is out of reset.
+4. After a core reset, a request for this unit that returns untaken means that the core is
+   still in reset. Once requests are taken, software writes each tile's ``CONFIG`` before it
+   sends the frame's first cluster (the interface document, section Registers).
 
 Power
 -----
 
-* The tile has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
-* The top adds M7 straps, an M8 and M9 mesh and its supply pins on M9. The band has its own M5
-  and M6 grid over the banks to reach their M4 supply stripes.
-* The 2% static drop of each rail is shared: 0.5% in a tile and 1.5% at the top, because the
-  drops of the two levels add. The banks count 0.6 mW each and the cluster-buffer SRAMs
-  1.5 mW each.
-* SLVT cells are at most 25% of each level's cells. LVT is the first flavour, so flops are
-  LVT. The tile's clock buffers are SLVT, the top's LVT.
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Layers and straps
+   * - tile
+     - M1 and M2 rails (0.018 um) on every row, M5 strap pairs of 0.12 um and M6 strap pairs of
+       0.288 um, both every 5.4 um. The M6 straps are the tile's supply pins.
+   * - top
+     - M1 and M2 rails on every row, M5 strap pairs of 0.12 um a quarter column (41.04 um)
+       apart at the channels and between the bank pairs, M6 pairs of 0.288 um every 10.8 um,
+       M7 pairs of 0.544 um every 5.4 um across the whole die (over the tiles' M6 pins), and an
+       M8 and M9 mesh of 1.6 um pairs every 10.8 um. The M9 stripes are the supply pins.
+   * - over each bank
+     - four M5 strap pairs of 0.408 um on the bank's outer side, reaching its M4 supply stripes,
+       and M6 pairs every 2.16 um up to the top's M7
+   * - over each cluster-buffer SRAM
+     - M5 strap pairs of 0.12 um every 5.4 um
+
+M8 and M9 carry power only: the tile routes signals on M1 to M6 and the top on M1 to M7. The
+only supply pins of the macro are its M9 stripes (section Pins), and the macro has one voltage
+domain.
+
+The 2% static drop of each rail is divided between the levels, because their drops add: 0.5%
+in a tile and 1.5% at the top, as the limits of the two levels give them. The check takes each
+bank at its Liberty clock-pin energy plus the 0.6 mW that the limits add, about 6 mW a bank,
+and each cluster-buffer SRAM at its Liberty figure plus 1.5 mW. Those views are typical only, so
+the drop is an estimate. The check runs with ideal supplies at the pins, so the chip's own
+grid adds its drop to these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Limit
+     - VDD
+     - VSS
+     - Run
+   * - tile
+     - 0.5%
+     - 0.29%
+     - 0.32%
+     - 014
+   * - top
+     - 1.5%
+     - 2.29%, 2.42% after the ECO
+     - 3.03%
+     - 014, 015
+   * - both levels added
+     - 2%
+     - 2.59%
+     - 3.36%
+     - 014, own check
+
+The top's worst drop is at the skids at the two ends of the band, the readout skid at
+x = 677 um in run 014, whose rows reach the M5 straps, about 40 um apart, only through the M1
+and M2 rails. The macro therefore takes 3.36% of the 2% on VSS and 2.59% on VDD, and stays open.
+
+Power on the workload, at TT with the bench's activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Total
+     - Run
+   * - tile
+     - 9.67 mW
+     - 014
+   * - top with its tiles
+     - 297.05 mW, each tile at its own 9.674 mW (77.4 mW for the eight) and the banks and SRAMs
+       at their Liberty figures and the limits' estimates
+     - 014
+
+No run record gives the power split by group (clock, registers, logic and macros), so we have
+only the totals above. Run 015 read 219.67 mW for the top because it counted the tiles at their
+Liberty views only, and run 014's figure is the complete one.
+
+Keep-outs and halos
+-------------------
+
+* The top's abstract blocks M1 to M9 over its outline but a 2.0 um strip along the north
+  edge. The chip places no cell and routes no wire inside the outline, and reaches every signal
+  pin at the edge (each pin is 0.192 um deep).
+* The macro sets no halo of its own. Its cell rows start 1.296 um inside the west and east
+  edges and 2.16 um inside the south and north edges.
+* Inside the top, the channels between tiles and between the rows and the band are placement
+  blockages with their rows cut, so they hold no cell. Tap and end-cap rows stop four sites
+  (0.216 um) from a macro's sides and one row (0.27 um) from its top and bottom, since the gaps
+  between banks are only a few microns wide.
 
 Scan
 ----
 
 Every flop is swapped to the scan flop of its drive after the floorplan and stitched by
-location after global placement: four chains in each tile, and at the top four core chains
-that run through tiles 0 to 7 and then through the top's own flops, and one ``ring_clk``
-chain. The top's segment comes last, so that every tile's ``scan_in`` keeps its RTL
-connection.
-No chain ends on a synchronizer, and every clock gate has its test enable on ``scan_en``.
+location after global placement. The top has four core chains on ``clk`` and one ring chain on
+``ring_clk``. A core chain runs through tiles 0 to 7 and then through the top's own flops, so
+that every tile's ``scan_in`` keeps its RTL connection. Each chain is a plain delay: ``scan_out``
+gives ``scan_in`` back, not inverted, after as many shift cycles as the chain has flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Clock
+     - Flops
+     - Made of
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``clk``
+     - 15,574
+     - 1,843 in each tile, then 830 of the top's
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``clk``
+     - 15,573
+     - 1,843 in each tile, then 829 of the top's
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``clk``
+     - 15,573
+     - 1,843 in each tile, then 829 of the top's
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``clk``
+     - 15,581
+     - 1,844 in each tile, then 829 of the top's
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``ring_clk``
+     - 320
+     - the ring master's ring side
+
+The lengths are those that the scan shift check on run 015's netlists shifted through, at
+10 ns with ``scan_en`` at 1 and both resets released. Chains shift at 100 MHz in mode
+``shift``, in which every clock gate passes the clock, since each gate's test enable is on
+``scan_en``. No chain ends on a synchronizer, and each of the top's chains ends on a flop with a
+reset, so that ``scan_out`` is known after reset in functional mode. The scan ports sit on the
+west edge with the other west pins.
+
+What is open
+------------
+
+The macro is not signed off: neither level has a sign-off run that passes. What misses, as the
+pending list holds it:
+
+* ``ring_clk`` is open at the top after the ECO (run 015), between its port and its first
+  buffer: the ECO's detailed route took up the wire and routed it again without reaching the
+  pin. The top's database from run 015 is therefore broken on ``ring_clk``. Run 014's database
+  has the wire whole but misses setup by 71.4 ps and hold by 26.8 ps. The mended ECO (run 016)
+  leaves the same open.
+* Static drop: the top reads 2.42% on VDD and 3.03% on VSS against 1.5%, and both levels
+  together 2.59% and 3.36% against 2%, at the skids at the ends of the band.
+* Clock skew across the hierarchy is 153.2 ps against 100 ps, and the clocks of tile 1 and
+  tile 2, and of tile 5 and tile 6, are 37.7 and 37.5 ps apart at FF against 15 ps.
+* Port skew is 58.0 ps against 50 ps, from the ingest skid's early capture flops.
+* The tile has 15 pins over the slew limit (0.340 ns against 0.32 ns at SS) on one vertex-store
+  select net. The ECO stage clears them on a copy, but the tile's flow does not take it yet,
+  since a new tile would need the top built again on its views.
+* The top's router left 3 markers beside two banks.
+* Bank-port wires run along the band channels up to 137 um from their tile pins, against
+  partner pins within one track.
+* No ``make signoff`` from a clean checkout has run with the ECO stage.
+* Some mutants survive the bench and await better tests, and the tile is about 1.9 times its
+  planned cell count.
