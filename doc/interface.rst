@@ -1,10 +1,12 @@
 Diphda-MTR interface
 ====================
 
-This document gives what is seen at the ports and registers of ``mtr_top``, and of
-``mtr_tile`` for integration, fully enough to verify the unit from. The function behind the
-ports (cluster format, rasterization rules and readout order) is in the Diphda-MTR
-specification.
+``mtr_top`` takes clusters on a 256-bit valid/ready stream in the core clock, returns the eight
+bins on a 256-bit valid/ready stream, and is configured over a ring of 47-bit words in its own
+clock. This document gives what is seen at its ports and registers, and at the ports of
+``mtr_tile``, fully enough to verify the unit from. The function behind the ports (cluster
+format, rasterization rules and readout order) is in the Diphda-MTR specification, and the pins
+and timing budgets are in the integration notes.
 
 Top ports
 ---------
@@ -75,8 +77,8 @@ Top ports
    * - ``scan_en``
      - in
      - 1
-     -
-     - scan shift enable
+     - ``clk``
+     - scan shift enable, 0 in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
      - 5, 5
@@ -84,48 +86,21 @@ Top ports
      - scan chains
 
 ``clu_ready``, ``vis_valid``, ``vis_data``, ``ring_out_valid`` and ``ring_out_data`` come
-straight from flops. ``clu_valid``, ``clu_data``, ``vis_ready``, ``ring_in_valid`` and
-``ring_in_data`` go straight into flops. A beat that is not accepted must be held, with its
-valid, until it is.
+straight from flops, except bits 63:56 of each 64-bit word of ``vis_data``, which are constant
+0. ``ring_in_valid`` and ``ring_in_data`` go straight into flops. ``clu_valid``, ``clu_data``
+and ``vis_ready`` reach the flops of their skid buffers through one or two gates, and
+``vis_ready`` also reaches the enable of the readout skid's head clock gate.
 
-
-Port budgets
-~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Input delay
-     - Output delay
-   * - ``clu_*``
-     - ``clk``
-     - 650 ps
-     - 650 ps
-   * - ``vis_*``
-     - ``clk``
-     - 400 ps
-     - 400 ps
-   * - ``ring_in_*``, ``ring_out_*``, ``unit_id``
-     - ``ring_clk``
-     - 5 ns
-     - 5 ns
-   * - every port in mode ``shift``
-     - ``clk`` or ``ring_clk``
-     - 5 ns
-     - 5 ns
-
-Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF. ``rst_n`` and
-``ring_rst_n`` are asynchronous. ``unit_id`` must be static while either reset is released.
+A beat that is not accepted must be held, with its valid, until it is. No port accepts a
+transfer while the logic behind it is in reset.
 
 Cluster stream
 --------------
 
 A beat is transferred on a rising edge of ``clk`` with ``clu_valid`` and ``clu_ready`` both
 high. The sender holds a beat and its valid until the transfer. Clusters are framed only by
-the counts in their headers (see the specification, section Cluster format), so the stream
-must never lose a beat, and a frame ends with a frame-end beat. ``clu_ready`` may be low for any
+the counts in their headers (the specification, section Cluster format), so the stream must
+never lose a beat, and a frame ends with a frame-end beat. ``clu_ready`` may be low for any
 number of cycles, for example while the filling cluster buffer is full or while the chain
 master waits for tile credit.
 
@@ -135,9 +110,25 @@ Visibility stream
 When every tile has finished a frame, 512 beats leave on ``vis_`` in the order of the
 specification's section Readout. A beat is transferred on a rising edge with ``vis_valid``
 and ``vis_ready`` high, and ``vis_data`` holds while ``vis_valid`` is high and ``vis_ready``
-low. With ``vis_ready`` held high the 512 beats of a frame are consecutive. Under backpressure
-the unit may drop beats inside and read them again, which costs throughput but never changes
-or reorders what leaves.
+low.
+
+The readout reads each quad from the banks nine cycles before the quad reaches its two-entry
+output buffer. A beat that arrives while both entries are full is dropped inside, and the
+readout reads again from that beat, which costs about ten cycles each time. What leaves is
+never changed or reordered, but the rate falls well below that of ``vis_ready``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``vis_ready``
+     - Readout rate
+     - Source
+   * - held high
+     - one beat a cycle, 512 consecutive beats a frame
+     - the bench's workload test (``FIGURE readout_cycles 512``), sign-off bench of run 015
+   * - high in each cycle with probability 0.5, drawn independently
+     - about 4.4 cycles a beat
+     - unrecorded: no run record holds this measurement and no bench test repeats it
 
 Resets seen at the ports
 ------------------------
@@ -148,25 +139,35 @@ Resets seen at the ports
    * - Event
      - Seen at the ports
    * - ``rst_n`` falls
-     - ``clu_ready`` may still accept for up to three more ``clk`` edges (synchronizer and
-       request flop), then stays low until the core has left reset. Ring requests for this
-       unit are passed on unchanged from the ring side's acknowledgement until the core has
-       left reset. ``vis_valid`` falls when the core enters reset.
+     - ``clu_ready`` can still accept a beat on the first four ``clk`` edges after the fall
+       (two synchronizer flops, the request flop and the ``clu_ready`` flop), and stays low from
+       then until the core has left reset. Such a beat is lost. Requests for this unit pass on
+       unchanged from when the ring side sees the core's reset request until one ``ring_clk``
+       cycle after it sees the request fall. ``vis_valid`` falls when the core enters reset,
+       about three ``ring_clk`` cycles after the fall (the acknowledgement's round trip).
    * - ``rst_n`` rises
-     - ``clu_ready`` rises a few cycles later. The first frame can be read out only after the
-       bank clear (64 cycles). Every tile's ``CONFIG`` and ``ACTIVE`` hold their reset values,
-       every counter is zero, and clusters, frames and ring requests in flight at the reset
-       are lost.
+     - The core leaves reset once the synchronized pin is high and it has been in reset for
+       at least eight cycles, counted from the synchronized pin's rise after a pin low for 64
+       cycles or more. ``clu_ready`` rises one cycle after that, and the unit takes a header
+       beat in its first cycle high. The first frame can be read out only after the bank clear (64 cycles).
+       Every tile's ``CONFIG`` and ``ACTIVE`` hold their reset values, every counter is zero,
+       and clusters, frames and ring requests in flight at the reset are lost.
    * - ``ring_rst_n`` falls
-     - ``ring_out_valid`` is low from the next ring edge until the ring side has left reset.
-       Requests accepted before are lost. Clusters and readout are not affected.
+     - From about the fourth ``ring_clk`` edge after the fall (two synchronizer flops, the
+       request flop and the output flop) until the ring side has left reset, ``ring_out_valid``
+       is low and every word that arrives is dropped, other units' words included. Requests
+       accepted before get no response. Clusters and readout are not affected.
    * - ``ring_rst_n`` rises
-     - Requests are accepted again a few ring cycles later. No response to a request accepted
-       before the reset leaves afterwards.
+     - The ring side leaves reset once the synchronized pin is high and it has been in reset
+       for at least two ``ring_clk`` cycles, counted from the synchronized pin's rise after a
+       pin low for 8 cycles or more. From then every word is handled as usual, a request for
+       this unit in the first cycle included. No response to a request accepted before the reset leaves
+       afterwards.
 
 Both clocks must run while either reset is asserted, and each reset must stay asserted for at
 least three cycles of its own clock. A shorter pulse may be missed, but one that is seen is
-always carried through both domains.
+always carried through both domains. At power-up both resets are held low together for at
+least 200 ns.
 
 Configuration ring
 ------------------
@@ -204,25 +205,33 @@ stalls.
      - set in a response to an undefined register, a write to a read-only register or a target
        that no tile answers
 
-Each ``ring_clk`` cycle the ring master looks at the word registered from ``ring_in``:
+The ring master registers every word from ``ring_in`` and decides its slot in the next
+``ring_clk`` cycle:
 
-* A request (``response`` clear) whose ``unit`` equals ``unit_id`` is accepted when the core
-  is out of reset and fewer than four accepted requests are still unanswered. Its slot then
-  leaves empty, unless a response is waiting, which leaves in it.
+* A request (``response`` clear) whose ``unit`` equals ``unit_id`` is accepted when the ring
+  side is out of reset, does not see a core reset request, and has fewer than four accepted
+  requests whose responses have not yet left. Its slot then leaves empty, unless a response is
+  waiting, which leaves in it.
 * Any other word, and a request for this unit that cannot be accepted, leaves unchanged. The
   sender sees a returned request as not taken and sends it again.
 * An empty slot carries the oldest waiting response, if there is one.
 
-An accepted request crosses into ``clk`` through a four-entry asynchronous FIFO, travels the
-internal ring through tiles 0 to 7, and its response crosses back through another. Requests
-for one unit are answered in the order in which they were accepted. A response is the request
-word with ``response`` set, ``data`` replaced by the read value (for a write, the written
-value) and ``error`` as above. A write response carries the request's data unchanged, also
-when the write was refused. A read of an undefined register returns data 0. A request whose
-target does not answer comes back with ``error`` set and its data unchanged.
+A word that leaves in its own slot appears on ``ring_out`` two ``ring_clk`` cycles after it was
+on ``ring_in``. While the ring side is in reset it drops every word (see Resets seen at the
+ports).
 
-Responses leave only in empty slots. A sender must therefore leave empty slots on the ring,
-or the four unanswered requests hold every later request of this unit off.
+An accepted request crosses into ``clk`` through a four-entry asynchronous FIFO, travels the
+internal ring through tiles 0 to 7, and its response crosses back through another. A request
+for the top's registers waits until every earlier request has returned. Requests for one unit
+are therefore answered in the order in which they were accepted. A response is the request word
+with ``response`` set, ``data`` replaced by the read value (for a write, the written value) and
+``error`` as above. A write response carries the request's data unchanged, also when the write
+was refused. A read of an undefined register returns data 0. A request whose target does not
+answer (8 to 14) comes back with ``error`` set and its data unchanged.
+
+Responses leave only in empty slots or in the slots of accepted requests. A sender must
+therefore leave empty slots on the ring, or the four unanswered requests hold every later
+request of this unit off.
 
 Registers
 ~~~~~~~~~
@@ -250,7 +259,7 @@ Tile registers (target 0 to 7):
    * - 2
      - ``FRAMES``
      - read
-     - ``[15:0]`` frames taken since reset
+     - ``[15:0]`` frames started since reset
      - 0
    * - 3
      - ``TRIANGLES``
@@ -282,19 +291,23 @@ Top registers (target 15):
    * - 1
      - ``FRAMES_OUT``
      - read
-     - ``[15:0]`` frames read out since reset
+     - ``[15:0]`` frames whose last beat has been accepted on ``vis_`` since reset
      - 0
 
-Other register numbers are undefined. Bits that a table does not name read as 0, the counters
-wrap, and the ``CLUSTER_CYCLES`` fields saturate at 0xFFFF.
+Other register numbers are undefined. Bits that a table does not name read as 0 and are
+ignored by a write. The counters wrap, and the ``CLUSTER_CYCLES`` fields saturate at 0xFFFF.
+A read returns a counter's value from before any count on the same edge. ``CLUSTER_CYCLES``
+loads both fields at a cluster's last issue, and its gap field counts every cycle between the
+two clusters, frame ends and stalls included. For the first cluster after reset it counts
+from the reset.
 
 ``CONFIG`` is a shadow register. A tile copies it into ``ACTIVE`` when its decoder takes the
 first item of a frame (a cluster or a frame end) after reset or after a frame end, and counts
-the copy in ``FRAMES``. Every triangle of a frame therefore uses one origin and enable. To
-change the configuration for frame ``N + 1`` (frames counted from 0), software writes it after
-``FRAMES`` has reached ``N + 1`` and before the first cluster of frame ``N + 1`` reaches the tile.
-A write and a copy on one edge copy the old value.
-
+the copy in ``FRAMES``. Every triangle of a frame therefore uses one origin and enable. A write
+and a copy on one edge copy the old value. To change the configuration for frame ``N + 1``
+(frames counted from 0), software writes it after ``FRAMES`` has reached ``N + 1`` and before the
+tile's decoder takes the first item of frame ``N + 1``. Holding back frame ``N + 1``'s first
+cluster on ``clu_`` until the write's response has returned meets the second condition.
 
 Where requests meet
 -------------------
@@ -307,29 +320,54 @@ Where requests meet
    * - Two triangles of one tile on one pixel
      - Resolved in issue order: the nearer depth wins, and on equal depth the earlier
        triangle stays. The result does not depend on how close together they are issued.
+   * - A tile's bank read and write of one address on one edge
+     - The read's word is never used: the resolver takes the pixel from the write in flight
+       (the specification, section Resolver).
    * - Triangles of different tiles
      - Tiles own disjoint banks, so their order is free.
    * - A frame end and clusters in flight
      - In every tile the frame end follows every cluster that came before it on ``clu_``, and
        no cluster after it belongs to its frame.
    * - The readout and a tile on one bank
-     - Never at once. A tile writes its banks only between a ``bank_grant`` and its
-       ``bank_done``, and the readout only between them.
+     - Never at once. A tile accesses its banks only between a ``bank_grant`` and its
+       ``bank_done``, and the readout only between a ``bank_done`` and the next
+       ``bank_grant``.
+   * - The readout's read and clear of one bank address
+     - Never on one edge: a quad is cleared only after its beat has been accepted, and it is
+       not read again in that frame.
+   * - Ingest and the chain master on one cluster-buffer SRAM
+     - Never: each pair is either filling or draining.
    * - Two ring requests to one register
      - Answered in the order in which they were accepted. A read after a write returns the
        written value.
+   * - A register read and a count on one edge
+     - The read returns the value before the count.
    * - A ``CONFIG`` write and a frame start in one cycle
      - The frame takes the old value.
    * - A ring request and cluster traffic
-     - Independent. A configuration write applies to the first frame that starts after it.
+     - Independent, so their order is free. A configuration write applies to the first frame
+       whose first item the tile's decoder takes after the write has reached the tile.
    * - A request and a full set of four unanswered requests
      - The request is passed on unchanged, and its sender sends it again.
+   * - A request for this unit and a core reset
+     - While the ring side sees the core's reset request, the request is passed on unchanged.
+       Requests accepted before get no response, and their writes are undone by the reset.
+   * - Requests accepted before a ring reset
+     - None gets a response. A request still in the crossing FIFO is dropped and never acts. A
+       request already on the internal ring acts on its register, so a ``CONFIG`` write may or
+       may not take effect, which is free.
+   * - Words of other units and a ring reset of this unit
+     - Dropped while this unit's ring side is in reset.
+   * - ``clu_`` beats and a core reset
+     - Beats accepted on the first four ``clk`` edges after ``rst_n`` falls are lost with the
+       core's state. After ``clu_ready`` rises the unit expects a header beat, so the sender
+       starts again at the first beat of a cluster.
 
 Tile ports
 ----------
 
-The tile is instantiated with no parameter override. ``VERTEX_DEPTH`` is set in the shared
-package.
+The tile is instantiated with no parameter override. ``VERTEX_DEPTH`` is set in the package
+``mtr_pkg``.
 
 .. list-table::
    :header-rows: 1
@@ -437,8 +475,12 @@ package.
      - scan
 
 Bank ``b`` of the tile uses bits ``6 b + 5 : 6 b`` of the address buses, bit ``b`` of the
-enables and bits ``56 b + 55 : 56 b`` of the data buses.
+enables, bits ``56 b + 55 : 56 b`` of ``bank_wdata`` and bits ``24 b + 23 : 24 b`` of
+``bank_rdata``. The four groups of ``bank_raddr`` always carry one address, and so do the four
+of ``bank_waddr``, since a quad's four pixels share their bank address. A bank is read on a
+rising edge with its ``bank_ren`` bit high and written on a rising edge with its ``bank_wen``
+bit high.
 
-The tile's own port budgets are derived from the channel timing in the integration notes.
-Chain and ring inputs have a negative minimum input delay, so that the tile pads its own
-inputs for hold, because no cell may stand in a channel.
+The tile's own port budgets are derived from the channel timing in the integration notes,
+section Port budgets of the tile. Chain and ring inputs have a negative minimum input delay, so
+that the tile pads its own inputs for hold, because no cell may stand in a channel.
