@@ -29,8 +29,8 @@ Data flow
          -> quad evaluator -> resolver -> banks
    banks -> readout pipeline (west, then east along the band) -> readout -> vis_
 
-Clusters enter on a 256-bit valid/ready stream and are buffered whole in a ping-pong pair of
-SRAMs. The chain master sends each cluster down a 256-bit chain that passes through every
+Clusters enter on a 256-bit valid/ready stream and are buffered whole in two pairs of SRAMs
+that fill and drain in turn. The chain master sends each cluster down a 256-bit chain that passes through every
 tile. A tile copies the beats whose bin mask names it, decodes one triangle a cycle, sets it
 up, walks the 2x2 pixel quads that its bounding box touches, one a cycle, and resolves each
 quad against its four depth banks. At a frame end every tile hands its banks to the readout,
@@ -57,16 +57,19 @@ Clocks, resets and modes
      - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - 10 ns
-     - the ``ring_in_*`` and ``ring_out_*`` pins and the ring side of the ring master
+     - the ``ring_in_*``, ``ring_out_*`` and ``unit_id`` pins, scan chain 4 and the ring side
+       of the ring master
 
 Mode ``shift`` is scan shift with ``scan_en`` held at 1. Uncertainty is 30 ps for setup and
 8 ps for hold in both modes. Timing is signed off at SS (0.63 V, 100 C) with maximum RC and
 at FF with minimum RC, with 5% on-chip variation, and power at TT.
 
 Both resets are active low and asynchronous at the pins. Each is synchronized by two flops
-into its own domain, and every register is reset synchronously after that, because ASAP7 scan
-flops have no asynchronous reset. Both clocks must run while either reset is asserted, and
-each reset must stay asserted for at least three cycles of its own clock.
+into its own domain, and the control registers are reset synchronously after that, because
+ASAP7 scan flops have no asynchronous reset. Datapath registers have no reset, and a valid or
+an enable that is reset qualifies each of them. Both clocks must run while either reset is
+asserted, and each reset must stay asserted for at least three cycles of its own clock. The two
+handshakes below are independent, so the resets may overlap in any order.
 
 At power-up both resets must be held low together for at least 200 ns (20 cycles of
 ``ring_clk``). The reset handshake registers below have no reset of their own, since they make
@@ -87,18 +90,24 @@ request that the ring side acknowledges:
 1. The synchronized ``rst_n`` sets the core reset request ``core_req``. It stays set until the
    core has been in reset and ``rst_n`` has been released.
 2. From the cycle after ``core_req`` is set, ``clu_ready`` is low, and the core side of the
-   ring bridge reads and writes no FIFO entry. The rest of the core keeps running, so a beat
-   accepted in the cycle in which the request is set is handled normally until the reset.
-3. The ring side synchronizes ``core_req``. While it sees the request it accepts no request
-   for this unit (they pass on unchanged), holds both ring-side FIFO pointers and its count of
-   outstanding requests at zero, and echoes the request back as the acknowledgement.
+   ring bridge reads and writes no FIFO entry. The same holds while a new request waits for
+   the acknowledgement of the last one to fall. The rest of the core keeps running, so a beat
+   accepted on the edge after the request is set is handled normally until the reset.
+3. The ring side synchronizes ``core_req``. While it sees the request, and for one
+   ``ring_clk`` cycle after it sees it fall, it accepts no request for this unit (they pass on
+   unchanged), sends no response and holds both ring-side FIFO pointers and its count of
+   outstanding requests at zero. It echoes the request back, one cycle later, as the
+   acknowledgement.
 4. The core enters reset when it sees the acknowledgement: every core register, both core-side
    FIFO pointers and all eight tiles are reset.
-5. When ``rst_n`` is high again, the core leaves reset and clears ``core_req``. The ring side
-   sees the request fall and accepts requests again.
+5. When the synchronized ``rst_n`` is high again and the core has been in reset for at least
+   eight cycles, the core leaves reset and clears ``core_req``. The ring side sees the request
+   fall and accepts requests again.
 
-Requests that the ring side accepted before it saw the request are lost with the core's
-state; their senders get no response. After the core leaves reset the readout clears the banks
+The top's units take the core reset through two flops and the tiles through one at the top and
+one of their own, so they all enter and leave reset on the same edges. Requests that the ring
+side accepted before it saw the request are lost with the core's state, and their senders get
+no response. After the core leaves reset the readout clears the banks
 (see Readout), so ``clu_ready`` rises one cycle after the core leaves reset but the first frame
 can only be read out after the clear. The configuration of every tile returns to its reset
 value.
@@ -108,24 +117,31 @@ Ring reset alone
 
 A ring reset is handled the same way in the other direction:
 
-1. The synchronized ``ring_rst_n`` sets the ring reset request ``ring_req``. While it is set
-   the ring side drives ``ring_out_valid`` low and accepts nothing.
+1. The synchronized ``ring_rst_n`` sets the ring reset request ``ring_req``. While it is set,
+   or waits for the acknowledgement of the last one to fall, the ring side drives
+   ``ring_out_valid`` low and accepts nothing, so every word that reaches it is dropped, other
+   units' words included.
 2. The core side synchronizes ``ring_req``, stops sending requests into the internal ring,
    drops the responses that come back, and reads and writes no FIFO entry. Once no request is
    left in the internal ring it acknowledges, and holds both core-side pointers at zero until
    it sees ``ring_req`` fall.
 3. The ring side enters reset when it sees the acknowledgement, which clears both ring-side
-   pointers and the outstanding count, and leaves it when ``ring_rst_n`` is high again.
+   pointers and the outstanding count. It leaves reset when the synchronized ``ring_rst_n`` is
+   high again and it has been in reset for at least two cycles, so that its pointers are zero
+   a cycle before ``ring_req`` falls.
 
 The core, the tiles and their configuration are not touched by a ring reset. Requests that
-were accepted before it are lost.
+were accepted before it get no response. Those still in the request FIFO are discarded and
+never act, and those already on the internal ring act on their registers before their
+responses are dropped.
 
 Modes
 ~~~~~
 
 In mode ``shift`` (``scan_en`` = 1) every flop shifts along its chain and clock gates pass
 the clock. Bank and cluster-buffer contents are random after a shift, and the banks are
-cleared by the next core reset, so no frame may depend on them.
+cleared by the next core reset, so no frame may depend on them. The reset handshake
+registers hold shifted data too, so both resets are applied as at power-up after a shift.
 
 Cluster format
 --------------
@@ -364,7 +380,10 @@ When every tile has finished a frame, the readout sends 512 beats: bin 0 quad 0 
 quads 1 to 63 of bin 0, then bins 1 to 7. Beat ``(bin, quad)`` carries the quad's four pixels,
 bank ``b``'s word at ``vis_data[64 b + 63 : 64 b]``. A quad is cleared once its beat has been
 accepted (``vis_valid`` and ``vis_ready`` high on one edge). With ``vis_ready`` held high the
-512 beats are consecutive.
+512 beats are consecutive. The banks are read nine cycles ahead of a two-entry output buffer,
+and a beat that finds the buffer full is dropped and read again, so under backpressure the
+readout is much slower than ``vis_ready`` (the interface document, section Visibility stream,
+gives the rates).
 
 Frames are read out in the order in which they end. A frame whose tiles finish while the
 previous frame is still streaming starts as soon as the previous one has ended and every tile
@@ -443,7 +462,8 @@ pipeline behind the triangles before it. The anchor, ID and active configuration
 each triangle, so a prefetched cluster or a configuration copy never changes a triangle in
 flight.
 
-Between two clusters of one tile the decoder waits only for the next cluster's beats. The
+The decoder can take a cluster in the cycle after the cluster's last beat has reached the
+tile, so between two clusters of one tile it waits only for the next cluster's beats. The
 ``CLUSTER_CYCLES`` register reports the span and the gap.
 
 Quad walker and evaluator
@@ -459,10 +479,10 @@ Resolver
 The resolver reads the four banks at the quad's address, compares and writes back the pixels
 that changed. The read address leaves a flop in cycle ``n``, the bank reads on edge ``n + 1``,
 the data is registered on edge ``n + 2``, compared in cycle ``n + 2``, and written by the bank
-on edge ``n + 4``. A later quad at the same address that is read before that write (distances
-1, 2 and 3 cycles) takes the stored value of each pixel from the in-flight quad instead of from
-the bank, the most recent one first. The result therefore never depends on what the bank
-returns when a read and a write meet on one address.
+on edge ``n + 4``. A later quad at the same address whose bank read comes before that write
+or on its edge (1, 2 or 3 cycles later) takes the stored depth of each pixel from the quads in
+flight instead of from the bank, from the most recent one that writes the pixel. The result
+therefore never depends on what the bank returns when a read and a write meet on one address.
 
 When a frame end reaches the resolver and its last write has completed, it pulses
 ``bank_done`` and makes no bank access until ``bank_grant``. The decoder, setup and walker run
@@ -477,7 +497,7 @@ Our own 1R1W model of ``fakeregfile_64x64`` has the macro's pins. On a rising ed
 On a rising edge with ``wen_in`` high, the word at ``waddr_in`` takes ``wdata_in`` under
 ``wmask_in``. A read and a write of one address on one edge write the new word and return an
 unknown word, because the macro's behaviour in that case is not specified. Contents start
-random.
+unknown.
 
 Floorplan, clocks and power
 ---------------------------
@@ -492,5 +512,5 @@ main figures are these:
 * Insertion delay is at most 595 ps to every register and macro clock pin, and skew across
   the hierarchy at most 100 ps.
 * Static IR drop is at most 0.5% in a tile and 1.5% at the top, with 0.6 mW a bank and
-  1.5 mW a cluster-buffer SRAM.
+  1.5 mW a cluster-buffer SRAM added to what their Liberty views give.
 * SLVT cells are at most 25% of each level's cells.
