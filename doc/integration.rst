@@ -53,9 +53,9 @@ unrotated in the band and four of them span only 33 um:
 
 * The floorplan stage takes the cell area after the scan swap (every flop becomes the scan
   flop of the same drive and flavour) plus the tap cells, and makes the core 58% full.
-* Width is twice the height. Die height and width are 24 nm above a multiple of 48 nm, so that
-  a copy at R180 keeps the M4 and M5 tracks of a copy at R0 when every tile sits on a 48 nm
-  grid.
+* Width is twice the height plus 24 nm. Die height and width are 24 nm above a multiple of
+  48 nm, so that a copy at R180 keeps the M4 and M5 tracks of a copy at R0 when every tile sits
+  on a 48 nm grid.
 
 SLVT cells are 17.8% of the tile's cells and none of the top's (run 014), against 25%. LVT is
 the first flavour, so flops are LVT. The tile's clock buffers are SLVT, the top's LVT.
@@ -231,11 +231,12 @@ In shift mode the tester takes half of the 10 ns period at every port. The budge
 A delay counts from the mean clock arrival at the macro's registers, not from the ``clk`` pin.
 The SDC reads that arrival from the layout when it is loaded, and sign-off judges the ports the
 same way. At SS the register that sign-off took as the reference sat 557 ps after the ``clk``
-pin, and the 747 port registers had a mean arrival of 521.5 ps (run 015). The top's Liberty
+pin on run 014's top (run 015's record), and the 747 port registers of run 015 had a mean
+arrival of 521.5 ps. The top's Liberty
 views give every port's setup, hold and clock-to-output from the ``clk`` pin with this tree
 inside them, so chip timing on those views needs no separate latency figure. The minimum
 delays of 0 mean that a driver outside must hold its value until the macro's mean register
-arrival, and the macro holds its outputs at least that long.
+arrival, and that the macro's outputs change no earlier than that.
 
 Sign-off also keeps the port registers within 50 ps of their mean at SS. The ingest skid's
 capture flops sit 58.0 ps early (run 015), which stays open (section What is open).
@@ -381,7 +382,7 @@ and modes, gives the handshake step by step. Seen from outside:
 * A ring reset alone drops every word that reaches this unit's ring port, other units' words
   included, from about the fourth ``ring_clk`` edge after ``ring_rst_n`` falls until the ring
   side leaves reset. Requests accepted before it get no response, although one that has already
-  reached its tile still acts. Clusters and readout go on.
+  entered the internal ring still acts on its register. Clusters and readout go on.
 
 We sequence them as follows:
 
@@ -393,9 +394,9 @@ We sequence them as follows:
 3. Because a ring reset drops the words that pass the unit, the ring resets of all units on one
    ring are asserted together, or the senders hold their traffic until every unit's ring side
    is out of reset.
-4. After a core reset, a request for this unit that returns untaken means that the core is
-   still in reset. Once requests are taken, software writes each tile's ``CONFIG`` before it
-   sends the frame's first cluster (the interface document, section Registers).
+4. After a core reset, requests for this unit come back untaken until the core is out of
+   reset. Once they are taken, software writes each tile's ``CONFIG`` before it sends the
+   frame's first cluster (the interface document, section Registers).
 
 Power
 -----
@@ -456,7 +457,8 @@ grid adds its drop to these figures.
 
 The top's worst drop is at the skids at the two ends of the band, the readout skid at
 x = 677 um in run 014, whose rows reach the M5 straps, about 40 um apart, only through the M1
-and M2 rails. The macro therefore takes 3.36% of the 2% on VSS and 2.59% on VDD, and stays open.
+and M2 rails. The macro therefore drops 3.36% on VSS and 2.59% on VDD against its 2%, which
+stays open.
 
 Power on the workload, at TT with the bench's activity:
 
@@ -487,9 +489,10 @@ Keep-outs and halos
 * The macro sets no halo of its own. Its cell rows start 1.296 um inside the west and east
   edges and 2.16 um inside the south and north edges.
 * Inside the top, the channels between tiles and between the rows and the band are placement
-  blockages with their rows cut, so they hold no cell. Tap and end-cap rows stop four sites
-  (0.216 um) from a macro's sides and one row (0.27 um) from its top and bottom, since the gaps
-  between banks are only a few microns wide.
+  blockages with their rows cut, so they hold no cell. Around every bank and cluster-buffer
+  SRAM the cell rows stop four sites (0.216 um) from its sides and one row (0.27 um) from its
+  top and bottom. The halo is this small because the gaps between banks are only a few microns
+  wide.
 
 Scan
 ----
@@ -569,6 +572,8 @@ pending list holds it:
 * The top's router left 3 markers beside two banks.
 * Bank-port wires run along the band channels up to 137 um from their tile pins, against
   partner pins within one track.
+* Global routing lays some clock trunk wire on M2, although the clock nets are given M5 to M7
+  (run 015's record), not yet traced.
 * No ``make signoff`` from a clean checkout has run with the ECO stage.
 * Some mutants survive the bench and await better tests, and the tile is about 1.9 times its
   planned cell count.

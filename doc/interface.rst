@@ -446,8 +446,8 @@ The tile is instantiated with no parameter override. ``VERTEX_DEPTH`` is set in 
      - in
      - 96
      - south
-     - read depth, the 24-bit depth field (bits 55 to 32) of each bank's word; the triangle ID
-       goes to the top's readout only
+     - read depth, the 24-bit depth field (bits 55 to 32) of each bank's word. The triangle ID
+       goes to the top's readout only.
    * - ``bank_done``
      - out
      - 1
@@ -462,7 +462,7 @@ The tile is instantiated with no parameter override. ``VERTEX_DEPTH`` is set in 
      - in
      - 1, 1
      - south
-     - clock; synchronous reset, active low, registered at the top
+     - clock, and a synchronous reset, active low, registered at the top
    * - ``tile_id``
      - in
      - 3

@@ -313,8 +313,8 @@ For the edges ``(i, j)`` = (0, 1), (1, 2) and (2, 0):
 * the edge is top-left when ``A_ij > 0``, or ``A_ij = 0`` and ``B_ij > 0``
 
 A sample point is covered when, for all three edges, ``E_ij > 0``, or ``E_ij = 0`` and the
-edge is top-left. With ``s`` applied the inside of the triangle is positive, so a point on a
-shared edge is covered by exactly one of the two triangles.
+edge is top-left. With ``s`` applied the inside of the triangle is positive, so a point on an
+edge that two triangles have in common is covered by exactly one of them.
 
 Bounding box
 ~~~~~~~~~~~~
@@ -351,8 +351,8 @@ Reciprocal of ``a``, by a seed table and one Newton step:
 
 * ``gx = (|nx| r1) >> (21 - sh)`` and ``gy = (|ny| r1) >> (21 - sh)``
 * each is limited to ``2^31 - 1``
-* ``GX = gx`` if ``nx`` and ``area`` have the same sign, else ``-gx``; ``GY`` likewise with
-  ``ny``. ``GX = 0`` when ``nx = 0``.
+* ``GX = gx`` if ``nx`` and ``area`` have the same sign, else ``-gx``, and ``GY`` likewise
+  with ``ny``. ``GX = 0`` when ``nx = 0``, and ``GY = 0`` when ``ny = 0``.
 
 Depth of a pixel
 ~~~~~~~~~~~~~~~~
@@ -493,7 +493,7 @@ Bank model
 ~~~~~~~~~~
 
 Our own 1R1W model of ``fakeregfile_64x64`` has the macro's pins. On a rising edge with
-``ren_in`` high, ``rdata_out`` takes the word at ``raddr_in``; with ``ren_in`` low it holds.
+``ren_in`` high, ``rdata_out`` takes the word at ``raddr_in``, and with ``ren_in`` low it holds.
 On a rising edge with ``wen_in`` high, the word at ``waddr_in`` takes ``wdata_in`` under
 ``wmask_in``. A read and a write of one address on one edge write the new word and return an
 unknown word, because the macro's behaviour in that case is not specified. Contents start
