@@ -420,7 +420,7 @@ Power
    * - over each cluster-buffer SRAM
      - M5 strap pairs of 0.12 um every 5.4 um
 
-M8 and M9 carry power only: the tile routes signals on M1 to M6 and the top on M1 to M7. The
+M8 and M9 carry power only. The tile routes signals on M1 to M6 and the top on M1 to M7. The
 only supply pins of the macro are its M9 stripes (section Pins), and the macro has one voltage
 domain.
 
@@ -553,16 +553,16 @@ west edge with the other west pins.
 What is open
 ------------
 
-The macro is not signed off: neither level has a sign-off run that passes. What misses, as the
-pending list holds it:
+The macro is not signed off, since neither level has a sign-off run that passes. These items
+miss, as the pending list holds them:
 
 * ``ring_clk`` is open at the top after the ECO (run 015), between its port and its first
-  buffer: the ECO's detailed route took up the wire and routed it again without reaching the
+  buffer. The ECO's detailed route took up the wire and routed it again without reaching the
   pin. The top's database from run 015 is therefore broken on ``ring_clk``. Run 014's database
   has the wire whole but misses setup by 71.4 ps and hold by 26.8 ps. The mended ECO (run 016)
   leaves the same open.
-* Static drop: the top reads 2.42% on VDD and 3.03% on VSS against 1.5%, and both levels
-  together 2.59% and 3.36% against 2%, at the skids at the ends of the band.
+* The top's static drop is 2.42% on VDD and 3.03% on VSS against 1.5%, and both levels
+  together drop 2.59% and 3.36% against 2%, at the skids at the ends of the band.
 * Clock skew across the hierarchy is 153.2 ps against 100 ps, and the clocks of tile 1 and
   tile 2, and of tile 5 and tile 6, are 37.7 and 37.5 ps apart at FF against 15 ps.
 * Port skew is 58.0 ps against 50 ps, from the ingest skid's early capture flops.

@@ -128,7 +128,7 @@ never changed or reordered, but the rate falls well below that of ``vis_ready``:
      - the bench's workload test (``FIGURE readout_cycles 512``), sign-off bench of run 015
    * - high in each cycle with probability 0.5, drawn independently
      - about 4.4 cycles a beat
-     - unrecorded: no run record holds this measurement and no bench test repeats it
+     - unrecorded, since no run record holds this measurement and no bench test repeats it
 
 Resets seen at the ports
 ------------------------
@@ -146,12 +146,13 @@ Resets seen at the ports
        cycle after it sees the request fall. ``vis_valid`` falls when the core enters reset,
        about three ``ring_clk`` cycles after the fall (the acknowledgement's round trip).
    * - ``rst_n`` rises
-     - The core leaves reset once the synchronized pin is high and it has been in reset for
-       at least eight cycles, counted from the synchronized pin's rise after a pin low for 64
-       cycles or more. ``clu_ready`` rises one cycle after that, and the unit takes a header
-       beat in its first cycle high. The first frame can be read out only after the bank clear (64 cycles).
-       Every tile's ``CONFIG`` and ``ACTIVE`` hold their reset values, every counter is zero,
-       and clusters, frames and ring requests in flight at the reset are lost.
+     - The core's reset request falls once the synchronized pin is high and the core has been
+       in reset for at least eight cycles, counted from the synchronized pin's rise after a pin
+       low for 64 cycles or more. ``clu_ready`` rises three cycles later, on the first edge on
+       which the core runs again, and the unit takes a header beat in its first cycle high.
+       The first frame can be read out only after the bank clear (64 cycles). Every tile's
+       ``CONFIG`` and ``ACTIVE`` hold their reset values, every counter is zero, and
+       clusters, frames and ring requests in flight at the reset are lost.
    * - ``ring_rst_n`` falls
      - From about the fourth ``ring_clk`` edge after the fall (two synchronizer flops, the
        request flop and the output flop) until the ring side has left reset, ``ring_out_valid``
@@ -161,8 +162,8 @@ Resets seen at the ports
      - The ring side leaves reset once the synchronized pin is high and it has been in reset
        for at least two ``ring_clk`` cycles, counted from the synchronized pin's rise after a
        pin low for 8 cycles or more. From then every word is handled as usual, a request for
-       this unit in the first cycle included. No response to a request accepted before the reset leaves
-       afterwards.
+       this unit in the first cycle included. No response to a request accepted before the
+       reset leaves afterwards.
 
 Both clocks must run while either reset is asserted, and each reset must stay asserted for at
 least three cycles of its own clock. A shorter pulse may be missed, but one that is seen is
@@ -209,16 +210,17 @@ The ring master registers every word from ``ring_in`` and decides its slot in th
 ``ring_clk`` cycle:
 
 * A request (``response`` clear) whose ``unit`` equals ``unit_id`` is accepted when the ring
-  side is out of reset, does not see a core reset request, and has fewer than four accepted
+  side is out of reset, neither sees a core reset request nor saw one fall in the last cycle,
+  and has fewer than four accepted
   requests whose responses have not yet left. Its slot then leaves empty, unless a response is
   waiting, which leaves in it.
 * Any other word, and a request for this unit that cannot be accepted, leaves unchanged. The
   sender sees a returned request as not taken and sends it again.
 * An empty slot carries the oldest waiting response, if there is one.
 
-A word that leaves in its own slot appears on ``ring_out`` two ``ring_clk`` cycles after it was
-on ``ring_in``. While the ring side is in reset it drops every word (see Resets seen at the
-ports).
+A word that leaves in its own slot passes two registers. Taken from ``ring_in`` on a rising
+edge of ``ring_clk``, it is driven on ``ring_out`` from the next rising edge on. While the ring
+side is in reset it drops every word (see Resets seen at the ports).
 
 An accepted request crosses into ``clk`` through a four-entry asynchronous FIFO, travels the
 internal ring through tiles 0 to 7, and its response crosses back through another. A request
@@ -321,8 +323,8 @@ Where requests meet
      - Resolved in issue order: the nearer depth wins, and on equal depth the earlier
        triangle stays. The result does not depend on how close together they are issued.
    * - A tile's bank read and write of one address on one edge
-     - The read's word is never used: the resolver takes the pixel from the write in flight
-       (the specification, section Resolver).
+     - The read's word is never used, because the resolver takes the pixel from the write in
+       flight (the specification, section Resolver).
    * - Triangles of different tiles
      - Tiles own disjoint banks, so their order is free.
    * - A frame end and clusters in flight
@@ -333,10 +335,10 @@ Where requests meet
        ``bank_done``, and the readout only between a ``bank_done`` and the next
        ``bank_grant``.
    * - The readout's read and clear of one bank address
-     - Never on one edge: a quad is cleared only after its beat has been accepted, and it is
-       not read again in that frame.
+     - Never on one edge, because a quad is cleared only after its beat has been accepted, and
+       it is not read again in that frame.
    * - Ingest and the chain master on one cluster-buffer SRAM
-     - Never: each pair is either filling or draining.
+     - Never, because each pair is either filling or draining.
    * - Two ring requests to one register
      - Answered in the order in which they were accepted. A read after a write returns the
        written value.

@@ -105,12 +105,12 @@ request that the ring side acknowledges:
    fall and accepts requests again.
 
 The top's units take the core reset through two flops and the tiles through one at the top and
-one of their own, so they all enter and leave reset on the same edges. Requests that the ring
-side accepted before it saw the request are lost with the core's state, and their senders get
-no response. After the core leaves reset the readout clears the banks
-(see Readout), so ``clu_ready`` rises one cycle after the core leaves reset but the first frame
-can only be read out after the clear. The configuration of every tile returns to its reset
-value.
+one of their own, so they all enter and leave reset on the same edges, two cycles after the
+core side. Requests that the ring side accepted before it saw the request are lost with the
+core's state, and their senders get no response. ``clu_ready`` rises on the third edge after
+``core_req`` falls, the first on which the top's units and the tiles run again. The readout
+then clears the banks (see Readout), so the first frame can only be read out after the clear.
+The configuration of every tile returns to its reset value.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
