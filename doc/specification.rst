@@ -65,9 +65,10 @@ Mode ``shift`` is scan shift with ``scan_en`` held at 1. Uncertainty is 30 ps fo
 at FF with minimum RC, with 5% on-chip variation, and power at TT.
 
 Both resets are active low and asynchronous at the pins. Each is synchronized by two flops
-into its own domain, and the control registers are reset synchronously after that, because
-ASAP7 scan flops have no asynchronous reset. Datapath registers have no reset, and a valid or
-an enable that is reset qualifies each of them. Both clocks must run while either reset is
+into its own domain, and registers that hold control state are reset synchronously after
+that, because ASAP7 scan flops have no asynchronous reset. Datapath registers, each qualified
+by a valid or an enable that is reset, and registers that take their input in every cycle have
+no reset. Both clocks must run while either reset is
 asserted, and each reset must stay asserted for at least three cycles of its own clock. The two
 handshakes below are independent, so the resets may overlap in any order.
 
