@@ -20,3 +20,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"        # 158.280 x 79.128 um, 2:1 at 58% utilization
+max = 12525

@@ -70,3 +70,8 @@ max = 48
 [[goal]]
 figure = "bench_readout_cycles"   # first to last visibility beat of one frame, vis_ready held high
 max = 512
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"           # 716.256 x 204.408 um: two rows of four tiles, the bank band, the west and east ends
+max = 146409
