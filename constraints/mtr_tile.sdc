@@ -36,11 +36,11 @@ set_load 10 [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-# Chain and ring hop between neighbours. The neighbour's edge flop gives about 50 ps
-# clock to output at SS, its wire to the pin about 25 ps, the 10 um channel about
-# 10 ps, and adjacent tiles' clocks differ by up to 15 ps: 100 ps, and 120 ps with
-# derate and one repeater. The east outputs leave the neighbour the same 120 ps for
-# channel, skew, its wire to the edge flop and setup.
+# A chain or ring hop is split between its two tiles so that their budgets add up to
+# the period. The sender's output delay of 760 ps leaves it 240 ps from its clock to
+# the east pin, and the receiver's input delay of 240 ps assumes the same. Each side
+# also takes the 30 ps of uncertainty off its share, which covers the 10 um channel
+# and the 15 ps between neighbours' clocks in flat timing.
 # The minimum input delay of -20 ps lets the neighbour's data arrive 20 ps before our
 # clock edge, which covers the 15 ps between neighbours' clocks without credit for
 # the neighbour's clock to output. The tile pads its own inputs for it, because no
@@ -64,9 +64,9 @@ set control_inputs [get_ports {bank_grant rst_n tile_id*}]
 set scan_budget [dict get {func 300 shift 5000} $mode]
 
 # chain and ring
-set_input_delay {*}$outside -max 120 $west_inputs
+set_input_delay {*}$outside -max 240 $west_inputs
 set_input_delay {*}$outside -min -20 $west_inputs
-set_output_delay {*}$outside -max 120 $east_outputs
+set_output_delay {*}$outside -max 760 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
 # banks

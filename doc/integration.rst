@@ -247,36 +247,61 @@ on a path bounded to 1 ns from the pin without clock latency and without a hold 
 Port budgets of the tile
 ------------------------
 
-Chain and ring hop between neighbours in one cycle with no cell in the channel.
+Chain and ring hop between neighbours in one cycle with no cell in the channel. We split the
+hop so that the two tiles' budgets add up to the period: the sending tile has 240 ps from its
+clock to its east pin, and the receiving tile takes the data 240 ps after its own clock.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of the hop
-     - SS, ps
-   * - neighbour's edge flop, clock to output
-     - 50
-   * - its wire to the pin
-     - 25
-   * - 10 um channel
-     - 10
-   * - clock difference of adjacent tiles
-     - 15
-   * - derate and one repeater
-     - 20
-   * - input delay of ``chain_in_*`` and ``ring_in_*``
-     - 120
+   * - Port
+     - Delay outside the tile, max
+     - Min
+     - Left inside the tile, less 30 ps uncertainty
+   * - ``chain_out_*``, ``ring_out_*``
+     - 760 ps
+     - 0 ps
+     - 210 ps, clock to east pin
+   * - ``chain_in_*``, ``ring_in_*``
+     - 240 ps
+     - -20 ps
+     - 730 ps, west pin to flop with its setup
 
-``chain_out_*`` and ``ring_out_*`` leave the neighbour the same 120 ps. For hold, the
-neighbour's data may arrive up to 20 ps before the tile's clock, so the minimum input delay of
-``chain_in_*`` and ``ring_in_*`` is -20 ps and the tile pads its own inputs.
+In flat timing the hop takes the sender's 210 ps, about 10 ps in the 10 um channel, up to
+15 ps between the two tiles' clocks, the receiver's 730 ps and the 30 ps uncertainty once:
+995 ps. The uncertainty is counted in both tiles' checks, and that second 30 ps covers the
+channel and the clock difference. On run 014's tile the east outputs took 175 ps from clock to
+pin and the west inputs 311 ps to their flops, both at SS. For hold, the neighbour's data may
+arrive up to 20 ps before the tile's clock, so the minimum input delay is -20 ps and the tile
+pads its own inputs. The minimum output delay of 0 ps keeps each output 8 ps (the hold
+uncertainty) after the tile's clock, and -20 ps lies below what the sender then gives less the
+15 ps between the clocks.
 
-Bank ports follow the resolver's budget (the specification, section Resolver): address,
-enables and write data leave a flop, cross the channel to the top's mux and come back over the
-bank with its setup, which leaves the top 600 ps. Read data follows the 218 ps access (240 ps
-with the 10% derate of a typical-only view), the wire over the bank and the channel, which
-leaves the tile 300 ps of its cycle (input delay 700 ps). ``bank_done``, ``bank_grant`` and
-``rst_n`` are registered at the top and get 300 ps.
+Bank ports follow the resolver's budget (the specification, section Resolver). The tile's
+budget and the top's path outside it add up to the period on every port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the tile
+     - Inside the tile, less 30 ps uncertainty
+   * - ``bank_raddr``, ``bank_ren``, ``bank_waddr``, ``bank_wen``, ``bank_wdata``
+     - 600 ps: channel, the top's mux and hold buffers, the wire over the bank and its setup
+     - 370 ps, clock to pin
+   * - ``bank_rdata``
+     - 700 ps: the 218 ps access (240 ps with the 10% derate of a typical-only view), the wire
+       over the bank and the channel
+     - 270 ps, pin to flop with its setup
+   * - ``bank_grant``, ``rst_n``, ``tile_id``
+     - 300 ps: a register at the top and the band
+     - 670 ps
+   * - ``bank_done``
+     - 300 ps: the band to a register at the top
+     - 670 ps
+
+The flat timing check holds each path across the boundary to the period with both levels'
+layouts, so it shows the top's part within what the tile's budget leaves it.
 
 Clocks
 ------

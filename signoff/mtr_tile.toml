@@ -11,11 +11,11 @@ gds = "build/mtr_tile/6_final.gds"
 # The tile's own budgets, derived from the channel and band timing in the integration notes.
 [[timing.port]]
 name = ["chain_in_*", "ring_in_*"]
-input_ns = [-0.02, 0.12]         # the neighbour's edge flop, its wire and the channel; the tile pads for hold
+input_ns = [-0.02, 0.24]         # the neighbour's clock to pin, the channel and the clocks between; the tile pads for hold
 
 [[timing.port]]
 name = ["chain_out_*", "ring_out_*"]
-output_ns = [0.0, 0.12]
+output_ns = [0.0, 0.76]          # the rest of the period after the tile's own 240 ps
 
 [[timing.port]]
 name = ["bank_raddr*", "bank_ren*", "bank_waddr*", "bank_wen*", "bank_wdata*"]
