@@ -652,6 +652,74 @@ def span_frame(case):
     case.end_frame()
 
 
+# FAR DEPTHS
+
+def far_rectangle(tile, quad, depth):
+    """Four vertices of a flat rectangle over the four sample points of one quad alone."""
+    left = BIN * tile + 32 * (quad % 8)
+    top = 32 * (quad // 8)
+    return [(left + 4, top + 4, depth), (left + 28, top + 4, depth), (left + 4, top + 28, depth),
+            (left + 28, top + 28, depth)]
+
+
+def rectangle_cluster(case, tile, rectangles):
+    """Each rectangle as a restart and a right code over its own four vertices."""
+    points = [p for rectangle in rectangles for p in rectangle]
+    codes = [m.make_code(m.RESTART), m.make_code(m.RIGHT)] * len(rectangles)
+    anchor, offsets = place(points, case.rng)
+    return cluster_beats(case, anchor, offsets, codes, mask=1 << tile)
+
+
+def rounds_to_far(case, tile):
+    """A sloped triangle below the rectangles with pixels whose depth rounds up to 2^24.
+
+    Some covered pixel has integer part 0xFFFFFF and a fraction of one half or more, so it
+    is limited to 0xFFFFFF, and some other covered pixel lies below 0xFFFFFF.
+    """
+    rng = case.rng
+    left = BIN * tile
+    while True:
+        points = [(left + rng.randint(0, 250), rng.randint(100, 250), 0) for _ in range(3)]
+        anchor_z = 0xFFFFFF - rng.randint(40, 200)
+        points = [(x, y, anchor_z + rng.randint(0, 400)) for x, y, _ in points]
+        if min(p[2] for p in points) > 0xFFFFF0:
+            continue
+        anchor, offsets = place(points, rng)
+        d = m.setup_details(*offsets, *anchor, tile, 0, 1)
+        if d["drop"] is not None:
+            continue
+        over = under = False
+        for address, covered, _ in m.setup_triangle(*offsets, *anchor, tile, 0, 1):
+            for b in range(m.BANKS):
+                if not covered[b]:
+                    continue
+                z = raw_depth(d, offsets[0], 2 * (address % 8) + (b & 1), 2 * (address // 8) + (b >> 1))
+                whole = anchor[2] + (z >> 16)
+                over = over or (whole == 0xFFFFFF and (z & 0xFFFF) >= 0x8000)
+                under = under or whole < 0xFFFFFE
+        if over and under:
+            return cluster_beats(case, anchor, offsets, [m.make_code(m.RESTART)], mask=1 << tile)
+
+
+def far_depth_frame(case):
+    """Depths one bit below 0xFFFFFF in every bank of every tile, and depths that round up to it.
+
+    The quad evaluator limits a depth whose integer part is 0xFFFFFF or more. Rectangle k of a
+    tile lies at 0xFFFFFF with bit k cleared, k from 0 to 23, so each of those bits is seen
+    at its limit compare in all four banks.
+    """
+    case.open_frame()
+    for tile in range(m.TILES):
+        depths = [0xFFFFFF ^ (1 << k) for k in range(24)]
+        rectangles = [far_rectangle(tile, k, depth) for k, depth in enumerate(depths)]
+        case.add(rectangle_cluster(case, tile, rectangles[0:8]))
+        case.add(rectangle_cluster(case, tile, rectangles[8:16]))
+        for k in range(16, 24):
+            case.add(rectangle_cluster(case, tile, [rectangles[k]]))
+        case.add(rounds_to_far(case, tile))
+    case.end_frame()
+
+
 def case_stalls():
     case = Case("stalls", 3, 202)
     rng = case.rng
@@ -844,6 +912,7 @@ def case_geometry():
     case.add(cluster_beats(case, anchor, offsets, codes, mask=0x07, id_base=0xFFFFFFFE))
     case.add(random_mesh(case, 2, rows=4, columns=8, target=48))
     case.end_frame()
+    far_depth_frame(case)
     tie_frame(case)
     span_frame(case)
     return case
