@@ -25,6 +25,7 @@ class Case:
         self.config = list(DEFAULT_CONFIG)
         self.next_id = self.rng.randrange(1 << 32)
         self.in_frame = False
+        self.exact_last = False                # last frame starts on idle tiles, spans exact
 
     def open_frame(self, config=None):
         if config is not None:
@@ -72,11 +73,13 @@ class Case:
                                      model.dropped, sum(model.status()[:8]), written))
 
     def spans(self):
-        """Least CLUSTER_CYCLES span of each tile's last cluster, NO_CLUSTER for a tile without one.
+        """CLUSTER_CYCLES span of each tile's last cluster, NO_CLUSTER for a tile without one.
 
         Written to the optional cycles.hex, eight 32-bit words, one a tile: the decoder issues
         one triangle a cycle at best, so the span is at least the triangle count less one. The
-        bench checks the span against it, and a gap above zero, when the file is there.
+        bench checks the span against it, and a gap above zero, when the file is there. Bit 31
+        set means exactly that span: the last frame reaches every tile, the bench sends it only
+        once the frames before it are read out, and nothing in it holds the decoder back.
         """
         spans = [NO_CLUSTER] * m.TILES
         position = 0
@@ -85,16 +88,22 @@ class Case:
             if header["frame_end"]:
                 position += 1
                 continue
+            last_frame = position >= self.frame_starts[-1]
             position += m.cluster_length(header["vertex_count"], header["triangle_count"])
             if m.header_is_malformed(header):
                 continue
             for t in range(m.TILES):
                 if header["bin_mask"] >> t & 1:
                     spans[t] = header["triangle_count"] - 1
+                    if self.exact_last and last_frame:
+                        spans[t] |= EXACT_SPAN
+        if self.exact_last:
+            assert all(span & EXACT_SPAN for span in spans), spans
         return spans
 
 
 NO_CLUSTER = 0xFFFFFFFF
+EXACT_SPAN = 1 << 31
 CLEARED_BEAT = m.readout_beat([m.bank_word(m.FAR_DEPTH, 0)] * 4)
 
 
@@ -652,6 +661,35 @@ def span_frame(case):
     case.end_frame()
 
 
+def issue_rate_cluster(case, tile):
+    """48 triangles to one tile: one over every quad of its bin, 46 dropped, one of one quad.
+
+    The walker spends 64 cycles on the first while the dropped ones pass it, so the decoder
+    still issues one triangle a cycle and the span is 47.
+    """
+    rng = case.rng
+    left = BIN * tile
+    z = 0x500000 + rng.randint(0, 0x8000)
+    big = [(left + 2, 2, z), (left + 254, 4, z + rng.randint(0, 900)), (left + 6, 254, z + rng.randint(0, 900))]
+    small, _ = quad_triangle(rng, tile, 0, rng.randrange(8), rng.randrange(8), z - rng.randint(1, 0x1000))
+    codes = [m.make_code(m.RESTART)] + [m.make_code(m.BACK, 31)] * 46 + [m.make_code(m.RESTART)]
+    anchor, offsets = place(big + small, rng)
+    triangles = m.decode_cluster(codes, 6, 48)
+    assert not triangles[0][3] and not triangles[-1][3] and all(t[3] for t in triangles[1:-1])
+    quads = m.setup_triangle(*offsets[:3], *anchor, tile, 0, 1)
+    assert quads is not None and len(quads) == 64
+    return cluster_beats(case, anchor, offsets, codes, mask=1 << tile)
+
+
+def issue_rate_frame(case):
+    """A last frame of one issue-rate cluster a tile, sent to idle tiles (see Case.spans)."""
+    case.open_frame()
+    for tile in range(m.TILES):
+        case.add(issue_rate_cluster(case, tile))
+    case.end_frame()
+    case.exact_last = True
+
+
 # FAR DEPTHS
 
 def far_rectangle(tile, quad, depth):
@@ -738,6 +776,7 @@ def case_stalls():
     back_reference_frames(case)
     credit_frame(case)
     span_frame(case)
+    issue_rate_frame(case)
     return case
 
 
@@ -821,6 +860,7 @@ def case_hazards():
                 case.add(flat_cluster_beats(case, triangles, bin_x))
         case.end_frame()
     span_frame(case)
+    issue_rate_frame(case)
     return case
 
 
@@ -915,6 +955,7 @@ def case_geometry():
     far_depth_frame(case)
     tie_frame(case)
     span_frame(case)
+    issue_rate_frame(case)
     return case
 
 
@@ -981,6 +1022,7 @@ def case_malformed():
         case.end_frame(filler=rng.getrandbits(256) if frame else 0)
     malformed_swap_frame(case)
     span_frame(case)
+    issue_rate_frame(case)
     return case
 
 
@@ -1027,6 +1069,7 @@ def case_small_clusters():
     case.end_frame()
     credit_frame(case)
     span_frame(case)
+    issue_rate_frame(case)
     return case
 
 

@@ -17,6 +17,7 @@ module mtr_tb;
   localparam int RING_FORCED = 8;              // ring_rst_n low cycles that force the ring reset request
   localparam int CORE_LONG_STAY = 8;           // core cycles in reset after a forced request's pin rises
   localparam int RING_LONG_STAY = 2;           // ring_clk cycles in reset after a forced request's pin rises
+  localparam int IDLE_SETTLE = 20;             // cycles from the last readout beat until every tile has its banks
   localparam int HISTORY = 64;                 // ring slots remembered
   localparam logic [31:0] CONFIG_MASK = 32'h0001_FFFF;
 
@@ -131,7 +132,8 @@ module mtr_tb;
   logic [255:0] config_mem [MAX_FRAMES];
   logic [255:0] vis_mem [MAX_VIS];
   logic [31:0] status_mem [9];
-  logic [31:0] cycles_mem [TILES];              // least CLUSTER_CYCLES span, all ones without a cluster
+  logic [31:0] cycles_mem [TILES];              // least CLUSTER_CYCLES span, bit 31 when exact, all ones without a cluster
+  bit exact_spans = 1'b0;                      // the last frame goes to idle tiles
 
   task automatic load_case(input string name);
     string path;
@@ -163,6 +165,10 @@ module mtr_tb;
         $readmemh({path, "cycles.hex"}, cycles_mem);
       end
     end
+    exact_spans = 1'b0;
+    for (int t = 0; t < TILES; t++)
+      if (span_exact(t))
+        exact_spans = 1'b1;
     case_name = name;
     $display("case %s: %0d beats, %0d frames, unit %0d", name, clu_count, frame_count, meta_mem[3][3:0]);
   endtask
@@ -173,6 +179,11 @@ module mtr_tb;
     $readmemh({"tests/cases/", name, "/meta.hex"}, meta_mem);
     unit_id = meta_mem[3][3:0];
   endtask
+
+  // Bit 31 of a span marks the exact span of a last frame that reaches every tile.
+  function automatic bit span_exact(input int tile);
+    return cycles_mem[tile] != '1 && cycles_mem[tile][31];
+  endfunction
 
   function automatic logic [31:0] reset_config(input int tile);
     return 32'h0001_0000 | 32'(tile);
@@ -1037,6 +1048,16 @@ module mtr_tb;
       end
       if (epoch != start_epoch)
         return;
+
+      // The last frame starts on idle tiles, so that each of its clusters issues one triangle a
+      // cycle. The frames before it must have been read out and every tile granted its banks.
+      if (exact_spans && frame == frame_count - 1) begin
+        while (vis_index < FRAME_BEATS * frame && epoch == start_epoch)
+          @(posedge clk);
+        wait_cycles(IDLE_SETTLE);
+        if (epoch != start_epoch)
+          return;
+      end
       if (frame_end_index(frame) > clu_limit)
         clu_limit = frame_end_index(frame);
     end
@@ -1048,7 +1069,7 @@ module mtr_tb;
       for (int t = 0; t < TILES; t++)
         if (frame_config(frame, t) != ((frame == 0) ? reset_config(t) : frame_config(frame - 1, t)))
           return int'(frame_mem[frame]);
-    return clu_count;
+    return exact_spans ? int'(frame_mem[frame_count - 1]) : clu_count;
   endfunction
 
   // First cluster boundary at or after a beat, walking from a frame start.
@@ -1160,6 +1181,9 @@ module mtr_tb;
       ring_read(tile, REG_CLUSTER_CYCLES, data, ok);
       if (!ok)
         fail($sformatf("CLUSTER_CYCLES of tile %0d not read", tile));
+      else if (span_exact(tile) && data[15:0] != cycles_mem[tile][15:0])
+        fail($sformatf("tile %0d CLUSTER_CYCLES span %0d, expected %0d: one triangle a cycle on an idle tile",
+                       tile, data[15:0], cycles_mem[tile][15:0]));
       else if (data[15:0] < cycles_mem[tile][15:0] || data[31:16] == 16'd0)
         fail($sformatf("tile %0d CLUSTER_CYCLES span %0d gap %0d, the last cluster needs a span of %0d and a gap",
                        tile, data[15:0], data[31:16], cycles_mem[tile][15:0]));
