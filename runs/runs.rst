@@ -169,3 +169,13 @@ are the placed standard cells without taps or fillers.
      - 3 router markers; ring_clk still open
      - 112 cells added to run 014's
      - 015_top_eco.rst
+   * - 017
+     - top and tile
+     - RTL bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 017_mutant_tests.rst

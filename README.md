@@ -49,9 +49,9 @@ named in `runs/runs.rst`.
 | Power | | tile 9.67 mW; top 297.05 mW with each tile at its own run's 9.67 mW, the SRAMs and banks at what their Liberty and the configured macro estimates give; both on the workload at TT. Run 015 read 219.67 mW, with the tiles at their Liberty views only, since the tile's run was writing its report at the same time | 014 |
 | Readout | at most 512 cycles a frame | 512 | bench workload |
 | Cluster issue | at most 48 cycles for 48 triangles | 47 | bench workload |
-| Bench | bit-exact against the model | every run passes on the RTL and on both levels' final netlists | sign-off bench and gatesim, 014, 015 |
-| Coverage | 90% lines and branches | top 100.0% and 99.5%, tile 100.0% and 99.2% | sign-off coverage check, 015 |
-| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 15 of 20, tile 29 of 30 and 17 of 20 | sign-off mutants check, 015 |
+| Bench | bit-exact against the model | every run passes on the RTL (017); the bench before run 017's new cases also passes on both levels' final netlists | sign-off bench and gatesim, 014, 015, 017 |
+| Coverage | 90% lines and branches | top 100.0% and 99.5%, tile 100.0% and 99.2% | sign-off coverage check, 015, 017 |
+| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20, tile 30 of 30 and 19 of 20 | sign-off mutants check, 017 |
 | Scan shift | every chain | every chain of both levels shifts as recorded: the tile's 4, the top's 4 core chains and its ring chain | own check on 014 and 015 |
 
 ## Closed and open
@@ -104,7 +104,9 @@ Open (each stands in `signoff/pending` with its figure):
   needs the top built again on its views.
 - 3 router markers at the top beside two banks.
 - Bank-port wires run along the band channels up to 137 um from their pins.
-- Mutant survivors, each still to get a better test (listed in run 014's record).
+- Mutant survivors: at the top three that no port shows and two that change only cycle
+  timing, which the specification leaves free, and in the tile one that changes only the gap
+  after a tile's first cluster, for which the interface gives no value (run 017's record).
 - The tile is about 1.9 times its planned cell count, set by the setup and reciprocal
   multipliers.
 - Global routing lays some clock trunk wire on M2 although the clock nets are given M5 to
