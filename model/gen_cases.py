@@ -25,6 +25,7 @@ class Case:
         self.config = list(DEFAULT_CONFIG)
         self.next_id = self.rng.randrange(1 << 32)
         self.in_frame = False
+        self.exact_last = False                # last frame starts on idle tiles, spans exact
 
     def open_frame(self, config=None):
         if config is not None:
@@ -72,11 +73,13 @@ class Case:
                                      model.dropped, sum(model.status()[:8]), written))
 
     def spans(self):
-        """Least CLUSTER_CYCLES span of each tile's last cluster, NO_CLUSTER for a tile without one.
+        """CLUSTER_CYCLES span of each tile's last cluster, NO_CLUSTER for a tile without one.
 
         Written to the optional cycles.hex, eight 32-bit words, one a tile: the decoder issues
         one triangle a cycle at best, so the span is at least the triangle count less one. The
-        bench checks the span against it, and a gap above zero, when the file is there.
+        bench checks the span against it, and a gap above zero, when the file is there. Bit 31
+        set means exactly that span: the last frame reaches every tile, the bench sends it only
+        once the frames before it are read out, and nothing in it holds the decoder back.
         """
         spans = [NO_CLUSTER] * m.TILES
         position = 0
@@ -85,16 +88,22 @@ class Case:
             if header["frame_end"]:
                 position += 1
                 continue
+            last_frame = position >= self.frame_starts[-1]
             position += m.cluster_length(header["vertex_count"], header["triangle_count"])
             if m.header_is_malformed(header):
                 continue
             for t in range(m.TILES):
                 if header["bin_mask"] >> t & 1:
                     spans[t] = header["triangle_count"] - 1
+                    if self.exact_last and last_frame:
+                        spans[t] |= EXACT_SPAN
+        if self.exact_last:
+            assert all(span & EXACT_SPAN for span in spans), spans
         return spans
 
 
 NO_CLUSTER = 0xFFFFFFFF
+EXACT_SPAN = 1 << 31
 CLEARED_BEAT = m.readout_beat([m.bank_word(m.FAR_DEPTH, 0)] * 4)
 
 
@@ -652,6 +661,103 @@ def span_frame(case):
     case.end_frame()
 
 
+def issue_rate_cluster(case, tile):
+    """48 triangles to one tile: one over every quad of its bin, 46 dropped, one of one quad.
+
+    The walker spends 64 cycles on the first while the dropped ones pass it, so the decoder
+    still issues one triangle a cycle and the span is 47.
+    """
+    rng = case.rng
+    left = BIN * tile
+    z = 0x500000 + rng.randint(0, 0x8000)
+    big = [(left + 2, 2, z), (left + 254, 4, z + rng.randint(0, 900)), (left + 6, 254, z + rng.randint(0, 900))]
+    small, _ = quad_triangle(rng, tile, 0, rng.randrange(8), rng.randrange(8), z - rng.randint(1, 0x1000))
+    codes = [m.make_code(m.RESTART)] + [m.make_code(m.BACK, 31)] * 46 + [m.make_code(m.RESTART)]
+    anchor, offsets = place(big + small, rng)
+    triangles = m.decode_cluster(codes, 6, 48)
+    assert not triangles[0][3] and not triangles[-1][3] and all(t[3] for t in triangles[1:-1])
+    quads = m.setup_triangle(*offsets[:3], *anchor, tile, 0, 1)
+    assert quads is not None and len(quads) == 64
+    return cluster_beats(case, anchor, offsets, codes, mask=1 << tile)
+
+
+def issue_rate_frame(case):
+    """A last frame of one issue-rate cluster a tile, sent to idle tiles (see Case.spans)."""
+    case.open_frame()
+    for tile in range(m.TILES):
+        case.add(issue_rate_cluster(case, tile))
+    case.end_frame()
+    case.exact_last = True
+
+
+# FAR DEPTHS
+
+def far_rectangle(tile, quad, depth):
+    """Four vertices of a flat rectangle over the four sample points of one quad alone."""
+    left = BIN * tile + 32 * (quad % 8)
+    top = 32 * (quad // 8)
+    return [(left + 4, top + 4, depth), (left + 28, top + 4, depth), (left + 4, top + 28, depth),
+            (left + 28, top + 28, depth)]
+
+
+def rectangle_cluster(case, tile, rectangles):
+    """Each rectangle as a restart and a right code over its own four vertices."""
+    points = [p for rectangle in rectangles for p in rectangle]
+    codes = [m.make_code(m.RESTART), m.make_code(m.RIGHT)] * len(rectangles)
+    anchor, offsets = place(points, case.rng)
+    return cluster_beats(case, anchor, offsets, codes, mask=1 << tile)
+
+
+def rounds_to_far(case, tile):
+    """A sloped triangle below the rectangles with pixels whose depth rounds up to 2^24.
+
+    Some covered pixel has integer part 0xFFFFFF and a fraction of one half or more, so it
+    is limited to 0xFFFFFF, and some other covered pixel lies below 0xFFFFFF.
+    """
+    rng = case.rng
+    left = BIN * tile
+    while True:
+        points = [(left + rng.randint(0, 250), rng.randint(100, 250), 0) for _ in range(3)]
+        anchor_z = 0xFFFFFF - rng.randint(40, 200)
+        points = [(x, y, anchor_z + rng.randint(0, 400)) for x, y, _ in points]
+        if min(p[2] for p in points) > 0xFFFFF0:
+            continue
+        anchor, offsets = place(points, rng)
+        d = m.setup_details(*offsets, *anchor, tile, 0, 1)
+        if d["drop"] is not None:
+            continue
+        over = under = False
+        for address, covered, _ in m.setup_triangle(*offsets, *anchor, tile, 0, 1):
+            for b in range(m.BANKS):
+                if not covered[b]:
+                    continue
+                z = raw_depth(d, offsets[0], 2 * (address % 8) + (b & 1), 2 * (address // 8) + (b >> 1))
+                whole = anchor[2] + (z >> 16)
+                over = over or (whole == 0xFFFFFF and (z & 0xFFFF) >= 0x8000)
+                under = under or whole < 0xFFFFFE
+        if over and under:
+            return cluster_beats(case, anchor, offsets, [m.make_code(m.RESTART)], mask=1 << tile)
+
+
+def far_depth_frame(case):
+    """Depths one bit below 0xFFFFFF in every bank of every tile, and depths that round up to it.
+
+    The quad evaluator limits a depth whose integer part is 0xFFFFFF or more. Rectangle k of a
+    tile lies at 0xFFFFFF with bit k cleared, k from 0 to 23, so each of those bits is seen
+    at its limit compare in all four banks.
+    """
+    case.open_frame()
+    for tile in range(m.TILES):
+        depths = [0xFFFFFF ^ (1 << k) for k in range(24)]
+        rectangles = [far_rectangle(tile, k, depth) for k, depth in enumerate(depths)]
+        case.add(rectangle_cluster(case, tile, rectangles[0:8]))
+        case.add(rectangle_cluster(case, tile, rectangles[8:16]))
+        for k in range(16, 24):
+            case.add(rectangle_cluster(case, tile, [rectangles[k]]))
+        case.add(rounds_to_far(case, tile))
+    case.end_frame()
+
+
 def case_stalls():
     case = Case("stalls", 3, 202)
     rng = case.rng
@@ -670,6 +776,7 @@ def case_stalls():
     back_reference_frames(case)
     credit_frame(case)
     span_frame(case)
+    issue_rate_frame(case)
     return case
 
 
@@ -753,6 +860,7 @@ def case_hazards():
                 case.add(flat_cluster_beats(case, triangles, bin_x))
         case.end_frame()
     span_frame(case)
+    issue_rate_frame(case)
     return case
 
 
@@ -844,8 +952,10 @@ def case_geometry():
     case.add(cluster_beats(case, anchor, offsets, codes, mask=0x07, id_base=0xFFFFFFFE))
     case.add(random_mesh(case, 2, rows=4, columns=8, target=48))
     case.end_frame()
+    far_depth_frame(case)
     tie_frame(case)
     span_frame(case)
+    issue_rate_frame(case)
     return case
 
 
@@ -912,6 +1022,7 @@ def case_malformed():
         case.end_frame(filler=rng.getrandbits(256) if frame else 0)
     malformed_swap_frame(case)
     span_frame(case)
+    issue_rate_frame(case)
     return case
 
 
@@ -958,6 +1069,7 @@ def case_small_clusters():
     case.end_frame()
     credit_frame(case)
     span_frame(case)
+    issue_rate_frame(case)
     return case
 
 
