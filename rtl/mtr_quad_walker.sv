@@ -78,41 +78,6 @@ module mtr_quad_walker #(
     return {~row[32], row[31:0]};
   endfunction
 
-  // Levels of 3:2 compressors that bring the depth rows down to a sum and a carry row
-  function automatic logic [87:0] compress(input logic [13*44-1:0] rows);
-    logic [13*44-1:0] level;
-    logic [13*44-1:0] next;
-    logic [43:0]      first;
-    logic [43:0]      second;
-    logic [43:0]      third;
-    int               count;
-    int               groups;
-    level = rows;
-    count = 13;
-    for (int step = 0; step < 5; step++) begin
-      groups = count / 3;
-      next = '0;
-      for (int g = 0; g < 4; g++) begin
-        if (g < groups) begin
-          first = level[44 * (3 * g) +: 44];
-          second = level[44 * (3 * g + 1) +: 44];
-          third = level[44 * (3 * g + 2) +: 44];
-          next[44 * (2 * g) +: 44] = first ^ second ^ third;
-          next[44 * (2 * g + 1) +: 44] = {(first[42:0] & second[42:0]) | (first[42:0] & third[42:0])
-                                          | (second[42:0] & third[42:0]), 1'b0};
-        end
-      end
-      for (int k = 0; k < 13; k++) begin
-        if (k >= 3 * groups && k < count) begin
-          next[44 * (k - groups) +: 44] = level[44 * k +: 44];
-        end
-      end
-      level = next;
-      count = count - groups;
-    end
-    return level[87:0];
-  endfunction
-
   // LAST SETUP STEP
   // Z = 2^16 (z0 + anchor_z) + GX (px - x0) + GY (py - y0) at the first pixel, where
   // GX (px - x0) = gx (+-(px - x0)), kept as a sum and a carry row. The base row holds the
@@ -139,7 +104,15 @@ module mtr_quad_walker #(
   end
 
   assign depth_rows[12] = {triangle_depth_base, 4'b0, depth_corrections};
-  assign depth_pair = compress(depth_rows);
+
+  mtr_compressor #(
+    .ROWS  (13),
+    .WIDTH (44)
+  ) u_depth_compressor (
+    .rows  (depth_rows),
+    .sum   (depth_pair[43:0]),
+    .carry (depth_pair[87:44])
+  );
 
   // The three edge functions add up to |area| at every point, so edge (1, 2) is the area less
   // the other two, and its steps are the negated sums of theirs. Each value is one lower unless

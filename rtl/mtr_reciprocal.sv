@@ -69,42 +69,6 @@ module mtr_reciprocal
     return total;
   endfunction
 
-  // Levels of 3:2 compressors that bring up to ten rows of up to 44 bits down to a sum and a
-  // carry row. Missing rows and bits are zero.
-  function automatic logic [87:0] compress(input logic [10*44-1:0] rows);
-    logic [10*44-1:0] level;
-    logic [10*44-1:0] next;
-    logic [43:0]      first;
-    logic [43:0]      second;
-    logic [43:0]      third;
-    int               count;
-    int               groups;
-    level = rows;
-    count = 10;
-    for (int step = 0; step < 5; step++) begin
-      groups = count / 3;
-      next = '0;
-      for (int g = 0; g < 3; g++) begin
-        if (g < groups) begin
-          first = level[44 * (3 * g) +: 44];
-          second = level[44 * (3 * g + 1) +: 44];
-          third = level[44 * (3 * g + 2) +: 44];
-          next[44 * (2 * g) +: 44] = first ^ second ^ third;
-          next[44 * (2 * g + 1) +: 44] = {(first[42:0] & second[42:0]) | (first[42:0] & third[42:0])
-                                          | (second[42:0] & third[42:0]), 1'b0};
-        end
-      end
-      for (int k = 0; k < 10; k++) begin
-        if (k >= 3 * groups && k < count) begin
-          next[44 * (k - groups) +: 44] = level[44 * k +: 44];
-        end
-      end
-      level = next;
-      count = count - groups;
-    end
-    return level[87:0];
-  endfunction
-
   // NORMALIZE
   // Each step shifts the value up when its top part is zero, so the steps also count the
   // leading zeros sh = 20 - L, most significant bit first.
@@ -179,7 +143,16 @@ module mtr_reciprocal
   end
 
   assign product_padded[44 * 8 +: 88] = '0;
-  assign mantissa_pair = compress(product_padded);
+
+  mtr_compressor #(
+    .ROWS  (10),
+    .WIDTH (44)
+  ) u_product_compressor (
+    .rows  (product_padded),
+    .sum   (mantissa_pair[43:0]),
+    .carry (mantissa_pair[87:44])
+  );
+
   assign product = mantissa_pair[30:0] + mantissa_pair[74:44];
 
   // Fields that pass a stage unchanged are held inverted in the second and fourth stages, which
@@ -247,7 +220,16 @@ module mtr_reciprocal
   end
 
   assign step_padded[44 * 5 +: 220] = '0;
-  assign step_pair = compress(step_padded);
+
+  mtr_compressor #(
+    .ROWS  (10),
+    .WIDTH (44)
+  ) u_step_compressor (
+    .rows  (step_padded),
+    .sum   (step_pair[43:0]),
+    .carry (step_pair[87:44])
+  );
+
   assign step_total = step_pair[34:0] + step_pair[78:44];
   assign r1 = step_total[33:17];
 
@@ -318,7 +300,15 @@ module mtr_reciprocal
     end
 
     assign rows[9] = PRODUCT_EXTENSION | (normal[n][27] ? 44'(r1_3) : 44'd0);
-    assign product_pair[n] = compress(rows);
+
+    mtr_compressor #(
+      .ROWS  (10),
+      .WIDTH (44)
+    ) u_gradient_compressor (
+      .rows  (rows),
+      .sum   (product_pair[n][43:0]),
+      .carry (product_pair[n][87:44])
+    );
   end
 
   logic [20:0]      magnitude_4;

@@ -112,42 +112,6 @@ module mtr_setup (
     return corrections;
   endfunction
 
-  // Levels of 3:2 compressors that bring up to 14 rows of up to 28 bits down to a sum and a
-  // carry row. Missing rows and bits are zero.
-  function automatic logic [55:0] compress(input logic [14*28-1:0] rows);
-    logic [14*28-1:0] level;
-    logic [14*28-1:0] next;
-    logic [27:0]      first;
-    logic [27:0]      second;
-    logic [27:0]      third;
-    int               count;
-    int               groups;
-    level = rows;
-    count = 14;
-    for (int step = 0; step < 6; step++) begin
-      groups = count / 3;
-      next = '0;
-      for (int g = 0; g < 4; g++) begin
-        if (g < groups) begin
-          first = level[28 * (3 * g) +: 28];
-          second = level[28 * (3 * g + 1) +: 28];
-          third = level[28 * (3 * g + 2) +: 28];
-          next[28 * (2 * g) +: 28] = first ^ second ^ third;
-          next[28 * (2 * g + 1) +: 28] = {(first[26:0] & second[26:0]) | (first[26:0] & third[26:0])
-                                          | (second[26:0] & third[26:0]), 1'b0};
-        end
-      end
-      for (int k = 0; k < 14; k++) begin
-        if (k >= 3 * groups && k < count) begin
-          next[28 * (k - groups) +: 28] = level[28 * k +: 28];
-        end
-      end
-      level = next;
-      count = count - groups;
-    end
-    return level[55:0];
-  endfunction
-
   // STAGE CLOCKS
   logic [6:1] stage_clk;
 
@@ -524,8 +488,23 @@ module mtr_setup (
   logic [55:0] normal_x_pair;
   logic [55:0] normal_y_pair;
 
-  assign normal_x_pair = compress({28'd0, normal_x_rows});
-  assign normal_y_pair = compress({28'd0, normal_y_rows});
+  mtr_compressor #(
+    .ROWS  (14),
+    .WIDTH (28)
+  ) u_normal_x_compressor (
+    .rows  ({28'd0, normal_x_rows}),
+    .sum   (normal_x_pair[27:0]),
+    .carry (normal_x_pair[55:28])
+  );
+
+  mtr_compressor #(
+    .ROWS  (14),
+    .WIDTH (28)
+  ) u_normal_y_compressor (
+    .rows  ({28'd0, normal_y_rows}),
+    .sum   (normal_y_pair[27:0]),
+    .carry (normal_y_pair[55:28])
+  );
 
   logic        valid_3;
   logic        frame_end_3;
@@ -643,7 +622,14 @@ module mtr_setup (
       assign edge_padded[e][28 * k +: 28] = 28'(edge_rows[e][k]);
     end
 
-    assign edge_pair[e] = compress(edge_padded[e]);
+    mtr_compressor #(
+      .ROWS  (14),
+      .WIDTH (28)
+    ) u_edge_compressor (
+      .rows  (edge_padded[e]),
+      .sum   (edge_pair[e][27:0]),
+      .carry (edge_pair[e][55:28])
+    );
   end
 
   logic        valid_5;
