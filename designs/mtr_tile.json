@@ -10,7 +10,6 @@
     "rtl/mtr_loader.sv",
     "rtl/mtr_vertex_store.sv",
     "rtl/mtr_decoder.sv",
-    "rtl/mtr_compressor.sv",
     "rtl/mtr_reciprocal.sv",
     "rtl/mtr_setup.sv",
     "rtl/mtr_quad_walker.sv",

@@ -14,9 +14,8 @@ TILE_VT := LVT RVT SLVT
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 TILE_RTL := $(addprefix rtl/, mtr_pkg.sv mtr_fifo.sv mtr_chain_node.sv \
-  mtr_ring_node.sv mtr_loader.sv mtr_vertex_store.sv mtr_decoder.sv mtr_compressor.sv \
-  mtr_reciprocal.sv mtr_setup.sv mtr_quad_walker.sv mtr_quad_eval.sv mtr_raster.sv \
-  mtr_resolver.sv mtr_tile.sv)
+  mtr_ring_node.sv mtr_loader.sv mtr_vertex_store.sv mtr_decoder.sv mtr_reciprocal.sv \
+  mtr_setup.sv mtr_quad_walker.sv mtr_quad_eval.sv mtr_raster.sv mtr_resolver.sv mtr_tile.sv)
 TILE_SDC := constraints/mtr_tile.sdc
 
 TILE_ENV := MTR_BUILD=$(TILE_BUILD) ASAP7_USE_VT="$(TILE_VT)"

@@ -55,4 +55,41 @@ package mtr_pkg;
     return 17'((32'h0100_0000) / divisor);
   endfunction
 
+  // CARRY-SAVE COMPRESSOR
+  // Levels of 3:2 compressors that bring the first count of up to 14 rows of up to 44 bits down
+  // to a sum and a carry row. Each level takes its rows in groups of three from row 0 and moves
+  // the rows left over down behind the groups, so count sets the split of the result. Missing
+  // rows and bits are zero, and carries out of bit 43 are dropped.
+  function automatic logic [87:0] compress(input logic [14*44-1:0] rows, input int count);
+    logic [14*44-1:0] level;
+    logic [14*44-1:0] next;
+    logic [43:0]      first;
+    logic [43:0]      second;
+    logic [43:0]      third;
+    int               groups;
+    level = rows;
+    for (int step = 0; step < 6; step++) begin
+      groups = count / 3;
+      next = '0;
+      for (int g = 0; g < 4; g++) begin
+        if (g < groups) begin
+          first = level[44 * (3 * g) +: 44];
+          second = level[44 * (3 * g + 1) +: 44];
+          third = level[44 * (3 * g + 2) +: 44];
+          next[44 * (2 * g) +: 44] = first ^ second ^ third;
+          next[44 * (2 * g + 1) +: 44] = {(first[42:0] & second[42:0]) | (first[42:0] & third[42:0])
+                                          | (second[42:0] & third[42:0]), 1'b0};
+        end
+      end
+      for (int k = 0; k < 14; k++) begin
+        if (k >= 3 * groups && k < count) begin
+          next[44 * (k - groups) +: 44] = level[44 * k +: 44];
+        end
+      end
+      level = next;
+      count = count - groups;
+    end
+    return level[87:0];
+  endfunction
+
 endpackage

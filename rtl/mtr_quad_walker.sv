@@ -104,15 +104,7 @@ module mtr_quad_walker #(
   end
 
   assign depth_rows[12] = {triangle_depth_base, 4'b0, depth_corrections};
-
-  mtr_compressor #(
-    .ROWS  (13),
-    .WIDTH (44)
-  ) u_depth_compressor (
-    .rows  (depth_rows),
-    .sum   (depth_pair[43:0]),
-    .carry (depth_pair[87:44])
-  );
+  assign depth_pair = mtr_pkg::compress(depth_rows, 13);
 
   // The three edge functions add up to |area| at every point, so edge (1, 2) is the area less
   // the other two, and its steps are the negated sums of theirs. Each value is one lower unless

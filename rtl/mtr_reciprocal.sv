@@ -143,16 +143,7 @@ module mtr_reciprocal
   end
 
   assign product_padded[44 * 8 +: 88] = '0;
-
-  mtr_compressor #(
-    .ROWS  (10),
-    .WIDTH (44)
-  ) u_product_compressor (
-    .rows  (product_padded),
-    .sum   (mantissa_pair[43:0]),
-    .carry (mantissa_pair[87:44])
-  );
-
+  assign mantissa_pair = compress(product_padded, 10);
   assign product = mantissa_pair[30:0] + mantissa_pair[74:44];
 
   // Fields that pass a stage unchanged are held inverted in the second and fourth stages, which
@@ -220,16 +211,7 @@ module mtr_reciprocal
   end
 
   assign step_padded[44 * 5 +: 220] = '0;
-
-  mtr_compressor #(
-    .ROWS  (10),
-    .WIDTH (44)
-  ) u_step_compressor (
-    .rows  (step_padded),
-    .sum   (step_pair[43:0]),
-    .carry (step_pair[87:44])
-  );
-
+  assign step_pair = compress(step_padded, 10);
   assign step_total = step_pair[34:0] + step_pair[78:44];
   assign r1 = step_total[33:17];
 
@@ -300,15 +282,7 @@ module mtr_reciprocal
     end
 
     assign rows[9] = PRODUCT_EXTENSION | (normal[n][27] ? 44'(r1_3) : 44'd0);
-
-    mtr_compressor #(
-      .ROWS  (10),
-      .WIDTH (44)
-    ) u_gradient_compressor (
-      .rows  (rows),
-      .sum   (product_pair[n][43:0]),
-      .carry (product_pair[n][87:44])
-    );
+    assign product_pair[n] = compress(rows, 10);
   end
 
   logic [20:0]      magnitude_4;

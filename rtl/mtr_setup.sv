@@ -112,6 +112,18 @@ module mtr_setup (
     return corrections;
   endfunction
 
+  // Rows of 28 bits through the package compressor, zero above bit 27. Carries only move up,
+  // so the low 28 bits of its sum and carry are those of a 28-bit compressor.
+  function automatic logic [55:0] compress_narrow(input logic [14*28-1:0] rows);
+    logic [14*44-1:0] wide;
+    logic [87:0]      pair;
+    for (int k = 0; k < 14; k++) begin
+      wide[44 * k +: 44] = 44'(rows[28 * k +: 28]);
+    end
+    pair = mtr_pkg::compress(wide, 14);
+    return {pair[44 +: 28], pair[0 +: 28]};
+  endfunction
+
   // STAGE CLOCKS
   logic [6:1] stage_clk;
 
@@ -488,23 +500,8 @@ module mtr_setup (
   logic [55:0] normal_x_pair;
   logic [55:0] normal_y_pair;
 
-  mtr_compressor #(
-    .ROWS  (14),
-    .WIDTH (28)
-  ) u_normal_x_compressor (
-    .rows  ({28'd0, normal_x_rows}),
-    .sum   (normal_x_pair[27:0]),
-    .carry (normal_x_pair[55:28])
-  );
-
-  mtr_compressor #(
-    .ROWS  (14),
-    .WIDTH (28)
-  ) u_normal_y_compressor (
-    .rows  ({28'd0, normal_y_rows}),
-    .sum   (normal_y_pair[27:0]),
-    .carry (normal_y_pair[55:28])
-  );
+  assign normal_x_pair = compress_narrow({28'd0, normal_x_rows});
+  assign normal_y_pair = compress_narrow({28'd0, normal_y_rows});
 
   logic        valid_3;
   logic        frame_end_3;
@@ -622,14 +619,7 @@ module mtr_setup (
       assign edge_padded[e][28 * k +: 28] = 28'(edge_rows[e][k]);
     end
 
-    mtr_compressor #(
-      .ROWS  (14),
-      .WIDTH (28)
-    ) u_edge_compressor (
-      .rows  (edge_padded[e]),
-      .sum   (edge_pair[e][27:0]),
-      .carry (edge_pair[e][55:28])
-    );
+    assign edge_pair[e] = compress_narrow(edge_padded[e]);
   end
 
   logic        valid_5;

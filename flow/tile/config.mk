@@ -9,8 +9,8 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(addprefix $(MTR_ROOT)/rtl/, \
   mtr_pkg.sv mtr_fifo.sv \
   mtr_chain_node.sv mtr_ring_node.sv mtr_loader.sv mtr_vertex_store.sv \
-  mtr_decoder.sv mtr_compressor.sv mtr_reciprocal.sv mtr_setup.sv mtr_quad_walker.sv \
-  mtr_quad_eval.sv mtr_raster.sv mtr_resolver.sv mtr_tile.sv) \
+  mtr_decoder.sv mtr_reciprocal.sv mtr_setup.sv mtr_quad_walker.sv mtr_quad_eval.sv \
+  mtr_raster.sv mtr_resolver.sv mtr_tile.sv) \
   $(MTR_ROOT)/flow/cells/mtr_clock_gate.v
 export SDC_FILE = $(MTR_ROOT)/constraints/mtr_tile.sdc
 
