@@ -40,6 +40,16 @@ repair_timing -setup -repair_tns 100 -max_passes 100 -setup_margin 5
 if {$level eq "tile"} {
   repair_hold 5
 }
+
+# SLEW ON THE NEW ROUTES
+# The first repair sizes its fanout buffers before their nets have routes. In run 014
+# one BUFx2 with 24 vertex-store select loads read 289 ps of slew on its route here,
+# over the 256 ps that the margin allows, and 340 ps at sign-off, so the repair runs
+# again on the routes.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_final.rpt
