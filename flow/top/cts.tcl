@@ -1,4 +1,5 @@
 source flow/common/load.tcl
+source flow/common/clock.tcl
 read_db $build/3_place.odb
 set ::SIGNOFF_MODE func
 read_sdc constraints/mtr_top.sdc
@@ -53,11 +54,17 @@ foreach column {0 1 2 3} {
 }
 
 # Verilator refuses a net that has the name of an instance, so each output net adds "_net".
+# Global routing gives the clock layers only to clock nets with a non-default rule: without
+# one, tile_clock_half_1_net ran 99 um on M4 and 48 um on M3 (run 014), and the two
+# halves of the tile tree drifted 45 ps apart. Every net here gets double spacing.
+create_ndr -name clock_trunk -spacing {*2}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
 proc clock_buffer {name master x y input} {
   set buffer [odb::dbInst_create $::block $master $name]
   [$buffer findITerm A] connect $input
   set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
+  $net setNonDefaultRule $::trunk_rule
   [$buffer findITerm Y] connect $net
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
@@ -228,6 +235,7 @@ foreach iterm $memory_pins {
       set nearest $column
     }
   }
+  dict set bank_column $memory $nearest
   if {![dict exists $bank_chains $nearest]} {
     set driver_net [clock_buffer bank_clock_column_$nearest $root_buffer [lindex $column_x $nearest] $band_y \
       [dict get $column_nets $nearest]]
@@ -262,19 +270,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TILE VIEW
-set view [open [string map [list _slow.lib _[lindex $corners 0].lib] $::env(TILE_LIB)]]
-set text [read $view]
-close $view
-regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> tile_earliest
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> tile_latest
-# Late arrivals, which are the slow corner's in a session with both corners
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
+# The tile's views give, at SS and behind its clk pin, its latest register clock
+# arrival and for each bank the earliest register that drives it.
+source [string map {_slow.lib _slow_bank_clocks.tcl} $::env(TILE_LIB)]
+set tile_latest [lindex $tile_register_clocks 1]
 set tile_clock_pins {}
 foreach iterm $tile_pins {
   lappend tile_clock_pins [get_pins [[$iterm getInst] getName]/clk]
@@ -305,26 +304,51 @@ proc delay_input {input need x y} {
 }
 
 # BANK DELAY
-# Banks arrive 25 ps ahead of the tile view's earliest flop, so that the tile's bank
-# outputs keep their hold and the banks stay inside the skew target.
+# Each bank's clock arrives 25 ps ahead of the earliest tile register that drives it,
+# which the tile's views give behind its clk pin. A column's chain takes the delay that
+# its earliest bank needs, and each bank's own buffer the rest. Aimed at the tile's
+# earliest register instead, the banks opened the skew window to 153 ps (run 014).
+set bank_lead 25
 set bank_clock_pins {}
-foreach iterm $memory_pins {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
-    lappend bank_clock_pins [get_pins -of_objects [get_cells [string map {\\ ""} [$inst getName]]] -filter "is_clock"]
-  }
+set bank_targets {}
+dict for {memory column} $bank_column {
+  set name [string map {\\ ""} [$memory getName]]
+  regexp {g_tile\[(\d)\]\.g_bank\[(\d)\]} $name -> tile bank
+  set pins [get_pins -of_objects [get_cells $name] -filter "is_clock"]
+  lappend bank_clock_pins {*}$pins
+  set target [expr {[get_property [get_pins u_tile$tile/clk] arrival_max_rise] \
+    + [lindex $tile_bank_clocks $bank] - $bank_lead}]
+  dict set bank_targets $memory [list $target $pins]
 }
-set bank_clock_pins [concat {*}$bank_clock_pins]
-set bank_target [expr {$tile_arrival + $tile_earliest - 25}]
+proc bank_need {memory} {
+  lassign [dict get $::bank_targets $memory] target pins
+  set latest 0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return [expr {$target - $latest}]
+}
 foreach pass {1 2} {
-  set need [expr {$bank_target - [mean_arrival $bank_clock_pins]}]
   dict for {column chain} $bank_chains {
+    set need 1e9
+    dict for {memory bank_column_index} $bank_column {
+      if {$bank_column_index == $column} {
+        set need [expr {min($need, [bank_need $memory])}]
+      }
+    }
     delay_input [lindex $chain 0] $need [lindex $column_x $column] $band_y
   }
   estimate_parasitics -placement
 }
-puts [format "bank delay: tile pins %.1f ps, banks %.1f ps, target %.1f ps" \
-  $tile_arrival [mean_arrival $bank_clock_pins] $bank_target]
+dict for {memory column} $bank_column {
+  set buffer [$block findInst [$memory getName]_clock]
+  lassign [$buffer getLocation] x y
+  delay_input [$buffer findITerm A] [bank_need $memory] $x $y
+}
+estimate_parasitics -placement
+set needs [lmap memory [dict keys $bank_column] {bank_need $memory}]
+puts [format "bank delay: tile pins %.1f ps, banks %.1f ps, from %.1f to %.1f ps off their aims" \
+  $tile_arrival [mean_arrival $bank_clock_pins] [tcl::mathfunc::min {*}$needs] [tcl::mathfunc::max {*}$needs]]
 
 # LEAVES
 set flop_clock_pins {}
@@ -337,42 +361,14 @@ set sink_pins $flop_clock_pins
 foreach iterm $sram_pins {
   lappend sink_pins [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/clk]
 }
-proc leaf_arrivals {pins} {
-  set leaves {}
-  foreach pin $pins {
-    set net [[[sta::sta_to_db_pin $pin] getNet] getName]
-    set arrival [get_property $pin arrival_max_rise]
-    if {![dict exists $leaves $net] || $arrival > [dict get $leaves $net]} {
-      dict set leaves $net $arrival
-    }
-  }
-  return $leaves
-}
 proc tile_flops_latest {} {
   return [expr {[mean_arrival $::tile_clock_pins] + $::tile_latest}]
 }
 
 # LATE LEAVES
-# A leaf later than the tile view's latest flop takes its input one level up the tree,
-# which skips a buffer and the long wire to it. The readout strip's trees reach 220 um
-# and left one leaf 25 ps after the tile's latest flop.
-set leaves [leaf_arrivals $sink_pins]
-dict for {name arrival} $leaves {
-  if {$arrival < [tile_flops_latest]} {
-    continue
-  }
-  set input [[[[$block findNet $name] getFirstOutput] getInst] findITerm A]
-  if {$input eq "NULL"} {
-    continue
-  }
-  set parent [[$input getNet] getFirstOutput]
-  if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
-    continue
-  }
-  $input disconnect
-  $input connect [[[$parent getInst] findITerm A] getNet]
-}
-estimate_parasitics -placement
+# The readout strip's trees reach 220 um and left one leaf 25 ps after the tile's latest
+# flop.
+raise_late_leaves $sink_pins [tile_flops_latest]
 
 # DELAY LINE
 # The top's latest leaf meets the tile view's latest flop. The earlier of the two
@@ -424,47 +420,13 @@ proc clock_gate_of {net} {
   return ""
 }
 
-# The registers that capture the cluster stream, within three cells of its ports, aim
-# 20 ps earlier. Their input delay counts from the mean arrival, and when they sat at
-# the mean the hold repair at FF gave each path about 150 ps at SS, more than its
-# setup had left.
-set port_leaves {}
-foreach bterm [$block getBTerms] {
-  if {![string match clu_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
-    continue
-  }
-  set nets [list [$bterm getNet] 0]
-  while {[llength $nets]} {
-    set nets [lassign $nets net depth]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set output [$inst findITerm Y]
-      if {[$iterm isOutputSignal]} {
-        continue
-      } elseif {[regexp {^(SDF|DFF)} $master]} {
-        dict set port_leaves [[[$inst findITerm CLK] getNet] getName] 20
-      } elseif {$depth < 3 && $output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend nets [$output getNet] [expr {$depth + 1}]
-      }
-    }
-  }
-}
-proc leaf_aim {name} {
-  if {[dict exists $::port_leaves $name]} {
-    return [expr {$::aim - [dict get $::port_leaves $name]}]
-  }
-  return $::aim
-}
-
 set leaves [leaf_arrivals $sink_pins]
-puts [format "balance: %d leaves from %.1f to %.1f ps, aim %.1f ps, %d leaves at ports" [dict size $leaves] \
-  [tcl::mathfunc::min {*}[dict values $leaves]] [tcl::mathfunc::max {*}[dict values $leaves]] $aim \
-  [dict size $port_leaves]]
+puts [format "balance: %d leaves from %.1f to %.1f ps, aim %.1f ps" [dict size $leaves] \
+  [tcl::mathfunc::min {*}[dict values $leaves]] [tcl::mathfunc::max {*}[dict values $leaves]] $aim]
 set gate_needs {}
 dict for {name arrival} $leaves {
   set gate [clock_gate_of [$block findNet $name]]
-  set need [expr {[leaf_aim $name] - $arrival}]
+  set need [expr {$aim - $arrival}]
   if {$gate ne "" && (![dict exists $gate_needs $gate] || $need < [dict get $gate_needs $gate])} {
     dict set gate_needs $gate $need
   }
@@ -481,7 +443,7 @@ foreach pass {1 2} {
   puts [format "balance pass %d: leaves from %.1f to %.1f ps" $pass \
     [tcl::mathfunc::min {*}[dict values $leaves]] [tcl::mathfunc::max {*}[dict values $leaves]]]
   dict for {name arrival} $leaves {
-    set need [expr {[leaf_aim $name] - $arrival}]
+    set need [expr {$aim - $arrival}]
     if {$need < $window / 2} {
       continue
     }
@@ -528,8 +490,11 @@ puts [format "balance: %d delay cells, leaves from %.1f to %.1f ps, top flops %.
 
 # PROPAGATED CLOCKS
 estimate_parasitics -placement
-report_clock_skew > $build/reports/4_cts_skew.rpt
-report_clock_latency >> $build/reports/4_cts_skew.rpt
+close [open $build/reports/4_cts_skew.rpt w]
+foreach corner $corners {
+  report_clock_skew -scenes $corner >> $build/reports/4_cts_skew.rpt
+  report_clock_latency -scenes $corner >> $build/reports/4_cts_skew.rpt
+}
 write_db $build/4_1_cts_tree.odb
 if {[info exists ::env(MTR_TREE_ONLY)]} {
   exit
@@ -548,7 +513,9 @@ global_connect
 # REPORTS
 estimate_parasitics -placement
 report_stage 4_cts
-report_clock_skew
+foreach corner $corners {
+  report_clock_skew -scenes $corner
+}
 report_cells cts $build/reports/cells.txt
 
 write_db $build/4_cts.odb
