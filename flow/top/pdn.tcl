@@ -78,6 +78,55 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width [expr {$m5_width / 1000.0}] \
   -spacing [expr {$m5_spacing / 1000.0}] -pitch [expr {$m5_step / 1000.0}] \
   -offset [expr {$m5_offset / 1000.0}]
+
+# BAND STRAPS
+# The quarter-column straps leave band rows up to 20 um from an M5 strap, fed only
+# through their M1 and M2 rails: run 015 read 2.4% of static drop at VDD and 3.0% at
+# VSS there. Strap pairs at the tile's pitch of 5.4 um fill every stretch of the band
+# that no tile port wire crosses, clear of the existing pairs and of the channels
+# between tiles.
+set band_pitch 5400
+set band_pair [expr {2 * $m5_width + 72}]
+set tile_width [$tile_master getWidth]
+set zones {}
+for {set column 0} {$column < 4} {incr column} {
+  set x0 [expr {$column_x + $column * $column_pitch}]
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set centre [expr {$x0 + (2 * $pair + 1) * $tile_width / 8}]
+    lappend zones [list [expr {$centre - $group_reach}] [expr {$centre + $group_reach}]]
+  }
+  lappend zones [list [expr {$x0 + $middle_low}] [expr {$x0 + $middle_high}]]
+  lappend zones [list [expr {$x0 + $tile_width - $middle_high}] [expr {$x0 + $tile_width - $middle_low}]]
+  lappend zones [list [expr {$x0 - $column_pitch + $tile_width}] $x0]
+}
+lappend zones [list [expr {$column_x + 3 * $column_pitch + $tile_width}] [$core xMax]]
+set existing {}
+for {set x [expr {[$core xMin] + $m5_offset}]} {$x < [$core xMax]} {incr x $m5_step} {
+  lappend zones [list $x [expr {$x + 2 * $m5_width + $m5_spacing}]]
+}
+set zones [lsort -integer -index 0 $zones]
+set keep_out 1500
+set band_straps {}
+set free_from $column_x
+foreach zone $zones {
+  lassign $zone low high
+  set free_to [expr {$low - $keep_out}]
+  set room [expr {$free_to - ($free_from + $keep_out) - $band_pair}]
+  if {$room >= 0} {
+    set count [expr {$room / $band_pitch + 1}]
+    set first [expr {($free_from + $keep_out + $free_to - $band_pair) / 2 - ($count - 1) * $band_pitch / 2}]
+    for {set strap 0} {$strap < $count} {incr strap} {
+      lappend band_straps [expr {$first + $strap * $band_pitch}]
+    }
+  }
+  set free_from [expr {max($free_from, $high + $keep_out)}]
+}
+foreach x $band_straps {
+  add_pdn_stripe -grid core -layer M5 -width [expr {$m5_width / 1000.0}] -spacing 0.072 \
+    -pitch [expr {$band_pitch / 1000.0}] -offset [expr {($x - [$core xMin]) / 1000.0}] -number_of_straps 1
+}
+puts "band straps: [llength $band_straps] pairs"
+
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
@@ -139,4 +188,6 @@ pdngen
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+source flow/top/channels.tcl
 write_db $build/2_2_pdn.odb
