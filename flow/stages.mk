@@ -22,7 +22,7 @@ $(2)/5_2_route.odb: $(2)/5_1_grt.odb flow/common/route.tcl
 
 # ECO on the routed database: slew, clock pin slew, hold and setup repair on extracted
 # parasitics at all three corners, then a detailed route of the changed nets.
-$(2)/5_3_eco.odb: $(2)/5_2_route.odb flow/common/eco.tcl flow/common/load.tcl
+$(2)/5_3_eco.odb: $(2)/5_2_route.odb flow/common/eco.tcl flow/common/wires.tcl flow/common/load.tcl
 	rm -f $$@
 	$(3) MTR_LEVEL=$(1) MTR_CORNERS="slow fast typical" $(4) flow/common/eco.tcl > $(2)/logs/5_3_eco.log 2>&1 \
 	  || (tail -20 $(2)/logs/5_3_eco.log; exit 1)

@@ -78,10 +78,9 @@ tile-gates: $(TILE_BUILD)/3_place.odb
 # CLOCK TREE, ROUTING, GDS AND VIEWS
 TILE_CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TILE_CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-# The tile's final stage takes the routed database. The ECO stage cleared the tile's 15
-# slew pins on a copy of run 014's routed tile, but changes the tile's views, on which the
-# top's clock tree is balanced, so it waits for a run that rebuilds the top after it.
-$(eval $(call physical_stages,tile,$(TILE_BUILD),$(TILE_ENV),$(TILE_OPENROAD),$(TILE_CELL_LEFS),$(TILE_CELL_GDS),5_2_route))
+# Both levels end with the ECO on the routed database, and the top is built on the
+# tile's views after it.
+$(eval $(call physical_stages,tile,$(TILE_BUILD),$(TILE_ENV),$(TILE_OPENROAD),$(TILE_CELL_LEFS),$(TILE_CELL_GDS),5_3_eco))
 
 .PHONY: tile-cts tile-route tile-final tile-views
 tile-cts: $(TILE_BUILD)/4_cts.odb

@@ -17,12 +17,14 @@ expect_failure = status=$$?; $(call show_verdict,$(1)); \
   else echo "bad input not caught: $(2)"; exit 1; fi
 
 .PHONY: check-layout check-layout-bad check-pins check-pins-bad check-channels check-channels-bad \
-  check-utilization check-utilization-bad check-slvt check-slvt-bad check-ir check-ir-bad
+  check-utilization check-utilization-bad check-slvt check-slvt-bad check-ir check-ir-bad \
+  check-eco-wires-bad
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 check-layout: check-pins check-channels check-utilization check-slvt check-ir
 
-check-layout-bad: check-pins-bad check-channels-bad check-utilization-bad check-slvt-bad check-ir-bad
+check-layout-bad: check-pins-bad check-channels-bad check-utilization-bad check-slvt-bad check-ir-bad \
+  check-eco-wires-bad
 
 # PINS ACROSS CHANNELS
 check-pins:
@@ -98,3 +100,11 @@ check-ir-bad:
 	$(CHECK_PYTHON) flow/check/target_ir.py $(CHECKS)/ir/bad/mtr_tile/report.json $(CHECKS)/ir/bad/mtr_top/report.json \
 	  > $(CHECKS)/ir/bad.log 2>&1; \
 	  $(call expect_failure,$(CHECKS)/ir/bad.log,'^FAIL  drop VDD: ')
+
+# ECO WIRE CHECK
+# The ECO stage checks that every net its repairs left alone keeps its wire. Here the
+# same check runs on the routed tile with one wire taken away.
+check-eco-wires-bad:
+	mkdir -p $(CHECKS)/eco_wires
+	CHECK_DB=$(CHECK_TILE_DB) $(CHECK_OPENROAD) flow/check/eco_wires_bad.tcl > $(CHECKS)/eco_wires/bad.log 2>&1; \
+	  $(call expect_failure,$(CHECKS)/eco_wires/bad.log,'^FAIL  wires: 1 nets left alone')

@@ -1,4 +1,5 @@
 source flow/common/load.tcl
+source flow/common/wires.tcl
 load_stage 5_2_route.odb
 set block [ord::get_db_block]
 
@@ -219,11 +220,27 @@ dict for {name master} $masters_before {
 }
 puts "eco: $added cells added, $resized resized, [llength $rerouted] nets to route again,\
   $broken of them with their pins as before and their wires changed"
+pin_access
 global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
+
+# WIRES TO KEEP
+# The detailed router can take up the wire of a net that the repairs left alone and
+# route it again: in run 015 it did so with ring_clk's and no longer reached its port.
+# Every such net gets its wire back from a copy.
+set rerouted_names {}
+foreach name $rerouted {
+  dict set rerouted_names $name 1
+}
+set kept [keep_wires $rerouted_names]
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
 puts "eco: [drt::detailed_route_num_drvs] routing markers"
+
+set restored [restore_wires $kept]
+puts "eco: [llength $restored] of [dict size $kept] nets left alone by the repairs had their\
+  wires changed by the router and got them back[expr {[llength $restored] ? ": [lrange $restored 0 19]" : ""}]"
+check_wires $kept
 write_db $build/5_3_eco.odb
 
 # REPORTS
