@@ -48,9 +48,9 @@ $(TILE_BUILD)/2_2_pdn.odb: $(TILE_BUILD)/2_1_floorplan.odb flow/tile/pdn.tcl
 	$(TILE_ENV) $(TILE_OPENROAD) flow/tile/pdn.tcl > $(TILE_BUILD)/logs/2_2_pdn.log 2>&1 \
 	  || (tail -20 $(TILE_BUILD)/logs/2_2_pdn.log; exit 1)
 
-$(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/2_2_pdn.odb flow/tile/scan_swap.tcl
+$(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/2_2_pdn.odb flow/common/scan_swap.tcl
 	rm -f $@
-	$(TILE_ENV) $(TILE_OPENROAD) flow/tile/scan_swap.tcl > $(TILE_BUILD)/logs/2_3_scan_swap.log 2>&1 \
+	$(TILE_ENV) $(TILE_OPENROAD) flow/common/scan_swap.tcl > $(TILE_BUILD)/logs/2_3_scan_swap.log 2>&1 \
 	  || (tail -20 $(TILE_BUILD)/logs/2_3_scan_swap.log; exit 1)
 
 # PLACEMENT AND SCAN STITCH

@@ -63,9 +63,9 @@ $(TOP_BUILD)/2_2_pdn.odb: $(TOP_BUILD)/2_1_floorplan.odb flow/top/pdn.tcl
 	$(TOP_ENV) $(TOP_OPENROAD) flow/top/pdn.tcl > $(TOP_BUILD)/logs/2_2_pdn.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/logs/2_2_pdn.log; exit 1)
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_2_pdn.odb flow/top/scan_swap.tcl
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_2_pdn.odb flow/common/scan_swap.tcl
 	rm -f $@
-	$(TOP_ENV) $(TOP_OPENROAD) flow/top/scan_swap.tcl > $(TOP_BUILD)/logs/2_3_scan_swap.log 2>&1 \
+	$(TOP_ENV) $(TOP_OPENROAD) flow/common/scan_swap.tcl > $(TOP_BUILD)/logs/2_3_scan_swap.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/logs/2_3_scan_swap.log; exit 1)
 
 # PLACEMENT AND SCAN STITCH

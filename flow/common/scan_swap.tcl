@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 puts "scan swap: $swapped flops"
 
 # CHECK
-# Every sequential cell is now a scan flop or a clock gate.
+# Every sequential cell is now a scan flop or a clock gate; SRAMs and tiles are macros.
 set plain {}
 foreach inst [$block getInsts] {
   if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
