@@ -8,6 +8,21 @@ top_parasitics
 set_dont_use $dont_use_cells
 file mkdir $build/reports
 
+# CLOCK GATES
+# The clock tree gives each clock gate its clock well before the registers, since the
+# gated tree below it takes time, and the ports are timed against the registers' mean
+# arrival. In run 014 the readout's head gate took its clock at 325 ps against the
+# ports' 623 ps at SS, and its enable from vis_ready missed setup by 45.7 ps at global
+# route: placement, with ideal clocks, had put the enable's OR gate 90 um from the gate.
+# Placement therefore times every gate's clock pin 300 ps early and every register's
+# on time (a latency on a gate's pin would pass to its registers).
+set gate_clock_pins [get_pins -quiet -hierarchical */u_icg/CLK]
+if {![llength $gate_clock_pins]} {
+  error "no clock gate clock pins (*/u_icg/CLK)"
+}
+set_clock_latency 0 [all_registers -clock_pins]
+set_clock_latency -300 $gate_clock_pins
+
 # TIES AND PORT BUFFERS
 # As in the tile: synthesis buffers go, and every switching port gets its own buffer.
 # The banks' write masks and the top bits of their write data are tied, one tie
@@ -54,8 +69,8 @@ check_placement -verbose
 global_connect
 
 # REPORTS
-# Ideal clocks at this stage, with the SDC's derates and uncertainty at SS, in the
-# functional mode.
+# Ideal clocks at this stage, clock gates 300 ps early, with the SDC's derates and
+# uncertainty at SS, in the functional mode.
 estimate_parasitics -placement
 report_worst_slack -max > $build/reports/3_place_timing.rpt
 report_tns >> $build/reports/3_place_timing.rpt
