@@ -127,6 +127,23 @@ foreach x $band_straps {
 }
 puts "band straps: [llength $band_straps] pairs"
 
+# WEST END STRAPS
+# The west end's rows between the cluster buffers reached M5 only about 22 um apart, and
+# run 015 read 2.3% at VDD and 2.6% at VSS there. They get the buffers' own strap pairs,
+# continued from the southern buffers' grids: over the SRAMs pdngen leaves them to the
+# buffer grids, whose straps they meet exactly.
+set buffer_offset 2000
+set buffer_pitch 5400
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] ne "fakeram_256x128" || [$box yMin] > [$core yMin] + 1000} {
+    continue
+  }
+  add_pdn_stripe -grid core -layer M5 -width [expr {$m5_width / 1000.0}] -spacing [expr {4 * $m5_pitch / 1000.0}] \
+    -pitch [expr {$buffer_pitch / 1000.0}] -offset [expr {([$box xMin] + $buffer_offset - [$core xMin]) / 1000.0}] \
+    -number_of_straps [expr {([$box getDX] - $buffer_offset) / $buffer_pitch + 1}]
+}
+
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
@@ -175,7 +192,8 @@ foreach {orient offset} [list MY $outer_offset R0 [expr {$bank_width - $outer + 
 # The same over each cluster buffer, three strap pairs across it.
 define_pdn_grid -name cluster_buffer -macro -cells fakeram_256x128 -grid_over_boundary
 add_pdn_stripe -grid cluster_buffer -layer M5 -width [expr {$m5_width / 1000.0}] \
-  -spacing [expr {4 * $m5_pitch / 1000.0}] -pitch 5.4 -offset 2.0
+  -spacing [expr {4 * $m5_pitch / 1000.0}] -pitch [expr {$buffer_pitch / 1000.0}] \
+  -offset [expr {$buffer_offset / 1000.0}]
 add_pdn_connect -grid cluster_buffer -layers {M4 M5}
 add_pdn_connect -grid cluster_buffer -layers {M5 M6}
 
