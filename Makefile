@@ -1,9 +1,9 @@
 PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python
-NUM_CORES ?= 8
 SIGNOFF_CORES ?= 8
 
-.PHONY: all cases model-test check check-function check-early check-floorplan signoff clean-build
+.PHONY: all cases model-test check check-function check-function-top check-function-tile check-early \
+  check-early-tile check-early-top check-floorplan signoff clean-build
 
 all: tile-place top-place
 
@@ -23,22 +23,45 @@ include flow/check/targets.mk
 
 # FUNCTION
 # Bench, coverage and mutants at both levels; the tile is tested where it stands, by the top's bench.
-check-function:
-	signoff run signoff/mtr_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+TOP_FUNCTION_CORES ?= 7
+TILE_FUNCTION_CORES ?= 4
+
+check-function: check-function-top check-function-tile
+
+check-function-top:
+	signoff run signoff/mtr_top.toml --only lock,design,bench,coverage,mutants -j $(TOP_FUNCTION_CORES) \
 	  --out build/signoff/check_top_function
-	signoff run signoff/mtr_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+
+check-function-tile:
+	signoff run signoff/mtr_tile.toml --only lock,design,bench,coverage,mutants -j $(TILE_FUNCTION_CORES) \
 	  --out build/signoff/check_tile_function
 
 # EARLY CONSTRAINT AND TAP CHECKS
-check-early: tile-place top-place
-	signoff run signoff/mtr_tile.toml --early build/mtr_tile/3_place.odb -j $(SIGNOFF_CORES)
-	signoff run signoff/mtr_top.toml --early build/mtr_top/3_place.odb -j $(SIGNOFF_CORES)
+# Each level at its flow's thread count
+check-early: check-early-tile check-early-top
+
+check-early-tile: tile-place
+	signoff run signoff/mtr_tile.toml --early build/mtr_tile/3_place.odb -j $(TILE_CORES)
+
+check-early-top: top-place
+	signoff run signoff/mtr_top.toml --early build/mtr_top/3_place.odb -j $(TOP_CORES)
 
 # FLOORPLAN, SCAN AND PLACEMENT GATES
 check-floorplan: tile-check tile-gates top-check top-gates
 
 # CONTINUOUS INTEGRATION
-check: model-test check-function check-floorplan check-early
+# The two function runs and the flow go side by side in three jobs, 15 threads in all.
+# The top's mutants take longest, so its run has the most threads. The top's flow
+# starts from the placed tile, and the tile's own checks then run beside it in the job
+# that the tile's function run has left. Placement repeats exactly only at a fixed
+# thread count, so every count is pinned here.
+CHECK_JOBS ?= 3
+CHECK_FLOW_CORES ?= 4
+
+check:
+	$(MAKE) -j $(CHECK_JOBS) --output-sync=target --no-print-directory \
+	  TILE_CORES=$(CHECK_FLOW_CORES) TOP_CORES=$(CHECK_FLOW_CORES) \
+	  model-test check-function check-floorplan check-early
 
 # SIGN-OFF
 # Both levels to GDS and views, the sign-off command at each level, then the

@@ -7,8 +7,9 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # TILE VIEWS
 # The tile flow's abstract once it exists, else a preliminary one written here from
-# the tile's placed or else floorplanned database, with the tile's own flavours.
-TOP_TILE_DB ?= $(firstword $(wildcard build/mtr_tile/3_place.odb) build/mtr_tile/2_floorplan.odb)
+# the tile's placed database, with the tile's own flavours. A parallel make starts the
+# abstract only once the tile's placement is written.
+TOP_TILE_DB ?= build/mtr_tile/3_place.odb
 TOP_TILE_VIEWS ?= $(if $(wildcard build/mtr_tile/mtr_tile.lef),build/mtr_tile,$(TOP_BUILD)/tile)
 TOP_TILE_LEF = $(TOP_TILE_VIEWS)/mtr_tile.lef
 TOP_TILE_LIB = $(TOP_TILE_VIEWS)/mtr_tile_slow.lib
