@@ -351,17 +351,18 @@ lower edge and a BUFx24 for each half of the die:
 * The tile tree has one buffer for each column, which drives both tile pins of that column.
   The four columns see equal wire, so adjacent tiles differ only by their own trees.
 * Each column's eight banks hang on a branch of the column net: hold-buffer delay cells, a
-  driver and one buffer for each bank. The banks aim 25 ps ahead of the tile view's earliest
-  flop, so that they are earlier than every tile flop that feeds them.
+  driver and one buffer for each bank, with delay cells of its own where it needs them. Each
+  bank aims 25 ps ahead of the earliest tile register that drives it, which the tile's view
+  stage measures behind the tile's clk pin and writes beside its Liberty view.
 * The top tree has six taps (west end, the four columns, east end) for the top's flops and
   the cluster-buffer SRAMs, each SRAM with a buffer beside its clock pin. Clock gates within
   40 um of each other share a buffer beside them, fed from their half. The tree builder builds
   the trees below the taps, below every clock gate and for ``ring_clk``.
 * After the trees are built, a leaf later than the tile view's latest flop takes its input one
   level up, and every earlier leaf gets delay cells until it ends within 30 ps below that
-  flop. A clock gate whose leaves are all early gets the delay at its own clock pin. The
-  registers that capture the cluster stream aim 20 ps earlier, because their input budget
-  counts from the mean arrival.
+  flop. A clock gate whose leaves are all early gets the delay at its own clock pin.
+* Every hand-built clock net carries a double-spacing rule, because global routing gives the
+  clock layers (M5 to M7) only to clock nets with a non-default rule (run 018).
 
 The tree builder alone is not used, because it puts the tiles and the memories on one macro
 tree with the clock gates and balances the register tree against it: a first run clocked the

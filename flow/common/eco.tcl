@@ -220,7 +220,8 @@ dict for {name master} $masters_before {
 }
 puts "eco: $added cells added, $resized resized, [llength $rerouted] nets to route again,\
   $broken of them with their pins as before and their wires changed"
-pin_access
+# No pin_access here: with it, the incremental global route took the wires off every net,
+# and the detailed route then routed the whole tile again (run 019).
 global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
 
 # WIRES TO KEEP

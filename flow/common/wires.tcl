@@ -28,6 +28,9 @@ proc keep_wires {skipped} {
     $copy append [$net getWire]
     dict set kept $net [list $copy [wire_signature [$net getWire]]]
   }
+  if {![dict size $kept]} {
+    error "no routed signal net keeps a wire, so none can be checked"
+  }
   return $kept
 }
 
