@@ -340,10 +340,17 @@ foreach pass {1 2} {
   }
   estimate_parasitics -placement
 }
+# Every bank's need is read before any of them is padded, since cells added ahead of one
+# bank's buffer have no parasitics until the next estimate and make its neighbours read
+# early: padded one at a time, 24 banks ended about 35 ps late.
+set needs {}
 dict for {memory column} $bank_column {
+  dict set needs $memory [bank_need $memory]
+}
+dict for {memory need} $needs {
   set buffer [$block findInst [$memory getName]_clock]
   lassign [$buffer getLocation] x y
-  delay_input [$buffer findITerm A] [bank_need $memory] $x $y
+  delay_input [$buffer findITerm A] $need $x $y
 }
 estimate_parasitics -placement
 set needs [lmap memory [dict keys $bank_column] {bank_need $memory}]
