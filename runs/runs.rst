@@ -179,3 +179,23 @@ are the placed standard cells without taps or fillers.
      -
      -
      - 017_mutant_tests.rst
+   * - 018
+     - top
+     - trial builds to global route on run 014's tile views
+     - +2.9 (global route)
+     - 0
+     - -12.7 (global route)
+     - 0
+     - not routed
+     - hand-built clock trunks on M5 and M6
+     - 018_clock_tree.rst
+   * - 019
+     - tile
+     - rebuilt with the ECO stage, GDS, views and sign-off
+     - +20.5 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - 0
+     - SIGNOFF PASS
+     - 50,437 cells at global route, 7,400.6 um2
+     - 019_rebuild.rst

@@ -10,23 +10,20 @@ depth banks.
 ![routed top level: eight tiles, the bank band between the rows with the readout, the cluster buffers at the west end and the clock entering from the south](runs/top_route.png)
 
 **Not signed off.** Both levels are routed to GDS at full size from the RTL and scripts of
-this repository, and `make signoff` has run in one piece from a clean checkout (run 014,
-commit 5545fa1). The top then took the ECO stage that `make` now runs after its routing, on
-run 014's databases (run 015, commit 565eddf), after which it meets setup and hold at every
-corner at sign-off; no clean `make signoff` has run with that stage yet. The tile passes
-every check but one electrical item, 15 pins over the slew limit. The top misses its static
-IR drop at the two skids at the ends of the band, its port skew and 3 router markers, and has
-an open on `ring_clk` between its port and its first buffer from the ECO, which a mended ECO
-(run 016) has not yet removed. Across the hierarchy the clock skew (153 ps) and two
-neighbour hops miss. Every miss stands in `signoff/pending`. Figures below come from the runs
-named in `runs/runs.rst`.
+this repository. The tile, rebuilt on this repository's scripts with the ECO stage in its
+flow (run 019), gives SIGNOFF PASS. The top's last sign-off (run 015, on run 014's
+databases) misses its static IR drop, its port skew and 3 router markers, and has an open on
+`ring_clk` from the ECO; run 019 rebuilds the top on scripts that address each of these (run
+018's and 019's records), and its sign-off is the next figure. No `make signoff` from a clean
+checkout has run on these scripts yet. Every miss stands in `signoff/pending`. Figures below
+come from the runs named in `runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +3.8 ps at sign-off | 014, 015 |
-| Hold, tile | 8 ps uncertainty, at FF | +0.7 ps at sign-off | 014, 015 |
+| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +20.5 ps at sign-off | 019 |
+| Hold, tile | 8 ps uncertainty, at FF | +4.0 ps at sign-off | 019 |
 | Core clock, top | as above | setup +24.7 ps at SS at sign-off after the ECO; -71.4 ps before it (run 014) | 015 |
 | Hold, top | as above | +1.9 ps at FF, +9.3 ps at TT, +14.7 ps at SS at sign-off after the ECO; -26.8 ps at FF before it (run 014) | 015 |
 | Neighbour and bank timing, flat | closes at SS and FF | func and shift modes, SS and FF: every tile-to-tile hop, the west end and east turn hops, all 64 bank port groups and the whole design close (setup +3.8 ps, hold +0.7 ps, both in the tile); the check's parasitics item fails on `ring_clk`, read only in part (the ECO's open) | own check on 015 |
@@ -56,10 +53,14 @@ named in `runs/runs.rst`.
 
 ## Closed and open
 
-Figures come from runs 014 (commit 5545fa1, `make signoff` from a clean checkout) and 015
-(commit 565eddf, the top's ECO on run 014's databases).
+Figures come from runs 014 (commit 5545fa1, `make signoff` from a clean checkout), 015
+(commit 565eddf, the top's ECO on run 014's databases) and 019 (this session's scripts, the
+tile signed off at commit 31e67e9's scripts with its RTL as at dfc447d).
 
 Closed:
+- The tile gives SIGNOFF PASS (run 019): setup +20.5 ps at SS, hold +4.0 ps at FF, no pin over
+  the slew limit, static drop 0.32% and 0.29%, its chain and ring budgets split so that the
+  two tiles of a hop add up to the period.
 - Specification, interface, integration notes and the design review table (`doc/`).
 - Full RTL of both levels, the reference model and the self-checking bench; the bench passes
   at both levels and prints both throughput figures.
@@ -99,9 +100,6 @@ Open (each stands in `signoff/pending` with its figure):
   at FF (limit 15). Both grew from run 013 (129.4 ps and 16.0 ps), with the banks' new
   straps on M5 and M6 among the changes; not yet traced.
 - Port skew 58.0 ps against 50 ps, from the early capture flops of the ingest skid.
-- Slew: 15 pins of one vertex-store select net in the tile. The ECO stage clears them on a
-  copy of the routed tile, but the tile's flow does not take it yet, since a new tile
-  needs the top built again on its views.
 - 3 router markers at the top beside two banks.
 - Bank-port wires run along the band channels up to 137 um from their pins.
 - Mutant survivors: at the top three that no port shows and two that change only cycle
