@@ -17,6 +17,7 @@ model-test:
 include flow/stages.mk
 include flow/tile.mk
 include flow/top.mk
+include flow/handoff.mk
 include flow/check/sim.mk
 include flow/check/flat.mk
 include flow/check/targets.mk

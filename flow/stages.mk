@@ -33,7 +33,7 @@ $(2)/6_final.odb: $(2)/$(7).odb flow/common/final.tcl
 	  || (tail -20 $(2)/logs/6_final.log; exit 1)
 
 # The empty recipe makes make read their new dates once the odb is rebuilt.
-$(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef: $(2)/6_final.odb ;
+$(2)/6_final.def $(2)/6_final.v $(2)/6_final_pg.v $(2)/6_final.spef: $(2)/6_final.odb ;
 
 # GDS
 # KLayout streams the DEF with the cells' and macros' GDS, through a technology file

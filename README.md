@@ -159,6 +159,37 @@ tool is missing.
     make tile-views     # the tile's LEF and Liberty at slow, fast and typical, one corner a session
     make top-final      # the top to GDS, on the routed tile's views
     make signoff        # both levels to GDS and views, the sign-off command at both levels, our own checks
+    make handoff        # the hand-off views of both levels in build/handoff (handoff-tile, handoff-top)
+
+## Hand-off views
+
+`make handoff` builds the tile, then the top on the routed tile's views, and gathers each
+level's files in `build/handoff/mtr_<level>/`. Everything except the SDC files is a copy of
+a file that the flow writes in `build/mtr_<level>/`.
+
+| File | Contents | From |
+|---|---|---|
+| `mtr_<level>.gds` | layout with the cells' GDS merged | `6_final.gds` of `make <level>-final` |
+| `mtr_<level>.lef` | abstract with the signal pins, the supply pins on the top layer of the level's grid (M6 in the tile, M9 at the top) and an obstruction on every layer in use | `mtr_<level>.lef` of `make <level>-views` |
+| `mtr_<level>_{slow,fast,typical}.lib` | timing model at SS, FF and TT, one corner a session | the same files of `make <level>-views` |
+| `mtr_<level>.v` | final netlist without taps and fillers | `6_final.v` of `make <level>-final` |
+| `mtr_<level>_pg.v` | final netlist with taps, fillers and supply pins | `6_final_pg.v` of `make <level>-final` |
+| `mtr_<level>.spef` | parasitics of the routed design | `6_final.spef` of `make <level>-final` |
+| `mtr_<level>_<mode>_<corner>.sdc` | constraints of mode `func` or `shift` at one corner, port delays written against the clock edge | `flow/common/handoff_sdc.tcl` on `6_final.odb` and `6_final.spef` |
+
+The kit has one RC rule file, which serves every corner, so the level has one extraction
+and one SPEF for SS, FF and TT alike.
+
+The constraints in `constraints/` give every port delay against the register clock pin
+nearest the mean clock arrival, which the sign-off tool's SDC helper picks from the loaded
+layout. `write_sdc` keeps that pin as `-reference_pin`, so the handed-off SDC instead adds
+the pin's clock arrival at its corner to each input delay and takes it off each output
+delay. The arrival differs between corners, hence one file per mode and corner. The mode
+is set as in sign-off, with the clocks propagated. On the tile's routed database of run 019,
+the script run by hand for the functional mode added 263.5 ps late and 226.4 ps early at
+SS, and 163.8 ps and 141.3 ps at FF. Timed with each of its six files in OpenROAD, every
+port of the tile had the same setup and hold slack as with `constraints/mtr_tile.sdc`, to
+within 0.002 ps. The top's files and the make target itself have not been run yet.
 
 ## Checks of our own
 
