@@ -78,7 +78,8 @@ plusargs.
        bank.
      - pin alignment script at the top: chain and ring partner pins at 0 offset; the top's
        bank-port wires leave their tile pins by up to 137 um along the channel (run 014; miss,
-       listed)
+       listed). Closing the channels to horizontal layers overflowed global routing (run 019),
+       so the tile's bank ports are to move within each pair's gap.
    * - R9
      - Four banks turned on their side are wider than a 25,000-cell tile at 2:1.
      - serious
@@ -95,7 +96,8 @@ plusargs.
        minimum input delay so that the tile pads its own inputs.
      - clock tree script across the hierarchy: every bank clock arrives at least 35.1 ps
        ahead of the tile registers that feed it at SS and 31.1 ps at FF (run 014); adjacent
-       tiles within 15 ps at FF on 8 of 10 hops, 37.7 and 37.5 ps on two (miss, listed);
+       tiles within 15 ps at FF on 8 of 10 hops, 37.7 and 37.5 ps on two (miss, listed),
+       traced to trunks routed on M2 to M4 (run 018), not yet measured after the fix;
        flat timing script: every channel hop and bank input closes at SS and FF in both
        modes (runs 014 and 015)
    * - R11

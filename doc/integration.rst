@@ -579,27 +579,22 @@ west edge with the other west pins.
 What is open
 ------------
 
-The macro is not signed off, since neither level has a sign-off run that passes. These items
-miss, as the pending list holds them:
+The macro is not signed off. The tile passes its own sign-off (run 019), and the top's last
+sign-off is run 015's. These items miss or are not yet measured on the current scripts, as
+the pending list holds them:
 
-* ``ring_clk`` is open at the top after the ECO (run 015), between its port and its first
-  buffer. The ECO's detailed route took up the wire and routed it again without reaching the
-  pin. The top's database from run 015 is therefore broken on ``ring_clk``. Run 014's database
-  has the wire whole but misses setup by 71.4 ps and hold by 26.8 ps. The mended ECO (run 016)
-  leaves the same open.
-* The top's static drop is 2.42% on VDD and 3.03% on VSS against 1.5%, and both levels
-  together drop 2.59% and 3.36% against 2%, at the skids at the ends of the band.
-* Clock skew across the hierarchy is 153.2 ps against 100 ps, and the clocks of tile 1 and
-  tile 2, and of tile 5 and tile 6, are 37.7 and 37.5 ps apart at FF against 15 ps.
-* Port skew is 58.0 ps against 50 ps, from the ingest skid's early capture flops.
-* The tile has 15 pins over the slew limit (0.340 ns against 0.32 ns at SS) on one vertex-store
-  select net. The ECO stage clears them on a copy, but the tile's flow does not take it yet,
-  since a new tile would need the top built again on its views.
-* The top's router left 3 markers beside two banks.
+* The top's ECO stage stops on a global-routing error in run 019 (GRT-0232), so the top
+  has no final database on the current scripts. Run 015's
+  top is broken on ``ring_clk``, between its port and its first buffer. Run 014's has the
+  wire whole but misses setup by 71.4 ps and hold by 26.8 ps.
+* The top's static drop is 2.42% on VDD and 3.03% on VSS against 1.5% (run 015), at the skids
+  at the ends of the band. The grid now has strap pairs at the tile's pitch there, not yet
+  measured.
+* Clock skew across the hierarchy is 153.2 ps against 100 ps, and two neighbour hops are 37.7
+  and 37.5 ps apart at FF against 15 ps (run 014). The causes are fixed in the scripts (run
+  018), not yet measured on a routed top.
+* Port skew is 58.0 ps against 50 ps (run 015).
 * Bank-port wires run along the band channels up to 137 um from their tile pins, against
   partner pins within one track.
-* Global routing lays some clock trunk wire on M2, although the clock nets are given M5 to M7
-  (run 015's record), not yet traced.
-* No ``make signoff`` from a clean checkout has run with the ECO stage.
-* Some mutants survive the bench and await better tests, and the tile is about 1.9 times its
-  planned cell count.
+* No ``make signoff`` from a clean checkout has run on the current scripts.
+* Some mutants survive the bench, and the tile is about 1.9 times its planned cell count.

@@ -97,3 +97,73 @@ which is removed.
    * - verdict
      - FAIL on electrical
      - PASS
+
+Bank-port wires
+---------------
+
+Run 014's pin check found the bank-port wires leaving their tile pins along the channels
+between the tile rows and the band, up to 137 um::
+
+   FAIL  bank ports u_tile7: 376 ports, worst wire 137.105 um off its pin along the edge at bank_rdata[93]
+
+Two ways of keeping the router out of those channels were judged at global route on the top,
+against the same top without them, which converged after 6 extra iterations with no overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channels between the tile rows and the band
+     - Global route
+   * - closed to M2, M4 and M6 over their whole length
+     - still removing overflow after 18 extra iterations (about 2 min each), stopped
+   * - closed to M2 and M4 over each bank pair's port group only
+     - still removing overflow after 19 extra iterations, stopped
+   * - open, as in run 014
+     - 6 extra iterations, no overflow
+
+The channels carry much of the band's east-west traffic, so closing them moves it into a
+band whose rows are two microns tall under the banks. Neither is kept. The cause stays: the
+tile's bank ports spread over the pair's 22 um span, over both banks and the 5.45 um gap,
+so the top's multiplexers in the gap cannot stand across from most pins, and the read data
+nets also run to the readout strip. Designing it out needs the tile's ports of each bank
+within the gap's width, a wider gap and the top's cells placed by script across from their
+pins, which changes the tile's pins and is left to the next build of both levels. Only the
+channels between tiles are now closed to M1, M3 and M5, so that chain and ring wires cross
+them straight.
+
+Top
+---
+
+The top ran from its power grid (band and west-end straps, channel obstructions), scan swap
+and placement (clock-gate model) on run 014's netlist, then its clock tree on this run's
+tile views, global route, detailed route and the ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - clock tree, on placement estimates at SS
+     - tile pins 324.0 ps; every bank within 4.8 ps late and 10.4 ps early of its aim (25 ps
+       ahead of its tile's earliest driving register); leaves 552.6 to 580.5 ps against the
+       tile's latest register at 582.6 ps; 374 delay cells
+   * - global route
+     - 6 extra iterations, no overflow; setup -2.8 ps at SS, hold -22.2 ps at FF; the
+       hand-built trunks on M5 and M6
+   * - detailed route
+     - 0 markers after 20 iterations (2 from the 12th to the 19th), 73 min at 8 threads
+   * - ECO stage, reading the extracted top
+     - setup +2.6 ps at SS, hold -12.9 ps at FF, +6.1 ps at TT; no slew or capacitance
+       violator; 50 clock pins over 60 ps at TT
+   * - ECO stage, repairs
+     - the slew repair (15% margin) added 18 buffers on 49 nets; the first clock-pin buffer
+       then stopped the stage::
+
+          [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+          [WARNING EST-0165] Exception during parasitic update: GRT-0232.
+          [ERROR EST-0104] inconsistent parasitics state
+
+The ECO stage's incremental global route could not update the parasitics of the net that
+the clock-pin buffer splits, in a top whose full global route had no overflow. So the top
+of this run has no final database, GDS, views or sign-off, and every item of the top's
+pending list still stands with run 015's figures.

@@ -199,3 +199,13 @@ are the placed standard cells without taps or fillers.
      - SIGNOFF PASS
      - 50,437 cells at global route, 7,400.6 um2
      - 019_rebuild.rst
+   * - 019
+     - top
+     - rebuilt from its power grid; routed; ECO stopped (GRT-0232)
+     - +2.6 (ECO's extraction, before repair)
+     - 0
+     - -12.9 (ECO's extraction, before repair)
+     - 0
+     - 0 router markers before the ECO
+     - 25,956 cells at the ECO's legalization
+     - 019_rebuild.rst

@@ -11,12 +11,13 @@ depth banks.
 
 **Not signed off.** Both levels are routed to GDS at full size from the RTL and scripts of
 this repository. The tile, rebuilt on this repository's scripts with the ECO stage in its
-flow (run 019), gives SIGNOFF PASS. The top's last sign-off (run 015, on run 014's
-databases) misses its static IR drop, its port skew and 3 router markers, and has an open on
-`ring_clk` from the ECO; run 019 rebuilds the top on scripts that address each of these (run
-018's and 019's records), and its sign-off is the next figure. No `make signoff` from a clean
-checkout has run on these scripts yet. Every miss stands in `signoff/pending`. Figures below
-come from the runs named in `runs/runs.rst`.
+flow, gives SIGNOFF PASS (run 019). The top's last sign-off (run 015, on run 014's databases)
+misses its static IR drop, its port skew and 3 router markers, and has an open on `ring_clk`
+from the ECO. Run 019 rebuilt the top on scripts that address each of these (runs 018 and
+019), and routed it with no marker, but its ECO stage stopped on a global-routing error, so
+the top has no sign-off on these scripts yet. No `make signoff` from a clean checkout has run
+on them. Every miss stands in `signoff/pending`. Figures below come from the runs named in
+`runs/runs.rst`.
 
 ## Targets and results
 
@@ -58,6 +59,15 @@ Figures come from runs 014 (commit 5545fa1, `make signoff` from a clean checkout
 tile signed off at commit 31e67e9's scripts with its RTL as at dfc447d).
 
 Closed:
+- The carry-save compressor is written once, as a package function, in place of three copies
+  (proven equivalent unit by unit in yosys, benches passing), and the scan swap script once
+  for both levels.
+- CI runs its streams side by side at pinned thread counts: 17 min 48 s for `.ci/run` on a
+  clean clone of commit cae7a19 on this machine, against 27 to 31 min before.
+- `make handoff` gathers each level's GDS, LEF, Liberty at three corners, netlists with and
+  without physical-only cells, SPEF and one SDC a mode and corner (section Hand-off views);
+  its SDC script was checked against the constraints on the tile, and the target itself has
+  not run yet.
 - The tile gives SIGNOFF PASS (run 019): setup +20.5 ps at SS, hold +4.0 ps at FF, no pin over
   the slew limit, static drop 0.32% and 0.29%, its chain and ring budgets split so that the
   two tiles of a hop add up to the period.
@@ -85,31 +95,35 @@ Closed:
 - Coverage in CI.
 
 Open (each stands in `signoff/pending` with its figure):
-- `ring_clk` is open at the top after run 015's ECO, between its port and its first buffer:
-  the ECO's detailed route took up its wire, which the repairs had left as it was, and routed
-  it again without reaching the port's pin at the die's west edge. The same happened with the
-  mended ECO (run 016), which routes again nets whose wires the repairs changed (it found one,
-  not `ring_clk`). The routing stage runs `pin_access` before routing and the ECO does not;
-  not yet traced further. The open also fails the parasitics check and the flat check's
-  parasitics item.
-- The top's static IR drop, 2.42% (VDD) and 3.03% (VSS) against 1.5%, in the skids at the two
-  ends of the band, whose rows reach M5 straps about 40 um apart only through the M1 and M2
-  rails; with the tile, 2.59% and 3.36% against 2%.
-- Skew across the hierarchy, 153.2 ps at SS, from the earliest bank clock (429.2 ps) to the
-  latest tile flop (582.3 ps); neighbour hops tile 1 to 2 and tile 5 to 6 at 37.7 and 37.5 ps
-  at FF (limit 15). Both grew from run 013 (129.4 ps and 16.0 ps), with the banks' new
-  straps on M5 and M6 among the changes; not yet traced.
-- Port skew 58.0 ps against 50 ps, from the early capture flops of the ingest skid.
-- 3 router markers at the top beside two banks.
-- Bank-port wires run along the band channels up to 137 um from their pins.
+- The top's ECO stage stops in run 019: after its slew repair, the first clock-pin buffer's
+  parasitic update ends in `GRT-0232 Routing congestion too high` and `EST-0104 inconsistent
+  parasitics state`, on a top whose full global route had no overflow. Until it is mended the
+  top has no final database on this session's scripts.
+- `ring_clk` open at the top after run 015's ECO. Traced in run 019: the ECO stage now keeps
+  every wire that its repairs leave alone through the detailed route and fails if one is lost,
+  and `pin_access`, tried before the incremental global route, took the wires off every net
+  and is out again. Not yet run through a top.
+- The top's static IR drop, 2.42% (VDD) and 3.03% (VSS) against 1.5% in run 015; run 019's
+  grid adds strap pairs at the tile's pitch wherever no tile port wire crosses the band, and
+  the buffers' own pairs in the west end's rows. Not yet measured.
+- Skew across the hierarchy (153.2 ps in run 014) and the neighbour hops tile 1 to 2 and 5 to
+  6 (37.7 and 37.5 ps at FF): traced to the hand-built trunks, which global routing had laid
+  on M2 to M4 for want of a non-default rule, and to the banks' aim at the tile's earliest
+  register (run 018). The scripts now give every trunk a rule and aim each bank 25 ps ahead of
+  the earliest register that drives it. Not yet measured on a routed top.
+- Port skew 58.0 ps against 50 ps (run 015); the ingest skid's capture flops no longer aim
+  early. Not yet measured.
+- 3 router markers at the top beside two banks (run 015); run 019's routing ended with none,
+  but its ECO did not run to its own routing.
+- Bank-port wires run along the band channels up to 137 um from their pins. Closing the
+  channels to horizontal layers, whole or over the bank pairs, left global routing with
+  overflow (run 019); the fix needs the tile's bank ports within the pair's gap and the top's
+  cells placed across from them, which changes the tile's pins.
 - Mutant survivors: at the top three that no port shows and two that change only cycle
   timing, which the specification leaves free, and in the tile one that changes only the gap
   after a tile's first cluster, for which the interface gives no value (run 017's record).
 - The tile is about 1.9 times its planned cell count, set by the setup and reciprocal
   multipliers.
-- Global routing lays some clock trunk wire on M2 although the clock nets are given M5 to
-  M7 (run 015's record); a placement change that closed the `vis_ready` clock-gate path
-  was taken back because of it.
 
 ## RTL freeze
 
