@@ -62,8 +62,9 @@ Closed:
 - The carry-save compressor is written once, as a package function, in place of three copies
   (proven equivalent unit by unit in yosys, benches passing), and the scan swap script once
   for both levels.
-- CI runs its streams side by side at pinned thread counts: 17 min 48 s for `.ci/run` on a
-  clean clone of commit cae7a19 on this machine, against 27 to 31 min before.
+- CI runs its streams side by side at pinned thread counts: `.ci/run` on a clean clone with an
+  empty HOME took 12 min 24 s at commit 4decd31 and 17 min 48 s at cae7a19 on this machine,
+  beside other runs, against 27 to 31 min before.
 - `make handoff` gathers each level's GDS, LEF, Liberty at three corners, netlists with and
   without physical-only cells, SPEF and one SDC a mode and corner (section Hand-off views);
   its SDC script was checked against the constraints on the tile, and the target itself has
