@@ -3,6 +3,12 @@ source flow/common/wires.tcl
 load_stage 5_2_route.odb
 set block [ord::get_db_block]
 
+# The repairs' parasitic updates route their changed nets incrementally. On run 019's top
+# the first clock-pin buffer stopped the stage there with GRT-0232 (routing congestion too
+# high), although the full global route had no overflow; with congestion allowed, a repeat
+# passed that step with 9 buffers on 7 nets. The detailed route settles what is left.
+grt::set_allow_congestion 1
+
 # GLOBAL ROUTES
 # The routed database keeps its global routes only as guides. They are loaded back,
 # so that the incremental global route below routes only the changed nets again.
