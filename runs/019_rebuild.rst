@@ -164,6 +164,9 @@ tile views, global route, detailed route and the ECO stage:
           [ERROR EST-0104] inconsistent parasitics state
 
 The ECO stage's incremental global route could not update the parasitics of the net that
-the clock-pin buffer splits, in a top whose full global route had no overflow. So the top
-of this run has no final database, GDS, views or sign-off, and every item of the top's
-pending list still stands with run 015's figures.
+the clock-pin buffer splits, in a top whose full global route had no overflow. A repeat of
+the stage up to that step, with ``grt::set_allow_congestion 1`` after loading, passed it
+with 9 clock-pin buffers on 7 nets, and the stage now sets it (commit b7fb623). Where the
+incremental route saw congestion was not traced, and the whole stage has not run with the
+setting. So the top of this run has no final database, GDS, views or sign-off, and every
+item of the top's pending list still stands with run 015's figures.

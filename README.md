@@ -98,8 +98,10 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 - The top's ECO stage stops in run 019: after its slew repair, the first clock-pin buffer's
   parasitic update ends in `GRT-0232 Routing congestion too high` and `EST-0104 inconsistent
-  parasitics state`, on a top whose full global route had no overflow. Until it is mended the
-  top has no final database on this session's scripts.
+  parasitics state`, on a top whose full global route had no overflow. With congestion
+  allowed in that incremental route, a repeat passed the step (9 buffers on 7 nets), and the
+  stage now allows it; the whole stage has not run with it, so the top has no final database
+  on these scripts yet.
 - `ring_clk` open at the top after run 015's ECO. Traced in run 019: the ECO stage now keeps
   every wire that its repairs leave alone through the detailed route and fails if one is lost,
   and `pin_access`, tried before the incremental global route, took the wires off every net
