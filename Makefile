@@ -65,20 +65,37 @@ check:
 	  model-test check-function check-floorplan check-early
 
 # SIGN-OFF
-# Both levels to GDS and views, the sign-off command at each level, then the
+# Both levels to GDS and views, the sign-off command at both levels, then the
 # project's own scripts for what the command does not measure. Every step runs, and
 # the target fails if any of them failed.
-OWN_CHECKS := check-scan-shift check-four-state check-flat-timing check-clock-tree check-pins \
-  check-channels check-utilization check-slvt check-ir
+#
+# The top is made in a second pass, so that it takes the routed tile's views. The
+# tile's sign-off runs beside the top's flow (8 + 6 threads). The own checks that read
+# only the final databases and netlists run beside the top's sign-off (8 + 5 threads);
+# those that read the sign-off's parasitics and report follow it. The top's sign-off
+# reads the tile's report, so the two sign-off runs never overlap.
+SIGNOFF_TILE_CORES ?= 6
+# --record writes the run's figures to runs/signoff.csv; --release applies the release bars
+SIGNOFF_FLAGS ?=
+OWN_CHECKS_LAYOUT := check-scan-shift check-four-state check-pins check-channels check-utilization \
+  check-slvt
+OWN_CHECKS_SIGNOFF := check-flat-timing check-clock-tree check-ir
+OWN_CHECKS := $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_SIGNOFF)
+SIGNOFF_LOGS := build/signoff/logs
 
-# The top is made in a second pass, so that it takes the routed tile's views.
 signoff:
 	$(MAKE) tile-final tile-views
-	$(MAKE) top-final top-views
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run signoff/mtr_tile.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/mtr_top.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	signoff run signoff/mtr_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TILE_CORES) > $(SIGNOFF_LOGS)/mtr_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) top-final top-views || status=1; \
+	wait $$tile || status=1; \
+	cat $(SIGNOFF_LOGS)/mtr_tile.log; \
+	signoff run signoff/mtr_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/mtr_top.log 2>&1 & top=$$!; \
+	$(MAKE) -k -j 2 --output-sync=target $(OWN_CHECKS_LAYOUT) || status=1; \
+	wait $$top || status=1; \
+	cat $(SIGNOFF_LOGS)/mtr_top.log; \
+	$(MAKE) -k -j 2 --output-sync=target $(OWN_CHECKS_SIGNOFF) || status=1; \
 	exit $$status
 
 clean-build:
