@@ -3,7 +3,7 @@ set corner [lindex $corners 0]
 set mode $::env(MTR_MODE)
 set output $::env(MTR_SDC)
 read_db $build/6_final.odb
-read_spef $build/6_final.spef
+read_spef $::env(MTR_SPEF)
 
 # CONSTRAINTS
 set ::SIGNOFF_MODE $mode

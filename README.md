@@ -180,7 +180,7 @@ tool is missing.
 
 `make handoff` builds the tile, then the top on the routed tile's views, and gathers each
 level's files in `build/handoff/mtr_<level>/`. Everything except the SDC files is a copy of
-a file that the flow writes in `build/mtr_<level>/`.
+a file that the flow or the sign-off run writes in `build/`.
 
 | File | Contents | From |
 |---|---|---|
@@ -189,11 +189,11 @@ a file that the flow writes in `build/mtr_<level>/`.
 | `mtr_<level>_{slow,fast,typical}.lib` | timing model at SS, FF and TT, one corner a session | the same files of `make <level>-views` |
 | `mtr_<level>.v` | final netlist without taps and fillers | `6_final.v` of `make <level>-final` |
 | `mtr_<level>_pg.v` | final netlist with taps, fillers and supply pins | `6_final_pg.v` of `make <level>-final` |
-| `mtr_<level>.spef` | parasitics of the routed design | `6_final.spef` of `make <level>-final` |
-| `mtr_<level>_<mode>_<corner>.sdc` | constraints of mode `func` or `shift` at one corner, port delays written against the clock edge | `flow/common/handoff_sdc.tcl` on `6_final.odb` and `6_final.spef` |
+| `mtr_<level>_{slow,fast,typical}.spef` | parasitics of the routed design at SS (maximum RC), FF (minimum RC) and TT | the sign-off run's own extraction, `build/signoff/mtr_<level>/parasitics/{SS,FF,TT}.spef` of `make signoff` |
+| `mtr_<level>_<mode>_<corner>.sdc` | constraints of mode `func` or `shift` at one corner, port delays written against the clock edge | `flow/common/handoff_sdc.tcl` on `6_final.odb` and the corner's SPEF above |
 
-The kit has one RC rule file, which serves every corner, so the level has one extraction
-and one SPEF for SS, FF and TT alike.
+The parasitics are the ones that sign-off judged, so `make handoff` needs `make signoff` to
+have run in the same build folder.
 
 The constraints in `constraints/` give every port delay against the register clock pin
 nearest the mean clock arrival, which the sign-off tool's SDC helper picks from the loaded
