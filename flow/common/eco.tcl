@@ -226,8 +226,8 @@ dict for {name master} $masters_before {
 }
 puts "eco: $added cells added, $resized resized, [llength $rerouted] nets to route again,\
   $broken of them with their pins as before and their wires changed"
-# No pin_access here: with it, the incremental global route took the wires off every net,
-# and the detailed route then routed the whole tile again (run 019).
+# No pin_access ahead of the incremental global route: with it, the route took the
+# wires off every net, and the detailed route then routed the whole tile again (run 019).
 global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
 
 # WIRES TO KEEP
@@ -240,14 +240,58 @@ foreach name $rerouted {
 }
 set kept [keep_wires $rerouted_names]
 
+# PIN ACCESS
+# Fresh access points come after the incremental global route. Any wire that the access
+# step takes is put back, and a net left alone with a pin that lost its access points
+# to the new cells is routed again.
+pin_access
+set taken [restore_wires $kept]
+set blocked {}
+dict for {net record} $kept {
+  foreach iterm [$net getITerms] {
+    if {![llength [$iterm getPrefAccessPoints]]} {
+      lappend blocked [$net getName]
+      dict set rerouted_names [$net getName] 1
+      odb::dbWire_destroy [$net getWire]
+      break
+    }
+  }
+}
+puts "eco: pin access took the wires of [llength $taken] nets left alone (put back);\
+  [llength $blocked] nets left alone have a pin without access points and are routed again\
+  [lrange $blocked 0 9]"
+set kept [keep_wires $rerouted_names]
+
 # DETAILED ROUTE
-detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
+# On run 021's tile the router still stopped on an unchanged flop's scan enable pin with
+# no access point (DRT-1231). As in that case, every signal wire is then taken up and the
+# design routed again on its guides, and no wire is kept to check.
+proc route_eco {} {
+  detailed_route -output_drc $::build/reports/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
+}
+if {[catch route_eco message]} {
+  puts "eco: detailed route stopped ($message): every signal net is routed again"
+  dict for {net record} $kept {
+    odb::dbWire_destroy [lindex $record 0]
+  }
+  set kept {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  route_eco
+}
 puts "eco: [drt::detailed_route_num_drvs] routing markers"
 
-set restored [restore_wires $kept]
-puts "eco: [llength $restored] of [dict size $kept] nets left alone by the repairs had their\
-  wires changed by the router and got them back[expr {[llength $restored] ? ": [lrange $restored 0 19]" : ""}]"
-check_wires $kept
+if {[dict size $kept]} {
+  set restored [restore_wires $kept]
+  puts "eco: [llength $restored] of [dict size $kept] nets left alone by the repairs had their\
+    wires changed by the router and got them back[expr {[llength $restored] ? ": [lrange $restored 0 19]" : ""}]"
+  check_wires $kept
+} else {
+  puts "wires: every signal net was routed again, so none kept its wire to check"
+}
 write_db $build/5_3_eco.odb
 
 # REPORTS
