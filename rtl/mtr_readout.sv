@@ -214,8 +214,16 @@ module mtr_readout
     end
 
     // READ DATA
+    // Lane k takes bank k of the north tile or bank 3 - k of the south tile, the two
+    // banks of pair k, so that no lane crosses its column. The output buffer puts a
+    // south tile's lanes back in bank order.
     assign south = read_index[DATA_STAGE][INDEX_BITS-1];
-    assign own_data = south ? read_data[SOUTH] : read_data[NORTH];
+
+    for (genvar k = 0; k < BANKS; k++) begin : g_lane
+      assign own_data[PIXEL_BITS*k +: PIXEL_BITS] = south
+          ? read_data[SOUTH][PIXEL_BITS*(BANKS-1-k) +: PIXEL_BITS]
+          : read_data[NORTH][PIXEL_BITS*k +: PIXEL_BITS];
+    end
 
     mtr_clock_gate u_data_gate (
       .clk       (clk),
@@ -240,6 +248,17 @@ module mtr_readout
   end
 
   // OUTPUT BUFFER
+  logic                 last_south;
+  logic [QUAD_BITS-1:0] bank_data;
+
+  assign last_south = read_index[READ_STAGES-1][INDEX_BITS-1];
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_order
+    assign bank_data[PIXEL_BITS*b +: PIXEL_BITS] = last_south
+        ? g_column[COLUMNS-1].data[PIXEL_BITS*(BANKS-1-b) +: PIXEL_BITS]
+        : g_column[COLUMNS-1].data[PIXEL_BITS*b +: PIXEL_BITS];
+  end
+
   mtr_skid #(
     .WIDTH (INDEX_BITS + QUAD_BITS)
   ) u_skid (
@@ -248,7 +267,7 @@ module mtr_readout
     .scan_en   (scan_en),
     .enable    (1'b1),
     .in_valid  (push),
-    .in_data   ({read_index[READ_STAGES-1], g_column[COLUMNS-1].data}),
+    .in_data   ({read_index[READ_STAGES-1], bank_data}),
     .in_ready  (skid_ready),
     .out_valid (vis_valid),
     .out_data  (skid_data),
