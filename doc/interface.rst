@@ -127,8 +127,9 @@ never changed or reordered, but the rate falls well below that of ``vis_ready``:
      - one beat a cycle, 512 consecutive beats a frame
      - the bench's workload test (``FIGURE readout_cycles 512``), sign-off bench of run 015
    * - high in each cycle with probability 0.5, drawn independently
-     - about 4.4 cycles a beat
-     - unrecorded, since no run record holds this measurement and no bench test repeats it
+     - 4.32 to 4.56 cycles a beat (2,213 to 2,334 cycles for a frame's 512 beats, seeds 1 to 3)
+     - the bench's ``+test=half_ready`` on RTL, run by hand (run 022); it is not among the
+       sign-off bench's twelve runs
 
 Resets seen at the ports
 ------------------------

@@ -25,6 +25,7 @@ module mtr_tb;
   localparam int VIS_ALWAYS = 0;
   localparam int VIS_RANDOM = 1;
   localparam int VIS_LAST_BIN = 2;
+  localparam int VIS_HALF = 3;                 // high in each cycle with probability 0.5
 
   // RING SLOT KINDS
   localparam int SLOT_EMPTY = 0;
@@ -333,6 +334,8 @@ module mtr_tb;
       end else begin
         vis_ready <= 1'b1;
       end
+    end else if (vis_mode == VIS_HALF) begin
+      vis_ready <= 1'($urandom_range(1));
     end else begin
       vis_ready <= 1'b1;
     end
@@ -1283,6 +1286,15 @@ module mtr_tb;
     print_figures();
   endtask
 
+  task automatic run_half_ready();
+    prepare_case("workload");
+    power_up();
+    stream_case(1'b0);
+    finish_case();
+    $display("FIGURE readout_cycles_half_ready %0d", readout_cycles);
+    $display("readout at half ready: %0.2f cycles a beat", real'(readout_cycles) / FRAME_BEATS);
+  endtask
+
   task automatic run_frames();
     int held_frame;
     int release_cycle;
@@ -1446,12 +1458,17 @@ module mtr_tb;
     case (test_name)
       "core_reset": strap_unit("stalls");
       "ring_reset": strap_unit("config");
+      "half_ready": strap_unit("workload");
       default: strap_unit(test_name);
     endcase
 
     case (test_name)
       "workload": begin
         run_workload();
+      end
+      "half_ready": begin
+        vis_mode = VIS_HALF;
+        run_half_ready();
       end
       "stalls": begin
         clu_gap_percent = 20;
