@@ -21,11 +21,19 @@ $(2)/5_2_route.odb: $(2)/5_1_grt.odb flow/common/route.tcl
 	  || (tail -20 $(2)/logs/5_2_route.log; exit 1)
 
 # ECO on the routed database: slew, clock pin slew, hold and setup repair on extracted
-# parasitics at all three corners, then a detailed route of the changed nets.
-$(2)/5_3_eco.odb: $(2)/5_2_route.odb flow/common/eco.tcl flow/common/wires.tcl flow/common/load.tcl
-	rm -f $$@
+# parasitics at all three corners, then, in a session of its own, a detailed route of the
+# changed nets. If that route stops, the whole level is routed again on its guides.
+$(2)/5_3_eco.odb: $(2)/5_2_route.odb flow/common/eco.tcl flow/common/eco_route.tcl flow/common/wires.tcl \
+  flow/common/load.tcl
+	rm -f $$@ $(2)/5_3_eco_repair.odb $(2)/5_3_eco_bare.odb
 	$(3) MTR_LEVEL=$(1) MTR_CORNERS="slow fast typical" $(4) flow/common/eco.tcl > $(2)/logs/5_3_eco.log 2>&1 \
 	  || (tail -20 $(2)/logs/5_3_eco.log; exit 1)
+	$(3) MTR_LEVEL=$(1) MTR_CORNERS="slow fast" MTR_ECO_INPUT=5_3_eco_repair.odb $(4) flow/common/eco_route.tcl \
+	  > $(2)/logs/5_3_eco_route.log 2>&1 \
+	  || (tail -5 $(2)/logs/5_3_eco_route.log; \
+	    $(3) MTR_LEVEL=$(1) MTR_CORNERS="slow fast" MTR_ECO_INPUT=5_3_eco_bare.odb $(4) flow/common/eco_route.tcl \
+	      > $(2)/logs/5_3_eco_route_bare.log 2>&1) \
+	  || (tail -20 $(2)/logs/5_3_eco_route_bare.log; exit 1)
 
 $(2)/6_final.odb: $(2)/$(7).odb flow/common/final.tcl
 	rm -f $$@

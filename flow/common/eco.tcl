@@ -1,5 +1,4 @@
 source flow/common/load.tcl
-source flow/common/wires.tcl
 load_stage 5_2_route.odb
 set block [ord::get_db_block]
 
@@ -230,72 +229,17 @@ puts "eco: $added cells added, $resized resized, [llength $rerouted] nets to rou
 # wires off every net, and the detailed route then routed the whole tile again (run 019).
 global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
 
-# WIRES TO KEEP
-# The detailed router can take up the wire of a net that the repairs left alone and
-# route it again: in run 015 it did so with ring_clk's and no longer reached its port.
-# Every such net gets its wire back from a copy.
-set rerouted_names {}
-foreach name $rerouted {
-  dict set rerouted_names $name 1
-}
-set kept [keep_wires $rerouted_names]
-
-# PIN ACCESS
-# Fresh access points come after the incremental global route. Any wire that the access
-# step takes is put back, and a net left alone with a pin that lost its access points
-# to the new cells is routed again.
-pin_access
-set taken [restore_wires $kept]
-set blocked {}
-dict for {net record} $kept {
-  foreach iterm [$net getITerms] {
-    if {![llength [$iterm getPrefAccessPoints]]} {
-      lappend blocked [$net getName]
-      dict set rerouted_names [$net getName] 1
-      odb::dbWire_destroy [$net getWire]
-      break
-    }
+# DATABASES FOR THE ROUTE
+# The router runs in a session of its own. In this one, after the repairs, it stopped
+# on an unchanged flop's scan enable pin with no access point (DRT-1231, run 021's tile),
+# with and without a fresh pin access, and a second full route here then left 277
+# markers, 133 of them shorts to the supply. 5_3_eco_repair.odb keeps every wire that
+# the repairs left alone, and 5_3_eco_bare.odb has no signal wire, for a full route on
+# the guides if the first one stops.
+write_db $build/5_3_eco_repair.odb
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: pin access took the wires of [llength $taken] nets left alone (put back);\
-  [llength $blocked] nets left alone have a pin without access points and are routed again\
-  [lrange $blocked 0 9]"
-set kept [keep_wires $rerouted_names]
-
-# DETAILED ROUTE
-# On run 021's tile the router still stopped on an unchanged flop's scan enable pin with
-# no access point (DRT-1231). As in that case, every signal wire is then taken up and the
-# design routed again on its guides, and no wire is kept to check.
-proc route_eco {} {
-  detailed_route -output_drc $::build/reports/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
-}
-if {[catch route_eco message]} {
-  puts "eco: detailed route stopped ($message): every signal net is routed again"
-  dict for {net record} $kept {
-    odb::dbWire_destroy [lindex $record 0]
-  }
-  set kept {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  route_eco
-}
-puts "eco: [drt::detailed_route_num_drvs] routing markers"
-
-if {[dict size $kept]} {
-  set restored [restore_wires $kept]
-  puts "eco: [llength $restored] of [dict size $kept] nets left alone by the repairs had their\
-    wires changed by the router and got them back[expr {[llength $restored] ? ": [lrange $restored 0 19]" : ""}]"
-  check_wires $kept
-} else {
-  puts "wires: every signal net was routed again, so none kept its wire to check"
-}
-write_db $build/5_3_eco.odb
-
-# REPORTS
-extract $build/5_3_eco.spef
-read_extracted $build/5_3_eco.spef
-report_stage 5_3_eco
-report_violators 5_3_eco
+write_db $build/5_3_eco_bare.odb

@@ -1,0 +1,34 @@
+source flow/common/load.tcl
+source flow/common/wires.tcl
+set input $::env(MTR_ECO_INPUT)
+load_stage $input
+if {![grt::have_routes]} {
+  error "no global route guides in $input"
+}
+
+# WIRES TO KEEP
+# The router can take up the wire of a net that the repairs left alone and route it
+# again: in run 015 it did so with ring_clk's and no longer reached its port. Every
+# such net gets its wire back from a copy.
+set kept {}
+if {$input eq "5_3_eco_repair.odb"} {
+  set kept [keep_wires {}]
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
+puts "eco: [drt::detailed_route_num_drvs] routing markers"
+
+if {[dict size $kept]} {
+  set restored [restore_wires $kept]
+  puts "eco: [llength $restored] of [dict size $kept] nets left alone by the repairs had their\
+    wires changed by the router and got them back[expr {[llength $restored] ? ": [lrange $restored 0 19]" : ""}]"
+  check_wires $kept
+} else {
+  puts "wires: every signal net was routed again, so none kept its wire to check"
+}
+write_db $build/5_3_eco.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_stage 5_3_eco
