@@ -22,18 +22,25 @@ $(2)/5_2_route.odb: $(2)/5_1_grt.odb flow/common/route.tcl
 
 # ECO on the routed database: slew, clock pin slew, hold and setup repair on extracted
 # parasitics at all three corners, then, in a session of its own, a detailed route of the
-# changed nets. If that route stops, the whole level is routed again on its guides.
+# changed nets. Each pin that this route finds without an access point (DRT-1231) has its
+# net routed again in the next try, up to five; after that, or on any other stop, the
+# whole level is routed again on its guides.
 $(2)/5_3_eco.odb: $(2)/5_2_route.odb flow/common/eco.tcl flow/common/eco_route.tcl flow/common/wires.tcl \
   flow/common/load.tcl
-	rm -f $$@ $(2)/5_3_eco_repair.odb $(2)/5_3_eco_bare.odb
+	rm -f $$@ $(2)/5_3_eco_repair.odb $(2)/5_3_eco_bare.odb $(2)/5_3_eco_pins.txt $(2)/logs/5_3_eco_route*
 	$(3) MTR_LEVEL=$(1) MTR_CORNERS="slow fast typical" $(4) flow/common/eco.tcl > $(2)/logs/5_3_eco.log 2>&1 \
 	  || (tail -20 $(2)/logs/5_3_eco.log; exit 1)
-	$(3) MTR_LEVEL=$(1) MTR_CORNERS="slow fast" MTR_ECO_INPUT=5_3_eco_repair.odb $(4) flow/common/eco_route.tcl \
-	  > $(2)/logs/5_3_eco_route.log 2>&1 \
-	  || (tail -5 $(2)/logs/5_3_eco_route.log; \
-	    $(3) MTR_LEVEL=$(1) MTR_CORNERS="slow fast" MTR_ECO_INPUT=5_3_eco_bare.odb $(4) flow/common/eco_route.tcl \
-	      > $(2)/logs/5_3_eco_route_bare.log 2>&1) \
-	  || (tail -20 $(2)/logs/5_3_eco_route_bare.log; exit 1)
+	touch $(2)/5_3_eco_pins.txt
+	for try in 1 2 3 4 5; do \
+	  log=$(2)/logs/5_3_eco_route_$$$$try.log; \
+	  $(3) MTR_LEVEL=$(1) MTR_CORNERS="slow fast" MTR_ECO_INPUT=5_3_eco_repair.odb MTR_ECO_PINS=$(2)/5_3_eco_pins.txt \
+	    $(4) flow/common/eco_route.tcl > $$$$log 2>&1 && exit 0; \
+	  pin=$$$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$$$log); \
+	  if [ -z "$$$$pin" ] || grep -qxF "$$$$pin" $(2)/5_3_eco_pins.txt; then break; fi; \
+	  echo "$$$$pin" >> $(2)/5_3_eco_pins.txt; \
+	done; \
+	$(3) MTR_LEVEL=$(1) MTR_CORNERS="slow fast" MTR_ECO_INPUT=5_3_eco_bare.odb $(4) flow/common/eco_route.tcl \
+	  > $(2)/logs/5_3_eco_route_bare.log 2>&1 || (tail -20 $(2)/logs/5_3_eco_route_bare.log; exit 1)
 
 $(2)/6_final.odb: $(2)/$(7).odb flow/common/final.tcl
 	rm -f $$@

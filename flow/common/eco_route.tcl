@@ -6,6 +6,29 @@ if {![grt::have_routes]} {
   error "no global route guides in $input"
 }
 
+# PINS WITHOUT ACCESS
+# A net left alone by the repairs can still have a pin that the router finds without an
+# access point (DRT-1231 on a scan enable pin of an unchanged flop, run 021's tile). The
+# routing recipe lists each such pin from the router's log, and its net is routed again.
+set dropped {}
+if {[info exists ::env(MTR_ECO_PINS)] && [file exists $::env(MTR_ECO_PINS)]} {
+  set source [open $::env(MTR_ECO_PINS)]
+  foreach pin [split [string trim [read $source]] "\n"] {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "no instance for pin $pin"
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend dropped [$net getName]
+  }
+  close $source
+}
+puts "eco: [llength $dropped] nets left alone are routed again for a pin without access: $dropped"
+
 # WIRES TO KEEP
 # The router can take up the wire of a net that the repairs left alone and route it
 # again: in run 015 it did so with ring_clk's and no longer reached its port. Every
