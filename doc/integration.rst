@@ -41,16 +41,15 @@ Inside the top the floorplan follows the data flow:
 * The band between the rows holds one row of eight banks a column: pair ``k`` holds bank ``k``
   of the north tile and bank ``3 - k`` of the south tile, one bank at MY with its pins east and
   one at R0 with its pins west, with the mux cells of both in the gap between them. The readout
-  strip runs under the banks, 32 rows (8.64 um) tall. Its lane ``k`` takes the two banks of
-  pair ``k``, and 25 of its rows are there to carry the readout's east-west wires, so that no
-  wire runs along the channels (run 020).
+  strip runs under the banks. Its lane ``k`` takes the two banks of pair ``k``, so that no
+  read data crosses its column (run 020).
 * The west end holds the four cluster-buffer SRAMs, two in each corner with their pins turned
   to the middle, and between them ingest, the chain master, the ring master and every west pin.
   The east end holds the east turn and the readout's output buffer beside the ``vis_`` pins.
-* Channels are 5.880 um between tiles and 1.602 and 3.584 um between the rows and the band
-  (run 021). They carry placement blockages, so no cell stands in them, and routing
-  obstructions on the layers that run along them (M1, M3 and M5 between tiles, M2, M4 and
-  M6 to the band), so that every wire crosses them straight.
+* Channels are 5.880 um between tiles and 5.112 and 6.800 um between the rows and the band
+  (run 004). They carry placement blockages, so no cell stands in them. The channels between
+  tiles also carry routing obstructions on M1, M3 and M5, so that chain and ring wires cross
+  them straight.
 
 The tile is sized from its own synthesized area, not from the banks, because the banks stand
 unrotated in the band and four of them span only 33 um:

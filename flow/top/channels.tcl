@@ -1,10 +1,10 @@
 # CHANNEL ROUTING
 # A chain or ring wire crosses the channel between two tiles straight, on its pin's
-# track: M1 and M3 are closed there, and M5 but for the clock's entry. Likewise the
-# channels between the tile rows and the band are closed to M2, M4 and M6, so that the
-# tiles' south-edge wires cross them straight and the band's east-west traffic stays in
-# the readout corridor. The obstructions come after the grid, which would otherwise
-# leave its straps out of them.
+# track: M1 and M3 are closed there, and M5 but for the clock's entry. The obstructions
+# come after the grid, which would otherwise leave its straps out of them. The channels
+# between the tile rows and the band stay open: closed to M2 and M4 over the bank pairs,
+# or to every horizontal layer, they left global routing with overflow after 19 extra
+# iterations (run 018).
 set db [ord::get_db]
 set block [ord::get_db_block]
 set tech [$db getTech]
@@ -16,9 +16,6 @@ foreach channel [$block getBlockages] {
   set box [$channel getBBox]
   lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
   if {$x1 - $x0 > $y1 - $y0} {
-    foreach layer {M2 M4 M6} {
-      odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
-    }
     continue
   }
   foreach layer {M1 M3} {

@@ -116,17 +116,6 @@ set scan_flop_width [[$db findMaster SDFHx1_ASAP7_75t_$primary_vt] getWidth]
 set mux_width [[$db findMaster AO22x1_ASAP7_75t_$primary_vt] getWidth]
 set strip_rows [expr {int(ceil(2.0 * $stage_bits * ($scan_flop_width + 2 * $mux_width) / $column_pitch))}]
 
-# READOUT CORRIDOR
-# A readout lane takes bank b of the north tile, in pair b, and bank b of the south
-# tile, in pair 3 - b, so lanes 0 and 3 cross three quarters of a column, and every lane
-# hops a whole column to the next stage. At any cut about 350 wires run east to west.
-# The channels between the tile rows and the band only carry straight crossings, so
-# they shrink to 1.5 um and the height goes to rows under the banks, where that traffic
-# runs on M2, M4 and M6 beside the strip's cells.
-set band_channel 1500
-set corridor_rows [expr {int(2 * ($channel_target - $band_channel) / $row_height)}]
-set strip_rows [expr {$strip_rows + $corridor_rows}]
-
 # ROWS OF THE DIE, SOUTH TO NORTH
 # Banks and cluster buffers are snapped so that their pins stay on M4 tracks.
 proc on_track {master orient y direction} {
@@ -145,10 +134,10 @@ proc on_track {master orient y direction} {
 }
 
 set south_y $margin_y
-set band_y [snap_up [expr {$south_y + $tile_height + $band_channel}] $row_height $south_y]
+set band_y [snap_up [expr {$south_y + $tile_height + $channel_target}] $row_height $south_y]
 set bank_y [on_track $bank_master R0 [expr {$band_y + $strip_rows * $row_height}] up]
 set band_top [expr {$bank_y + $bank_height}]
-set north_y [snap_up [expr {$band_top + $band_channel}] $grid_y]
+set north_y [snap_up [expr {$band_top + $channel_target}] $grid_y]
 set die_height [expr {$north_y + $tile_height + $margin_y}]
 
 # WEST END
@@ -200,7 +189,6 @@ puts [format "die %.3f x %.3f um, column pitch %.3f um, channels %.3f um between
   [expr {($north_y - $band_top) / 1000.0}]]
 puts [format "band %.3f um tall (strip of %d rows for %d readout bits a column), bank gap %.3f um" \
   [expr {($band_top - $band_y) / 1000.0}] $strip_rows $stage_bits [expr {$bank_gap / 1000.0}]]
-puts "readout corridor: $corridor_rows of the strip's rows"
 puts [format "west end %.3f um (logic column %.3f um), east end %.3f um" \
   [expr {$column_x / 1000.0}] [expr {$link_width / 1000.0}] \
   [expr {($die_width - $east_x) / 1000.0}]]
