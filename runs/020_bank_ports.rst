@@ -74,21 +74,37 @@ along the edge from its tile pin.
 
 Attempt 3 shows that the corridor alone does not hold the traffic: with the channels
 closed, the overflow lay over the banks and in the corridor of columns 1 to 3. Attempt 4
-removes the cause. Lane k now takes bank k of the north tile or bank 3 - k of the south
-tile, the two banks of pair k, so its multiplexer stands under the pair and no read data
-crosses the column. Before the output buffer, a beat from a south tile has its lanes put
-back in bank order, so ``vis_data`` is unchanged. The top's bench passed on that RTL
-(16 of 16 items, the same readout, cluster and gap cycle counts), and placement met
-timing by +13.5 ps against +6.65 ps before. The one net over 10 um is tile 3's
-``bank_rdata[75]`` at 14.9 um.
+removes the cause of the crossings. Lane k now takes bank k of the north tile or bank 3 - k
+of the south tile, the two banks of pair k, so its multiplexer stands under the pair and no
+read data crosses the column. Before the output buffer, a beat from a south tile has its
+lanes put back in bank order, so ``vis_data`` is unchanged. The top's bench passed on that
+RTL (16 of 16 items, the same readout, cluster and gap cycle counts), mutants left the same
+survivors as in run 017, and placement met timing by +13.5 ps against +6.65 ps before. The
+one net over 10 um is tile 3's ``bank_rdata[75]`` at 14.9 um.
 
-The four runs used the same top netlist and the same placed tile views. The guide measure
-is a proxy for the pin check, which needs routed wires. The top cells in each pair's gap
-are still placed by the placer, not by script, across from their pins.
+These four runs used the same top netlist and the same placed tile views, without a clock
+tree. The guide measure is a proxy for the pin check, which needs routed wires. The top
+cells in each pair's gap are placed by the placer, not by script.
 
-Result
-------
+With the clock tree
+-------------------
 
-Attempt 4 is in the flow: ``rtl/mtr_readout.sv`` (lane order), ``flow/top/floorplan.tcl``
-(band channels of 1.5 um and the corridor rows) and ``flow/top/channels.tcl`` (band channels
-closed to M2, M4 and M6). The routed figures come from run 021.
+Run 021 took attempt 4 through the top's own stages on the routed tile's views. After the
+clock tree (347 delay cells, leaves from 556.5 to 585.6 ps), the first global route was still
+removing overflow after 50 extra iterations, and then began taking the non-default rules off
+clock nets to make room::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_pad_248_net
+
+We stopped it there, before it wrote a congestion report, so where the overflow lay was not
+traced. The clock tree adds the trunks, which run with double spacing on M5 to M7, and the
+delay cells, which the placed-only runs above did not have. Attempt 4 is therefore not in
+the flow: the floorplan and channel obstructions are back to run 019's,
+and only the lane order by pair stays, since it takes the read data off the column
+crossings with no cost in routing room. Run 021 measures its routed wires with the pin check.
+
+Bank-port wires along the channels stay open with four attempts recorded (run 018's two,
+and attempts 3 and 4 here). The best figure is the routed pin check of run 021. What limits a
+fix is room in the band: the channels carry the band's east-west wires because the strip
+under the banks is 1.9 um tall and the banks leave only M6, and moving the channels' height
+into the band did not route once the clock tree was in, within the fixed outline.
