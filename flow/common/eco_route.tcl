@@ -68,10 +68,9 @@ proc wire_box {wire} {
 }
 
 proc markers_on {net box} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set report $::build/reports/5_3_eco_put_back.rpt
   file delete $report
-  drt::check_drc -output_file $report -box [lmap value $box {expr {$value / double($dbu)}}]
+  drt::check_drc -output_file $report -box $box
   if {![file exists $report]} {
     return 0
   }
