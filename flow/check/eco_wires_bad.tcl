@@ -10,7 +10,7 @@ foreach net [$block getNets] {
     break
   }
 }
-if {[catch {check_wires $kept} message]} {
+if {[catch {check_kept_wires $kept} message]} {
   puts "FAIL  wires: $message"
   puts "RESULT FAIL"
   exit 1

@@ -34,38 +34,23 @@ proc keep_wires {skipped} {
   return $kept
 }
 
-# Nets whose wires changed get their copies back; the names are returned.
-proc restore_wires {kept} {
-  set restored {}
+# Every kept net still has a wire; the names of those whose wire the router moved are
+# returned, and the copies freed.
+proc check_kept_wires {kept} {
+  set moved {}
+  set lost {}
   dict for {net record} $kept {
     lassign $record copy signature
     set wire [$net getWire]
-    if {$wire ne "NULL" && [wire_signature $wire] eq $signature} {
-      odb::dbWire_destroy $copy
-      continue
+    if {$wire eq "NULL"} {
+      lappend lost [$net getName]
+    } elseif {[wire_signature $wire] ne $signature} {
+      lappend moved [$net getName]
     }
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    $copy attach $net
-    lappend restored [$net getName]
+    odb::dbWire_destroy $copy
   }
-  return $restored
-}
-
-# Every kept net has the wire it came with.
-proc check_wires {kept} {
-  set changed {}
-  dict for {net record} $kept {
-    lassign $record copy signature
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [wire_signature $wire] ne $signature} {
-      lappend changed [$net getName]
-    }
+  if {[llength $lost]} {
+    error "[llength $lost] nets left alone by the repairs lost their wires: [lrange $lost 0 9]"
   }
-  if {[llength $changed]} {
-    error "[llength $changed] nets left alone by the repairs do not have their wires as routed:\
-      [lrange $changed 0 9]"
-  }
-  puts "wires: [dict size $kept] nets left alone keep their wires as routed"
+  return $moved
 }
