@@ -77,9 +77,11 @@ plusargs.
      - The tile has its own address and enable pins for each bank, grouped opposite that
        bank.
      - pin alignment script at the top: chain and ring partner pins at 0 offset; the top's
-       bank-port wires leave their tile pins by up to 137 um along the channel (run 014; miss,
-       listed). Closing the channels to horizontal layers overflowed global routing (run 019),
-       so the tile's bank ports are to move within each pair's gap.
+       bank-port wires leave their tile pins along the channel (137 um in run 014; miss,
+       listed). The read data nets did so because a readout lane took banks three quarters of
+       a column apart; lanes now take the two banks of one pair (run 020). Closing the
+       channels, whole, over the pairs, or narrowed with a readout corridor in the band, did
+       not converge in global routing (runs 018, 020 and 021).
    * - R9
      - Four banks turned on their side are wider than a 25,000-cell tile at 2:1.
      - serious

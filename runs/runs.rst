@@ -209,3 +209,23 @@ are the placed standard cells without taps or fillers.
      - 0 router markers before the ECO
      - 25,956 cells at the ECO's legalization
      - 019_rebuild.rst
+   * - 020
+     - top
+     - placement and global route without a clock tree, four ways to keep bank-port wires out of the band channels
+     - +13.5 (placement, lanes by pair)
+     - 0
+     -
+     - none with the lanes by pair and the corridor; 2,040 with the corridor alone
+     - not routed
+     - bank-port guides over 10 um along the channels: 381, 57 and 1
+     - 020_bank_ports.rst
+   * - 022
+     - top
+     - RTL bench, ``+test=half_ready``, seeds 1 to 3
+     -
+     -
+     -
+     -
+     -
+     - 4.32 to 4.56 cycles a beat at 50% ``vis_ready``
+     - interface, section Visibility stream
