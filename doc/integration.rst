@@ -370,8 +370,8 @@ lower edge and a BUFx24 for each half of the die:
 The tree builder alone is not used, because it puts the tiles and the memories on one macro
 tree with the clock gates and balances the register tree against it: a first run clocked the
 top's flops between 467 and 1,108 ps at SS (run 006). The tile's own tree is built of SLVT
-buffers. The tile's sign-off reads a clock latency of 242 ps at SS (run 013), and run 014
-rebuilt the same tile. Inside the tile the scan stitch keeps the flops of one gated clock
+buffers. The tile's sign-off reads a clock latency of 246.7 ps at SS, 186.5 ps at TT and
+153.1 ps at FF, with 53.6 ps of skew (run 021). Inside the tile the scan stitch keeps the flops of one gated clock
 together, so that a scan link rarely joins two clock gates' trees (run 005).
 
 Resets
@@ -470,9 +470,9 @@ grid adds its drop to these figures.
      - Run
    * - tile
      - 0.5%
-     - 0.29%
-     - 0.32%
-     - 014
+     - 0.23%
+     - 0.25%
+     - 021
    * - top
      - 1.5%
      - 2.29%, 2.42% after the ECO
@@ -480,14 +480,15 @@ grid adds its drop to these figures.
      - 014, 015
    * - both levels added
      - 2%
-     - 2.59%
-     - 3.36%
-     - 014, own check
+     - 2.52%
+     - 3.28%
+     - 021 and 014
 
-The top's worst drop is at the skids at the two ends of the band, the readout skid at
-x = 677 um in run 014, whose rows reach the M5 straps, about 40 um apart, only through the M1
-and M2 rails. The macro therefore drops 3.36% on VSS and 2.59% on VDD against its 2%, which
-stays open.
+The top's worst drop was at the skids at the two ends of the band, the readout skid at
+x = 677 um in run 014, whose rows reached the M5 straps, about 40 um apart, only through the
+M1 and M2 rails. Since run 019 the grid has strap pairs at the tile's pitch there, which no
+top sign-off has measured yet, so the macro's 3.28% on VSS and 2.52% on VDD against its 2%
+stay open.
 
 Power on the workload, at TT with the bench's activity:
 
@@ -498,16 +499,19 @@ Power on the workload, at TT with the bench's activity:
      - Total
      - Run
    * - tile
-     - 9.67 mW
-     - 014
+     - 9.75 mW: clock network 4.67, registers 3.21, logic 1.88, no macros (leakage 0.19 within
+       these)
+     - 021
    * - top with its tiles
      - 297.05 mW, each tile at its own 9.674 mW (77.4 mW for the eight) and the banks and SRAMs
        at their Liberty figures and the limits' estimates
      - 014
 
-No run record gives the power split by group (clock, registers, logic and macros), so we have
-only the totals above. Run 015 read 219.67 mW for the top because it counted the tiles at their
-Liberty views only, and run 014's figure is the complete one.
+The tile's split is the sign-off command's own (figures ``clock_power_mw``,
+``sequential_power_mw`` and ``combinational_power_mw`` of run 021). No top sign-off has run
+on the current scripts, so the top's split is not yet known. Run 015 read 219.67 mW for the
+top because it counted the tiles at their Liberty views only, and run 014's figure is the
+complete one.
 
 Keep-outs and halos
 -------------------
@@ -582,22 +586,25 @@ west edge with the other west pins.
 What is open
 ------------
 
-The macro is not signed off. The tile passes its own sign-off (run 019), and the top's last
-sign-off is run 015's. These items miss or are not yet measured on the current scripts, as
-the pending list holds them:
+The macro is not signed off. The tile passes its own sign-off (run 021), and the top's last
+sign-off is run 015's. Run 021 built the top on the current scripts as far as detailed routing.
+These items miss or are not yet measured on the current scripts, as the pending list holds
+them:
 
-* The top's ECO stage stops on a global-routing error in run 019 (GRT-0232), so the top
-  has no final database on the current scripts. Run 015's
-  top is broken on ``ring_clk``, between its port and its first buffer. Run 014's has the
-  wire whole but misses setup by 71.4 ps and hold by 26.8 ps.
+* The top has no final database on the current scripts yet. Run 015's top is broken on
+  ``ring_clk``, between its port and its first buffer. Run 014's has the wire whole but misses
+  setup by 71.4 ps and hold by 26.8 ps.
 * The top's static drop is 2.42% on VDD and 3.03% on VSS against 1.5% (run 015), at the skids
   at the ends of the band. The grid now has strap pairs at the tile's pitch there, not yet
   measured.
-* Clock skew across the hierarchy is 153.2 ps against 100 ps, and two neighbour hops are 37.7
-  and 37.5 ps apart at FF against 15 ps (run 014). The causes are fixed in the scripts (run
-  018), not yet measured on a routed top.
+* Clock skew across the hierarchy was 153.2 ps against 100 ps, and two neighbour hops 37.7
+  and 37.5 ps apart at FF against 15 ps (run 014). After the fixes of run 018, run 021's clock
+  tree stage puts the banks within 12.7 ps of their aims and the leaves within 556.0 to
+  582.4 ps, which the flat check has not yet measured.
 * Port skew is 58.0 ps against 50 ps (run 015).
-* Bank-port wires run along the band channels up to 137 um from their tile pins, against
-  partner pins within one track.
-* No ``make signoff`` from a clean checkout has run on the current scripts.
+* Bank-port wires run along the band channels, up to 137 um from their tile pins in run 014,
+  against partner pins within one track. Four ways of keeping them out have been tried
+  (runs 018 and 020). The readout's lanes now take the banks of one pair, which removes the
+  column crossings of the read data; the routed check has not yet run on a top with it.
+* No ``make signoff`` of one commit has run through both levels on the current scripts.
 * Some mutants survive the bench, and the tile is about 1.9 times its planned cell count.

@@ -117,5 +117,37 @@ put back. The final tile's views differ from those by at most 0.088 ps in any Li
 at any corner (9,397 of 37,393 values differ), and its bank and register clock arrivals by
 0.1 ps; the LEF is the same.
 
-At the time of writing the top was in detailed routing; its figures follow below once the
-stages have run.
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 019's top
+     - Run 021's top
+   * - placement, worst setup with ideal clocks
+     - not in its record
+     - +1.6 ps, 20,951 cells
+   * - clock tree: tile clock pins, banks against their aims
+     - 324.0 ps; -4.8 to +10.4 ps
+     - 323.4 ps; -12.7 to +1.8 ps (banks at 513.1 ps)
+   * - clock tree: leaves of the top, tile flops
+     - 552.6 to 580.5 ps; up to 582.6 ps
+     - 556.0 to 582.4 ps after 398 delay cells; up to 585.6 ps
+   * - global route: extra iterations, overflow
+     - 6, none
+     - 13, none; 586,092 um of wire
+   * - global route: setup at SS, hold at FF (estimates)
+     - -2.8 ps, -22.2 ps
+     - +8.1 ps, -33.4 ps
+   * - cells at global route
+     - 25,956 at the ECO
+     - 27,027 (limit 28,000)
+
+From these arrivals the window of the sign-off skew runs from the earliest bank, 513.1 ps
+less its aim error, to the latest tile flop at 585.6 ps: about 73 to 86 ps against 100 ps,
+where run 014 read 153.2 ps. That is the clock tree stage's own estimate at SS; the flat
+check needs the sign-off parasitics.
+
+When this record was written the top was in detailed routing (2,655 markers after its
+second iteration, 53 min in), so its ECO, final stage, sign-off and the project's own
+checks had not run. The session ended there, and the build folder keeps every stage
+written so far.

@@ -229,3 +229,23 @@ are the placed standard cells without taps or fillers.
      -
      - 4.32 to 4.56 cycles a beat at 50% ``vis_ready``
      - interface, section Visibility stream
+   * - 021
+     - tile
+     - clean clone, ECO in its own session, GDS, views and sign-off
+     - +8.7 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - SIGNOFF PASS
+     - 50,936 placed cells, 62.5%
+     - 021_signoff_run.rst
+   * - 021
+     - top
+     - clean clone, through global route into detailed routing
+     - +8.1 (global route)
+     - 0
+     - -33.4 (global route)
+     - 0
+     - not routed when the session ended
+     - 27,027 cells at global route
+     - 021_signoff_run.rst

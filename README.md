@@ -10,21 +10,20 @@ depth banks.
 ![routed top level: eight tiles, the bank band between the rows with the readout, the cluster buffers at the west end and the clock entering from the south](runs/top_route.png)
 
 **Not signed off.** Both levels are routed to GDS at full size from the RTL and scripts of
-this repository. The tile, rebuilt on this repository's scripts with the ECO stage in its
-flow, gives SIGNOFF PASS (run 019). The top's last sign-off (run 015, on run 014's databases)
-misses its static IR drop, its port skew and 3 router markers, and has an open on `ring_clk`
-from the ECO. Run 019 rebuilt the top on scripts that address each of these (runs 018 and
-019), and routed it with no marker, but its ECO stage stopped on a global-routing error, so
-the top has no sign-off on these scripts yet. No `make signoff` from a clean checkout has run
-on them. Every miss stands in `signoff/pending`. Figures below come from the runs named in
+this repository. Run 021 built both in a clean clone with an empty build folder: the tile
+gives SIGNOFF PASS (setup +8.7 ps, hold +5.0 ps), and the top was still in its flow when
+this was written (section Closed and open). That run was not one commit from end to end: the
+tile's ECO stopped twice in new ways, and the fixes went in while it ran (run 021's record).
+Bank-port wires still run along the band channels, with four attempts recorded (run 020).
+Every miss stands in `signoff/pending`. Figures below come from the runs named in
 `runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +20.5 ps at sign-off | 019 |
-| Hold, tile | 8 ps uncertainty, at FF | +4.0 ps at sign-off | 019 |
+| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +8.7 ps at sign-off | 021 |
+| Hold, tile | 8 ps uncertainty, at FF | +5.0 ps at sign-off | 021 |
 | Core clock, top | as above | setup +24.7 ps at SS at sign-off after the ECO; -71.4 ps before it (run 014) | 015 |
 | Hold, top | as above | +1.9 ps at FF, +9.3 ps at TT, +14.7 ps at SS at sign-off after the ECO; -26.8 ps at FF before it (run 014) | 015 |
 | Neighbour and bank timing, flat | closes at SS and FF | func and shift modes, SS and FF: every tile-to-tile hop, the west end and east turn hops, all 64 bank port groups and the whole design close (setup +3.8 ps, hold +0.7 ps, both in the tile); the check's parasitics item fails on `ring_clk`, read only in part (the ECO's open) | own check on 015 |
@@ -32,8 +31,8 @@ on them. Every miss stands in `signoff/pending`. Figures below come from the run
 | Insertion delay | at most 595 ps, tile flops included | 582.3 ps at SS, flat over both levels | own check on 014 |
 | Skew | at most 100 ps across the hierarchy | 153.2 ps at SS, flat, from bank `g_tile[0].g_bank[2]` (429.2 ps) to a tile 5 flop (582.3 ps); `ring_clk` 16.0 ps | own check on 014 |
 | Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 35.1 ps ahead at SS, 31.1 ps at FF | own check on 014 |
-| Tile cells | about 25,000 planned, 50,000 limit | 46,960 at synthesis, 50,845 at global route | 014 |
-| Top cells of its own | about 14,000 planned, 28,000 limit | 17,089 at synthesis, 26,119 at global route, 26,065 after the ECO | 014, 015 |
+| Tile cells | about 25,000 planned, 50,000 limit | 46,928 at synthesis, 50,936 placed at sign-off | 021 |
+| Top cells of its own | about 14,000 planned, 28,000 limit | 20,951 placed and 27,027 at global route (021); 26,065 after run 015's ECO | 021, 015 |
 | `VERTEX_DEPTH` | 32 to 48 | 32 | 003 |
 | Tile utilization | 58% | 58.0% at floorplan, 57.9% placed, 62.3% routed | own check on 014 |
 | Tile outline | 2:1 | 158.28 x 79.13 um | 014 |
@@ -43,90 +42,84 @@ on them. Every miss stands in `signoff/pending`. Figures below come from the run
 | SLVT share | at most 25% | tile 17.8%, top 0% of the final cells | own check on 014 |
 | Routing layers | tile M1-M6, top M1-M7 | routed within them | 014, 015 |
 | DRC and LVS | the kit's deck | drc passes at both levels; lvs passes at the tile, and at the top before the ECO (run 014); after it `ring_clk` is open (run 015); the top's router left 3 markers that its own checker reports | 014, 015 |
-| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.29% and 0.32%; top 2.29% (VDD) and 3.03% (VSS) at the skids at the ends of the band, the banks now below that; 2.59% and 3.36% together | 014, own check |
-| Power | | tile 9.67 mW; top 297.05 mW with each tile at its own run's 9.67 mW, the SRAMs and banks at what their Liberty and the configured macro estimates give; both on the workload at TT. Run 015 read 219.67 mW, with the tiles at their Liberty views only, since the tile's run was writing its report at the same time | 014 |
+| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.23% and 0.25% (021); top 2.29% (VDD) and 3.03% (VSS) at the skids at the ends of the band, the banks now below that; 2.52% and 3.28% together | 021 and 014, own check |
+| Power | | tile 9.75 mW on the workload at TT: clock 4.67, registers 3.21, logic 1.88 (021); top 297.05 mW with each tile at its own run's 9.67 mW, the SRAMs and banks at what their Liberty and the configured macro estimates give (014) | 021, 014 |
 | Readout | at most 512 cycles a frame | 512 | bench workload |
 | Cluster issue | at most 48 cycles for 48 triangles | 47 | bench workload |
 | Bench | bit-exact against the model | every run passes on the RTL (017); the bench before run 017's new cases also passes on both levels' final netlists | sign-off bench and gatesim, 014, 015, 017 |
-| Coverage | 90% lines and branches | top 100.0% and 99.5%, tile 100.0% and 99.2% | sign-off coverage check, 015, 017 |
-| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20, tile 30 of 30 and 19 of 20 | sign-off mutants check, 017 |
+| Coverage | 90% lines and branches | top 100.0% and 99.5% (017), tile 100.0% and 99.2% (021) | sign-off coverage check, 017, 021 |
+| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20 (017, and the same survivors on the lane-order RTL, run 020), tile 100% and 95% in control (021) | sign-off mutants check, 017, 020, 021 |
 | Scan shift | every chain | every chain of both levels shifts as recorded: the tile's 4, the top's 4 core chains and its ring chain | own check on 014 and 015 |
 
 ## Closed and open
 
 Figures come from runs 014 (commit 5545fa1, `make signoff` from a clean checkout), 015
-(commit 565eddf, the top's ECO on run 014's databases) and 019 (this session's scripts, the
-tile signed off at commit 31e67e9's scripts with its RTL as at dfc447d).
+(commit 565eddf, the top's ECO on run 014's databases), 020 (the bank-port attempts at
+global route) and 021 (a clean clone: the tile to sign-off at the scripts of commit 537b89f,
+the top into detailed routing at the same scripts, with its RTL and floorplan as at b35301a).
 
 Closed:
+- The tile gives SIGNOFF PASS (run 021): setup +8.7 ps at SS, hold +5.0 ps at FF, no pin over
+  the slew limit, static drop 0.23% and 0.25%, 9.75 mW on the workload, lvs and drc clean,
+  mutants 100% and 95% in control, its chain and ring budgets split so that the two tiles of
+  a hop add up to the period.
+- The ECO stage runs its route in a session of its own (run 021). A pin that the router finds
+  without an access point has its net routed again in the next try, up to five, and only then
+  is the whole level routed again. The router's wires stand, and the stage fails if a net
+  that its repairs left alone loses its wire. On the tile it added 71 cells, routed 145 nets
+  again with no marker and kept the wires of 50,688 nets, 9 of which the router moved.
 - The carry-save compressor is written once, as a package function, in place of three copies
   (proven equivalent unit by unit in yosys, benches passing), and the scan swap script once
   for both levels.
 - CI runs its streams side by side at pinned thread counts: `.ci/run` on a clean clone with an
   empty HOME took 12 min 24 s at commit 4decd31 and 17 min 48 s at cae7a19 on this machine,
   beside other runs, against 27 to 31 min before.
-- `make handoff` gathers each level's GDS, LEF, Liberty at three corners, netlists with and
-  without physical-only cells, SPEF and one SDC a mode and corner (section Hand-off views);
-  its SDC script was checked against the constraints on the tile, and the target itself has
-  not run yet.
-- The tile gives SIGNOFF PASS (run 019): setup +20.5 ps at SS, hold +4.0 ps at FF, no pin over
-  the slew limit, static drop 0.32% and 0.29%, its chain and ring budgets split so that the
-  two tiles of a hop add up to the period.
+- `make signoff` runs the tile's sign-off beside the top's flow and the layout checks beside
+  the top's sign-off, and `SIGNOFF_FLAGS` passes `--record` or `--release` to both runs.
+- `make handoff-tile` ran on run 021's tile and gathered its 16 files: GDS, LEF, Liberty and
+  sign-off SPEF at three corners, both netlists and one SDC a mode and corner (section Hand-off
+  views). `make handoff-top` has not run.
+- The readout's rate under backpressure is measured: 4.32 to 4.56 cycles a beat at 50% random
+  `vis_ready` (the bench's `+test=half_ready`, run 022), and the interface states it.
 - Specification, interface, integration notes and the design review table (`doc/`).
 - Full RTL of both levels, the reference model and the self-checking bench; the bench passes
   at both levels and prints both throughput figures.
 - Constraints of both modes at both levels; the sign-off tool's early run passes at both
   levels on the placed databases.
-- Both levels through synthesis, floorplan, power grid, scan, placement, clock tree, routing,
-  GDS and views, and `make signoff` in one piece from a clean checkout: 59 min for the tile,
-  76 min for the top, then the sign-off command and our own checks (run 014).
-- An ECO stage on the routed database that keeps the wires of unchanged nets; on the top it
-  brought setup from -71.4 ps to +24.7 ps and hold from -26.8 ps to +1.9 ps at sign-off,
-  and cleared every slew, capacitance and clock-slew violator (run 015).
-- At sign-off the tile's drc, lvs, routing, slack, clocks, ir, power, equiv, rtl, structure,
-  gatesim, coverage and mutants pass; at the top bench, gatesim, equiv, rtl, structure,
-  crossings, drc, macros, power, coverage and mutants pass, and slack and electrical pass
-  every item, failing only on their pending rows, which were out of date and are removed
-  (run 015).
+- At the top's last sign-off (run 015) bench, gatesim, equiv, rtl, structure, crossings, drc,
+  macros, power, coverage and mutants passed, and slack and electrical passed every item.
 - Scan: every chain of both levels shifts as recorded, and no control output is unknown
-  after reset at gate level, `scan_out` included.
-- Flat timing across the hierarchy: every slack closes in both modes at SS and FF (run 015);
-  the check itself fails on its parasitics item, from the `ring_clk` open below.
-- Insertion delay across the hierarchy and the banks' clock lead (R10).
+  after reset at gate level, `scan_out` included (runs 014 and 015).
+- Flat timing across the hierarchy: every slack closes in both modes at SS and FF (run 015).
 - Coverage in CI.
 
 Open (each stands in `signoff/pending` with its figure):
-- The top's ECO stage stops in run 019: after its slew repair, the first clock-pin buffer's
-  parasitic update ends in `GRT-0232 Routing congestion too high` and `EST-0104 inconsistent
-  parasitics state`, on a top whose full global route had no overflow. With congestion
-  allowed in that incremental route, a repeat passed the step (9 buffers on 7 nets), and the
-  stage now allows it; the whole stage has not run with it, so the top has no final database
-  on these scripts yet.
-- `ring_clk` open at the top after run 015's ECO. Traced in run 019: the ECO stage now keeps
-  every wire that its repairs leave alone through the detailed route and fails if one is lost,
-  and `pin_access`, tried before the incremental global route, took the wires off every net
-  and is out again. Not yet run through a top.
-- The top's static IR drop, 2.42% (VDD) and 3.03% (VSS) against 1.5% in run 015; run 019's
-  grid adds strap pairs at the tile's pitch wherever no tile port wire crosses the band, and
-  the buffers' own pairs in the west end's rows. Not yet measured.
+- The top has no sign-off on the current scripts. Run 021 took it through placement (+1.6 ps
+  with ideal clocks), its clock tree (tile pins at 323.4 ps, banks within 12.7 ps of their
+  aims, leaves 556.0 to 582.4 ps) and global routing with no overflow (setup +8.1 ps, hold
+  -33.4 ps before the ECO), and the session ended during its detailed route. Its ECO, final
+  stage, sign-off and the project's own checks follow on the next run.
+- The top's static IR drop, 2.42% (VDD) and 3.03% (VSS) against 1.5% in run 015; the grid has
+  strap pairs at the tile's pitch in the band since run 019. Not yet measured.
 - Skew across the hierarchy (153.2 ps in run 014) and the neighbour hops tile 1 to 2 and 5 to
-  6 (37.7 and 37.5 ps at FF): traced to the hand-built trunks, which global routing had laid
-  on M2 to M4 for want of a non-default rule, and to the banks' aim at the tile's earliest
-  register (run 018). The scripts now give every trunk a rule and aim each bank 25 ps ahead of
-  the earliest register that drives it. Not yet measured on a routed top.
+  6 (37.7 and 37.5 ps at FF): traced and fixed in the scripts (run 018); run 021's clock tree
+  stage estimates a window of about 73 to 86 ps. Not yet measured flat.
 - Port skew 58.0 ps against 50 ps (run 015); the ingest skid's capture flops no longer aim
   early. Not yet measured.
-- 3 router markers at the top beside two banks (run 015); run 019's routing ended with none,
-  but its ECO did not run to its own routing.
-- Bank-port wires run along the band channels up to 137 um from their pins. Closing the
-  channels to horizontal layers, whole or over the bank pairs, left global routing with
-  overflow (run 019); the fix needs the tile's bank ports within the pair's gap and the top's
-  cells placed across from them, which changes the tile's pins.
+- `ring_clk` open and 3 router markers after run 015's ECO; the ECO has been rebuilt since
+  (run 021) and has not yet run on a top.
+- Bank-port wires run along the band channels, up to 137 um from their pins in run 014. Four
+  ways of keeping them out were judged at global route (runs 018 and 020), and none converged
+  with the clock tree in. The readout's lanes now take the two banks of one pair, which takes
+  the read data off the column crossings; the routed check has not yet run on it.
+- `make signoff` has not run through both levels on one commit of the current scripts: run 021
+  took in four fixes of the ECO while it ran (its record gives each).
 - Mutant survivors: at the top three that no port shows and two that change only cycle
   timing, which the specification leaves free, and in the tile one that changes only the gap
   after a tile's first cluster, for which the interface gives no value (run 017's record).
 - The tile is about 1.9 times its planned cell count, set by the setup and reciprocal
-  multipliers.
+  multipliers, and the top's own cells are at 27,027 of their 28,000 limit at global route
+  (run 021).
 
 ## RTL freeze
 
@@ -206,7 +199,8 @@ is set as in sign-off, with the clocks propagated. On the tile's routed database
 the script run by hand for the functional mode added 263.5 ps late and 226.4 ps early at
 SS, and 163.8 ps and 141.3 ps at FF. Timed with each of its six files in OpenROAD, every
 port of the tile had the same setup and hold slack as with `constraints/mtr_tile.sdc`, to
-within 0.002 ps. The top's files and the make target itself have not been run yet.
+within 0.002 ps. `make handoff-tile` ran on run 021's tile; the top's files have not been
+made yet.
 
 ## Checks of our own
 
