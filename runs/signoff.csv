@@ -2,18 +2,18 @@ name,figure,value
 mtr_tile,bench_cluster_cycles,47
 mtr_tile,bench_cluster_gap_cycles,325
 mtr_tile,bench_readout_cycles,512
-mtr_tile,cell_area_um2,7424.75
-mtr_tile,core_area_um2,11983.9
+mtr_tile,cell_area_um2,7451.12
+mtr_tile,core_area_um2,11992.2
 mtr_tile,die_area_um2,12524.4
 mtr_tile,excepted_endpoints,0
 mtr_tile,exceptions,2
-mtr_tile,hold_slack_ns,0.000732
+mtr_tile,hold_slack_ns,0.005015
 mtr_tile,period_ns,1
-mtr_tile,power_mw,9.6744
-mtr_tile,setup_slack_ns,0.003801
-mtr_tile,synth_cells,46960
+mtr_tile,power_mw,9.75301
+mtr_tile,setup_slack_ns,0.008742
+mtr_tile,synth_cells,46928
 mtr_tile,timed_endpoints,30892
-mtr_tile,wire_length_um,328179
+mtr_tile,wire_length_um,333678
 mtr_top,bench_cluster_cycles,47
 mtr_top,bench_cluster_gap_cycles,325
 mtr_top,bench_readout_cycles,512
