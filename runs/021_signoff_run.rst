@@ -107,6 +107,13 @@ Tile sign-off
 Run 019's tile had the three compressor copies in its RTL; this run's has the one package
 function (proven equivalent). The cause of the lower setup margin was not traced.
 
+On the same build, ``make check-utilization`` passes (57.95% placed against 58.0 +/- 0.5%,
+62.48% final), and ``make check-eco-wires-bad`` sees the ECO's wire check fail on the final
+tile with one wire taken away (``FAIL  wires: 1 nets left alone by the repairs lost their
+wires``). ``make handoff-tile`` gathered the tile's 16 hand-off files; the functional SDC at
+SS references a clock arrival of 228.1 ps (early) and 265.3 ps (late), at FF 142.5 ps and
+163.7 ps.
+
 Top
 ---
 

@@ -34,7 +34,7 @@ Every miss stands in `signoff/pending`. Figures below come from the runs named i
 | Tile cells | about 25,000 planned, 50,000 limit | 46,928 at synthesis, 50,936 placed at sign-off | 021 |
 | Top cells of its own | about 14,000 planned, 28,000 limit | 20,951 placed and 27,027 at global route (021); 26,065 after run 015's ECO | 021, 015 |
 | `VERTEX_DEPTH` | 32 to 48 | 32 | 003 |
-| Tile utilization | 58% | 58.0% at floorplan, 57.9% placed, 62.3% routed | own check on 014 |
+| Tile utilization | 58% | 58.0% at floorplan, 57.95% placed, 62.48% routed | own check on 021 |
 | Tile outline | 2:1 | 158.28 x 79.13 um | 014 |
 | Top outline | | 716.26 x 204.41 um | 014 |
 | Channels | at most 10 um, no cells | 5.1 to 6.8 um, empty | own check on 014 |
