@@ -41,7 +41,7 @@ Every miss stands in `signoff/pending`. Figures below come from the runs named i
 | Chain, ring and bank pins aligned | within one track | chain and ring pins at 0 offset, a few chain wires jog 0.15 um; bank-port wires up to 137 um off their pins | own check on 014 |
 | SLVT share | at most 25% | tile 17.8%, top 0% of the final cells | own check on 014 |
 | Routing layers | tile M1-M6, top M1-M7 | routed within them | 014, 015 |
-| DRC and LVS | the kit's deck | drc passes at both levels; lvs passes at the tile, and at the top before the ECO (run 014); after it `ring_clk` is open (run 015); the top's router left 3 markers that its own checker reports | 014, 015 |
+| DRC and LVS | the kit's deck | the tile's drc and lvs pass (021); at the top drc passes and lvs passes before the ECO (run 014); after run 015's ECO `ring_clk` is open and the top's router left 3 markers that its own checker reports | 021, 014, 015 |
 | Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.23% and 0.25% (021); top 2.29% (VDD) and 3.03% (VSS) at the skids at the ends of the band, the banks now below that; 2.52% and 3.28% together | 021 and 014, own check |
 | Power | | tile 9.75 mW on the workload at TT: clock 4.67, registers 3.21, logic 1.88 (021); top 297.05 mW with each tile at its own run's 9.67 mW, the SRAMs and banks at what their Liberty and the configured macro estimates give (014) | 021, 014 |
 | Readout | at most 512 cycles a frame | 512 | bench workload |
