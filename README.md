@@ -72,8 +72,8 @@ Closed:
   (proven equivalent unit by unit in yosys, benches passing), and the scan swap script once
   for both levels.
 - CI runs its streams side by side at pinned thread counts: `.ci/run` on a clean clone with an
-  empty HOME took 12 min 24 s at commit 4decd31 and 17 min 48 s at cae7a19 on this machine,
-  beside other runs, against 27 to 31 min before.
+  empty HOME took 12 min 24 s at commit 4decd31, and passed in 16 min 34 s at 6a81cb3 at the
+  lowest priority beside a top route, against 27 to 31 min before.
 - `make signoff` runs the tile's sign-off beside the top's flow and the layout checks beside
   the top's sign-off, and `SIGNOFF_FLAGS` passes `--record` or `--release` to both runs.
 - `make handoff-tile` ran on run 021's tile and gathered its 16 files: GDS, LEF, Liberty and
