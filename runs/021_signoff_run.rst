@@ -154,7 +154,15 @@ less its aim error, to the latest tile flop at 585.6 ps: about 73 to 86 ps again
 where run 014 read 153.2 ps. That is the clock tree stage's own estimate at SS; the flat
 check needs the sign-off parasitics.
 
-When this record was written the top was in detailed routing (2,655 markers after its
-second iteration, 53 min in), so its ECO, final stage, sign-off and the project's own
-checks had not run. The session ended there, and the build folder keeps every stage
-written so far.
+The top's detailed route went from 15,250 markers after its first iteration to 2,655, 1,996,
+231, 50 and 22, and was still at 22 after the seventh, about 100 minutes in, when the session
+ended. Run 019's top had routed to none. The report after the fifth iteration holds 12 metal
+spacing, 8 end-of-line and 2 short markers, 20 of them in the band between y = 87 and 97 um
+(the readout strip under the banks and the banks' edges), on readout, bank-band, ``ring_clk``
+and clock nets::
+
+   violation type: Metal Spacing ... bbox = (280.1160, 88.3040) - (280.1340, 88.3200) on Layer M3
+
+The top's ECO, final stage, sign-off and the project's own checks did not run. Whether the
+route closes its last markers within its 20 iterations, and what the lane order by pair
+does to the band's routing, are for the next run.

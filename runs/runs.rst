@@ -241,11 +241,11 @@ are the placed standard cells without taps or fillers.
      - 021_signoff_run.rst
    * - 021
      - top
-     - clean clone, through global route into detailed routing
+     - clean clone, through global route into detailed routing (stopped)
      - +8.1 (global route)
      - 0
      - -33.4 (global route)
      - 0
-     - not routed when the session ended
+     - 22 router markers after 7 iterations when the session ended
      - 27,027 cells at global route
      - 021_signoff_run.rst

@@ -97,8 +97,9 @@ Open (each stands in `signoff/pending` with its figure):
 - The top has no sign-off on the current scripts. Run 021 took it through placement (+1.6 ps
   with ideal clocks), its clock tree (tile pins at 323.4 ps, banks within 12.7 ps of their
   aims, leaves 556.0 to 582.4 ps) and global routing with no overflow (setup +8.1 ps, hold
-  -33.4 ps before the ECO), and the session ended during its detailed route. Its ECO, final
-  stage, sign-off and the project's own checks follow on the next run.
+  -33.4 ps before the ECO). Its detailed route was at 22 markers after seven iterations, most
+  of them in the readout strip under the banks, when the session ended. Its ECO, final stage,
+  sign-off and the project's own checks follow on the next run.
 - The top's static IR drop, 2.42% (VDD) and 3.03% (VSS) against 1.5% in run 015; the grid has
   strap pairs at the tile's pitch in the band since run 019. Not yet measured.
 - Skew across the hierarchy (153.2 ps in run 014) and the neighbour hops tile 1 to 2 and 5 to
