@@ -586,8 +586,9 @@ west edge with the other west pins.
 What is open
 ------------
 
-The macro is not signed off. The tile passes its own sign-off (run 021), and the top's last
-sign-off is run 015's. Run 021 built the top on the current scripts as far as detailed routing.
+The macro is not signed off. The tile passes its own sign-off (runs 021 and 023), and the
+top's last sign-off is run 015's. Run 023 built the top on the current scripts through
+detailed routing (4 router markers at bank pins) into its ECO, which had not finished.
 These items miss or are not yet measured on the current scripts, as the pending list holds
 them:
 

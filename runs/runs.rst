@@ -249,3 +249,23 @@ are the placed standard cells without taps or fillers.
      - 22 router markers after 7 iterations when the session ended
      - 27,027 cells at global route
      - 021_signoff_run.rst
+   * - 023
+     - tile
+     - clean clone of 031de41, ``make signoff``: GDS, views and sign-off
+     - +8.7 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - SIGNOFF PASS; every output equal to run 021's
+     - 50,936 placed cells, 62.5%
+     - 023_clean_run.rst
+   * - 023
+     - top
+     - the same run: detailed route, ECO repairs, ECO route (third try running at the session's end)
+     - +6.6 (global route), +4.8 (ECO extraction)
+     - 0
+     - -55.8 (global route), -25.3 (ECO extraction)
+     - 0
+     - 4 router markers, M4 end-of-line keep-outs at bank pins
+     - 26,933 cells at global route, 226 added by the ECO
+     - 023_clean_run.rst

@@ -10,10 +10,10 @@ depth banks.
 ![routed top level: eight tiles, the bank band between the rows with the readout, the cluster buffers at the west end and the clock entering from the south](runs/top_route.png)
 
 **Not signed off.** Both levels are routed to GDS at full size from the RTL and scripts of
-this repository. Run 021 built both in a clean clone with an empty build folder: the tile
-gives SIGNOFF PASS (setup +8.7 ps, hold +5.0 ps), and the top was still in its flow when
-this was written (section Closed and open). That run was not one commit from end to end: the
-tile's ECO stopped twice in new ways, and the fixes went in while it ran (run 021's record).
+this repository. Run 023, `make signoff` in a clean clone of commit 031de41 with an empty
+build folder, gave SIGNOFF PASS for the tile (setup +8.7 ps, hold +5.0 ps) and took the top
+through detailed routing (4 router markers at bank pins) into its ECO, whose routing was in
+its third try when the session ended; the top's sign-off and the own checks did not run.
 Bank-port wires still run along the band channels, with four attempts recorded (run 020).
 Every miss stands in `signoff/pending`. Figures below come from the runs named in
 `runs/runs.rst`.
@@ -22,8 +22,8 @@ Every miss stands in `signoff/pending`. Figures below come from the runs named i
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +8.7 ps at sign-off | 021 |
-| Hold, tile | 8 ps uncertainty, at FF | +5.0 ps at sign-off | 021 |
+| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +8.7 ps at sign-off | 021, 023 |
+| Hold, tile | 8 ps uncertainty, at FF | +5.0 ps at sign-off | 021, 023 |
 | Core clock, top | as above | setup +24.7 ps at SS at sign-off after the ECO; -71.4 ps before it (run 014) | 015 |
 | Hold, top | as above | +1.9 ps at FF, +9.3 ps at TT, +14.7 ps at SS at sign-off after the ECO; -26.8 ps at FF before it (run 014) | 015 |
 | Neighbour and bank timing, flat | closes at SS and FF | func and shift modes, SS and FF: every tile-to-tile hop, the west end and east turn hops, all 64 bank port groups and the whole design close (setup +3.8 ps, hold +0.7 ps, both in the tile); the check's parasitics item fails on `ring_clk`, read only in part (the ECO's open) | own check on 015 |
@@ -32,7 +32,7 @@ Every miss stands in `signoff/pending`. Figures below come from the runs named i
 | Skew | at most 100 ps across the hierarchy | 153.2 ps at SS, flat, from bank `g_tile[0].g_bank[2]` (429.2 ps) to a tile 5 flop (582.3 ps); `ring_clk` 16.0 ps | own check on 014 |
 | Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 35.1 ps ahead at SS, 31.1 ps at FF | own check on 014 |
 | Tile cells | about 25,000 planned, 50,000 limit | 46,928 at synthesis, 50,936 placed at sign-off | 021 |
-| Top cells of its own | about 14,000 planned, 28,000 limit | 20,951 placed and 27,027 at global route (021); 26,065 after run 015's ECO | 021, 015 |
+| Top cells of its own | about 14,000 planned, 28,000 limit | 26,933 at global route and 226 added by the ECO's repairs (023); 26,065 after run 015's ECO | 023, 015 |
 | `VERTEX_DEPTH` | 32 to 48 | 32 | 003 |
 | Tile utilization | 58% | 58.0% at floorplan, 57.95% placed, 62.48% routed | own check on 021 |
 | Tile outline | 2:1 | 158.28 x 79.13 um | 014 |
@@ -55,11 +55,13 @@ Every miss stands in `signoff/pending`. Figures below come from the runs named i
 
 Figures come from runs 014 (commit 5545fa1, `make signoff` from a clean checkout), 015
 (commit 565eddf, the top's ECO on run 014's databases), 020 (the bank-port attempts at
-global route) and 021 (a clean clone: the tile to sign-off at the scripts of commit 537b89f,
-the top into detailed routing at the same scripts, with its RTL and floorplan as at b35301a).
+global route), 021 (a clean clone: the tile to sign-off at the scripts of commit 537b89f) and
+023 (`make signoff` in a clean clone of commit 031de41, stopped by the session's end in the
+top's ECO).
 
 Closed:
-- The tile gives SIGNOFF PASS (run 021): setup +8.7 ps at SS, hold +5.0 ps at FF, no pin over
+- The tile gives SIGNOFF PASS from a clean clone of one commit (run 023, 031de41, the same
+  files as run 021's): setup +8.7 ps at SS, hold +5.0 ps at FF, no pin over
   the slew limit, static drop 0.23% and 0.25%, 9.75 mW on the workload, lvs and drc clean,
   mutants 100% and 95% in control, its chain and ring budgets split so that the two tiles of
   a hop add up to the period.
@@ -94,12 +96,16 @@ Closed:
 - Coverage in CI.
 
 Open (each stands in `signoff/pending` with its figure):
-- The top has no sign-off on the current scripts. Run 021 took it through placement (+1.6 ps
-  with ideal clocks), its clock tree (tile pins at 323.4 ps, banks within 12.7 ps of their
-  aims, leaves 556.0 to 582.4 ps) and global routing with no overflow (setup +8.1 ps, hold
-  -33.4 ps before the ECO). Its detailed route was at 22 markers after seven iterations, most
-  of them in the readout strip under the banks, when the session ended. Its ECO, final stage,
-  sign-off and the project's own checks follow on the next run.
+- The top has no sign-off on the current scripts. Run 023 took it through its clock tree
+  (tile pins 323.4 ps, banks within 12.6 ps of their aims, leaves 555.8 to 586.3 ps), global
+  routing with no overflow (setup +6.6 ps, hold -55.8 ps, estimates), detailed routing (4
+  markers) and the ECO's repairs (setup +4.8 ps, hold -25.3 ps at FF on its own extraction
+  before them; 226 cells added). The ECO's routing stopped twice, about 40 min in each time,
+  on a scan pin without access point of a flop that the repairs left alone, and was in its
+  third try when the session ended.
+- The top's 4 router markers (run 023) are M4 end-of-line keep-outs where a readout net
+  climbs over a bank on the free track between two of its pins. A via keep-out at the macros'
+  pin edges is written, and has not yet been judged at detailed routing (run 023's record).
 - The top's static IR drop, 2.42% (VDD) and 3.03% (VSS) against 1.5% in run 015; the grid has
   strap pairs at the tile's pitch in the band since run 019. Not yet measured.
 - Skew across the hierarchy (153.2 ps in run 014) and the neighbour hops tile 1 to 2 and 5 to
@@ -108,19 +114,20 @@ Open (each stands in `signoff/pending` with its figure):
 - Port skew 58.0 ps against 50 ps (run 015); the ingest skid's capture flops no longer aim
   early. Not yet measured.
 - `ring_clk` open and 3 router markers after run 015's ECO; the ECO has been rebuilt since
-  (run 021) and has not yet run on a top.
+  (run 021) and has not yet finished on a top.
 - Bank-port wires run along the band channels, up to 137 um from their pins in run 014. Four
   ways of keeping them out were judged at global route (runs 018 and 020), and none converged
   with the clock tree in. The readout's lanes now take the two banks of one pair, which takes
   the read data off the column crossings; the routed check has not yet run on it.
-- `make signoff` has not run through both levels on one commit of the current scripts: run 021
-  took in four fixes of the ECO while it ran (its record gives each).
+- `make signoff` has not run through both levels on one commit: run 023 ran on one commit
+  and ended in the top's ECO (about 2 h 5 min for the tile and its sign-off beside the top,
+  2 h 10 min for the top to the end of its detailed route).
 - Mutant survivors: at the top three that no port shows and two that change only cycle
   timing, which the specification leaves free, and in the tile one that changes only the gap
   after a tile's first cluster, for which the interface gives no value (run 017's record).
 - The tile is about 1.9 times its planned cell count, set by the setup and reciprocal
-  multipliers, and the top's own cells are at 27,027 of their 28,000 limit at global route
-  (run 021).
+  multipliers, and the top's own cells are at about 27,159 of their 28,000 limit after the ECO's
+  repairs (run 023).
 
 ## RTL freeze
 
