@@ -59,7 +59,8 @@ $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/1_synth.v flow/top/floorplan.tcl fl
 	$(TOP_ENV) $(TOP_OPENROAD) flow/top/floorplan.tcl > $(TOP_BUILD)/logs/2_1_floorplan.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/logs/2_1_floorplan.log; exit 1)
 
-$(TOP_BUILD)/2_2_pdn.odb: $(TOP_BUILD)/2_1_floorplan.odb flow/top/pdn.tcl
+$(TOP_BUILD)/2_2_pdn.odb: $(TOP_BUILD)/2_1_floorplan.odb flow/top/pdn.tcl flow/top/channels.tcl \
+  flow/top/pin_edges.tcl
 	rm -f $@
 	$(TOP_ENV) $(TOP_OPENROAD) flow/top/pdn.tcl > $(TOP_BUILD)/logs/2_2_pdn.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/logs/2_2_pdn.log; exit 1)

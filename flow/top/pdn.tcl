@@ -208,4 +208,5 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 source flow/top/channels.tcl
+source flow/top/pin_edges.tcl
 write_db $build/2_2_pdn.odb
