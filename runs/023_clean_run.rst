@@ -111,8 +111,55 @@ The fix drawn from this, a V3 and V4 obstruction 0.096 um deep outside every pin
 36 macros so that no via stands inside the keep-outs, has been written and built through the
 grid (36 edges, no grid via inside a strip) and global routing (the same figures as above, as
 global routing does not read cut obstructions). Its detailed route ran at the lowest priority
-beside this run, was stopped once by the machine running out of memory, and had not reached
-the iterations where these markers stay when the session ended. It is not in the flow.
+beside this run (after one stop when the machine ran out of memory), from the same global
+route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - run 023
+     - 14,939
+     - 2,557
+     - 1,777
+     - 136
+     - 32
+     - 24
+     - 23
+     - 22
+     - 22
+     - 10
+     - 8
+   * - with the pin-edge keep-out
+     - 15,284
+     - 2,663
+     - 1,874
+     - 142
+     - 27
+     - 17
+     - 10
+     - 10
+     - 2
+     - 2
+     - 2
+
+With the keep-out, no marker at a bank pin is left at the fifth or tenth iteration. The two
+left at the tenth are M4 spacing of ``ring_clk`` to ``ring_out_data[46]`` and ``ring_rst_n``
+at the west edge: the clock net's double-spacing rule against the pins on the next tracks
+(the west pins take every M4 track). The route had not ended when the session did. The
+keep-out is in the flow from the commit after this record (``flow/top/pin_edges.tcl``); its
+own guard (an error if a grid via stands in a strip) has not been run on a bad input.
 
 What the run leaves open
 ------------------------

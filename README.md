@@ -105,7 +105,8 @@ Open (each stands in `signoff/pending` with its figure):
   third try when the session ended.
 - The top's 4 router markers (run 023) are M4 end-of-line keep-outs where a readout net
   climbs over a bank on the free track between two of its pins. A via keep-out at the macros'
-  pin edges is written, and has not yet been judged at detailed routing (run 023's record).
+  pin edges, now in the flow, left none of them by the tenth iteration of a route beside run
+  023, whose last 2 markers were `ring_clk`'s double spacing at its west pin (run 023's record).
 - The top's static IR drop, 2.42% (VDD) and 3.03% (VSS) against 1.5% in run 015; the grid has
   strap pairs at the tile's pitch in the band since run 019. Not yet measured.
 - Skew across the hierarchy (153.2 ps in run 014) and the neighbour hops tile 1 to 2 and 5 to
