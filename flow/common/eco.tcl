@@ -170,8 +170,20 @@ dict for {net sinks} $sinks_by_net {
 puts "clock slew: $clock_buffers buffers on [dict size $sinks_by_net] nets"
 
 # HOLD AND SETUP
-repair_hold 5
-repair_timing -setup -repair_tns 100 -max_passes 50 -setup_margin 5
+# The tile's repairs with 5 ps of margin held at sign-off (run 023: hold +5.0 ps at FF,
+# setup +8.7 ps at SS). The top lost more between this estimate and sign-off: after a
+# hold repair to +5.0 ps at FF and a setup repair to +5.2 ps at SS, run 023's sign-off
+# read hold -4.8 ps at FF (two readout skid scan links) and setup -0.3 ps at SS (an
+# ingest skid input), so the top repairs with 15 ps of hold and 10 ps of setup margin.
+if {$level eq "top"} {
+  set hold_margin 15
+  set setup_margin 10
+} else {
+  set hold_margin 5
+  set setup_margin 5
+}
+repair_hold $hold_margin
+repair_timing -setup -repair_tns 100 -max_passes 50 -setup_margin $setup_margin
 
 # PLACEMENT
 # Unchanged cells are locked, so that only new and resized cells move.

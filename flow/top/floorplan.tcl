@@ -306,11 +306,16 @@ proc bus_bits {pattern} {
   return $ordered
 }
 
+# An empty name in the list leaves its track free.
 proc place_edge_pins {pins x centre step} {
   upvar m4_pitch m4_pitch track_offset track_offset pin_width pin_width pin_length pin_length
   set span [expr {([llength $pins] - 1) * $step}]
   set y [snap_down [expr {$centre - $span / 2}] $m4_pitch $track_offset]
   foreach pin $pins {
+    if {$pin eq ""} {
+      set y [expr {$y + $step}]
+      continue
+    }
     place_pin -pin_name $pin -layer M4 -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -pin_size [list [expr {$pin_length / 1000.0}] [expr {$pin_width / 1000.0}]] \
       -force_to_die_boundary
@@ -326,6 +331,14 @@ foreach field {
 } {
   lappend west_pins {*}[bus_bits $field] {*}[bus_bits "$field\\\[*"]
 }
+# ring_clk is routed with the clock trunk's double spacing (cts.tcl), which a neighbour
+# pin on the next M4 track breaks: in a route beside run 023 its only 2 markers were
+# that spacing at the pin. An empty track on each side of it keeps the rule.
+set ring_clk_index [lsearch -exact $west_pins ring_clk]
+if {$ring_clk_index < 0} {
+  error "floorplan: no ring_clk among the west pins"
+}
+set west_pins [lreplace $west_pins $ring_clk_index $ring_clk_index {} ring_clk {}]
 # The west pins take every track where every second one leaves too little room
 # between the cluster buffers.
 set west_low [expr {$south_buffers + $buffer_height}]

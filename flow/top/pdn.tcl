@@ -127,6 +127,71 @@ foreach x $band_straps {
 }
 puts "band straps: [llength $band_straps] pairs"
 
+# BANK PAIR STRAPS
+# The rows under and over the banks, between the band and the tile rows, reached M5 only
+# at the edges of each port group, 19 um apart: run 023 read 1.76% of static drop on VSS
+# at the row under bank g_tile[4].g_bank[0], beside the readout skid's clock buffers,
+# where the pair gap's strap from pdngen's channel repair ended 0.5 um above the row's
+# VSS rail. The tile's port pins leave a gap of about 3 um at each pair's centre, so a
+# strap pair across the whole band, on the pair's centre, feeds those rows without
+# crossing a port track. Each pair stands in the middle of the free stretch, at least
+# 0.2 um from the nearest port pin.
+set pin_clearance 200
+set tile_pins {}
+foreach inst [dict values $tiles] {
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^bank_} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach pin_box [$mpin getGeometry] {
+        if {[[$pin_box getTechLayer] getName] eq "M5"} {
+          lappend tile_pins [$iterm getBBox]
+        }
+      }
+    }
+  }
+}
+set bank_boxes [lsort -integer -index 0 [lmap bank [dict values $banks] {
+  set box [$bank getBBox]
+  list [$box xMin] [$box xMax]
+}]]
+set pair_straps 0
+foreach left [lrange $bank_boxes 0 end-1] right [lrange $bank_boxes 1 end] {
+  set gap_low [lindex $left 1]
+  set gap_high [lindex $right 0]
+  if {$gap_high - $gap_low > 2 * $bank_gap} {
+    continue
+  }
+  set centre [expr {($gap_low + $gap_high) / 2}]
+  set free_low $gap_low
+  set free_high $gap_high
+  foreach box $tile_pins {
+    if {[$box xMax] <= $centre} {
+      set free_low [expr {max($free_low, [$box xMax])}]
+    } elseif {[$box xMin] >= $centre} {
+      set free_high [expr {min($free_high, [$box xMin])}]
+    } else {
+      error "a tile port pin lies on the centre of the bank pair gap at [expr {$centre / 1000.0}] um"
+    }
+  }
+  set middle [expr {($free_low + $free_high) / 2}]
+  set strap_low [expr {$middle - $m5_spacing / 2 - $m5_width}]
+  set strap_high [expr {$middle + $m5_spacing / 2 + $m5_width}]
+  if {$strap_low - $free_low < $pin_clearance || $free_high - $strap_high < $pin_clearance} {
+    error "the strap pair at [expr {$centre / 1000.0}] um comes within [expr {$pin_clearance / 1000.0}] um\
+      of a tile port pin (free from [expr {$free_low / 1000.0}] to [expr {$free_high / 1000.0}] um)"
+  }
+  add_pdn_stripe -grid core -layer M5 -width [expr {$m5_width / 1000.0}] \
+    -spacing [expr {$m5_spacing / 1000.0}] -pitch [expr {$column_pitch / 1000.0}] \
+    -offset [expr {($strap_low - [$core xMin]) / 1000.0}] -number_of_straps 1
+  incr pair_straps
+}
+if {$pair_straps != [dict size $banks] / 2} {
+  error "$pair_straps bank pair strap pairs for [dict size $banks] banks"
+}
+puts "bank pair straps: $pair_straps pairs"
+
 # WEST END STRAPS
 # The west end's rows between the cluster buffers reached M5 only about 22 um apart, and
 # run 015 read 2.3% at VDD and 2.6% at VSS there. They get the buffers' own strap pairs,
