@@ -37,6 +37,43 @@ if {$input eq "5_3_eco_repair.odb"} {
   set kept [keep_wires {}]
 }
 
+# CLOCK LEAF SPACING AT THE TOP
+# At the top every hand-built clock net carries the clock trunk's double spacing
+# (flow/top/cts.tcl), the leaf nets that end at register clock pins too. The ECO route
+# reads those leaf wires against that rule at the pins: on run 023's repair database,
+# 3,424 of the 3,668 M1 and M2 markers left after its first two iterations were clock
+# nets at standard-cell pins, and the rip-ups that followed reached unchanged nets whose
+# pins then had no access point (DRT-1231, one new pin in each try of about 45 min).
+# Before the ECO route, the rule is taken off every clock net of the top that drives a
+# standard cell other than a buffer or inverter; the trunk to the tiles, banks and
+# buffers keeps it. The tile's flow keeps the rule only on its clk tree (tile cts.tcl),
+# whose ECO route has not met this, and is left as it is.
+if {$level eq "top"} {
+  set leaf_nets 0
+  set trunk_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master getType] eq "CORE"
+          && ![regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
+        set leaf 1
+        break
+      }
+    }
+    if {$leaf} {
+      $net setNonDefaultRule NULL
+      incr leaf_nets
+    } else {
+      incr trunk_nets
+    }
+  }
+  puts "eco: double spacing taken off $leaf_nets clock leaf nets, kept on $trunk_nets trunk nets"
+}
+
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
 puts "eco: [drt::detailed_route_num_drvs] routing markers"
