@@ -3,9 +3,13 @@ Clean run of one commit, both levels
 
 Run 023 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 031de41 with an
 empty build folder, at 8 threads (the tile's sign-off at 6 cores), started at 04:34 UTC. No
-file of the clone changed while it ran. It ended when the session ended: the tile is signed
-off, the top was in its ECO's third routing try, and the top's sign-off and the own checks
-did not run. Figures are from the clone's logs and reports, read after each stage.
+file of the clone changed while it ran. The session ended while the top's ECO was in its
+third routing try, but the run went on: the ECO route ended with 0 markers at 10:47, the
+top's final stage and views followed, the own checks that read the layout ran, and the top's
+sign-off ran every check but drc, which was still running when the processes were stopped at
+about 11:21. drc was then run alone on the same build (``signoff run --only drc`` with its own
+output folder). Figures are from the clone's logs and reports, read after each stage and
+after the run.
 
 Tile
 ----
@@ -80,8 +84,12 @@ The top was built on those views. Synthesis started at 05:46 and global routing 
    * - ECO route, try 2 (about 45 min)
      - with ``u_chain_master/_0346_`` and ``net7400`` routed again: DRT-1231 on
        ``u_east_turn/chain_out_data[189]$_DFF_P_/SE``, after the second iteration
-   * - ECO route, try 3
-     - running when the session ended
+   * - ECO route, try 3 (1 h 13 min)
+     - with ``net7409`` routed again too: 0 markers; markers by iteration 6,949, 3,749,
+       3,691, 79, 14, 14, 2, 2, 2, 2, 2, 2, 2, 2, 4, 4, 0; 32,208 nets left alone keep their
+       wires, the router moved 1,419
+   * - final, GDS, views
+     - done at 10:49
 
 The same top, built once more beside it at the lowest priority in another folder, from tile
 views equal byte for byte and at the same thread count, gave the same figures at every stage
@@ -161,12 +169,61 @@ at the west edge: the clock net's double-spacing rule against the pins on the ne
 keep-out is in the flow from the commit after this record (``flow/top/pin_edges.tcl``); its
 own guard (an error if a grid via stands in a strip) has not been run on a bad input.
 
+Top sign-off (all checks but drc)
+---------------------------------
+
+From ``build/signoff/logs/mtr_top.log`` (sign-off 1.6d); drc from the separate run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, equiv, crossings, placement, grid, bench, electrical,
+       corners, power, coverage, gatesim, constrained, exceptions, sdc, macros, rtl, mutants
+     - pass
+   * - drc (run alone afterwards)
+     - pass: the deck ran on 303 of the die's 1,512 windows; 280,244 markers lie in 18 rules
+       that the command does not judge
+   * - slack
+     - fail: setup -0.322 ps at SS, ``clu_data[139]`` to ``u_ingest/u_skid/out_data[139]``,
+       1 of 13,539 endpoints; hold -4.766 ps at FF and -0.534 ps at TT, both modes,
+       ``u_readout/u_skid/out_data[227]`` QN to ``out_data[226]`` SI, 2 endpoints
+   * - ir
+     - open (pending row): VDD passes; VSS 1.7557% (limit 1.5%), 12.3 mV at ``clkload199``
+       (682.857, 87.48)
+   * - clocks, routing, parasitics, lvs
+     - every item passes, so each fails only on its pending row (``mtr_top:clocks:*``,
+       ``mtr_top:routing:*``, ``mtr_top:parasitics:*``, ``mtr_top:lvs:opens``), which the
+       command asks to remove: port skew, the router markers and ``ring_clk``'s open are
+       closed on this build
+   * - levels
+     - pending row ``mtr_top:levels:mtr_tile`` (not reached in the log)
+
+Own checks that read the layout (``build/make_signoff.log``): scan_shift, four_state,
+channels, utilization and slvt pass; pins fails on the bank-port wires along the edges (237 to
+310 of 376 ports per tile off their pins, worst 21.8 um) and on one chain wire from tile 5 to
+tile 6 (``chain_out_data[203]``, 0.155 um). flat_timing, clock_tree and ir (own) did not run.
+
+Causes read from the reports
+----------------------------
+
+* VSS drop: the VSS rail at y = 87.48 um, in the row just under bank
+  ``g_tile[4].g_bank[0]``, peaks at 12.3 mV between x = 680 and 684 um (the readout skid's
+  clock leaf buffers) and is held only at 670.7 and 689.6 um, the M5 straps at the edges of the
+  port group. The pair gap's strap from pdngen's channel repair ends at y = 87.997 um, above
+  that rail; the rails at 86.94 and 88.02 um peak at 4.6 and 4.9 mV. The tile's port pins leave
+  a free stretch of 2.9 um at the pair's centre (677.45 to 680.40 um), so a strap pair on it
+  across the band crosses no port track. Fix in ``flow/top/pdn.tcl`` (run 024).
+* Hold and setup: the ECO's repairs had left hold at +5.0 ps at FF and setup at +5.2 ps at SS
+  by their own estimate; sign-off read 9.8 and 5.5 ps less. The top's ECO now repairs with
+  15 ps of hold and 10 ps of setup margin (run 024).
+
 What the run leaves open
 ------------------------
 
-* The top's ECO route meets a new pin without access point in each try, about 40 min in,
-  each on a scan pin of a flop that the repairs left alone. At five tries the stage would take
-  about four hours at the top before it routes the whole level again from bare wires. Not
-  traced further: the pins could be found all at once before the first try, for example by
-  running the router's pin access on the repair database alone.
-* The top's sign-off, the own checks and the top's hand-off views did not run.
+* The top's ECO route met a new pin without access point in each of its first two tries,
+  about 40 min in, each on a scan pin of a flop that the repairs left alone. Traced in run
+  024: in a one-iteration repeat of the first try, 3,424 of the 3,668 M1 and M2 markers were
+  hand-built clock leaf nets, whose double spacing the route reads at the register pins.
+* The top's hand-off views were built but handoff-top did not run.

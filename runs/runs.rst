@@ -269,3 +269,25 @@ are the placed standard cells without taps or fillers.
      - 4 router markers, M4 end-of-line keep-outs at bank pins
      - 26,933 cells at global route, 226 added by the ECO
      - 023_clean_run.rst
+   * - 023
+     - top
+     - the same run after the session: ECO route (third try 0 markers), final, views,
+       sign-off without drc; drc alone afterwards
+     - -0.3 (sign-off, an ingest skid input)
+     - -0.3
+     - -4.8 (sign-off, FF, two readout skid scan links)
+     - 0
+     - 0 router markers; drc passes; VSS drop 1.76% (limit 1.5%)
+     - about 27,159 cells
+     - 023_clean_run.rst
+   * - 024
+     - top
+     - run 023's tile, commit efe3d37 then 5b59adf: synthesis to ECO route (second try
+       running at the session's end)
+     - +5.1 (global route), -20.0 (ECO extraction), +10.1 (after repairs)
+     - 0
+     - -25.2 (global route), -24.7 (ECO extraction), +15.0 (after repairs)
+     - 0
+     - 1 marker after the detailed route (M3 spacing at a bank edge)
+     - 27,260 cells at global route, 659 added by the ECO (about 27,919 of 28,000)
+     - 024_top_closure_run.rst

@@ -11,12 +11,13 @@ depth banks.
 
 **Not signed off.** Both levels are routed to GDS at full size from the RTL and scripts of
 this repository. Run 023, `make signoff` in a clean clone of commit 031de41 with an empty
-build folder, gave SIGNOFF PASS for the tile (setup +8.7 ps, hold +5.0 ps) and took the top
-through detailed routing (4 router markers at bank pins) into its ECO, whose routing was in
-its third try when the session ended; the top's sign-off and the own checks did not run.
-Bank-port wires still run along the band channels, with four attempts recorded (run 020).
-Every miss stands in `signoff/pending`. Figures below come from the runs named in
-`runs/runs.rst`.
+build folder, gave SIGNOFF PASS for the tile (setup +8.7 ps, hold +5.0 ps). Its top went on
+after the session that started it: 0 router markers after the ECO, drc, lvs, clocks, routing,
+parasitics, power, bench, gatesim, equiv, rtl and mutants passing, and three misses at sign-off:
+setup -0.3 ps at SS, hold -4.8 ps at FF, and static drop 1.76% on VSS against 1.5%. Run 024
+rebuilt the top with a fix for each on run 023's tile and reached the ECO's routing.
+Bank-port wires still run along the band edges, with four attempts recorded (run 020). Every
+miss stands in `signoff/pending`. Figures below come from the runs named in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -24,15 +25,15 @@ Every miss stands in `signoff/pending`. Figures below come from the runs named i
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +8.7 ps at sign-off | 021, 023 |
 | Hold, tile | 8 ps uncertainty, at FF | +5.0 ps at sign-off | 021, 023 |
-| Core clock, top | as above | setup +24.7 ps at SS at sign-off after the ECO; -71.4 ps before it (run 014) | 015 |
-| Hold, top | as above | +1.9 ps at FF, +9.3 ps at TT, +14.7 ps at SS at sign-off after the ECO; -26.8 ps at FF before it (run 014) | 015 |
+| Core clock, top | as above | setup -0.3 ps at SS at sign-off, 1 of 13,539 endpoints (an ingest skid input) | 023 |
+| Hold, top | as above | -4.8 ps at FF and -0.5 ps at TT at sign-off, 2 readout skid scan links | 023 |
 | Neighbour and bank timing, flat | closes at SS and FF | func and shift modes, SS and FF: every tile-to-tile hop, the west end and east turn hops, all 64 bank port groups and the whole design close (setup +3.8 ps, hold +0.7 ps, both in the tile); the check's parasitics item fails on `ring_clk`, read only in part (the ECO's open) | own check on 015 |
 | Neighbours within 15 ps at FF | tiles, west end and east turn | 8 of 10 hops within 15 ps; tile 1 to tile 2 is 37.7 ps and tile 5 to tile 6 is 37.5 ps | own check on 014 |
 | Insertion delay | at most 595 ps, tile flops included | 582.3 ps at SS, flat over both levels | own check on 014 |
 | Skew | at most 100 ps across the hierarchy | 153.2 ps at SS, flat, from bank `g_tile[0].g_bank[2]` (429.2 ps) to a tile 5 flop (582.3 ps); `ring_clk` 16.0 ps | own check on 014 |
 | Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 35.1 ps ahead at SS, 31.1 ps at FF | own check on 014 |
 | Tile cells | about 25,000 planned, 50,000 limit | 46,928 at synthesis, 50,936 placed at sign-off | 021 |
-| Top cells of its own | about 14,000 planned, 28,000 limit | 26,933 at global route and 226 added by the ECO's repairs (023); 26,065 after run 015's ECO | 023, 015 |
+| Top cells of its own | about 14,000 planned, 28,000 limit | 26,933 at global route and 226 added by the ECO (023); 27,260 and 659 added by the ECO's wider margins, about 27,919 (024) | 023, 024 |
 | `VERTEX_DEPTH` | 32 to 48 | 32 | 003 |
 | Tile utilization | 58% | 58.0% at floorplan, 57.95% placed, 62.48% routed | own check on 021 |
 | Tile outline | 2:1 | 158.28 x 79.13 um | 014 |
@@ -41,8 +42,8 @@ Every miss stands in `signoff/pending`. Figures below come from the runs named i
 | Chain, ring and bank pins aligned | within one track | chain and ring pins at 0 offset, a few chain wires jog 0.15 um; bank-port wires up to 137 um off their pins | own check on 014 |
 | SLVT share | at most 25% | tile 17.8%, top 0% of the final cells | own check on 014 |
 | Routing layers | tile M1-M6, top M1-M7 | routed within them | 014, 015 |
-| DRC and LVS | the kit's deck | the tile's drc and lvs pass (021); at the top drc passes and lvs passes before the ECO (run 014); after run 015's ECO `ring_clk` is open and the top's router left 3 markers that its own checker reports | 021, 014, 015 |
-| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.23% and 0.25% (021); top 2.29% (VDD) and 3.03% (VSS) at the skids at the ends of the band, the banks now below that; 2.52% and 3.28% together | 021 and 014, own check |
+| DRC and LVS | the kit's deck | tile drc and lvs pass (021, 023); top drc passes (023, 303 of 1,512 windows, run alone after the sign-off) and lvs passes, `ring_clk` included (023) | 021, 023 |
+| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.23% and 0.25% (021); top VDD within 1.5%, VSS 1.76% in the row under bank `g_tile[4].g_bank[0]` (023); the fix (a strap pair on every bank pair) is not yet measured | 021, 023 |
 | Power | | tile 9.75 mW on the workload at TT: clock 4.67, registers 3.21, logic 1.88 (021); top 297.05 mW with each tile at its own run's 9.67 mW, the SRAMs and banks at what their Liberty and the configured macro estimates give (014) | 021, 014 |
 | Readout | at most 512 cycles a frame | 512 | bench workload |
 | Cluster issue | at most 48 cycles for 48 triangles | 47 | bench workload |
@@ -55,11 +56,15 @@ Every miss stands in `signoff/pending`. Figures below come from the runs named i
 
 Figures come from runs 014 (commit 5545fa1, `make signoff` from a clean checkout), 015
 (commit 565eddf, the top's ECO on run 014's databases), 020 (the bank-port attempts at
-global route), 021 (a clean clone: the tile to sign-off at the scripts of commit 537b89f) and
-023 (`make signoff` in a clean clone of commit 031de41, stopped by the session's end in the
-top's ECO).
+global route), 021 (a clean clone: the tile to sign-off at the scripts of commit 537b89f),
+023 (`make signoff` in a clean clone of commit 031de41; its top's sign-off ran after the
+session that started it) and 024 (the top again on run 023's tile, commits efe3d37 and
+5b59adf, to its ECO route).
 
 Closed:
+- At the top (run 023): the router's markers (0 after the ECO; the M4 end-of-line keep-outs at
+  bank pins are kept free of V3 and V4 since f267f37), `ring_clk`'s open (lvs and parasitics
+  pass), port skew (the clocks check passes), drc, and every check but slack and ir.
 - The tile gives SIGNOFF PASS from a clean clone of one commit (run 023, 031de41, the same
   files as run 021's): setup +8.7 ps at SS, hold +5.0 ps at FF, no pin over
   the slew limit, static drop 0.23% and 0.25%, 9.75 mW on the workload, lvs and drc clean,
@@ -96,39 +101,33 @@ Closed:
 - Coverage in CI.
 
 Open (each stands in `signoff/pending` with its figure):
-- The top has no sign-off on the current scripts. Run 023 took it through its clock tree
-  (tile pins 323.4 ps, banks within 12.6 ps of their aims, leaves 555.8 to 586.3 ps), global
-  routing with no overflow (setup +6.6 ps, hold -55.8 ps, estimates), detailed routing (4
-  markers) and the ECO's repairs (setup +4.8 ps, hold -25.3 ps at FF on its own extraction
-  before them; 226 cells added). The ECO's routing stopped twice, about 40 min in each time,
-  on a scan pin without access point of a flop that the repairs left alone, and was in its
-  third try when the session ended.
-- The top's 4 router markers (run 023) are M4 end-of-line keep-outs where a readout net
-  climbs over a bank on the free track between two of its pins. A via keep-out at the macros'
-  pin edges, now in the flow, left none of them by the tenth iteration of a route beside run
-  023, whose last 2 markers were `ring_clk`'s double spacing at its west pin (run 023's record).
-- The top's static IR drop, 2.42% (VDD) and 3.03% (VSS) against 1.5% in run 015; the grid has
-  strap pairs at the tile's pitch in the band since run 019. Not yet measured.
+- The top is not signed off. Run 023's top sign-off (all checks but drc, which passed when run
+  alone) missed setup by 0.3 ps at SS, hold by 4.8 ps at FF and 0.5 ps at TT, and the static
+  drop on VSS (1.76% against 1.5%); every other check passed or failed only on a pending row
+  that it asked to remove. Run 024 rebuilt the top with a strap pair on every bank pair, the
+  ECO's margins at 15 ps for hold and 10 ps for setup, and free tracks beside `ring_clk`'s
+  pin; its detailed route left 1 marker and its ECO route was in its second try at the
+  session's end (runs 023 and 024's records).
+- The top's ECO route stops on a pin without access point (DRT-1231) after its second
+  iteration, about 44 min in, so each extra try costs about as much. Taking the clock trunk's
+  double spacing off the leaf clock nets for that route cut its markers by three quarters but
+  not the stop (run 024).
 - Skew across the hierarchy (153.2 ps in run 014) and the neighbour hops tile 1 to 2 and 5 to
   6 (37.7 and 37.5 ps at FF): traced and fixed in the scripts (run 018); run 021's clock tree
   stage estimates a window of about 73 to 86 ps. Not yet measured flat.
-- Port skew 58.0 ps against 50 ps (run 015); the ingest skid's capture flops no longer aim
-  early. Not yet measured.
-- `ring_clk` open and 3 router markers after run 015's ECO; the ECO has been rebuilt since
-  (run 021) and has not yet finished on a top.
 - Bank-port wires run along the band channels, up to 137 um from their pins in run 014. Four
   ways of keeping them out were judged at global route (runs 018 and 020), and none converged
   with the clock tree in. The readout's lanes now take the two banks of one pair, which takes
   the read data off the column crossings; the routed check has not yet run on it.
-- `make signoff` has not run through both levels on one commit: run 023 ran on one commit
-  and ended in the top's ECO (about 2 h 5 min for the tile and its sign-off beside the top,
-  2 h 10 min for the top to the end of its detailed route).
+- `make signoff` has not given SIGNOFF PASS at both levels on one commit: run 023 ran on
+  one commit, and its top took about 5 h 15 min to its views, 2 h 20 min of them in three ECO
+  route tries.
 - Mutant survivors: at the top three that no port shows and two that change only cycle
   timing, which the specification leaves free, and in the tile one that changes only the gap
   after a tile's first cluster, for which the interface gives no value (run 017's record).
 - The tile is about 1.9 times its planned cell count, set by the setup and reciprocal
-  multipliers, and the top's own cells are at about 27,159 of their 28,000 limit after the ECO's
-  repairs (run 023).
+  multipliers, and the top's own cells are at about 27,919 of their 28,000 limit after the ECO's
+  repairs with the wider margins (run 024).
 
 ## RTL freeze
 
