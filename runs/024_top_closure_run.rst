@@ -57,7 +57,9 @@ Stages
      - 6,448 and 965 markers after the first two iterations (M1 spacing 361 against 2,815 in
        run 023's first try); DRT-1231 on the same pin, 44 min in
    * - ECO route, try 2
-     - with that pin's net routed again; running at the time of this record
+     - with that pin's net routed again: 6,449 markers after the first iteration; DRT-1231 on
+       ``u_east_turn/ring_out_data[1]$_DFF_P_/SI`` late in the third iteration (898 markers
+       at 90%), 47 min in
 
 A restart of ``make signoff`` after 5b59adf rebuilt the top from synthesis, because the tile's
 files had been given new dates; it was stopped in its detailed route, and the ECO route was
@@ -85,7 +87,7 @@ further.
 What the run leaves open
 ------------------------
 
-* The top's ECO route, its sign-off and the own checks of this run had not finished when the
-  session ended.
+* The top's ECO route stopped in both tries that ran; its sign-off and the own checks of this
+  run did not run.
 * The flow's ``make`` decides by dates: giving the tile's files new dates makes the top build
   again from synthesis.

@@ -282,8 +282,8 @@ are the placed standard cells without taps or fillers.
      - 023_clean_run.rst
    * - 024
      - top
-     - run 023's tile, commit efe3d37 then 5b59adf: synthesis to ECO route (second try
-       running at the session's end)
+     - run 023's tile, commit efe3d37 then 5b59adf: synthesis to ECO route (both tries
+       stopped on DRT-1231)
      - +5.1 (global route), -20.0 (ECO extraction), +10.1 (after repairs)
      - 0
      - -25.2 (global route), -24.7 (ECO extraction), +15.0 (after repairs)

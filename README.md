@@ -106,8 +106,8 @@ Open (each stands in `signoff/pending` with its figure):
   drop on VSS (1.76% against 1.5%); every other check passed or failed only on a pending row
   that it asked to remove. Run 024 rebuilt the top with a strap pair on every bank pair, the
   ECO's margins at 15 ps for hold and 10 ps for setup, and free tracks beside `ring_clk`'s
-  pin; its detailed route left 1 marker and its ECO route was in its second try at the
-  session's end (runs 023 and 024's records).
+  pin; its detailed route left 1 marker and its ECO route stopped on DRT-1231 in both of
+  its tries (runs 023 and 024's records).
 - The top's ECO route stops on a pin without access point (DRT-1231) after its second
   iteration, about 44 min in, so each extra try costs about as much. Taking the clock trunk's
   double spacing off the leaf clock nets for that route cut its markers by three quarters but
