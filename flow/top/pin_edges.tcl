@@ -57,12 +57,40 @@ foreach inst [$block getInsts] {
     incr edge_strips
   }
 }
-# A strip must not take in a via of the grid.
+
+# MACRO SOUTH AND NORTH EDGES
+# Runs 024 and 025 ended their top's detailed route, and run 025 its ECO route too, with one
+# marker: M3 spacing of u_readout/_3195_ to bank g_tile[3].g_bank[3] at its south edge
+# (y = 88.320 um). The net ran on the M2 track at y = 88.290 um, the last one under the bank,
+# and its V2 via's M3 end reached 88.304 um, 0.016 um from the bank's M3 obstruction; the
+# router kept it through 17 iterations. No V2 or V3 via may stand in a strip 0.048 um deep
+# (one and a third M2 pitches) outside each bank's and cluster buffer's south and north
+# edges, so that wires change layer one track further out. The strips lie in the halo, where
+# no cell stands.
+set side_depth 48
+set side_strips 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "mtr_tile"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach {y0 y1} [list [expr {[$box yMin] - $side_depth}] [$box yMin] [$box yMax] [expr {[$box yMax] + $side_depth}]] {
+    foreach layer {V2 V3} {
+      odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $y0 [$box xMax] $y1
+    }
+    incr side_strips
+  }
+}
+puts "macro edges: $side_strips south and north macro edges kept free of V2 and V3"
+
+# A strip must not take in a via of the grid on its layer.
 set strips {}
 foreach obstruction [$block getObstructions] {
   set ob [$obstruction getBBox]
-  if {[[$ob getTechLayer] getName] in {V3 V4}} {
-    lappend strips [list [$ob xMin] [$ob yMin] [$ob xMax] [$ob yMax]]
+  set layer [[$ob getTechLayer] getName]
+  if {$layer in {V2 V3 V4}} {
+    lappend strips [list $layer [$ob xMin] [$ob yMin] [$ob xMax] [$ob yMax]]
   }
 }
 set grid_vias 0
@@ -79,19 +107,17 @@ foreach net [$block getNets] {
       if {$via eq "NULL"} {
         set via [$sbox getBlockVia]
       }
-      if {[[$via getBottomLayer] getName] ni {M3 M4}} {
-        continue
-      }
+      set cut "V[string range [[$via getBottomLayer] getName] 1 end]"
       foreach strip $strips {
-        lassign $strip x0 y0 x1 y1
-        if {[$sbox xMax] > $x0 && [$sbox xMin] < $x1 && [$sbox yMax] > $y0 && [$sbox yMin] < $y1} {
+        lassign $strip layer x0 y0 x1 y1
+        if {$layer eq $cut && [$sbox xMax] > $x0 && [$sbox xMin] < $x1 && [$sbox yMax] > $y0 && [$sbox yMin] < $y1} {
           incr grid_vias
         }
       }
     }
   }
 }
-puts "pin edges: $edge_strips macro pin edges kept free of V3 and V4, $grid_vias grid vias inside"
+puts "pin edges: $edge_strips macro pin edges kept free of V3 and V4, $grid_vias grid vias inside a strip"
 if {$grid_vias} {
-  error "pin edges: $grid_vias vias of the grid stand in a pin edge strip"
+  error "pin edges: $grid_vias vias of the grid stand in a strip on their cut layer"
 }
