@@ -62,6 +62,11 @@ read_extracted $build/5_3_eco_before.spef
 # Sign-off holds every clock pin to 60 ps at the typical corner. Without it loaded,
 # the slow corner judges, which is stricter.
 set clock_slew_limit 60
+# The top's repair takes every clock pin over 50 ps: run 025's sign-off read 66.7 ps at TT
+# at u_readout/u_skid/spare_data[214]'s clock pin, which this stage had left unrepaired,
+# 36 um of wire from its leaf driver (clock_pad_236). The tile's sign-off has passed with
+# the limit itself (runs 021, 023 and 025), and the tile keeps it.
+set clock_slew_target [expr {$level eq "top" ? 50 : $clock_slew_limit}]
 set clock_scene [sta::find_scene [expr {"typical" in $corners ? "typical" : "slow"}]]
 proc clock_slew {pin} {
   set worst 0
@@ -73,10 +78,13 @@ proc clock_slew {pin} {
   return $worst
 }
 
-proc slow_clock_pins {} {
+proc slow_clock_pins {{limit ""}} {
+  if {$limit eq ""} {
+    set limit $::clock_slew_limit
+  }
   set pins {}
   foreach pin [all_registers -clock_pins] {
-    if {[clock_slew $pin] > $::clock_slew_limit} {
+    if {[clock_slew $pin] > $limit} {
       lappend pins $pin
     }
   }
@@ -85,7 +93,8 @@ proc slow_clock_pins {} {
 
 proc report_violators {stage} {
   puts "$stage: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
-    capacitance violators, [llength [slow_clock_pins]] clock pins over $::clock_slew_limit ps"
+    capacitance violators, [llength [slow_clock_pins]] clock pins over $::clock_slew_limit ps,\
+    [llength [slow_clock_pins $::clock_slew_target]] over $::clock_slew_target ps"
   report_check_types -max_slew -max_capacitance -violators
 }
 
@@ -138,7 +147,7 @@ proc pin_place {pin} {
 set clock_buffers 0
 set sinks_by_net {}
 set net_objects {}
-foreach pin [slow_clock_pins] {
+foreach pin [slow_clock_pins $clock_slew_target] {
   set net [get_nets -of_objects $pin]
   dict lappend sinks_by_net [get_full_name $net] $pin
   dict set net_objects [get_full_name $net] $net
