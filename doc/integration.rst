@@ -60,7 +60,7 @@ unrotated in the band and four of them span only 33 um:
   48 nm, so that a copy at R180 keeps the M4 and M5 tracks of a copy at R0 when every tile sits
   on a 48 nm grid.
 
-SLVT cells are 17.8% of the tile's cells and none of the top's (run 014), against 25%. LVT is
+SLVT cells are 18.4% of the tile's cells and none of the top's (run 025), against 25%. LVT is
 the first flavour, so flops are LVT. The tile's clock buffers are SLVT, the top's LVT.
 
 Pins
@@ -233,16 +233,15 @@ In shift mode the tester takes half of the 10 ns period at every port. The budge
 
 A delay counts from the mean clock arrival at the macro's registers, not from the ``clk`` pin.
 The SDC reads that arrival from the layout when it is loaded, and sign-off judges the ports the
-same way. At SS the register that sign-off took as the reference sat 557 ps after the ``clk``
-pin on run 014's top (run 015's record), and the 747 port registers of run 015 had a mean
-arrival of 521.5 ps. The top's Liberty
+same way. At SS the 747 port registers of run 025's top had a mean arrival of 478.8 ps after
+the ``clk`` pin (375.9 ps at TT, 316.8 ps at FF). The top's Liberty
 views give every port's setup, hold and clock-to-output from the ``clk`` pin with this tree
 inside them, so chip timing on those views needs no separate latency figure. The minimum
 delays of 0 mean that a driver outside must hold its value until the macro's mean register
 arrival, and that the macro's outputs change no earlier than that.
 
-Sign-off also keeps the port registers within 50 ps of their mean at SS. The ingest skid's
-capture flops sit 58.0 ps early (run 015), which stays open (section What is open).
+Sign-off also keeps the port registers within 50 ps of their mean. On run 025's top the
+farthest was 18.8 ps from it at SS, 20.9 ps at TT and 24.0 ps at FF.
 
 The reset pins are asynchronous. Each reaches only the first flop of its two-flop synchronizer,
 on a path bounded to 1 ns from the pin without clock latency and without a hold check.
@@ -322,25 +321,23 @@ Clocks
      - south edge, M5
      - 1.0 ns, 10 ns in shift mode
      - every register and SRAM clock pin, the tiles' flops included
-     - 429.2 to 582.3 ps (run 014)
-     - 281.2 to 409.5 ps (run 014)
+     - 417.9 to 544.9 ps (run 025)
+     - 267.2 to 372.6 ps (run 025)
    * - ``ring_clk``
      - west edge, M4
      - 10 ns, asynchronous to ``clk``
      - the 320 flops of the ring master's ring side
-     - 142.0 to 157.5 ps (run 015, estimate)
-     - 80.4 to 89.7 ps (run 015, estimate)
+     - 152.7 to 168.9 ps (run 025)
+     - 85.3 to 95.8 ps (run 025)
 
-The latest ``clk`` sink is a tile flop, 582.3 ps after the pin at SS against the specification's
-595 ps. The earliest are the banks, which the plan clocks ahead of the tile flops that feed
-them (at least 35.1 ps at SS and 31.1 ps at FF), so the skew across the hierarchy is 153.2 ps at
-SS against 100 ps, which stays open. Run 015's own clock-tree check read the same within 0.2 ps
-after the ECO.
-
-``ring_clk`` skew is 16.0 ps at SS (run 014). Run 014's record gives no ``ring_clk`` arrival.
-The arrivals in the table come from the log of run 015's clock-tree check, which read
-``ring_clk``'s wire only in part because of the open from its port (section What is open), so
-we take them as estimates.
+The arrivals are the project's own clock-tree check on run 025, flat over both levels with
+every copy's sign-off parasitics. The latest ``clk`` sink is a readout skid flop, 544.9 ps
+after the pin at SS against the specification's 595 ps. The earliest are the banks, which the
+plan clocks ahead of the tile flops that feed them (at least 21.0 ps at SS and 24.7 ps at
+FF), so the skew across the hierarchy is 127.0 ps at SS and 105.4 ps at FF against 100 ps,
+which stays open. Neighbouring tiles' registers are within 14.0 ps of each other at FF, but
+the west end's registers sit 16.4 ps after tile 0's and the east turn's 23.9 ps after tile 3's
+and 25.2 ps before tile 4's, against 15 ps. ``ring_clk`` skew is 16.2 ps at SS.
 
 The two clocks meet only in the ring master. Every path between them ends on a two-flop
 synchronizer (the reset request and acknowledgement levels and the Gray write pointers of the
@@ -371,7 +368,7 @@ The tree builder alone is not used, because it puts the tiles and the memories o
 tree with the clock gates and balances the register tree against it: a first run clocked the
 top's flops between 467 and 1,108 ps at SS (run 006). The tile's own tree is built of SLVT
 buffers. The tile's sign-off reads a clock latency of 246.7 ps at SS, 186.5 ps at TT and
-153.1 ps at FF, with 53.6 ps of skew (run 021). Inside the tile the scan stitch keeps the flops of one gated clock
+153.1 ps at FF, with 53.6 ps of skew (runs 021 and 025). Inside the tile the scan stitch keeps the flops of one gated clock
 together, so that a scan link rarely joins two clock gates' trees (run 005).
 
 Resets
@@ -472,46 +469,51 @@ grid adds its drop to these figures.
      - 0.5%
      - 0.23%
      - 0.25%
-     - 021
+     - 025 (as 021)
    * - top
      - 1.5%
-     - 2.29%, 2.42% after the ECO
-     - 3.03%
-     - 014, 015
+     - 1.07%, 7.49 mV at bank ``g_tile[1].g_bank[1]``
+     - 1.04%, 7.28 mV at bank ``g_tile[4].g_bank[2]``
+     - 025
    * - both levels added
      - 2%
-     - 2.52%
-     - 3.28%
-     - 021 and 014
+     - 1.30%
+     - 1.29%
+     - 025
 
-The top's worst drop was at the skids at the two ends of the band, the readout skid at
-x = 677 um in run 014, whose rows reached the M5 straps, about 40 um apart, only through the
-M1 and M2 rails. Since run 019 the grid has strap pairs at the tile's pitch there, which no
-top sign-off has measured yet, so the macro's 3.28% on VSS and 2.52% on VDD against its 2%
-stay open.
+The top's grid carries an M5 strap pair on the centre of every bank pair, across the band, in
+the gap that the tile's port pins leave there (since run 024); without it run 023 read 1.76%
+on VSS in the row under bank ``g_tile[4].g_bank[0]``, whose rail reached M5 only 19 um apart.
 
-Power on the workload, at TT with the bench's activity:
+Power on the workload, at TT with the bench's activity, from the sign-off command's power
+check of run 025:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
+     - Clock network
+     - Registers
+     - Logic
+     - Macros
      - Total
-     - Run
    * - tile
-     - 9.75 mW: clock network 4.67, registers 3.21, logic 1.88, no macros (leakage 0.19 within
-       these)
-     - 021
+     - 4.67 mW
+     - 3.21 mW
+     - 1.88 mW
+     - none
+     - 9.75 mW (leakage 0.19 within it)
    * - top with its tiles
-     - 297.05 mW, each tile at its own 9.674 mW (77.4 mW for the eight) and the banks and SRAMs
-       at their Liberty figures and the limits' estimates
-     - 014
+     - 4.49 mW, the top's own tree
+     - 1.83 mW, the top's own flops
+     - 0.56 mW, the top's own logic
+     - 290.87 mW: the eight tiles at 9.753 mW each (78.0 mW) and the 32 banks and four
+       cluster-buffer SRAMs at their Liberty figures and the limits' estimates
+     - 297.75 mW (leakage 4.66 within it)
 
-The tile's split is the sign-off command's own (figures ``clock_power_mw``,
-``sequential_power_mw`` and ``combinational_power_mw`` of run 021). No top sign-off has run
-on the current scripts, so the top's split is not yet known. Run 015 read 219.67 mW for the
-top because it counted the tiles at their Liberty views only, and run 014's figure is the
-complete one.
+The macros' share rests on the SRAM views' typical-only figures and the limits' added
+estimates, so the top's total is an estimate; the tiles' and the top's own figures come from
+their routed netlists and parasitics.
 
 Keep-outs and halos
 -------------------
@@ -576,7 +578,7 @@ gives ``scan_in`` back, not inverted, after as many shift cycles as the chain ha
      - 320
      - the ring master's ring side
 
-The lengths are those that the scan shift check on run 015's netlists shifted through, at
+The lengths are those that the scan shift check on run 025's netlists shifted through, at
 10 ns with ``scan_en`` at 1 and both resets released. Chains shift at 100 MHz in mode
 ``shift``, in which every clock gate passes the clock, since each gate's test enable is on
 ``scan_en``. No chain ends on a synchronizer, and each of the top's chains ends on a flop with a
@@ -586,26 +588,28 @@ west edge with the other west pins.
 What is open
 ------------
 
-The macro is not signed off. The tile passes its own sign-off (runs 021 and 023), and the
-top's last sign-off is run 015's. Run 023 built the top on the current scripts through
-detailed routing (4 router markers at bank pins) into its ECO, which had not finished.
-These items miss or are not yet measured on the current scripts, as the pending list holds
-them:
+The macro is not signed off. In run 025, one ``make signoff`` of commit 6915e2b in a clean
+clone, the tile passed its sign-off and the top's failed on two items, with every other check
+passing (slack, static drop, drc, lvs, port skew, power and the rest):
 
-* The top has no final database on the current scripts yet. Run 015's top is broken on
-  ``ring_clk``, between its port and its first buffer. Run 014's has the wire whole but misses
-  setup by 71.4 ps and hold by 26.8 ps.
-* The top's static drop is 2.42% on VDD and 3.03% on VSS against 1.5% (run 015), at the skids
-  at the ends of the band. The grid now has strap pairs at the tile's pitch there, not yet
-  measured.
-* Clock skew across the hierarchy was 153.2 ps against 100 ps, and two neighbour hops 37.7
-  and 37.5 ps apart at FF against 15 ps (run 014). After the fixes of run 018, run 021's clock
-  tree stage puts the banks within 12.7 ps of their aims and the leaves within 556.0 to
-  582.4 ps, which the flat check has not yet measured.
-* Port skew is 58.0 ps against 50 ps (run 015).
-* Bank-port wires run along the band channels, up to 137 um from their tile pins in run 014,
-  against partner pins within one track. Four ways of keeping them out have been tried
-  (runs 018 and 020). The readout's lanes now take the banks of one pair, which removes the
-  column crossings of the read data; the routed check has not yet run on a top with it.
-* No ``make signoff`` of one commit has run through both levels on the current scripts.
-* Some mutants survive the bench, and the tile is about 1.9 times its planned cell count.
+* One router marker at the top: M3 spacing between a readout net's V2 via on the last M2 track
+  under bank ``g_tile[3].g_bank[3]`` and the bank's obstruction, 0.016 um apart. The grid now
+  keeps V2 and V3 vias out of a 0.048 um strip along every bank's south and north edges; no
+  run has routed the top with it yet.
+* One clock pin over the slew limit at the top: 66.7 ps at TT against 60 ps, a readout skid
+  flop 36 um of wire from its leaf driver. The ECO now buffers every clock pin over 50 ps at
+  the top; no run has routed and signed off the top with it yet.
+
+The project's own checks that fail:
+
+* Clock skew across the hierarchy is 127.0 ps at SS and 105.4 ps at FF against 100 ps, and the
+  hops between the west end and tile 0, tile 3 and the east turn, and the east turn and tile 4
+  are 16.4 to 25.2 ps apart at FF against 15 ps (section Clocks). The hops between tiles are
+  within 14.0 ps.
+* Bank-port wires run along the band edges, up to 22.3 um from their tile pins, against
+  partner pins within one track. Four ways of keeping them out have been tried (runs 018 and
+  020).
+
+Flat timing over both levels closes in both modes at SS and FF (run 025). Some mutants survive
+the bench at the top, and the tile is about 1.9 times its planned cell count, set by its
+multipliers.

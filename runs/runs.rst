@@ -291,3 +291,25 @@ are the placed standard cells without taps or fillers.
      - 1 marker after the detailed route (M3 spacing at a bank edge)
      - 27,260 cells at global route, 659 added by the ECO (about 27,919 of 28,000)
      - 024_top_closure_run.rst
+   * - 025
+     - tile
+     - ``make signoff`` in a clean clone (commit 6915e2b for every stage): to sign-off
+     - +8.7 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0 router markers; SIGNOFF PASS
+     - 50,936 cells
+     - 025_clean_run.rst
+   * - 025
+     - top
+     - the same run: ECO route in one try, final, views, sign-off, own checks
+     - +5.4 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 1 router marker (M3 spacing at bank ``g_tile[3].g_bank[3]``); drc passes; static drop
+       1.07% (limit 1.5%); SIGNOFF FAIL on routing and one clock pin's slew (66.7 ps, limit
+       60)
+     - 27,875 cells
+     - 025_clean_run.rst

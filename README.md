@@ -10,124 +10,109 @@ depth banks.
 ![routed top level: eight tiles, the bank band between the rows with the readout, the cluster buffers at the west end and the clock entering from the south](runs/top_route.png)
 
 **Not signed off.** Both levels are routed to GDS at full size from the RTL and scripts of
-this repository. Run 023, `make signoff` in a clean clone of commit 031de41 with an empty
-build folder, gave SIGNOFF PASS for the tile (setup +8.7 ps, hold +5.0 ps). Its top went on
-after the session that started it: 0 router markers after the ECO, drc, lvs, clocks, routing,
-parasitics, power, bench, gatesim, equiv, rtl and mutants passing, and three misses at sign-off:
-setup -0.3 ps at SS, hold -4.8 ps at FF, and static drop 1.76% on VSS against 1.5%. Run 024
-rebuilt the top with a fix for each on run 023's tile and reached the ECO's routing.
-Bank-port wires still run along the band edges, with four attempts recorded (run 020). Every
-miss stands in `signoff/pending`. Figures below come from the runs named in `runs/runs.rst`.
+this repository. Run 025, `make signoff` in a clean clone of commit 6915e2b with an empty
+build folder, gave SIGNOFF PASS for the tile (setup +8.7 ps, hold +5.0 ps) and SIGNOFF FAIL for
+the top on two items: one router marker (M3 spacing at a bank's south edge) and one clock pin's
+slew (66.7 ps at TT against 60 ps). Every other check of the top passed: slack (setup +5.4 ps,
+hold +5.7 ps), static drop (1.07% against 1.5%), drc, lvs, clocks' port skew, power and the
+rest. A fix for each of the two misses is committed after the run (90c7a98 and dd7b064) and
+has not yet been routed and signed off. Of the project's own checks, pins (bank-port wires
+along the band edges, four attempts recorded) and clock_tree (skew 127.0 ps against 100 ps, and
+three hops at the ends of the band) fail. Every miss stands in `signoff/pending`. Figures below
+come from the runs named in `runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +8.7 ps at sign-off | 021, 023 |
-| Hold, tile | 8 ps uncertainty, at FF | +5.0 ps at sign-off | 021, 023 |
-| Core clock, top | as above | setup -0.3 ps at SS at sign-off, 1 of 13,539 endpoints (an ingest skid input) | 023 |
-| Hold, top | as above | -4.8 ps at FF and -0.5 ps at TT at sign-off, 2 readout skid scan links | 023 |
-| Neighbour and bank timing, flat | closes at SS and FF | func and shift modes, SS and FF: every tile-to-tile hop, the west end and east turn hops, all 64 bank port groups and the whole design close (setup +3.8 ps, hold +0.7 ps, both in the tile); the check's parasitics item fails on `ring_clk`, read only in part (the ECO's open) | own check on 015 |
-| Neighbours within 15 ps at FF | tiles, west end and east turn | 8 of 10 hops within 15 ps; tile 1 to tile 2 is 37.7 ps and tile 5 to tile 6 is 37.5 ps | own check on 014 |
-| Insertion delay | at most 595 ps, tile flops included | 582.3 ps at SS, flat over both levels | own check on 014 |
-| Skew | at most 100 ps across the hierarchy | 153.2 ps at SS, flat, from bank `g_tile[0].g_bank[2]` (429.2 ps) to a tile 5 flop (582.3 ps); `ring_clk` 16.0 ps | own check on 014 |
-| Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 35.1 ps ahead at SS, 31.1 ps at FF | own check on 014 |
-| Tile cells | about 25,000 planned, 50,000 limit | 46,928 at synthesis, 50,936 placed at sign-off | 021 |
-| Top cells of its own | about 14,000 planned, 28,000 limit | 26,933 at global route and 226 added by the ECO (023); 27,260 and 659 added by the ECO's wider margins, about 27,919 (024) | 023, 024 |
+| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +8.7 ps at sign-off | 021, 023, 025 |
+| Hold, tile | 8 ps uncertainty, at FF | +5.0 ps at sign-off | 021, 023, 025 |
+| Core clock, top | as above | setup +5.4 ps at SS at sign-off (an ingest skid input, `clu_data[224]`), 27,636 endpoints | 025 |
+| Hold, top | as above | +5.7 ps at FF, +14.4 ps at SS and +15.9 ps at TT at sign-off | 025 |
+| Neighbour and bank timing, flat | closes at SS and FF | func and shift modes, SS and FF: every tile-to-tile hop, the west end and east turn hops, all 64 bank port groups and the whole design close (func: setup +6.3 ps at SS, hold +3.7 ps at FF) | own check on 025 |
+| Neighbours within 15 ps at FF | tiles, west end and east turn | 7 of 10 hops within 15 ps; every tile-to-tile hop within 14.0 ps; west end to tile 0 -16.4 ps, tile 3 to the east turn -23.9 ps, east turn to tile 4 +25.2 ps | own check on 025 |
+| Insertion delay | at most 595 ps, tile flops included | 544.9 ps at SS, flat over both levels | own check on 025 |
+| Skew | at most 100 ps across the hierarchy | 127.0 ps at SS and 105.4 ps at FF, flat, from bank `g_tile[7].g_bank[2]` (417.9 ps) to a readout skid flop (544.9 ps); `ring_clk` 16.2 ps | own check on 025 |
+| Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 21.0 ps ahead at SS, 24.7 ps at FF | own check on 025 |
+| Tile cells | about 25,000 planned, 50,000 limit | 46,928 at synthesis, 50,936 placed at sign-off | 021, 025 |
+| Top cells of its own | about 14,000 planned, 28,000 limit | 27,875 placed at sign-off (27,260 at global route, 659 added by the ECO) | 025 |
 | `VERTEX_DEPTH` | 32 to 48 | 32 | 003 |
-| Tile utilization | 58% | 58.0% at floorplan, 57.95% placed, 62.48% routed | own check on 021 |
+| Tile utilization | 58% | 58.0% at floorplan, 57.95% placed, 62.48% routed | own check on 025 |
 | Tile outline | 2:1 | 158.28 x 79.13 um | 014 |
 | Top outline | | 716.26 x 204.41 um | 014 |
-| Channels | at most 10 um, no cells | 5.1 to 6.8 um, empty | own check on 014 |
-| Chain, ring and bank pins aligned | within one track | chain and ring pins at 0 offset, a few chain wires jog 0.15 um; bank-port wires up to 137 um off their pins | own check on 014 |
-| SLVT share | at most 25% | tile 17.8%, top 0% of the final cells | own check on 014 |
-| Routing layers | tile M1-M6, top M1-M7 | routed within them | 014, 015 |
-| DRC and LVS | the kit's deck | tile drc and lvs pass (021, 023); top drc passes (023, 303 of 1,512 windows, run alone after the sign-off) and lvs passes, `ring_clk` included (023) | 021, 023 |
-| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.23% and 0.25% (021); top VDD within 1.5%, VSS 1.76% in the row under bank `g_tile[4].g_bank[0]` (023); the fix (a strap pair on every bank pair) is not yet measured | 021, 023 |
-| Power | | tile 9.75 mW on the workload at TT: clock 4.67, registers 3.21, logic 1.88 (021); top 297.05 mW with each tile at its own run's 9.67 mW, the SRAMs and banks at what their Liberty and the configured macro estimates give (014) | 021, 014 |
+| Channels | at most 10 um, no cells | 5.1 to 6.8 um, empty | own check on 025 |
+| Chain, ring and bank pins aligned | within one track | chain and ring pins at 0 offset, one chain wire jogs 0.155 um; bank-port wires up to 22.3 um off their pins along the band edges | own check on 025 |
+| SLVT share | at most 25% | tile 18.4%, top 0% of the final cells | own check on 025 |
+| Routing layers | tile M1-M6, top M1-M7 | routed within them (the top's wire on M7 at most, none on M8 or M9) | 025 |
+| DRC and LVS | the kit's deck | tile drc and lvs pass; top drc passes (303 of 1,512 windows) and lvs passes; the router leaves 1 M3 spacing marker at the top (sign-off routing check) | 025 |
+| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.23% and 0.25%, top 1.07% (VDD) and 1.04% (VSS), together 1.30% and 1.29% | 025 |
+| Power | | tile 9.75 mW on the workload at TT: clock 4.67, registers 3.21, logic 1.88; top 297.75 mW with each tile at 9.753 mW and the banks and SRAMs at their Liberty and the limits' estimates (macros 290.87), its own clock 4.49, registers 1.83, logic 0.56 | 025 |
 | Readout | at most 512 cycles a frame | 512 | bench workload |
 | Cluster issue | at most 48 cycles for 48 triangles | 47 | bench workload |
-| Bench | bit-exact against the model | every run passes on the RTL (017); the bench before run 017's new cases also passes on both levels' final netlists | sign-off bench and gatesim, 014, 015, 017 |
-| Coverage | 90% lines and branches | top 100.0% and 99.5% (017), tile 100.0% and 99.2% (021) | sign-off coverage check, 017, 021 |
-| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20 (017, and the same survivors on the lane-order RTL, run 020), tile 100% and 95% in control (021) | sign-off mutants check, 017, 020, 021 |
-| Scan shift | every chain | every chain of both levels shifts as recorded: the tile's 4, the top's 4 core chains and its ring chain | own check on 014 and 015 |
+| Bench | bit-exact against the model | every run passes on the RTL and on both levels' final netlists (sign-off bench and gatesim) | 025 |
+| Coverage | 90% lines and branches | top 100.0% and 99.5%, tile 100.0% and 99.2% | sign-off coverage check, 025 |
+| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 17 of 20; tile 30 of 30 and 19 of 20 | sign-off mutants check, 025 |
+| Scan shift | every chain | every chain of both levels shifts as recorded: the tile's 4, the top's 4 core chains and its ring chain | own check on 025 |
 
 ## Closed and open
 
-Figures come from runs 014 (commit 5545fa1, `make signoff` from a clean checkout), 015
-(commit 565eddf, the top's ECO on run 014's databases), 020 (the bank-port attempts at
-global route), 021 (a clean clone: the tile to sign-off at the scripts of commit 537b89f),
-023 (`make signoff` in a clean clone of commit 031de41; its top's sign-off ran after the
-session that started it) and 024 (the top again on run 023's tile, commits efe3d37 and
-5b59adf, to its ECO route).
+Figures come from run 025 (`make signoff` in a clean clone with an empty build folder, every
+stage reading the files of commit 6915e2b; its record says how the clone came to that commit
+while it ran), with earlier runs named where a figure is theirs. The two fixes after run 025
+(90c7a98, dd7b064) have not been run through routing and sign-off.
 
 Closed:
-- At the top (run 023): the router's markers (0 after the ECO; the M4 end-of-line keep-outs at
-  bank pins are kept free of V3 and V4 since f267f37), `ring_clk`'s open (lvs and parasitics
-  pass), port skew (the clocks check passes), drc, and every check but slack and ir.
-- The tile gives SIGNOFF PASS from a clean clone of one commit (run 023, 031de41, the same
-  files as run 021's): setup +8.7 ps at SS, hold +5.0 ps at FF, no pin over
-  the slew limit, static drop 0.23% and 0.25%, 9.75 mW on the workload, lvs and drc clean,
-  mutants 100% and 95% in control, its chain and ring budgets split so that the two tiles of
-  a hop add up to the period.
-- The ECO stage runs its route in a session of its own (run 021). A pin that the router finds
-  without an access point has its net routed again in the next try, up to five, and only then
-  is the whole level routed again. The router's wires stand, and the stage fails if a net
-  that its repairs left alone loses its wire. On the tile it added 71 cells, routed 145 nets
-  again with no marker and kept the wires of 50,688 nets, 9 of which the router moved.
-- The carry-save compressor is written once, as a package function, in place of three copies
-  (proven equivalent unit by unit in yosys, benches passing), and the scan swap script once
-  for both levels.
-- CI runs its streams side by side at pinned thread counts: `.ci/run` on a clean clone with an
-  empty HOME took 12 min 24 s at commit 4decd31, and passed in 16 min 34 s at 6a81cb3 at the
-  lowest priority beside a top route, against 27 to 31 min before.
+- The tile gives SIGNOFF PASS from a clean clone of one commit (runs 023 and 025, the same
+  figures): setup +8.7 ps at SS, hold +5.0 ps at FF, no pin over the slew limit, static drop
+  0.23% and 0.25%, 9.75 mW on the workload, lvs and drc clean, mutants 100% and 95% in control,
+  its chain and ring budgets split so that the two tiles of a hop add up to the period.
+- At the top (run 025): slack (setup +5.4 ps, hold +5.7 ps), static drop (1.07% and 1.04%
+  against 1.5%, 1.30% and 1.29% over both levels against 2%), drc, lvs with `ring_clk` whole,
+  port skew (at most 24.0 ps against 50 ps), power, bench, gate simulation, equivalence,
+  coverage, mutants and every other check but routing and clocks' slew item.
+- Flat timing across the hierarchy closes in both modes at SS and FF, every channel hop and
+  bank port group included (run 025).
+- Insertion delay 544.9 ps against 595 ps, every bank ahead of the tile registers that feed it,
+  and every tile-to-tile hop within 14.0 ps at FF (run 025; tiles 1 to 2 and 5 to 6 were 37.7
+  and 37.5 ps in run 014).
+- The ECO stage runs at both levels, its route in a session of its own. A pin that the router
+  finds without an access point has its net routed again in the next try, up to five, then the
+  whole level is routed again on its guides; at the top the pins that earlier runs met are
+  routed again before the first try, which took run 025's top through in one try (41 min). The
+  stage fails if a net that its repairs left alone loses its wire.
+- Scan: every chain of both levels shifts as recorded, and no control output is unknown
+  after reset at gate level (run 025).
+- The carry-save compressor is written once, as a package function, and the scan swap script
+  once for both levels.
+- CI runs its streams side by side at pinned thread counts (about 15 min on a clean clone).
 - `make signoff` runs the tile's sign-off beside the top's flow and the layout checks beside
   the top's sign-off, and `SIGNOFF_FLAGS` passes `--record` or `--release` to both runs.
-- `make handoff-tile` ran on run 021's tile and gathered its 16 files: GDS, LEF, Liberty and
-  sign-off SPEF at three corners, both netlists and one SDC a mode and corner (section Hand-off
-  views). `make handoff-top` has not run.
+- `make handoff` gathered both levels' views from run 025's build (section Hand-off views).
 - The readout's rate under backpressure is measured: 4.32 to 4.56 cycles a beat at 50% random
   `vis_ready` (the bench's `+test=half_ready`, run 022), and the interface states it.
-- Specification, interface, integration notes and the design review table (`doc/`).
-- Full RTL of both levels, the reference model and the self-checking bench; the bench passes
-  at both levels and prints both throughput figures.
-- Constraints of both modes at both levels; the sign-off tool's early run passes at both
-  levels on the placed databases.
-- At the top's last sign-off (run 015) bench, gatesim, equiv, rtl, structure, crossings, drc,
-  macros, power, coverage and mutants passed, and slack and electrical passed every item.
-- Scan: every chain of both levels shifts as recorded, and no control output is unknown
-  after reset at gate level, `scan_out` included (runs 014 and 015).
-- Flat timing across the hierarchy: every slack closes in both modes at SS and FF (run 015).
-- Coverage in CI.
+- Specification, interface, integration notes, release notes and the design review table
+  (`doc/`); full RTL of both levels, the reference model and the self-checking bench.
 
 Open (each stands in `signoff/pending` with its figure):
-- The top is not signed off. Run 023's top sign-off (all checks but drc, which passed when run
-  alone) missed setup by 0.3 ps at SS, hold by 4.8 ps at FF and 0.5 ps at TT, and the static
-  drop on VSS (1.76% against 1.5%); every other check passed or failed only on a pending row
-  that it asked to remove. Run 024 rebuilt the top with a strap pair on every bank pair, the
-  ECO's margins at 15 ps for hold and 10 ps for setup, and free tracks beside `ring_clk`'s
-  pin; its detailed route left 1 marker and its ECO route stopped on DRT-1231 in both of
-  its tries (runs 023 and 024's records).
-- The top's ECO route stops on a pin without access point (DRT-1231) after its second
-  iteration, about 44 min in, so each extra try costs about as much. Taking the clock trunk's
-  double spacing off the leaf clock nets for that route cut its markers by three quarters but
-  not the stop (run 024).
-- Skew across the hierarchy (153.2 ps in run 014) and the neighbour hops tile 1 to 2 and 5 to
-  6 (37.7 and 37.5 ps at FF): traced and fixed in the scripts (run 018); run 021's clock tree
-  stage estimates a window of about 73 to 86 ps. Not yet measured flat.
-- Bank-port wires run along the band channels, up to 137 um from their pins in run 014. Four
-  ways of keeping them out were judged at global route (runs 018 and 020), and none converged
-  with the clock tree in. The readout's lanes now take the two banks of one pair, which takes
-  the read data off the column crossings; the routed check has not yet run on it.
-- `make signoff` has not given SIGNOFF PASS at both levels on one commit: run 023 ran on
-  one commit, and its top took about 5 h 15 min to its views, 2 h 20 min of them in three ECO
-  route tries.
-- Mutant survivors: at the top three that no port shows and two that change only cycle
-  timing, which the specification leaves free, and in the tile one that changes only the gap
-  after a tile's first cluster, for which the interface gives no value (run 017's record).
+- The top is not signed off. Run 025's top sign-off failed on one router marker (M3 spacing
+  of a readout net's via under bank `g_tile[3].g_bank[3]`, the same marker as run 024's) and
+  one clock pin's slew (66.7 ps at TT against 60 ps). The fixes (a via keep-out along the
+  banks' south and north edges, and the top's ECO buffering every clock pin over 50 ps) are
+  committed and not yet run.
+- Skew across the hierarchy is 127.0 ps at SS and 105.4 ps at FF against 100 ps, from the
+  earliest bank to the latest readout skid flop, and the west end's and east turn's registers
+  sit 16.4 to 25.2 ps from their neighbouring tiles' at FF against 15 ps (run 025). One set of
+  fixes (run 018) has been measured; these are its figures.
+- Bank-port wires run along the band edges, up to 22.3 um from their pins in run 025, after
+  four ways of keeping them out were judged at global route (runs 018 and 020).
+- Mutant survivors: at the top, two that run 017's record has not examined (a reciprocal
+  `limit_mask` bit in a tile, a reset constant of the east turn's `chain_out_frame_end`), and
+  five argued there as showing at no port or only in cycle timing that the specification
+  leaves free.
 - The tile is about 1.9 times its planned cell count, set by the setup and reciprocal
-  multipliers, and the top's own cells are at about 27,919 of their 28,000 limit after the ECO's
-  repairs with the wider margins (run 024).
+  multipliers, and the top's own cells are at 27,875 of their 28,000 limit (run 025).
+- The top's ECO route relies on a list of pins met in earlier runs to avoid spending tries;
+  a top that differs from run 025's will meet other pins, about 45 min a try.
 
 ## RTL freeze
 
@@ -152,7 +137,7 @@ a review or a failing test. These have been made since, each for the report line
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, release notes, design review |
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/macros/` holds our SRAM models |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking top-level testbench |
@@ -207,8 +192,12 @@ is set as in sign-off, with the clocks propagated. On the tile's routed database
 the script run by hand for the functional mode added 263.5 ps late and 226.4 ps early at
 SS, and 163.8 ps and 141.3 ps at FF. Timed with each of its six files in OpenROAD, every
 port of the tile had the same setup and hold slack as with `constraints/mtr_tile.sdc`, to
-within 0.002 ps. `make handoff-tile` ran on run 021's tile; the top's files have not been
-made yet.
+within 0.002 ps. `make handoff-tile` and `make handoff-top` ran on run 025's build and
+gathered 16 files a level. For the top's functional mode at SS the script added the reference
+register's clock arrival, 511.9 ps late and 445.6 ps early, to the `clk` ports' delays, and
+175.8 and 151.4 ps to the `ring_clk` ports' (the logs of that run). The top's files were not
+timed against `constraints/mtr_top.sdc` as the tile's were. The sign-off extraction uses one
+set of RC rules for SS and FF, so the top's three SPEF files come from the same rules.
 
 ## Checks of our own
 
