@@ -223,6 +223,13 @@ Causes and fixes after the run
   grid via stands in a strip on its own cut layer. On this run's grid database the 72 strips
   took in no grid via, and strips 0.4 um deep took in 64, which the guard stopped. Not yet
   routed.
+* A test of both fixes by hand on a copy of this run's ECO database (``5_3_eco.odb``), as a
+  second ECO round with the strips added and ``u_readout/_3195_`` routed again, did not get to
+  its route. Its extraction read 1 clock pin over 60 ps (as sign-off) and 19 over 50 ps; the
+  slew repair stopped on a global route that no longer reaches its pins (RSZ-0074, net
+  ``net8047`` of an ECO hold buffer), and with the repairs left out, the clock-pin buffering
+  ended on a floating-point signal. A second ECO round on a database routed by the ECO needs
+  its global routes rebuilt first; both fixes wait for the next run.
 * The ECO route needed one try (41 min) where runs 023 and 024 needed three or more, because
   the pins met by run 024's two tries had their nets routed again first. A new database will
   meet other pins, and the list only saves tries on a database that repeats one already run.
