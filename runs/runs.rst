@@ -313,3 +313,14 @@ are the placed standard cells without taps or fillers.
        60)
      - 27,875 cells
      - 025_clean_run.rst
+   * - 027
+     - top
+     - clock tree and global route of run 025's placement, 4 threads, with the tile's half
+       buffers halfway down (trial, not landed)
+     - -4.2 (global route)
+     - -4.2
+     - -43.2 (global route)
+     - 0
+     - not run
+     - 26,978 cells
+     - 027_clock_tree_study.rst
