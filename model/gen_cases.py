@@ -1,3 +1,4 @@
+import math
 import os
 import random
 import sys
@@ -758,6 +759,96 @@ def far_depth_frame(case):
     case.end_frame()
 
 
+# GRADIENT LIMIT
+
+def gradient_details(points, tile):
+    """Setup of absolute points in the tile's bin, with each gradient before its limit."""
+    d = m.setup_details(*points, 0, 0, 0, tile, 0, 1)
+    if d["area"] == 0:
+        return d, []
+    shift = 21 - d["sh"]
+    unlimited = []
+    for normal, name in ((d["nx"], "GX"), (d["ny"], "GY")):
+        product = abs(normal) * d["r1"]
+        gradient = product >> shift
+        if (normal > 0) != (d["area"] > 0):
+            gradient = -gradient
+        unlimited.append((name, product, gradient))
+    return d, unlimited
+
+
+def needle_triangle(rng, tile, lead, top_bit, used, tries=400000):
+    """A thin triangle through one sample point, with the leading one of the area at bit lead
+    and that of |n| r1 at top_bit.
+
+    The sample point lies on the edge from v0 to v1, between its ends, so its depth takes
+    both gradients. Its depth must change when a gradient above the limit is taken as its
+    low 31 bits instead, and no earlier needle of the tile may cover any of its pixels.
+    """
+    for _ in range(tries):
+        steps = rng.randint(2, 4)
+        position = rng.randint(1, steps - 1)
+        low = -(-(1 << lead) // steps)
+        high = ((2 << lead) - 1) // steps
+        if low > high:
+            continue
+        cross = rng.randint(low, high) * rng.choice((-1, 1))
+        step_x = rng.choice((1, 2, 3)) * rng.choice((-1, 1))
+        step_y = rng.randint(1, 1023 // steps) * rng.choice((-1, 1))
+        reach_x = rng.randint(-16, 16)
+        if math.gcd(step_x, step_y) != 1 or (cross + step_y * reach_x) % step_x:
+            continue
+        reach_y = (cross + step_y * reach_x) // step_x
+        column, row = rng.randrange(16), rng.randrange(16)
+        sample = (BIN * tile + 16 * column + 8, 16 * row + 8)
+        first = (sample[0] - position * step_x, sample[1] - position * step_y)
+        corners = [first, (first[0] + steps * step_x, first[1] + steps * step_y),
+                   (first[0] + reach_x, first[1] + reach_y)]
+        xs = [c[0] for c in corners]
+        ys = [c[1] for c in corners]
+        if min(xs) < 0 or min(ys) < 0 or max(xs) - min(xs) > 1023 or max(ys) - min(ys) > 1023:
+            continue
+        z_base = rng.randint(0x200000, 0xD00000)
+        points = [(x, y, z_base + rng.randint(0, 65535)) for x, y in corners]
+        d, unlimited = gradient_details(points, tile)
+        if not unlimited or d["sh"] != 20 - lead or d["drop"] is not None:
+            continue
+        if not any(product.bit_length() - 1 == top_bit for _, product, _ in unlimited):
+            continue
+        covered, depth = m.pixel_result(d, points[0], 0, column, row)
+        if not covered or not 0 < depth < m.FAR_DEPTH:
+            continue
+        shows = True
+        for name, _, gradient in unlimited:
+            if abs(gradient) > m.GRADIENT_LIMIT:
+                wrapped = dict(d)
+                wrapped[name] = (abs(gradient) & m.GRADIENT_LIMIT) * (1 if gradient > 0 else -1)
+                shows = shows and m.pixel_result(wrapped, points[0], 0, column, row)[1] != depth
+        pixels = {(address, b) for address, hit, _ in m.setup_triangle(*points, 0, 0, 0, tile, 0, 1)
+                  for b in range(m.BANKS) if hit[b]}
+        if shows and not pixels & used:
+            used |= pixels
+            return points
+    raise ValueError("no needle for lead %d and top bit %d" % (lead, top_bit))
+
+
+def gradient_limit_frame(case):
+    """Needles whose gradients pass the limit, each showing it at one covered sample point.
+
+    Every tile gets one needle for each leading bit L of the area from 1 to 10 and each top
+    bit of |n| r1 from L + 32, where the gradient first passes 2^31 - 1, to 42. An area of 1
+    has no lattice point between its corners, and |n| r1 stays below 2^43 for any offsets.
+    """
+    case.open_frame()
+    for tile in range(m.TILES):
+        used = set()
+        for lead in range(1, 11):
+            for top_bit in range(lead + 32, 43):
+                needle = needle_triangle(case.rng, tile, lead, top_bit, used)
+                case.add(explicit_cluster(case, [needle], mask=1 << tile))
+    case.end_frame()
+
+
 def case_stalls():
     case = Case("stalls", 3, 202)
     rng = case.rng
@@ -954,6 +1045,7 @@ def case_geometry():
     case.end_frame()
     far_depth_frame(case)
     tie_frame(case)
+    gradient_limit_frame(case)
     span_frame(case)
     issue_rate_frame(case)
     return case
