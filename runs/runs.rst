@@ -324,3 +324,13 @@ are the placed standard cells without taps or fillers.
      - not run
      - 26,978 cells
      - 027_clock_tree_study.rst
+   * - 028
+     - top and tile
+     - RTL bench, coverage and mutants with the gradient-limit frame
+     -
+     -
+     -
+     -
+     -
+     -
+     - 028_mutant_survivors.rst
