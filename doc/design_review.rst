@@ -6,17 +6,19 @@ pin counts against the floorplan, timing budgets across the boundaries and corne
 clock and power plans, and the design's own hazards. A second review of the plan added the
 cases S1 to S6. Each row gives the failing case, its severity, the fix or the reason for
 none, and the bench run, flow check or script that covers it. Bench runs are named by their
-plusargs.
+plusargs. The last column gives the row's result in run 026, the release run, where every
+bench run passed in the sign-off bench and gate simulation of both levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 5 29 8 25 18 15
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Release run 026
    * - R1
      - Two clusters of 12 vertices and 20 triangles go to one bin. The second header lands in
        the only header registers while the first still has 19 triangles to issue, which then
@@ -25,6 +27,7 @@ plusargs.
      - Two cluster slots with their own headers and codes. Anchor and ID travel with each
        triangle, and the retire pulse frees the slot.
      - ``+test=small_clusters``
+     - pass
    * - R2
      - Bank contents are random after power-up and after scan shift, and hold half a frame
        after a core reset in mid-frame, so the first frame is not bit-exact.
@@ -33,6 +36,7 @@ plusargs.
        all 32 banks, then grants every tile. Our own bank model starts random and does not
        OR writes.
      - ``+test=core_reset``; gate simulation from random starts
+     - pass (bench and gate simulation at both levels)
    * - R3
      - A frame whose last cluster has mask 0x08 never ends in the other tiles, and a tile
        waiting for its grant can merge two frame ends.
@@ -40,6 +44,7 @@ plusargs.
      - A frame ends with a header-only beat that every tile takes. Each tile queues frame
        ends behind its clusters, and the chain master keeps frame-end credit per tile.
      - ``+test=frames``
+     - pass
    * - R4
      - As levels, a stale ``bank_done`` starts the next readout early. As pulses sampled only
        while waiting, one sent during a readout is lost and the unit hangs.
@@ -47,6 +52,7 @@ plusargs.
      - ``bank_done`` is a one-cycle pulse sent only while the tile owns its banks. The
        readout keeps a sticky flag per tile, cleared at that tile's grant.
      - ``+test=short_frames``
+     - pass
    * - R5
      - When ``vis_ready`` falls, about seven beats are already on the readout bus and their
        quads were cleared on read, so their pixels are lost.
@@ -54,12 +60,14 @@ plusargs.
      - Reads do not destroy. A quad is cleared only after its beat is accepted, and beats that
        find the output buffer full are dropped and read again.
      - ``+test=stalls +seed=1``, ``+test=stalls +seed=2``, ``+test=short_frames``
+     - pass
    * - R6
      - With one register stage per column the bins have different latencies, which costs
        bubbles at bin changes (514 cycles a frame).
      - serious
      - Each read command travels west to column 0 and then east with the data.
      - ``FIGURE readout_cycles`` of ``+test=workload``, goal at most 512
+     - pass, 512 cycles
    * - R7
      - A reset of one domain alone clears only its own FIFO pointers, so stale ring words
        are replayed after release.
@@ -70,6 +78,7 @@ plusargs.
        power-up in a known state.
      - ``+test=core_reset``, ``+test=ring_reset``; four-state simulation on the synthesized
        top (every control output known after a 200 ns power-up reset)
+     - pass (bench, gate simulation, four-state check)
    * - R8
      - With the muxes behind the banks and one shared address, most tile bank pins have no
        partner across the channel.
@@ -82,6 +91,7 @@ plusargs.
        a column apart; lanes now take the two banks of one pair (run 020). Closing the
        channels, whole, over the pairs, or narrowed with a readout corridor in the band, did
        not converge in global routing (runs 018, 020 and 021).
+     - miss: bank-port wires up to 22.3 um off their pins; chain and ring pins at 0 offset, one chain wire jogs 0.155 um
    * - R9
      - Four banks turned on their side are wider than a 25,000-cell tile at 2:1.
      - serious
@@ -89,6 +99,7 @@ plusargs.
        width follows from its own area (158 um at 47,000 cells). ``VERTEX_DEPTH`` stays at
        32, because the tile is already above its planned count.
      - trial synthesis count (runs 001 and 003); tile floorplan check
+     - utilization check passes (57.95% placed)
    * - R10
      - A 100 ps skew budget breaks hold at FF on every channel hop and at every bank input,
        and no cell may stand in a channel.
@@ -102,32 +113,38 @@ plusargs.
        traced to trunks routed on M2 to M4 (run 018), not yet measured after the fix;
        flat timing script: every channel hop and bank input closes at SS and FF in both
        modes (runs 014 and 015)
+     - banks at least 23.8 ps ahead at SS and 27.1 ps at FF (pass); 7 of 10 hops within 15 ps at FF, three miss by up to 34.3 ps; flat timing closes every channel hop and bank group
    * - R11
      - The cell limits are twice the estimates.
      - not adopted
      - The limit is a ceiling on synthesis. The planned size is held by the trial-synthesis
        count against 25,000 cells.
      - trial synthesis count in the run table
+     - 46,928 tile cells at synthesis (limit 50,000)
    * - M1
      - At depth 32 two 32-vertex clusters in a row give about 0.62 triangles a cycle.
      - minor
      - The rate holds within a cluster. The gap is reported by ``CLUSTER_CYCLES``.
      - ``FIGURE cluster_gap_cycles`` of ``+test=workload``
+     - 325 cycles
    * - M2
      - A swap before the filling pair reaches a cluster boundary splits a cluster.
      - minor
      - The pairs swap only between clusters.
      - ``+test=stalls +seed=1``
+     - pass
    * - M3
      - M4 and M6 tracks cannot both stay on grid in a copy turned by 180 degrees.
      - minor
      - Chain and ring pins use M4 only.
      - tile floorplan check
+     - chain and ring pins at 0 offset
    * - M4
      - Banks turned on their side have M4 supply stripes running north to south.
      - minor
      - Superseded by S4: unrotated banks keep their stripes east to west.
      - top floorplan
+     - floorplan check in CI; not part of the run
    * - S1
      - A core reset pulse of 6 ns is never sampled by the ring side, or a request accepted
        at the next ring edge is erased by the pointer clear.
@@ -135,6 +152,7 @@ plusargs.
      - The core reset is a latched request. The ring side stops accepting and acknowledges
        before the core enters reset, and the ring reset is handled the same way.
      - ``+test=core_reset``
+     - pass
    * - S2
      - A bin origin written while frames overlap applies to part of a frame, or to
        different triangles in different tiles.
@@ -142,24 +160,28 @@ plusargs.
      - ``CONFIG`` is a shadow register, copied into ``ACTIVE`` when the decoder starts a
        frame. ``FRAMES`` counts the copies.
      - ``+test=config``
+     - pass
    * - S3
      - Seven requests accepted in a row cannot all leave while other traffic fills the
        slots, and responses overflow the response FIFO.
      - serious
      - A request is accepted only while fewer than four accepted requests are unanswered.
      - ``+test=ring_reset``; ring traffic in every bench run
+     - pass
    * - S4
      - Banks turned by 90 degrees put their gates across those of all other logic, which a
        FinFET process does not allow.
      - serious
      - Banks are placed only at R0, R180, MX or MY.
      - top floorplan check (macro orientation)
+     - sign-off macros check passes
    * - S5
      - One retire bit returns both cluster and frame-end credit, so a frame-end retire frees
        a cluster slot and its vertices early.
      - serious
      - A separate ``frame_retire`` field on the chain. ``retire`` is for clusters only.
      - ``+test=frames``, ``+test=short_frames``
+     - pass
    * - S6
      - Quads three cycles apart read and write one bank address on one edge, whose result
        the macro does not specify.
@@ -167,3 +189,4 @@ plusargs.
      - The bank model returns an unknown word in that case, and the resolver forwards at
        distances 1, 2 and 3.
      - ``+test=hazards``
+     - pass

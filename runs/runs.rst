@@ -313,10 +313,33 @@ are the placed standard cells without taps or fillers.
        60)
      - 27,875 cells
      - 025_clean_run.rst
+   * - 026
+     - tile
+     - ``make signoff`` in a clean clone (flow files of aa4eeb7), 8 threads: GDS, views,
+       sign-off, and sign-off again with ``--release``
+     - +8.7 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0 router markers; drc and lvs pass; SIGNOFF PASS, also with ``--release``
+     - 50,936 cells
+     - 026_clean_run.rst
+   * - 026
+     - top
+     - the same run: detailed route, ECO route in one try, final, views, sign-off, sign-off
+       with ``--release``, own checks
+     - +6.6 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0 router markers; drc and lvs pass; static drop 1.07% (limit 1.5%); SIGNOFF PASS, also
+       with ``--release``; own checks clock_tree, pins and flat_timing fail
+     - 27,867 cells
+     - 026_clean_run.rst
    * - 027
      - top
      - clock tree and global route of run 025's placement, 4 threads, with the tile's half
-       buffers halfway down (trial, not landed)
+       buffers halfway down (trial, not committed)
      - -4.2 (global route)
      - -4.2
      - -43.2 (global route)

@@ -17,16 +17,16 @@ mtr_tile,wire_length_um,333678
 mtr_top,bench_cluster_cycles,47
 mtr_top,bench_cluster_gap_cycles,325
 mtr_top,bench_readout_cycles,512
-mtr_top,cell_area_um2,3395.48
+mtr_top,cell_area_um2,3396.51
 mtr_top,core_area_um2,142783
 mtr_top,die_area_um2,146408
 mtr_top,excepted_endpoints,1228
 mtr_top,exceptions,14
-mtr_top,hold_slack_ns,0.005681
+mtr_top,hold_slack_ns,0.00821
 mtr_top,max_delays_ns,1
 mtr_top,period_ns,1
-mtr_top,power_mw,297.751
-mtr_top,setup_slack_ns,0.005426
+mtr_top,power_mw,297.806
+mtr_top,setup_slack_ns,0.006582
 mtr_top,synth_cells,17473
 mtr_top,timed_endpoints,27636
-mtr_top,wire_length_um,525325
+mtr_top,wire_length_um,525151

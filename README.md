@@ -9,110 +9,108 @@ depth banks.
 
 ![routed top level: eight tiles, the bank band between the rows with the readout, the cluster buffers at the west end and the clock entering from the south](runs/top_route.png)
 
-**Not signed off.** Both levels are routed to GDS at full size from the RTL and scripts of
-this repository. Run 025, `make signoff` in a clean clone of commit 6915e2b with an empty
-build folder, gave SIGNOFF PASS for the tile (setup +8.7 ps, hold +5.0 ps) and SIGNOFF FAIL for
-the top on two items: one router marker (M3 spacing at a bank's south edge) and one clock pin's
-slew (66.7 ps at TT against 60 ps). Every other check of the top passed: slack (setup +5.4 ps,
-hold +5.7 ps), static drop (1.07% against 1.5%), drc, lvs, clocks' port skew, power and the
-rest. A fix for each of the two misses is committed after the run (90c7a98 and dd7b064) and
-has not yet been routed and signed off. Of the project's own checks, pins (bank-port wires
-along the band edges, four attempts recorded) and clock_tree (skew 127.0 ps against 100 ps, and
-three hops at the ends of the band) fail. Every miss stands in `signoff/pending`. Figures below
-come from the runs named in `runs/runs.rst`.
+**Not signed off.** Release 1.0 is commit 1820585, built and judged by run 026: `make signoff`
+in a clean clone with an empty build folder, every flow stage reading the files of commit
+aa4eeb7 (the commits between change only records, the bench's geometry case and the pending
+list). The sign-off command gave SIGNOFF PASS at both levels, `mtr_tile` and `mtr_top`, and
+again with `--release` on the same build. Three of the project's own checks fail and stand in
+`signoff/pending`: clock skew across the hierarchy (129.8 ps at SS against 100 ps, and three
+neighbour hops over 15 ps at FF), the bank-port wires' alignment along the band edges (up to
+22.3 um off their pins), and one item of flat timing (20 cluster-stream inputs at -7.6 ps at
+SS, which sign-off passes at +6.6 ps). Figures below come from run 026 unless another run is
+named (`runs/runs.rst`, `runs/026_clean_run.rst`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +8.7 ps at sign-off | 021, 023, 025 |
-| Hold, tile | 8 ps uncertainty, at FF | +5.0 ps at sign-off | 021, 023, 025 |
-| Core clock, top | as above | setup +5.4 ps at SS at sign-off (an ingest skid input, `clu_data[224]`), 27,636 endpoints | 025 |
-| Hold, top | as above | +5.7 ps at FF, +14.4 ps at SS and +15.9 ps at TT at sign-off | 025 |
-| Neighbour and bank timing, flat | closes at SS and FF | func and shift modes, SS and FF: every tile-to-tile hop, the west end and east turn hops, all 64 bank port groups and the whole design close (func: setup +6.3 ps at SS, hold +3.7 ps at FF) | own check on 025 |
-| Neighbours within 15 ps at FF | tiles, west end and east turn | 7 of 10 hops within 15 ps; every tile-to-tile hop within 14.0 ps; west end to tile 0 -16.4 ps, tile 3 to the east turn -23.9 ps, east turn to tile 4 +25.2 ps | own check on 025 |
-| Insertion delay | at most 595 ps, tile flops included | 544.9 ps at SS, flat over both levels | own check on 025 |
-| Skew | at most 100 ps across the hierarchy | 127.0 ps at SS and 105.4 ps at FF, flat, from bank `g_tile[7].g_bank[2]` (417.9 ps) to a readout skid flop (544.9 ps); `ring_clk` 16.2 ps | own check on 025 |
-| Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 21.0 ps ahead at SS, 24.7 ps at FF | own check on 025 |
-| Tile cells | about 25,000 planned, 50,000 limit | 46,928 at synthesis, 50,936 placed at sign-off | 021, 025 |
-| Top cells of its own | about 14,000 planned, 28,000 limit | 27,875 placed at sign-off (27,260 at global route, 659 added by the ECO) | 025 |
+| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +8.7 ps at sign-off | 026 (as 021, 023, 025) |
+| Hold, tile | 8 ps uncertainty, at FF | +5.0 ps at sign-off | 026 (as 021, 023, 025) |
+| Core clock, top | as above | setup +6.6 ps at SS at sign-off (an ingest skid input, `clu_data[218]`), 27,636 endpoints | 026 |
+| Hold, top | as above | +8.2 ps at FF, +15.1 ps at SS and +17.4 ps at TT at sign-off | 026 |
+| Neighbour and bank timing, flat | closes at SS and FF | func and shift modes, SS and FF: every tile-to-tile hop, the west end and east turn hops and all 64 bank port groups close; the whole-design item fails at SS in func mode on 20 cluster-stream inputs (setup -7.6 ps), whose delays the flat session counts from a reference 12.3 ps later than sign-off's (sign-off: +6.6 ps) | own check on 026 |
+| Neighbours within 15 ps at FF | tiles, west end and east turn | 7 of 10 hops within 15 ps; tile 1 to tile 2 +24.1 ps, tile 3 to the east turn -33.2 ps, east turn to tile 4 +34.3 ps | own check on 026 |
+| Insertion delay | at most 595 ps, tile flops included | 538.3 ps at SS, flat over both levels | own check on 026 |
+| Skew | at most 100 ps across the hierarchy | 129.8 ps at SS and 98.1 ps at FF, flat, from bank `g_tile[7].g_bank[2]` (408.5 ps) to a readout flop (538.3 ps); `ring_clk` 16.3 ps | own check on 026 |
+| Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 23.8 ps ahead at SS, 27.1 ps at FF | own check on 026 |
+| Tile cells | about 25,000 planned, 50,000 limit | 46,928 at synthesis, 50,936 placed at sign-off | 026 |
+| Top cells of its own | about 14,000 planned, 28,000 limit | 27,867 placed at sign-off (27,260 at global route, 651 added by the ECO) | 026 |
 | `VERTEX_DEPTH` | 32 to 48 | 32 | 003 |
-| Tile utilization | 58% | 58.0% at floorplan, 57.95% placed, 62.48% routed | own check on 025 |
+| Tile utilization | 58% | 58.0% at floorplan, 57.95% placed, 62.48% routed | own check on 026 |
 | Tile outline | 2:1 | 158.28 x 79.13 um | 014 |
 | Top outline | | 716.26 x 204.41 um | 014 |
-| Channels | at most 10 um, no cells | 5.1 to 6.8 um, empty | own check on 025 |
-| Chain, ring and bank pins aligned | within one track | chain and ring pins at 0 offset, one chain wire jogs 0.155 um; bank-port wires up to 22.3 um off their pins along the band edges | own check on 025 |
-| SLVT share | at most 25% | tile 18.4%, top 0% of the final cells | own check on 025 |
-| Routing layers | tile M1-M6, top M1-M7 | routed within them (the top's wire on M7 at most, none on M8 or M9) | 025 |
-| DRC and LVS | the kit's deck | tile drc and lvs pass; top drc passes (303 of 1,512 windows) and lvs passes; the router leaves 1 M3 spacing marker at the top (sign-off routing check) | 025 |
-| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.23% and 0.25%, top 1.07% (VDD) and 1.04% (VSS), together 1.30% and 1.29% | 025 |
-| Power | | tile 9.75 mW on the workload at TT: clock 4.67, registers 3.21, logic 1.88; top 297.75 mW with each tile at 9.753 mW and the banks and SRAMs at their Liberty and the limits' estimates (macros 290.87), its own clock 4.49, registers 1.83, logic 0.56 | 025 |
+| Channels | at most 10 um, no cells | 5.1 to 6.8 um, empty | own check on 026 |
+| Chain, ring and bank pins aligned | within one track | chain and ring pins at 0 offset, one chain wire jogs 0.155 um; bank-port wires up to 22.3 um off their pins along the band edges | own check on 026 |
+| SLVT share | at most 25% | tile 18.4%, top 0% of the final cells | own check on 026 |
+| Routing layers | tile M1-M6, top M1-M7 | routed within them (sign-off routing check) | 026 |
+| DRC and LVS | the kit's deck | drc and lvs pass at both levels (the top's deck on 303 of 1,512 windows); no router marker at either level | 026 |
+| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.23% and 0.25%, top 1.07% (VDD) and 1.04% (VSS), together 1.30% and 1.29% | 026 |
+| Power | | tile 9.75 mW on the workload at TT: clock 4.67, registers 3.21, logic 1.88 (026); top 297.81 mW with each tile at 9.753 mW and the banks and SRAMs at their Liberty and the limits' estimates (026); by group in run 025 (297.75 mW): macros 290.87, its own clock 4.49, registers 1.83, logic 0.56 | 026, 025 |
 | Readout | at most 512 cycles a frame | 512 | bench workload |
 | Cluster issue | at most 48 cycles for 48 triangles | 47 | bench workload |
-| Bench | bit-exact against the model | every run passes on the RTL and on both levels' final netlists (sign-off bench and gatesim) | 025 |
-| Coverage | 90% lines and branches | top 100.0% and 99.5%, tile 100.0% and 99.2% | sign-off coverage check, 025 |
-| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 17 of 20; tile 30 of 30 and 19 of 20 | sign-off mutants check, 025 |
-| Scan shift | every chain | every chain of both levels shifts as recorded: the tile's 4, the top's 4 core chains and its ring chain | own check on 025 |
+| Bench | bit-exact against the model | every run passes on the RTL and on both levels' final netlists (sign-off bench and gatesim) | 026 |
+| Coverage | 90% lines and branches | top 100.0% and 99.5%, tile 100.0% and 99.2% | sign-off coverage check, 026 |
+| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20; tile 30 of 30 and 19 of 20 | sign-off mutants check, 026 |
+| Scan shift | every chain | every chain of both levels shifts as recorded: the tile's 4, the top's 4 core chains and its ring chain | own check on 026 |
 
 ## Closed and open
 
-Figures come from run 025 (`make signoff` in a clean clone with an empty build folder, every
-stage reading the files of commit 6915e2b; its record says how the clone came to that commit
-while it ran), with earlier runs named where a figure is theirs. The two fixes after run 025
-(90c7a98, dd7b064) have not been run through routing and sign-off.
+Figures come from run 026 (`make signoff` in a clean clone with an empty build folder, every
+flow stage reading the files of commit aa4eeb7 and both sign-off runs those of 1820585; its
+record says how the clone came to that commit while it ran), with earlier runs named where a
+figure is theirs.
 
 Closed:
-- The tile gives SIGNOFF PASS from a clean clone of one commit (runs 023 and 025, the same
-  figures): setup +8.7 ps at SS, hold +5.0 ps at FF, no pin over the slew limit, static drop
-  0.23% and 0.25%, 9.75 mW on the workload, lvs and drc clean, mutants 100% and 95% in control,
-  its chain and ring budgets split so that the two tiles of a hop add up to the period.
-- At the top (run 025): slack (setup +5.4 ps, hold +5.7 ps), static drop (1.07% and 1.04%
-  against 1.5%, 1.30% and 1.29% over both levels against 2%), drc, lvs with `ring_clk` whole,
-  port skew (at most 24.0 ps against 50 ps), power, bench, gate simulation, equivalence,
-  coverage, mutants and every other check but routing and clocks' slew item.
-- Flat timing across the hierarchy closes in both modes at SS and FF, every channel hop and
-  bank port group included (run 025).
-- Insertion delay 544.9 ps against 595 ps, every bank ahead of the tile registers that feed it,
-  and every tile-to-tile hop within 14.0 ps at FF (run 025; tiles 1 to 2 and 5 to 6 were 37.7
-  and 37.5 ps in run 014).
+- SIGNOFF PASS at both levels from one clean run, and again with `--release` on the same build
+  (run 026). Tile: setup +8.7 ps at SS, hold +5.0 ps at FF, static drop 0.23% and 0.25%,
+  9.75 mW. Top: setup +6.6 ps, hold +8.2 ps, no router marker, every clock pin's slew at most
+  50.8 ps at TT, port skew at most 24.8 ps, static drop 1.07% and 1.04% (1.30% and 1.29% over
+  both levels against 2%), drc, lvs, power 297.81 mW, bench, gate simulation, equivalence,
+  coverage and mutants.
+- The via keep-out along the macros' south and north edges removed the last router marker,
+  and the ECO's clock-pin repair at 50 ps took every clock pin under the 60 ps limit (run 026).
+- Insertion delay 538.3 ps against 595 ps, skew at FF 98.1 ps, and every bank ahead of the
+  tile registers that feed it (run 026).
 - The ECO stage runs at both levels, its route in a session of its own. A pin that the router
   finds without an access point has its net routed again in the next try, up to five, then the
-  whole level is routed again on its guides; at the top the pins that earlier runs met are
-  routed again before the first try, which took run 025's top through in one try (41 min). The
-  stage fails if a net that its repairs left alone loses its wire.
+  whole level is routed again on its guides. The top's ECO route took one try in runs 025 and
+  026, and the tile's two. The stage fails if a net that its repairs left alone loses its wire.
 - Scan: every chain of both levels shifts as recorded, and no control output is unknown
-  after reset at gate level (run 025).
+  after reset at gate level (run 026).
 - The carry-save compressor is written once, as a package function, and the scan swap script
   once for both levels.
 - CI runs its streams side by side at pinned thread counts (about 15 min on a clean clone).
 - `make signoff` runs the tile's sign-off beside the top's flow and the layout checks beside
   the top's sign-off, and `SIGNOFF_FLAGS` passes `--record` or `--release` to both runs.
-- `make handoff` gathered both levels' views from run 025's build (section Hand-off views).
+- `make handoff` gathered both levels' views from run 026's build (section Hand-off views).
 - The readout's rate under backpressure is measured: 4.32 to 4.56 cycles a beat at 50% random
   `vis_ready` (the bench's `+test=half_ready`, run 022), and the interface states it.
+- Mutant survivors at the top (three in each draw) are argued in the records of runs 017
+  and 028 as showing at no port or only in cycle timing that the specification leaves free;
+  survivor 15 of run 025 is caught by the new gradient-limit frame (run 028).
 - Specification, interface, integration notes, release notes and the design review table
   (`doc/`); full RTL of both levels, the reference model and the self-checking bench.
 
-Open (each stands in `signoff/pending` with its figure):
-- The top is not signed off. Run 025's top sign-off failed on one router marker (M3 spacing
-  of a readout net's via under bank `g_tile[3].g_bank[3]`, the same marker as run 024's) and
-  one clock pin's slew (66.7 ps at TT against 60 ps). The fixes (a via keep-out along the
-  banks' south and north edges, and the top's ECO buffering every clock pin over 50 ps) are
-  committed and not yet run.
-- Skew across the hierarchy is 127.0 ps at SS and 105.4 ps at FF against 100 ps, from the
-  earliest bank to the latest readout skid flop, and the west end's and east turn's registers
-  sit 16.4 to 25.2 ps from their neighbouring tiles' at FF against 15 ps (run 025). One set of
-  fixes (run 018) has been measured; these are its figures.
-- Bank-port wires run along the band edges, up to 22.3 um from their pins in run 025, after
-  four ways of keeping them out were judged at global route (runs 018 and 020).
-- Mutant survivors: at the top, two that run 017's record has not examined (a reciprocal
-  `limit_mask` bit in a tile, a reset constant of the east turn's `chain_out_frame_end`), and
-  five argued there as showing at no port or only in cycle timing that the specification
-  leaves free.
+Open. The first three stand in `signoff/pending` with their figures, and because of them the
+design is not signed off, since sign-off asks for the project's own checks to pass as well:
+- Skew across the hierarchy is 129.8 ps at SS against 100 ps, from the earliest bank to the
+  latest readout flop, and three hops at FF miss 15 ps: tile 1 to tile 2 (+24.1 ps), tile 3 to
+  the east turn (-33.2 ps) and the east turn to tile 4 (+34.3 ps). Run 027's record traces the
+  late east half to a global-route detour of its trunk that the placement estimates do not
+  see. Attempts are recorded in runs 018 and 027.
+- Bank-port wires run along the band edges, up to 22.3 um from their pins, after four ways of
+  keeping them out were judged at global route (runs 018 and 020).
+- Flat timing fails on one item: in the functional mode at SS, 20 cluster-stream inputs miss
+  setup by up to 7.6 ps, because the flat session counts their delays from the mean clock
+  arrival of every register, the tiles' included (491.1 ps), where sign-off counts from the
+  top's registers (478.8 ps) and passes the same paths at +6.6 ps. Every channel hop and bank
+  group closes. No attempt has been made yet.
+- The tile's one control survivor (a reset constant of the ring node's `gap_count`, run 026)
+  has not been examined.
 - The tile is about 1.9 times its planned cell count, set by the setup and reciprocal
-  multipliers, and the top's own cells are at 27,875 of their 28,000 limit (run 025).
+  multipliers, and the top's own cells are at 27,867 of their 28,000 limit (run 026).
 - The top's ECO route relies on a list of pins met in earlier runs to avoid spending tries;
-  a top that differs from run 025's will meet other pins, about 45 min a try.
+  a top that differs from run 026's may meet other pins, about 45 min a try.
 
 ## RTL freeze
 
@@ -192,10 +190,10 @@ is set as in sign-off, with the clocks propagated. On the tile's routed database
 the script run by hand for the functional mode added 263.5 ps late and 226.4 ps early at
 SS, and 163.8 ps and 141.3 ps at FF. Timed with each of its six files in OpenROAD, every
 port of the tile had the same setup and hold slack as with `constraints/mtr_tile.sdc`, to
-within 0.002 ps. `make handoff-tile` and `make handoff-top` ran on run 025's build and
+within 0.002 ps. `make handoff-tile` and `make handoff-top` ran on run 026's build and
 gathered 16 files a level. For the top's functional mode at SS the script added the reference
-register's clock arrival, 511.9 ps late and 445.6 ps early, to the `clk` ports' delays, and
-175.8 and 151.4 ps to the `ring_clk` ports' (the logs of that run). The top's files were not
+register's clock arrival, 511.5 ps late and 446.0 ps early, to the `clk` ports' delays, and
+175.6 and 151.2 ps to the `ring_clk` ports' (the logs of that run). The top's files were not
 timed against `constraints/mtr_top.sdc` as the tile's were. The sign-off extraction uses one
 set of RC rules for SS and FF, so the top's three SPEF files come from the same rules.
 
