@@ -60,7 +60,7 @@ unrotated in the band and four of them span only 33 um:
   48 nm, so that a copy at R180 keeps the M4 and M5 tracks of a copy at R0 when every tile sits
   on a 48 nm grid.
 
-SLVT cells are 18.4% of the tile's cells and none of the top's (run 025), against 25%. LVT is
+SLVT cells are 18.4% of the tile's cells and none of the top's (run 026), against 25%. LVT is
 the first flavour, so flops are LVT. The tile's clock buffers are SLVT, the top's LVT.
 
 Pins
@@ -233,15 +233,15 @@ In shift mode the tester takes half of the 10 ns period at every port. The budge
 
 A delay counts from the mean clock arrival at the macro's registers, not from the ``clk`` pin.
 The SDC reads that arrival from the layout when it is loaded, and sign-off judges the ports the
-same way. At SS the 747 port registers of run 025's top had a mean arrival of 478.8 ps after
+same way. At SS the 747 port registers of run 026's top had a mean arrival of 478.8 ps after
 the ``clk`` pin (375.9 ps at TT, 316.8 ps at FF). The top's Liberty
 views give every port's setup, hold and clock-to-output from the ``clk`` pin with this tree
 inside them, so chip timing on those views needs no separate latency figure. The minimum
 delays of 0 mean that a driver outside must hold its value until the macro's mean register
 arrival, and that the macro's outputs change no earlier than that.
 
-Sign-off also keeps the port registers within 50 ps of their mean. On run 025's top the
-farthest was 18.8 ps from it at SS, 20.9 ps at TT and 24.0 ps at FF.
+Sign-off also keeps the port registers within 50 ps of their mean. On run 026's top the
+farthest was 19.5 ps from it at SS, 21.7 ps at TT and 24.8 ps at FF.
 
 The reset pins are asynchronous. Each reaches only the first flop of its two-flop synchronizer,
 on a path bounded to 1 ns from the pin without clock latency and without a hold check.
@@ -321,23 +321,23 @@ Clocks
      - south edge, M5
      - 1.0 ns, 10 ns in shift mode
      - every register and SRAM clock pin, the tiles' flops included
-     - 417.9 to 544.9 ps (run 025)
-     - 267.2 to 372.6 ps (run 025)
+     - 408.5 to 538.3 ps (run 026)
+     - 263.5 to 361.6 ps (run 026)
    * - ``ring_clk``
      - west edge, M4
      - 10 ns, asynchronous to ``clk``
      - the 320 flops of the ring master's ring side
-     - 152.7 to 168.9 ps (run 025)
-     - 85.3 to 95.8 ps (run 025)
+     - 152.4 to 168.7 ps (run 026)
+     - 85.2 to 95.7 ps (run 026)
 
-The arrivals are the project's own clock-tree check on run 025, flat over both levels with
-every copy's sign-off parasitics. The latest ``clk`` sink is a readout skid flop, 544.9 ps
-after the pin at SS against the specification's 595 ps. The earliest are the banks, which the
-plan clocks ahead of the tile flops that feed them (at least 21.0 ps at SS and 24.7 ps at
-FF), so the skew across the hierarchy is 127.0 ps at SS and 105.4 ps at FF against 100 ps,
-which stays open. Neighbouring tiles' registers are within 14.0 ps of each other at FF, but
-the west end's registers sit 16.4 ps after tile 0's and the east turn's 23.9 ps after tile 3's
-and 25.2 ps before tile 4's, against 15 ps. ``ring_clk`` skew is 16.2 ps at SS.
+The arrivals are the project's own clock-tree check on run 026, flat over both levels with
+every copy's sign-off parasitics. The latest ``clk`` sink is a readout flop, 538.3 ps after
+the pin at SS against the specification's 595 ps. The earliest are the banks, which the plan
+clocks ahead of the tile flops that feed them (at least 23.8 ps at SS and 27.1 ps at FF), so
+the skew across the hierarchy is 129.8 ps at SS against 100 ps, which stays open, and 98.1 ps
+at FF. At FF the registers of tile 1 and tile 2 are 24.1 ps apart, tile 3 and the east turn
+33.2 ps and the east turn and tile 4 34.3 ps, against 15 ps; the other seven hops are within
+10.1 ps. ``ring_clk`` skew is 16.3 ps at SS.
 
 The two clocks meet only in the ring master. Every path between them ends on a two-flop
 synchronizer (the reset request and acknowledgement levels and the Gray write pointers of the
@@ -368,7 +368,7 @@ The tree builder alone is not used, because it puts the tiles and the memories o
 tree with the clock gates and balances the register tree against it: a first run clocked the
 top's flops between 467 and 1,108 ps at SS (run 006). The tile's own tree is built of SLVT
 buffers. The tile's sign-off reads a clock latency of 246.7 ps at SS, 186.5 ps at TT and
-153.1 ps at FF, with 53.6 ps of skew (runs 021 and 025). Inside the tile the scan stitch keeps the flops of one gated clock
+153.1 ps at FF, with 53.6 ps of skew (runs 021, 025 and 026). Inside the tile the scan stitch keeps the flops of one gated clock
 together, so that a scan link rarely joins two clock gates' trees (run 005).
 
 Resets
@@ -469,17 +469,17 @@ grid adds its drop to these figures.
      - 0.5%
      - 0.23%
      - 0.25%
-     - 025 (as 021)
+     - 026 (as 021 and 025)
    * - top
      - 1.5%
      - 1.07%, 7.49 mV at bank ``g_tile[1].g_bank[1]``
      - 1.04%, 7.28 mV at bank ``g_tile[4].g_bank[2]``
-     - 025
+     - 026
    * - both levels added
      - 2%
      - 1.30%
      - 1.29%
-     - 025
+     - 026
 
 The top's grid carries an M5 strap pair on the centre of every bank pair, across the band, in
 the gap that the tile's port pins leave there (since run 024); without it run 023 read 1.76%
@@ -510,6 +510,9 @@ check of run 025:
      - 290.87 mW: the eight tiles at 9.753 mW each (78.0 mW) and the 32 banks and four
        cluster-buffer SRAMs at their Liberty figures and the limits' estimates
      - 297.75 mW (leakage 4.66 within it)
+
+Run 026's sign-off gave the top 297.81 mW on the same workload, and the tile the same
+9.75 mW. Its split by group was not worked out again.
 
 The macros' share rests on the SRAM views' typical-only figures and the limits' added
 estimates, so the top's total is an estimate; the tiles' and the top's own figures come from
@@ -578,7 +581,7 @@ gives ``scan_in`` back, not inverted, after as many shift cycles as the chain ha
      - 320
      - the ring master's ring side
 
-The lengths are those that the scan shift check on run 025's netlists shifted through, at
+The lengths are those that the scan shift check on run 026's netlists shifted through, at
 10 ns with ``scan_en`` at 1 and both resets released. Chains shift at 100 MHz in mode
 ``shift``, in which every clock gate passes the clock, since each gate's test enable is on
 ``scan_en``. No chain ends on a synchronizer, and each of the top's chains ends on a flop with a
@@ -588,28 +591,25 @@ west edge with the other west pins.
 What is open
 ------------
 
-The macro is not signed off. In run 025, one ``make signoff`` of commit 6915e2b in a clean
-clone, the tile passed its sign-off and the top's failed on two items, with every other check
-passing (slack, static drop, drc, lvs, port skew, power and the rest):
+The sign-off command passes both levels. In run 026, one ``make signoff`` in a clean clone
+(the flow files of commit aa4eeb7), the tile and the top gave SIGNOFF PASS, and again with
+``--release`` on the same build: setup +6.6 ps and hold +8.2 ps at the top, no router marker,
+every clock pin's slew within 50.8 ps at TT, static drop 1.07% and 1.04%, drc and lvs.
 
-* One router marker at the top: M3 spacing between a readout net's V2 via on the last M2 track
-  under bank ``g_tile[3].g_bank[3]`` and the bank's obstruction, 0.016 um apart. The grid now
-  keeps V2 and V3 vias out of a 0.048 um strip along every bank's south and north edges; no
-  run has routed the top with it yet.
-* One clock pin over the slew limit at the top: 66.7 ps at TT against 60 ps, a readout skid
-  flop 36 um of wire from its leaf driver. The ECO now buffers every clock pin over 50 ps at
-  the top; no run has routed and signed off the top with it yet.
+The macro is not signed off, because three of the project's own checks fail:
 
-The project's own checks that fail:
-
-* Clock skew across the hierarchy is 127.0 ps at SS and 105.4 ps at FF against 100 ps, and the
-  hops between the west end and tile 0, tile 3 and the east turn, and the east turn and tile 4
-  are 16.4 to 25.2 ps apart at FF against 15 ps (section Clocks). The hops between tiles are
-  within 14.0 ps.
+* Clock skew across the hierarchy is 129.8 ps at SS against 100 ps, and the hops from tile 1
+  to tile 2, tile 3 to the east turn and the east turn to tile 4 are 24.1 to 34.3 ps apart at
+  FF against 15 ps (section Clocks). The east half of the tile tree lags, because global
+  routing takes its trunk round the readout's wiring.
 * Bank-port wires run along the band edges, up to 22.3 um from their tile pins, against
   partner pins within one track. Four ways of keeping them out have been tried (runs 018 and
   020).
+* Flat timing over both levels closes every channel hop and bank group in both modes at SS
+  and FF, but 20 cluster-stream inputs miss setup by up to 7.6 ps in the flat session at SS.
+  That session counts the port delays from the mean clock arrival of every register, the
+  tiles' included (491.1 ps), where sign-off counts from the top's own registers (478.8 ps,
+  section Port budgets) and passes the same paths at +6.6 ps.
 
-Flat timing over both levels closes in both modes at SS and FF (run 025). Some mutants survive
-the bench at the top, and the tile is about 1.9 times its planned cell count, set by its
-multipliers.
+Some mutants survive the bench at the top (each argued in the run records), and the tile is
+about 1.9 times its planned cell count, set by its multipliers.
