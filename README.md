@@ -85,9 +85,10 @@ Closed:
 - `make handoff` gathered both levels' views from run 026's build (section Hand-off views).
 - The readout's rate under backpressure is measured: 4.32 to 4.56 cycles a beat at 50% random
   `vis_ready` (the bench's `+test=half_ready`, run 022), and the interface states it.
-- Mutant survivors at the top (three in each draw) are argued in the records of runs 017
-  and 028 as showing at no port or only in cycle timing that the specification leaves free;
-  survivor 15 of run 025 is caught by the new gradient-limit frame (run 028).
+- Mutant survivors at the top (three in each draw) and the tile's one (in control) are
+  argued in the records of runs 017 and 028 as showing at no port or only in cycle timing
+  that the specification leaves free; survivor 15 of run 025 is caught by the new
+  gradient-limit frame (run 028).
 - Specification, interface, integration notes, release notes and the design review table
   (`doc/`); full RTL of both levels, the reference model and the self-checking bench.
 
@@ -105,8 +106,6 @@ design is not signed off, since sign-off asks for the project's own checks to pa
   arrival of every register, the tiles' included (491.1 ps), where sign-off counts from the
   top's registers (478.8 ps) and passes the same paths at +6.6 ps. Every channel hop and bank
   group closes. No attempt has been made yet.
-- The tile's one control survivor (a reset constant of the ring node's `gap_count`, run 026)
-  has not been examined.
 - The tile is about 1.9 times its planned cell count, set by the setup and reciprocal
   multipliers, and the top's own cells are at 27,867 of their 28,000 limit (run 026).
 - The top's ECO route relies on a list of pins met in earlier runs to avoid spending tries;
