@@ -131,8 +131,14 @@ sta::set_gated_clk_checks_enabled 1
 sta::set_recovery_removal_checks_enabled 1
 
 # The clock arrivals that the SDC asked for reduced each net's parasitics with the loads of
-# that moment, so they are read again, as in sign-off.
+# that moment, so they are read again, as in sign-off. An SDC that asks for none (the
+# hand-off's, whose port delays count from the clock edge) leaves the first reading
+# unreduced; read again on top of that, a tile net of 28.7 fF read 41.6 fF (run 029), so
+# the design is timed once before.
 if {$parasitics} {
+  sta::redirect_string_begin
+  report_worst_slack -max
+  sta::redirect_string_end
   read_parasitics
   file delete $out/top.spef $out/tile.spef
 
