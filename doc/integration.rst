@@ -596,7 +596,7 @@ The sign-off command passes both levels. In run 026, one ``make signoff`` in a c
 ``--release`` on the same build: setup +6.6 ps and hold +8.2 ps at the top, no router marker,
 every clock pin's slew within 50.8 ps at TT, static drop 1.07% and 1.04%, drc and lvs.
 
-The macro is not signed off, because three of the project's own checks fail:
+The macro is not signed off, because two of the project's own checks fail:
 
 * Clock skew across the hierarchy is 129.8 ps at SS against 100 ps, and the hops from tile 1
   to tile 2, tile 3 to the east turn and the east turn to tile 4 are 24.1 to 34.3 ps apart at
@@ -605,11 +605,13 @@ The macro is not signed off, because three of the project's own checks fail:
 * Bank-port wires run along the band edges, up to 22.3 um from their tile pins, against
   partner pins within one track. Four ways of keeping them out have been tried (runs 018 and
   020).
-* Flat timing over both levels closes every channel hop and bank group in both modes at SS
-  and FF, but 20 cluster-stream inputs miss setup by up to 7.6 ps in the flat session at SS.
-  That session counts the port delays from the mean clock arrival of every register, the
-  tiles' included (491.1 ps), where sign-off counts from the top's own registers (478.8 ps,
-  section Port budgets) and passes the same paths at +6.6 ps.
+
+Flat timing over both levels passes in both modes at SS and FF on run 026's layout (run 029):
+each session takes the hand-off constraints of its mode and corner, so the port delays count
+from the top's own reference register, as in sign-off (section Port budgets of the top). The
+level's SDC, loaded flat, picks its reference among all 62,369 clock pins, the tiles' flops
+included, and counted 12.3 ps later at SS; in run 026 that failed 20 cluster-stream inputs
+at up to -7.6 ps, which sign-off and the corrected check pass at +6.6 ps.
 
 Some mutants survive the bench at the top (each argued in the run records), and the tile is
 about 1.9 times its planned cell count, set by its multipliers.

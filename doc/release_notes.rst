@@ -86,7 +86,8 @@ Sign-off 1.6d.
 What stays open
 ---------------
 
-The first three items stand in ``signoff/pending`` with their figures.
+The first two items stand in ``signoff/pending`` with their figures. The third was the
+project's check, not the design, and is closed after the release (run 029).
 
 * Clock skew across the hierarchy: 129.8 ps at SS against 100 ps (98.1 ps at FF passes), and
   the hops from tile 1 to tile 2 (+24.1 ps), tile 3 to the east turn (-33.2 ps) and the east
@@ -99,7 +100,9 @@ The first three items stand in ``signoff/pending`` with their figures.
 * Flat timing: 20 cluster-stream inputs miss setup by up to 7.6 ps in the flat session at SS,
   which counts the port delays from the mean clock arrival of every register, the tiles'
   included (491.1 ps), where sign-off counts from the top's own registers (478.8 ps) and
-  passes the same paths at +6.6 ps. Every channel hop and bank group closes.
+  passes the same paths at +6.6 ps. Every channel hop and bank group closes. After the
+  release, commit f54910b gives the check's sessions the hand-off constraints, which count
+  from the top's own reference register, and the check passes on run 026's layout (run 029).
 * Mutants: the top's three survivors in each draw and the tile's one in control survive the
   bench. Each is argued in the records of runs 017 and 028 as showing at no port or only in
   cycle timing that the specification leaves free.

@@ -357,3 +357,14 @@ are the placed standard cells without taps or fillers.
      -
      -
      - 028_mutant_survivors.rst
+   * - 029
+     - both levels, flat
+     - own flat-timing check at f54910b on run 026's sign-off netlists and SPEF, with the
+       hand-off constraints of each mode and corner
+     - +6.6 (flat, SS)
+     - 0
+     - +4.7 (flat, FF)
+     -
+     -
+     -
+     - 029_flat_timing_reference.rst

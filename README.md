@@ -13,12 +13,13 @@ depth banks.
 in a clean clone with an empty build folder, every flow stage reading the files of commit
 aa4eeb7 (the commits between change only records, the bench's geometry case and the pending
 list). The sign-off command gave SIGNOFF PASS at both levels, `mtr_tile` and `mtr_top`, and
-again with `--release` on the same build. Three of the project's own checks fail and stand in
+again with `--release` on the same build. Two of the project's own checks fail and stand in
 `signoff/pending`: clock skew across the hierarchy (129.8 ps at SS against 100 ps, and three
-neighbour hops over 15 ps at FF), the bank-port wires' alignment along the band edges (up to
-22.3 um off their pins), and one item of flat timing (20 cluster-stream inputs at -7.6 ps at
-SS, which sign-off passes at +6.6 ps). Figures below come from run 026 unless another run is
-named (`runs/runs.rst`, `runs/026_clean_run.rst`).
+neighbour hops over 15 ps at FF), and the bank-port wires' alignment along the band edges (up
+to 22.3 um off their pins). Flat timing, which failed one item in run 026 because its sessions
+counted the port delays from a later reference than sign-off's, passes on run 026's layout
+since commit f54910b (run 029). Figures below come from run 026 unless another run is named
+(`runs/runs.rst`, `runs/026_clean_run.rst`).
 
 ## Targets and results
 
@@ -28,7 +29,7 @@ named (`runs/runs.rst`, `runs/026_clean_run.rst`).
 | Hold, tile | 8 ps uncertainty, at FF | +5.0 ps at sign-off | 026 (as 021, 023, 025) |
 | Core clock, top | as above | setup +6.6 ps at SS at sign-off (an ingest skid input, `clu_data[218]`), 27,636 endpoints | 026 |
 | Hold, top | as above | +8.2 ps at FF, +15.1 ps at SS and +17.4 ps at TT at sign-off | 026 |
-| Neighbour and bank timing, flat | closes at SS and FF | func and shift modes, SS and FF: every tile-to-tile hop, the west end and east turn hops and all 64 bank port groups close; the whole-design item fails at SS in func mode on 20 cluster-stream inputs (setup -7.6 ps), whose delays the flat session counts from a reference 12.3 ps later than sign-off's (sign-off: +6.6 ps) | own check on 026 |
+| Neighbour and bank timing, flat | closes at SS and FF | func and shift modes, SS and FF: every tile-to-tile hop, the west end and east turn hops, all 64 bank port groups and the whole design close; worst setup +6.6 ps at SS (`clu_data[218]`, as sign-off), worst hold +4.7 ps at FF (run 026 with the level's SDC: the whole-design item failed at -7.6 ps) | own check at f54910b on 026's layout (run 029) |
 | Neighbours within 15 ps at FF | tiles, west end and east turn | 7 of 10 hops within 15 ps; tile 1 to tile 2 +24.1 ps, tile 3 to the east turn -33.2 ps, east turn to tile 4 +34.3 ps | own check on 026 |
 | Insertion delay | at most 595 ps, tile flops included | 538.3 ps at SS, flat over both levels | own check on 026 |
 | Skew | at most 100 ps across the hierarchy | 129.8 ps at SS and 98.1 ps at FF, flat, from bank `g_tile[7].g_bank[2]` (408.5 ps) to a readout flop (538.3 ps); `ring_clk` 16.3 ps | own check on 026 |
@@ -77,6 +78,11 @@ Closed:
   026, and the tile's two. The stage fails if a net that its repairs left alone loses its wire.
 - Scan: every chain of both levels shifts as recorded, and no control output is unknown
   after reset at gate level (run 026).
+- Flat timing over both levels passes in both modes at SS and FF on run 026's layout (run
+  029). Its sessions take the hand-off constraints of their mode and corner, which count the
+  port delays from the top's own reference register as sign-off does; loaded flat, the
+  level's SDC had picked a tile flop 12.3 ps later and failed 20 cluster-stream inputs at up
+  to -7.6 ps (run 026). The cluster inputs keep sign-off's margin, +6.6 ps at SS.
 - The carry-save compressor is written once, as a package function, and the scan swap script
   once for both levels.
 - CI runs its streams side by side at pinned thread counts (about 15 min on a clean clone).
@@ -92,7 +98,7 @@ Closed:
 - Specification, interface, integration notes, release notes and the design review table
   (`doc/`); full RTL of both levels, the reference model and the self-checking bench.
 
-Open. The first three stand in `signoff/pending` with their figures, and because of them the
+Open. The first two stand in `signoff/pending` with their figures, and because of them the
 design is not signed off, since sign-off asks for the project's own checks to pass as well:
 - Skew across the hierarchy is 129.8 ps at SS against 100 ps, from the earliest bank to the
   latest readout flop, and three hops at FF miss 15 ps: tile 1 to tile 2 (+24.1 ps), tile 3 to
@@ -101,11 +107,6 @@ design is not signed off, since sign-off asks for the project's own checks to pa
   see. Attempts are recorded in runs 018 and 027.
 - Bank-port wires run along the band edges, up to 22.3 um from their pins, after four ways of
   keeping them out were judged at global route (runs 018 and 020).
-- Flat timing fails on one item: in the functional mode at SS, 20 cluster-stream inputs miss
-  setup by up to 7.6 ps, because the flat session counts their delays from the mean clock
-  arrival of every register, the tiles' included (491.1 ps), where sign-off counts from the
-  top's registers (478.8 ps) and passes the same paths at +6.6 ps. Every channel hop and bank
-  group closes. No attempt has been made yet.
 - The tile is about 1.9 times its planned cell count, set by the setup and reciprocal
   multipliers, and the top's own cells are at 27,867 of their 28,000 limit (run 026).
 - The top's ECO route relies on a list of pins met in earlier runs to avoid spending tries;
@@ -206,7 +207,7 @@ it on a deliberately broken copy and succeeds only if the check fails.
 |---|---|---|
 | `check-scan-shift` | every scan chain of both levels, shifted in Verilator on the final netlists | each chain delays a pattern by its recorded length and polarity |
 | `check-four-state` | Icarus on the final netlists with no initial values, both resets, one cluster and one ring read | no control output unknown in a 700-cycle window after reset |
-| `check-flat-timing` | both final netlists linked flat in OpenSTA with every copy's SPEF, both modes, SS and FF | every slack at least 0, also per channel and per bank |
+| `check-flat-timing` | both final netlists linked flat in OpenSTA with every copy's SPEF, both modes, SS and FF, on the hand-off constraints of each mode and corner | every slack at least 0, also per channel and per bank |
 | `check-clock-tree` | clock arrivals at every register and SRAM clock pin across the hierarchy | insertion at most 595 ps, skew at most 100 ps, neighbours within 15 ps at FF, banks ahead of the tile flops that feed them |
 | `check-pins` | chain, ring and bank-port pins and wires across every channel | within one track |
 | `check-channels` | channels between tiles and to the band | at most 10 um, no cell |
