@@ -368,3 +368,14 @@ are the placed standard cells without taps or fillers.
      -
      -
      - 029_flat_timing_reference.rst
+   * - 030
+     - top
+     - clock tree and global route of run 026's placement, nine trials of the tree (not
+       committed), 3 to 8 threads
+     - -32.6 to +6.4 (global route)
+     -
+     - -72.6 to -22.8 (global route)
+     - 0
+     - not run
+     - 26,780 to 27,359 cells
+     - 030_clock_tree_trials.rst
