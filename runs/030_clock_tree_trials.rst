@@ -10,7 +10,7 @@ items::
    FAIL  FF neighbours u_tile3 > u_east_turn: capture -33.2 ps after launch
    FAIL  FF neighbours u_east_turn > u_tile4: capture 34.3 ps after launch
 
-This record traces one more cause in run 026's final database and judges nine changes to the
+This record traces one more cause in run 026's final database and judges ten changes to the
 top's clock-tree and global-route stages at global route. None of them went on to
 detailed routing, and ``flow/top/cts.tcl`` and ``flow/common/grt.tcl`` on main are
 unchanged. It is the third recorded attempt at this item, after runs 018 and 027.
@@ -193,6 +193,14 @@ about 12 ps on tile 3's pin.
      - -32.61
      - -8.59 / -23.28
      - 27,072
+   * - 10
+     - 7, taking delay cells out of late leaves, and a buffer among a late leaf's late sinks
+     - +1.6
+     - 143.9 / 144.5
+     - 140.4
+     - +5.32
+     - -20.97 / -60.17
+     - 27,346
 
 The balance on global routes (trials 7 to 9, ``flow/top/clock_rebalance.tcl`` in the scratch
 clone, sourced by the global-route stage after the first global route) takes the clock-tree
@@ -204,8 +212,20 @@ cell made in the database directly left the parasitic estimate stale, and the ne
 ``repair_design`` stopped with EST-0104 ("inconsistent parasitics state"). With the
 resizer's ``insert_buffer`` instead, the first call stopped on a segmentation fault in the
 detailed placer (``pointOffMacro``) until ``detailed_placement`` had run once in the session.
-Taking out delay cells from late leaves was written but left off, since it used the
-database directly as well.
+Taking delay cells out of late leaves used the database directly as well and was left off
+until trial 10, which takes them out with the resizer's ``remove_buffers``: 12 came out, and
+the next repair ran.
+
+Trial 10 also tried a BUFx12 at the centre of each late leaf's late sinks, kept only where
+those sinks then arrived earlier. Of 48 tried, 2 were kept. Most late leaves are whole gated
+trees that came out late on their global routes (the readout's ``g_column[1].data_clk``, 12
+of its leaves at 621 to 637 ps), not long wires, and a buffer only added its own 20 ps. The
+latest leaf, ``out_data[231]``, read 684.0 ps before the buffer, 706.4 ps with it, and
+690.5 ps after it was taken out and the net routed again.
+
+The single delay cell before half 0 of trials 7 and 10 evened the halves at SS (+1.6 ps), for
+which it was sized, but not at FF (+9.1 ps). Trial 9 started with even halves and stayed even
+at both corners (+1.2 and +0.5 ps).
 
 Reading
 -------
@@ -246,11 +266,13 @@ each seen here alone:
 * the tile pins driven alike in the tree itself (trial 1), so that the ECO leaves them alone
   and the banks are aimed at the buffered pins;
 * the balance taken on the global routes, not only the placement estimates, for the halves,
-  the banks and the leaves that arrive early, the east turn among them (trials 7 to 9), with
+  the banks and the leaves that arrive early, the east turn among them (trials 7 to 10), with
   the ``vis_ready`` gate's clock moved with the registers that its input delay counts from;
-* late leaves that have no delay to give up brought in where the wire is long (the readout
-  skid's), which none of the trials does. The ECO's clock-pin buffers do it after the
-  balance and so land as late leaves.
+* late leaves that have no delay to give up: whole gated trees that land late on their
+  global routes need the rest of the tree, the tile's included, to move later with them, as
+  the clock-tree stage's delay line does on estimates, within the 595 ps insertion limit. A
+  buffer among the late sinks (trial 10) does not do it, and the ECO's clock-pin buffers,
+  which come after the balance, land as late leaves.
 
 Not run
 -------

@@ -370,7 +370,7 @@ are the placed standard cells without taps or fillers.
      - 029_flat_timing_reference.rst
    * - 030
      - top
-     - clock tree and global route of run 026's placement, nine trials of the tree (not
+     - clock tree and global route of run 026's placement, ten trials of the tree (not
        committed), 3 to 8 threads
      - -32.6 to +6.4 (global route)
      -

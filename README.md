@@ -106,7 +106,7 @@ design is not signed off, since sign-off asks for the project's own checks to pa
   late east half to a global-route detour of its trunk that the placement estimates do not
   see; run 030's finds the ECO's clock-pin buffers at seven of the eight tile pins, placed
   after the balance, and leaves that land late on their global routes. Attempts are recorded
-  in runs 018, 027 and 030 (nine tree changes judged at global route, none routed).
+  in runs 018, 027 and 030 (ten tree changes judged at global route, none routed).
 - Bank-port wires run along the band edges, up to 22.3 um from their pins, after four ways of
   keeping them out were judged at global route (runs 018 and 020).
 - The tile is about 1.9 times its planned cell count, set by the setup and reciprocal
