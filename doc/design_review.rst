@@ -7,7 +7,10 @@ clock and power plans, and the design's own hazards. A second review of the plan
 cases S1 to S6. Each row gives the failing case, its severity, the fix or the reason for
 none, and the bench run, flow check or script that covers it. Bench runs are named by their
 plusargs. The last column gives the row's result in run 026, the release run, where every
-bench run passed in the sign-off bench and gate simulation of both levels.
+bench run passed in the sign-off bench and gate simulation of both levels. Run 031, a clean
+run of commit f54910b, repeated run 026's layout and every result in the column; its
+flat-timing check, which takes the hand-off constraints since that commit, also passed the
+whole-design item that run 026's had failed.
 
 .. list-table::
    :header-rows: 1

@@ -379,3 +379,24 @@ are the placed standard cells without taps or fillers.
      - not run
      - 26,780 to 27,359 cells
      - 030_clock_tree_trials.rst
+   * - 031
+     - tile
+     - ``make signoff`` in a clean clone of f54910b, 8 threads: GDS, views, sign-off
+     - +8.7 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0 router markers; drc and lvs pass; SIGNOFF PASS; layout and views as run 026
+     - 50,936 cells
+     - 031_clean_run.rst
+   * - 031
+     - top
+     - the same run: detailed route, ECO route in one try, final, views, sign-off, own checks
+     - +6.6 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0 router markers; drc and lvs pass; static drop 1.07% (limit 1.5%); SIGNOFF PASS;
+       layout as run 026; own checks clock_tree and pins fail, flat_timing passes
+     - 27,867 cells
+     - 031_clean_run.rst

@@ -12,74 +12,76 @@ depth banks.
 **Not signed off.** Release 1.0 is commit 1820585, built and judged by run 026: `make signoff`
 in a clean clone with an empty build folder, every flow stage reading the files of commit
 aa4eeb7 (the commits between change only records, the bench's geometry case and the pending
-list). The sign-off command gave SIGNOFF PASS at both levels, `mtr_tile` and `mtr_top`, and
-again with `--release` on the same build. Two of the project's own checks fail and stand in
+list). The latest clean run, run 031, is `make signoff` of commit f54910b in a clean clone
+with an empty build folder. Its DEF, netlists and views are run 026's byte for byte (the flow files did not
+change), and the sign-off command gave SIGNOFF PASS at both levels, `mtr_tile` and
+`mtr_top`. Of the project's own checks, flat timing now passes (its sessions count the port
+delays from sign-off's reference since f54910b, run 029), and two fail and stand in
 `signoff/pending`: clock skew across the hierarchy (129.8 ps at SS against 100 ps, and three
-neighbour hops over 15 ps at FF), and the bank-port wires' alignment along the band edges (up
-to 22.3 um off their pins). Flat timing, which failed one item in run 026 because its sessions
-counted the port delays from a later reference than sign-off's, passes on run 026's layout
-since commit f54910b (run 029). Figures below come from run 026 unless another run is named
-(`runs/runs.rst`, `runs/026_clean_run.rst`).
+neighbour hops over 15 ps at FF) and the bank-port wires' alignment along the band edges (up
+to 22.3 um off their pins). Each has at least three recorded attempts (clock skew: runs 018,
+027 and 030; bank-port wires: runs 018 and 020, four attempts), so each stays open with its
+best figure and what limits it. Figures below come from run 031, which repeats every figure
+of run 026, unless another run is named (`runs/runs.rst`, `runs/031_clean_run.rst`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +8.7 ps at sign-off | 026 (as 021, 023, 025) |
-| Hold, tile | 8 ps uncertainty, at FF | +5.0 ps at sign-off | 026 (as 021, 023, 025) |
-| Core clock, top | as above | setup +6.6 ps at SS at sign-off (an ingest skid input, `clu_data[218]`), 27,636 endpoints | 026 |
-| Hold, top | as above | +8.2 ps at FF, +15.1 ps at SS and +17.4 ps at TT at sign-off | 026 |
-| Neighbour and bank timing, flat | closes at SS and FF | func and shift modes, SS and FF: every tile-to-tile hop, the west end and east turn hops, all 64 bank port groups and the whole design close; worst setup +6.6 ps at SS (`clu_data[218]`, as sign-off), worst hold +4.7 ps at FF (run 026 with the level's SDC: the whole-design item failed at -7.6 ps) | own check at f54910b on 026's layout (run 029) |
-| Neighbours within 15 ps at FF | tiles, west end and east turn | 7 of 10 hops within 15 ps; tile 1 to tile 2 +24.1 ps, tile 3 to the east turn -33.2 ps, east turn to tile 4 +34.3 ps | own check on 026 |
-| Insertion delay | at most 595 ps, tile flops included | 538.3 ps at SS, flat over both levels | own check on 026 |
-| Skew | at most 100 ps across the hierarchy | 129.8 ps at SS and 98.1 ps at FF, flat, from bank `g_tile[7].g_bank[2]` (408.5 ps) to a readout flop (538.3 ps); `ring_clk` 16.3 ps | own check on 026 |
-| Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 23.8 ps ahead at SS, 27.1 ps at FF | own check on 026 |
-| Tile cells | about 25,000 planned, 50,000 limit | 46,928 at synthesis, 50,936 placed at sign-off | 026 |
-| Top cells of its own | about 14,000 planned, 28,000 limit | 27,867 placed at sign-off (27,260 at global route, 651 added by the ECO) | 026 |
+| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +8.7 ps at sign-off | 031 (as 021 to 026) |
+| Hold, tile | 8 ps uncertainty, at FF | +5.0 ps at sign-off | 031 (as 021 to 026) |
+| Core clock, top | as above | setup +6.6 ps at SS at sign-off (an ingest skid input, `clu_data[218]`), 27,636 endpoints | 031 |
+| Hold, top | as above | +8.2 ps at FF, +15.1 ps at SS and +17.4 ps at TT at sign-off | 031 |
+| Neighbour and bank timing, flat | closes at SS and FF | func and shift modes, SS and FF: every tile-to-tile hop, the west end and east turn hops, all 64 bank port groups and the whole design close; worst setup +6.6 ps at SS (`clu_data[218]`, as sign-off), worst hold +4.7 ps at FF (run 026 with the level's SDC: the whole-design item failed at -7.6 ps) | own check on 031; the same on 026's layout (run 029) |
+| Neighbours within 15 ps at FF | tiles, west end and east turn | 7 of 10 hops within 15 ps; tile 1 to tile 2 +24.1 ps, tile 3 to the east turn -33.2 ps, east turn to tile 4 +34.3 ps | own check on 031 |
+| Insertion delay | at most 595 ps, tile flops included | 538.3 ps at SS, flat over both levels | own check on 031 |
+| Skew | at most 100 ps across the hierarchy | 129.8 ps at SS and 98.1 ps at FF, flat, from bank `g_tile[7].g_bank[2]` (408.5 ps) to a readout flop (538.3 ps); `ring_clk` 16.3 ps | own check on 031 |
+| Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 23.8 ps ahead at SS, 27.1 ps at FF | own check on 031 |
+| Tile cells | about 25,000 planned, 50,000 limit | 46,928 at synthesis, 50,936 placed at sign-off | 031 |
+| Top cells of its own | about 14,000 planned, 28,000 limit | 27,867 placed at sign-off (27,260 at global route, 651 added by the ECO) | 031 |
 | `VERTEX_DEPTH` | 32 to 48 | 32 | 003 |
-| Tile utilization | 58% | 58.0% at floorplan, 57.95% placed, 62.48% routed | own check on 026 |
+| Tile utilization | 58% | 58.0% at floorplan, 57.95% placed, 62.48% routed | own check on 031 |
 | Tile outline | 2:1 | 158.28 x 79.13 um | 014 |
 | Top outline | | 716.26 x 204.41 um | 014 |
-| Channels | at most 10 um, no cells | 5.1 to 6.8 um, empty | own check on 026 |
-| Chain, ring and bank pins aligned | within one track | chain and ring pins at 0 offset, one chain wire jogs 0.155 um; bank-port wires up to 22.3 um off their pins along the band edges | own check on 026 |
-| SLVT share | at most 25% | tile 18.4%, top 0% of the final cells | own check on 026 |
-| Routing layers | tile M1-M6, top M1-M7 | routed within them (sign-off routing check) | 026 |
-| DRC and LVS | the kit's deck | drc and lvs pass at both levels (the top's deck on 303 of 1,512 windows); no router marker at either level | 026 |
-| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.23% and 0.25%, top 1.07% (VDD) and 1.04% (VSS), together 1.30% and 1.29% | 026 |
-| Power | | tile 9.75 mW on the workload at TT: clock 4.67, registers 3.21, logic 1.88 (026); top 297.81 mW with each tile at 9.753 mW and the banks and SRAMs at their Liberty and the limits' estimates (026); by group in run 025 (297.75 mW): macros 290.87, its own clock 4.49, registers 1.83, logic 0.56 | 026, 025 |
+| Channels | at most 10 um, no cells | 5.1 to 6.8 um, empty | own check on 031 |
+| Chain, ring and bank pins aligned | within one track | chain and ring pins at 0 offset, one chain wire jogs 0.155 um; bank-port wires up to 22.3 um off their pins along the band edges | own check on 031 |
+| SLVT share | at most 25% | tile 18.4%, top 0% of the final cells | own check on 031 |
+| Routing layers | tile M1-M6, top M1-M7 | routed within them (sign-off routing check) | 031 |
+| DRC and LVS | the kit's deck | drc and lvs pass at both levels (the top's deck on 303 of 1,512 windows); no router marker at either level | 031 |
+| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.23% and 0.25%, top 1.07% (VDD) and 1.04% (VSS), together 1.30% and 1.29% | 031 |
+| Power | | tile 9.75 mW on the workload at TT: clock 4.67, registers 3.21, logic 1.88 (026); top 297.81 mW with each tile at 9.753 mW and the banks and SRAMs at their Liberty and the limits' estimates (026); by group in run 025 (297.75 mW): macros 290.87, its own clock 4.49, registers 1.83, logic 0.56 | 026 and 031 (totals), 025 (by group) |
 | Readout | at most 512 cycles a frame | 512 | bench workload |
 | Cluster issue | at most 48 cycles for 48 triangles | 47 | bench workload |
-| Bench | bit-exact against the model | every run passes on the RTL and on both levels' final netlists (sign-off bench and gatesim) | 026 |
-| Coverage | 90% lines and branches | top 100.0% and 99.5%, tile 100.0% and 99.2% | sign-off coverage check, 026 |
-| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20; tile 30 of 30 and 19 of 20 | sign-off mutants check, 026 |
-| Scan shift | every chain | every chain of both levels shifts as recorded: the tile's 4, the top's 4 core chains and its ring chain | own check on 026 |
+| Bench | bit-exact against the model | every run passes on the RTL and on both levels' final netlists (sign-off bench and gatesim) | 031 |
+| Coverage | 90% lines and branches | top 100.0% and 99.5%, tile 100.0% and 99.2% | sign-off coverage check, 031 |
+| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20; tile 30 of 30 and 19 of 20 | sign-off mutants check, 031 |
+| Scan shift | every chain | every chain of both levels shifts as recorded: the tile's 4, the top's 4 core chains and its ring chain | own check on 031 |
 
 ## Closed and open
 
-Figures come from run 026 (`make signoff` in a clean clone with an empty build folder, every
-flow stage reading the files of commit aa4eeb7 and both sign-off runs those of 1820585; its
-record says how the clone came to that commit while it ran), with earlier runs named where a
-figure is theirs.
+Figures come from run 031 (`make signoff` of commit f54910b in a clean clone with an empty
+build folder, 8 threads), which repeats run 026's layout and every one of its figures, with
+earlier runs named where a figure is theirs.
 
 Closed:
-- SIGNOFF PASS at both levels from one clean run, and again with `--release` on the same build
-  (run 026). Tile: setup +8.7 ps at SS, hold +5.0 ps at FF, static drop 0.23% and 0.25%,
+- SIGNOFF PASS at both levels from one clean run of one commit: run 031 (f54910b), as run 026,
+  which also passed with `--release` on its build (release 1.0). Tile: setup +8.7 ps at SS, hold +5.0 ps at FF, static drop 0.23% and 0.25%,
   9.75 mW. Top: setup +6.6 ps, hold +8.2 ps, no router marker, every clock pin's slew at most
   50.8 ps at TT, port skew at most 24.8 ps, static drop 1.07% and 1.04% (1.30% and 1.29% over
   both levels against 2%), drc, lvs, power 297.81 mW, bench, gate simulation, equivalence,
-  coverage and mutants.
+  coverage and mutants (run 031).
 - The via keep-out along the macros' south and north edges removed the last router marker,
   and the ECO's clock-pin repair at 50 ps took every clock pin under the 60 ps limit (run 026).
 - Insertion delay 538.3 ps against 595 ps, skew at FF 98.1 ps, and every bank ahead of the
-  tile registers that feed it (run 026).
+  tile registers that feed it (run 031, as 026).
 - The ECO stage runs at both levels, its route in a session of its own. A pin that the router
   finds without an access point has its net routed again in the next try, up to five, then the
-  whole level is routed again on its guides. The top's ECO route took one try in runs 025 and
-  026, and the tile's two. The stage fails if a net that its repairs left alone loses its wire.
+  whole level is routed again on its guides. The top's ECO route took one try in runs 025, 026
+  and 031, and the tile's two. The stage fails if a net that its repairs left alone loses its wire.
 - Scan: every chain of both levels shifts as recorded, and no control output is unknown
-  after reset at gate level (run 026).
-- Flat timing over both levels passes in both modes at SS and FF on run 026's layout (run
-  029). Its sessions take the hand-off constraints of their mode and corner, which count the
+  after reset at gate level (run 031).
+- Flat timing over both levels passes in both modes at SS and FF (run 031, and run 029 on run
+  026's layout). Its sessions take the hand-off constraints of their mode and corner, which count the
   port delays from the top's own reference register as sign-off does; loaded flat, the
   level's SDC had picked a tile flop 12.3 ps later and failed 20 cluster-stream inputs at up
   to -7.6 ps (run 026). The cluster inputs keep sign-off's margin, +6.6 ps at SS.
@@ -109,8 +111,11 @@ design is not signed off, since sign-off asks for the project's own checks to pa
   in runs 018, 027 and 030 (ten tree changes judged at global route, none routed).
 - Bank-port wires run along the band edges, up to 22.3 um from their pins, after four ways of
   keeping them out were judged at global route (runs 018 and 020).
+- Each of these two misses has three or more recorded attempts, and stays pending with its
+  best figure; the records name what limits each and what a fix would need (for the clock
+  tree, run 030's record, section What stays).
 - The tile is about 1.9 times its planned cell count, set by the setup and reciprocal
-  multipliers, and the top's own cells are at 27,867 of their 28,000 limit (run 026).
+  multipliers, and the top's own cells are at 27,867 of their 28,000 limit (run 031).
 - The top's ECO route relies on a list of pins met in earlier runs to avoid spending tries;
   a top that differs from run 026's may meet other pins, about 45 min a try.
 
@@ -196,7 +201,10 @@ within 0.002 ps. `make handoff-tile` and `make handoff-top` ran on run 026's bui
 gathered 16 files a level. For the top's functional mode at SS the script added the reference
 register's clock arrival, 511.5 ps late and 446.0 ps early, to the `clk` ports' delays, and
 175.6 and 151.2 ps to the `ring_clk` ports' (the logs of that run). The top's files were not
-timed against `constraints/mtr_top.sdc` as the tile's were. The sign-off extraction uses one
+timed against `constraints/mtr_top.sdc` in OpenROAD as the tile's were, but the own flat-timing
+check times both levels' netlists against the top's functional and shift files at SS and FF
+(`make signoff` makes the four first); on run 026's layout its worst input path, `clu_data[218]`
+at SS, read +6.6 ps, as in sign-off (run 029). The sign-off extraction uses one
 set of RC rules for SS and FF, so the top's three SPEF files come from the same rules.
 
 ## Checks of our own
