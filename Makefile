@@ -3,7 +3,7 @@ PYTHON_EXE ?= /opt/eda/bin/python
 SIGNOFF_CORES ?= 8
 
 .PHONY: all cases model-test check check-function check-function-top check-function-tile check-early \
-  check-early-tile check-early-top check-floorplan signoff clean-build
+  check-early-tile check-early-top check-floorplan signoff digests clean-build
 
 all: tile-place top-place
 
@@ -96,7 +96,17 @@ signoff:
 	wait $$top || status=1; \
 	cat $(SIGNOFF_LOGS)/mtr_top.log; \
 	$(MAKE) -k -j 2 --output-sync=target $(OWN_CHECKS_SIGNOFF) || status=1; \
+	$(MAKE) digests || status=1; \
 	exit $$status
+
+# STAGE DIGESTS
+# The SHA-256 of each file that a stage wrote, in flow order, so that two builds (on two
+# machines, say) can be compared stage by stage; written beside each level's databases.
+digests:
+	for level in tile top; do \
+	  flow/common/digests.sh build/mtr_$$level > build/mtr_$$level/digests.txt || exit 1; \
+	  echo "mtr_$$level"; cat build/mtr_$$level/digests.txt; \
+	done
 
 clean-build:
 	rm -rf build/mtr_tile build/mtr_top build/signoff
