@@ -46,10 +46,15 @@ Inside the top the floorplan follows the data flow:
 * The west end holds the four cluster-buffer SRAMs, two in each corner with their pins turned
   to the middle, and between them ingest, the chain master, the ring master and every west pin.
   The east end holds the east turn and the readout's output buffer beside the ``vis_`` pins.
-* Channels are 5.880 um between tiles and 5.112 and 6.800 um between the rows and the band
-  (run 004). They carry placement blockages, so no cell stands in them. The channels between
+* Channels are 5.880 um between tiles (run 004) and 1.332 and 1.080 um between the rows and
+  the band. They carry placement blockages, so no cell stands in them. The channels between
   tiles also carry routing obstructions on M1, M3 and M5, so that chain and ring wires cross
-  them straight.
+  them straight, with M5 open only on the clock's own track where ``clk`` enters. The
+  channels to the band are closed to M2, M4 and M6, so that every wire crosses them on a
+  vertical layer at its pin's x.
+* The band's east-west wires run beside the banks, which leave only M6 over themselves: 24
+  rows under the banks (the readout and the south tiles' port logic) and 18 over them (the
+  north tiles' port logic). The section Band below derives the height.
 
 The tile is sized from its own synthesized area, not from the banks, because the banks stand
 unrotated in the band and four of them span only 33 um:
@@ -62,6 +67,45 @@ unrotated in the band and four of them span only 33 um:
 
 SLVT cells are 18.4% of the tile's cells and none of the top's (run 026), against 25%. LVT is
 the first flavour, so flops are LVT. The tile's clock buffers are SLVT, the top's LVT.
+
+
+Band
+----
+
+The band holds every wire that runs east to west between the tile rows, since the channels
+to it are closed to the horizontal layers. We counted those wires on the global routes of a
+top with its clock tree (``flow/check/band_tracks.tcl``), at each column boundary and through
+the middle of every bank, against the free tracks of M2, M4 and M6 there, after the power grid
+and the router's 25% reduction. M7 runs north to south in the kit, so it adds none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Wires crossing
+     - Tracks, 7-row strip and 5.1 and 6.8 um channels
+     - Tracks, 24 and 18 rows and 1.3 and 1.1 um channels
+   * - column boundary (no bank)
+     - 290 to 340
+     - 1,289 in the band, 545 in the channels
+     - 1,694, channels closed
+   * - busiest bank (tile 3's bank 3)
+     - 445 to 474
+     - 300 in the band (M6 over the bank 216), 536 in the channels
+     - 691 (M6 over the bank 210), channels closed
+
+About two thirds of the wires at a bank are the readout's (the 224-bit stage that passes to
+the next column and the lanes that gather from each pair), then scan (20 to 100), clock nets
+(20 to 45, the double-spaced trunks counted twice) and the gap multiplexers' selects (about
+35). With 5.1 and 6.8 um channels open, global routing put about 111 mm of horizontal wire in
+them, 69 mm of it the readout's in the south channel, and bank-port nets took their turns
+there too. A row of 0.27 um adds about 13 usable tracks (7.5 on M2, 5.6 on M4, 4.2 on M6,
+less the rails), so the 474 wires need at least 20 rows beside the banks, and 36 to keep them
+at 70% of the tracks. Between the frozen tile rows there are 13.83 um besides the banks: 4-row
+channels leave 42 rows, which is 69% at the busiest bank. The rows are split 24 under the
+banks and 18 over them. With all 42 under the banks, the north tiles' port wires entered the
+band over the banks, where M6 alone turns them, and global routing kept 155 overflow along
+the band's north edge after 20 extra iterations.
 
 Pins
 ----
@@ -151,7 +195,11 @@ Inside, the tile's chain and ring pins are on M4 at every second track, with eac
 the height of its west partner, so a tile's east edge meets its successor's west edge in both
 rows for any bit order. Its bank ports are on M5 at every second track on the south edge, one
 group a bank centred on the bank pair that serves it, with 30 pin slots free at the centre of
-each group, where the band's M5 supply pair runs. ``clk``, ``rst_n``, ``tile_id``,
+each group, where the band's M5 supply pair runs. In each group the 24 read data pins sit
+innermost on the tile's west side of the centre, which is the side of the gap where its bank
+stands in either row, so they lie within 1.3 um of the bank's read data pins. The write
+enable, write address and 16 write data bits take the rest of the west half, and the read
+enable, read address and 40 write data bits the east half. ``clk``, ``rst_n``, ``tile_id``,
 ``bank_done``, ``bank_grant`` and scan sit in the middle of the south edge.
 
 Port budgets of the top

@@ -507,8 +507,11 @@ The floorplan, the clock tree and the power grid are derived in the integration 
 main figures are these:
 
 * Tiles are 2:1 rectangles at 58% utilization, in two rows of four with the south row at R180.
-  Channels are at most 10 um wide and hold no cells.
+  Channels are at most 10 um wide and hold no cells. The channels to the band are 1.3 and
+  1.1 um wide and carry only wires that cross them, on M3, M5 and M7.
 * Banks stand unrotated (R0 or MY, 8.36 um wide and 28 um tall), in a band between the rows.
+* The band's east-west wires run in 24 rows under the banks and 18 over them, about 470
+  wires at the busiest bank against 691 tracks.
 * Tiles route on M1 to M6, the top on M1 to M7, and M8 and M9 carry power only.
 * Insertion delay is at most 595 ps to every register and macro clock pin, and skew across
   the hierarchy at most 100 ps.

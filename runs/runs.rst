@@ -400,3 +400,14 @@ are the placed standard cells without taps or fillers.
        layout as run 026; own checks clock_tree and pins fail, flat_timing passes
      - 27,867 cells
      - 031_clean_run.rst
+   * - 033
+     - top
+     - band floorplan trials at global route with the clock tree, 4 threads, on tile views from
+       a clock-tree database; trial E kept
+     - -31.3 (E, global route)
+     - -31.3
+     - -32.0 (E, global route)
+     - 0 (E); 155 with no rows over the banks
+     - not run
+     - 27,403 cells (E)
+     - 033_band_floorplan.rst

@@ -223,17 +223,28 @@ proc place_south_group {pins center} {
   }
 }
 
-for {set bank 0} {$bank < 4} {incr bank} {
-  set pins {}
-  foreach {bus width} {bank_raddr 6 bank_ren 1 bank_waddr 6 bank_wen 1 bank_wdata 56 bank_rdata 24} {
-    for {set bit 0} {$bit < $width} {incr bit} {
-      lappend pins "$bus\[[expr {$bank * $width + $bit}]\]"
-    }
+# Within a group a bank's read data sit innermost on its own bank's side of the pair's
+# gap, where the bank's read data pins and the readout under it are, so most of the
+# 24 wires drop into the gap. The bank stands west of the gap under a north tile and
+# east of it under a south tile, which R180 turns to the tile's west as well. The
+# write side's wires meet their multiplexers in the rows beside the banks, under the
+# outer pins. Both halves have 47 pins, so that the free slots stay at the centre.
+proc bank_bits {bus width bank first count} {
+  set bits {}
+  for {set bit $first} {$bit < $first + $count} {incr bit} {
+    lappend bits "$bus\[[expr {$bank * $width + $bit}]\]"
   }
+  return $bits
+}
+
+for {set bank 0} {$bank < 4} {incr bank} {
+  set west [concat [bank_bits bank_wdata 56 $bank 0 16] [bank_bits bank_waddr 6 $bank 0 6] \
+    [bank_bits bank_wen 1 $bank 0 1] [bank_bits bank_rdata 24 $bank 0 24]]
+  set east [concat [bank_bits bank_ren 1 $bank 0 1] [bank_bits bank_raddr 6 $bank 0 6] \
+    [bank_bits bank_wdata 56 $bank 16 40]]
   # The band's M5 supply pair runs about 1.2 um either side of the pair's centre, so
   # 30 pin slots (2.9 um) stay free there.
-  set half [expr {[llength $pins] / 2}]
-  set pins [concat [lrange $pins 0 [expr {$half - 1}]] [lrepeat 30 {}] [lrange $pins $half end]]
+  set pins [concat $west [lrepeat 30 {}] $east]
   lassign [lindex $bank_spans $bank] left right
   place_south_group $pins [expr {($left + $right) / 2.0}]
 }

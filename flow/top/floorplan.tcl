@@ -133,12 +133,34 @@ proc on_track {master orient y direction} {
   return [expr {[snap_$direction [expr {$y + $pin}] $m4_pitch $track_offset] - $pin}]
 }
 
+# The outline and the tile rows are those of channels of the target width around a
+# band of the strip and the banks. The east pins stay centred on that band.
 set south_y $margin_y
-set band_y [snap_up [expr {$south_y + $tile_height + $channel_target}] $row_height $south_y]
-set bank_y [on_track $bank_master R0 [expr {$band_y + $strip_rows * $row_height}] up]
-set band_top [expr {$bank_y + $bank_height}]
-set north_y [snap_up [expr {$band_top + $channel_target}] $grid_y]
+set outline_band_y [snap_up [expr {$south_y + $tile_height + $channel_target}] $row_height $south_y]
+set outline_bank_y [on_track $bank_master R0 [expr {$outline_band_y + $strip_rows * $row_height}] up]
+set outline_band_top [expr {$outline_bank_y + $bank_height}]
+set north_y [snap_up [expr {$outline_band_top + $channel_target}] $grid_y]
 set die_height [expr {$north_y + $tile_height + $margin_y}]
+set east_pin_y [expr {($outline_band_y + $outline_band_top) / 2}]
+
+# BAND
+# The channels between the tile rows and the band carry only the wires that cross
+# them, on M3, M5 and M7 (channels.tcl closes M2, M4 and M6 there), so four rows
+# wide is enough. The rest of the height goes to rows beside the banks, which leave
+# only M6 for east-west wires. At the busiest bank about 470 wires cross (the
+# readout's stages and lanes, scan, clock trunks, the gap selects), where a 7-row
+# strip and M6 over the banks give 300 tracks after the router's 25% reduction, and
+# each row adds about 13. The rows are split evenly between a strip under the banks,
+# with the readout, and one over them, where the north tiles' port wires turn.
+# Without the rows over the banks those wires entered over the banks themselves and
+# global routing kept 155 overflow along the band's north edge.
+set band_channel [expr {4 * $row_height}]
+set band_y [snap_up [expr {$south_y + $tile_height + $band_channel}] $row_height $south_y]
+set band_top [snap_down [expr {$north_y - $band_channel}] $row_height $south_y]
+set spare_rows [expr {($band_top - $band_y - $bank_height) / $row_height - $strip_rows}]
+set strip_rows [expr {$strip_rows + $spare_rows / 2}]
+set bank_y [on_track $bank_master R0 [expr {$band_y + $strip_rows * $row_height}] up]
+set bank_top [expr {$bank_y + $bank_height}]
 
 # WEST END
 # Two facing pairs of cluster buffers, one for each half of the 256-bit word, so that
@@ -187,8 +209,9 @@ puts [format "die %.3f x %.3f um, column pitch %.3f um, channels %.3f um between
   [expr {$die_width / 1000.0}] [expr {$die_height / 1000.0}] [expr {$column_pitch / 1000.0}] \
   [expr {$column_channel / 1000.0}] [expr {($band_y - $south_y - $tile_height) / 1000.0}] \
   [expr {($north_y - $band_top) / 1000.0}]]
-puts [format "band %.3f um tall (strip of %d rows for %d readout bits a column), bank gap %.3f um" \
-  [expr {($band_top - $band_y) / 1000.0}] $strip_rows $stage_bits [expr {$bank_gap / 1000.0}]]
+puts [format "band %.3f um tall (%d rows under the banks, %d over them, %d readout bits a column), bank gap %.3f um" \
+  [expr {($band_top - $band_y) / 1000.0}] $strip_rows [expr {($band_top - $bank_top) / $row_height}] $stage_bits \
+  [expr {$bank_gap / 1000.0}]]
 puts [format "west end %.3f um (logic column %.3f um), east end %.3f um" \
   [expr {$column_x / 1000.0}] [expr {$link_width / 1000.0}] \
   [expr {($die_width - $east_x) / 1000.0}]]
@@ -352,7 +375,7 @@ if {([llength $west_pins] - 1) * $west_step > $north_buffers - $west_low} {
 place_edge_pins $west_pins [expr {$pin_length / 2}] [expr {($west_low + $north_buffers) / 2}] $west_step
 
 set east_pins [concat [bus_bits vis_valid] [bus_bits "vis_data\\\[*"] [bus_bits vis_ready]]
-place_edge_pins $east_pins [expr {$die_width - $pin_length / 2}] [expr {($band_y + $band_top) / 2}] \
+place_edge_pins $east_pins [expr {$die_width - $pin_length / 2}] $east_pin_y \
   [expr {2 * $m4_pitch}]
 
 # The core clock enters on M5 at the south edge, in the channel between columns 1 and
