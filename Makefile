@@ -3,7 +3,7 @@ PYTHON_EXE ?= /opt/eda/bin/python
 SIGNOFF_CORES ?= 8
 
 .PHONY: all cases model-test check check-function check-function-top check-function-tile check-early \
-  check-early-tile check-early-top check-floorplan signoff digests clean-build
+  check-early-tile check-early-top check-floorplan signoff digests restamp clean-build
 
 all: tile-place top-place
 
@@ -107,6 +107,14 @@ digests:
 	  flow/common/digests.sh build/mtr_$$level > build/mtr_$$level/digests.txt || exit 1; \
 	  echo "mtr_$$level"; cat build/mtr_$$level/digests.txt; \
 	done
+
+# KEPT BUILD FOLDER
+# A new checkout dates every file at the time it was written, so make would rebuild a kept
+# build folder from synthesis. Dated by its last commit instead, a file starts again only the
+# stages that were built before that commit. Run it on a checkout without local changes.
+restamp:
+	git diff --quiet HEAD || (echo "restamp: the checkout has local changes"; exit 1)
+	git ls-files -z | xargs -0 -n 1 sh -c 'touch -d "@$$(git log -1 --format=%ct -- "$$0")" "$$0"'
 
 clean-build:
 	rm -rf build/mtr_tile build/mtr_top build/signoff

@@ -9,7 +9,7 @@ Both runs were::
    signoff run signoff/mtr_top.toml --only lock,design,bench,coverage,mutants -j 4 --out OUT
    signoff run signoff/mtr_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out OUT
 
-with ``OUT`` the folders named in the table below, under ``/var/cache/mtr-scratch/mutants-out``.
+with ``OUT`` the folders named in the table below, each a scratch folder outside the build.
 The tool draws the mutants from each expression's own text with its default seed, so with the
 RTL unchanged both runs drew the same mutants. At the tile level a mutant is applied to the
 tile module, so all eight tiles carry it.

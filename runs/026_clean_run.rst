@@ -61,7 +61,7 @@ at FF, 9.753 mW on the workload, 46,928 cells at synthesis, 30,892 timed endpoin
 Release bars, tile
 ~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/mtr_tile.toml --release -j 6 --out /var/cache/mtr-run026-release-tile``
+``signoff run signoff/mtr_tile.toml --release -j 6 --out RELEASE_TILE``, with an output folder of its own,
 on the same build, from 00:36 to 00:56 beside the top's detailed route: SIGNOFF PASS, 28
 passed (the record check now compares the figures with ``runs/signoff.csv`` and passes);
 not applicable: frozen, macros, antenna, rebuilt, levels, faults.
@@ -148,7 +148,7 @@ From ``build/signoff/logs/mtr_top.log`` and ``build/signoff/mtr_top/report.json`
 Release bars, top
 ~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/mtr_top.toml --release -j 6 --out /var/cache/mtr-run026-release-top``
+``signoff run signoff/mtr_top.toml --release -j 6 --out RELEASE_TOP``, with an output folder of its own,
 on the same build, started at 02:38 beside the run's own sign-off of the top and ended at
 03:22: SIGNOFF PASS, 30 passed (record compared 18 figures with ``runs/signoff.csv``);
 not applicable: frozen, antenna, rebuilt, faults. The two sign-off runs of the top ran on

@@ -10,9 +10,8 @@ The RTL and the flow are unchanged. Both runs were::
    signoff run signoff/mtr_top.toml --only lock,design,bench,coverage,mutants -j 4 --out OUT
    signoff run signoff/mtr_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out OUT
 
-The figures before come from run 025's sign-off (``/var/cache/mtr-run025-build/signoff/mtr_top``
-and ``.../mtr_tile``), and those after from ``/var/cache/mtr-mutants-out/top1`` and
-``/var/cache/mtr-mutants-out/tile1``. With the RTL unchanged both runs drew the same mutants.
+The figures before come from run 025's sign-off reports of the top and the tile, and those
+after from two ``--only`` runs with output folders of their own, one a level. With the RTL unchanged both runs drew the same mutants.
 
 Results
 -------

@@ -51,8 +51,8 @@ Results on run 026's layout
 ---------------------------
 
 ``make check-flat-timing`` at f54910b, with ``FLAT_HANDOFF``, ``FLAT_TOP_SIGNOFF`` and
-``FLAT_TILE_SIGNOFF`` pointing at run 026's build, and its output in
-``/var/cache/mtr-run029-flat``. Design items (worst setup, worst hold):
+``FLAT_TILE_SIGNOFF`` pointing at run 026's build, and its output in a
+scratch folder outside the build. Design items (worst setup, worst hold):
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +83,7 @@ Bad input
 ---------
 
 ``make check-flat-timing-bad`` copies the functional SS hand-off SDC with a 500 ps period. It
-must fail the design item on setup. On run 026's files it did (``/var/cache/mtr-run029-flat/bad``)::
+must fail the design item on setup. On run 026's files it did::
 
    FAIL  SS/func design: setup -493.4 ps at u_ingest/u_skid/out_data[218]$_DFF_P_/D
 

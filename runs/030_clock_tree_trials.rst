@@ -279,6 +279,5 @@ Not run
 
 No trial was routed in detail, repaired by the ECO, extracted or signed off, and the own
 clock-tree check was not run on any of them. The figures are global-route estimates, so
-the check's figures after any of these changes are not known. The scratch clone and its
-builds are ``/var/cache/mtr-dev030`` and ``/var/cache/mtr-dev030-build``; the scripts of each
-trial are not committed.
+the check's figures after any of these changes are not known. The trials ran in a scratch clone of
+the repository with a build folder of its own, and the scripts of each trial are not committed.
