@@ -193,3 +193,102 @@ whole-design item that run 026's had failed.
        distances 1, 2 and 3.
      - ``+test=hazards``
      - pass
+
+Release 1.1 plan
+----------------
+
+The plan for release 1.1 (the specification, sections Clock structure and Band) was reviewed
+the same way, on the requirements and the plan alone, before the top's tree was built. The
+cases below were worked through it, and the plan was fixed as each row says. None of them is
+covered by a routed run yet: the release run's own clock-tree, pin and flat-timing checks
+will cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The top's end registers are aimed within 30 ps below the tile's latest register, and
+       the top's LVT tree scales 1.51 from SS to FF against the tile's SLVT 1.61, so a group
+       that meets a tile's mean at SS is 10.1 ps late at FF. With the later tile mean and the
+       pin and wire shares, the west end and east turn hops reach about 24 ps against 15 ps.
+     - serious
+     - The end groups aim at the mean of the neighbouring tile's port registers at FF. The
+       corner term has its own row in the budget, and the stage reports every hop at SS and
+       FF.
+     - own clock-tree check, hops
+   * - T2
+     - Buffers only at leaves still lets the ECO buffer a tile ``clk`` pin or a bank's clock
+       pin (both leaves of the top's tree). One BUFx4 costs 31 to 43 ps at SS, which gives a
+       114 ps window, a 24 ps hop and a bank 7.9 ps behind its feeding registers. Pin buffers
+       sized for 50 ps at TT reach about 68 ps at SS.
+     - serious
+     - The ECO changes no clock net and its stage fails if one changed. Tile pin buffers are
+       sized at SS on the global route for 40 ps.
+     - ECO stage; own clock-tree check
+   * - T3
+     - The share for the change to routed wire (10 ps) is below what the plan itself states
+       (tens of ps), and a 20 ps change puts a bank 3.1 ps ahead, 30 ps puts it 6.9 ps
+       behind.
+     - serious
+     - The trunk is routed before the signal route and kept, so the change falls on leaves
+       alone. Its share is 15 ps at SS, and the bank lead is 30 ps.
+     - own clock-tree check, skew and banks
+   * - T4
+     - The ``vis_ready`` gate's leaves come a gate delay (18.5 to 40.7 ps at SS) after its
+       clock pin, and a leaf behind a gate cannot take its clock from higher up. Whether gate
+       clock pins count as sinks was not said.
+     - moderate
+     - The gate's clock pin leads the reference registers by the gate's and its subtree's
+       delay, and its enable path is budgeted from that. Gate clock pins are internal nodes,
+       not sinks. A late gated leaf is brought in at its gate's clock pin.
+     - sign-off slack; own clock-tree check
+   * - T5
+     - The bank lead has the same share at SS and FF, but the routed lead grew from 23.8 ps
+       to 27.1 ps at FF, and the corner term is missing: the FF sum is about 92 ps, not 77.
+     - moderate
+     - Every aim is set at SS and the FF column follows from the corners' ratio: 95 ps at FF,
+       5 ps of margin.
+     - own clock-tree check, FF
+   * - T6
+     - The band's 13 tracks a row is before the rails; the table's own totals give 11.5, so
+       24 rows are the least and 41 keep 70%. Per side, the readout alone would overfill the
+       rows under the banks.
+     - moderate
+     - Figures corrected. The per-side count on the new floorplan's global route gives 78%
+       under the banks, 86% on M6 over the bank and 22% over the banks.
+     - ``flow/check/band_tracks.tcl`` (run 033); global route of the release run
+   * - T7
+     - M5 in the channel between columns 1 and 2 is open on one track where ``clk`` enters,
+       too narrow for its double spacing (0.120 um).
+     - moderate
+     - None needed in the flow: the opening is 0.120 um, the wire and its double spacing.
+       The text said one track and now gives the width.
+     - sign-off routing check of the release run
+   * - T8
+     - The bank captures the tile's write data up to 68 ps ahead of the tile's reference
+       (lead, aiming error and the tile's mean less its earliest register), which the budget
+       leaves out.
+     - moderate
+     - The lead is stated against the tile's mean, up to 53 ps with a balanced tile, and the
+       bank-port paths carry it in their budget.
+     - flat timing, bank groups
+   * - T9
+     - The 1.332 um channel is not four rows, M7 cannot be reached from an M5 pin with M6
+       closed, and the bank side in each pair was not given.
+     - minor
+     - Width given as at most five rows, M7 dropped for pin nets, and the north bank at MY,
+       the south at R0, stated.
+     - top floorplan check
+   * - T10
+     - The specification named one root, the integration notes two, and the delay line's
+       length was not given. Insertion comes to about 562 ps only with release 1.0's line.
+     - minor
+     - Two BUFx24 roots stated, with the delay line on the earlier tree, and insertion
+       derived: about 567 ps at SS.
+     - own clock-tree check, insertion

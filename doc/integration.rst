@@ -47,11 +47,12 @@ Inside the top the floorplan follows the data flow:
   to the middle, and between them ingest, the chain master, the ring master and every west pin.
   The east end holds the east turn and the readout's output buffer beside the ``vis_`` pins.
 * Channels are 5.880 um between tiles (run 004) and 1.332 and 1.080 um between the rows and
-  the band. They carry placement blockages, so no cell stands in them. The channels between
+  the band (run 033; release 1.0 and run 032 were built with 5.112 and 6.800 um and the band's
+  7-row strip, and the new band has not been routed). They carry placement blockages, so no cell stands in them. The channels between
   tiles also carry routing obstructions on M1, M3 and M5, so that chain and ring wires cross
-  them straight, with M5 open only on the clock's own track where ``clk`` enters. The
-  channels to the band are closed to M2, M4 and M6, so that every wire crosses them on a
-  vertical layer at its pin's x.
+  them straight, with M5 open only for 0.120 um where ``clk`` enters, the clock wire and its
+  double spacing. The channels to the band are closed to M2, M4 and M6, so that every wire
+  crosses them on M3 or M5 at its pin's x.
 * The band's east-west wires run beside the banks, which leave only M6 over themselves: 24
   rows under the banks (the readout and the south tiles' port logic) and 18 over them (the
   north tiles' port logic). The section Band below derives the height.
@@ -99,13 +100,17 @@ the next column and the lanes that gather from each pair), then scan (20 to 100)
 (20 to 45, the double-spaced trunks counted twice) and the gap multiplexers' selects (about
 35). With 5.1 and 6.8 um channels open, global routing put about 111 mm of horizontal wire in
 them, 69 mm of it the readout's in the south channel, and bank-port nets took their turns
-there too. A row of 0.27 um adds about 13 usable tracks (7.5 on M2, 5.6 on M4, 4.2 on M6,
-less the rails), so the 474 wires need at least 20 rows beside the banks, and 36 to keep them
-at 70% of the tracks. Between the frozen tile rows there are 13.83 um besides the banks: 4-row
-channels leave 42 rows, which is 69% at the busiest bank. The rows are split 24 under the
-banks and 18 over them. With all 42 under the banks, the north tiles' port wires entered the
-band over the banks, where M6 alone turns them, and global routing kept 155 overflow along
-the band's north edge after 20 extra iterations.
+there too. On the new floorplan the band gives 691 usable tracks at the busiest bank, 210 of them on
+M6 over the bank, so each of the 42 rows beside the banks adds about 11.5 once the rails and
+the router's reduction are taken off. The 474 wires counted there on the old floorplan need at
+least 24 such rows, and 41 to stay under 70% of the tracks. Between the frozen tile rows
+there are 13.83 um besides the banks, and channels of 1.332 and 1.080 um leave 42 rows. They
+are split 24 under the banks and 18 over them. With all 42 under the banks, the north tiles'
+port wires entered the band over the banks, where M6 alone turns them, and global routing
+kept 155 overflow along the band's north edge after 20 extra iterations. On the new
+floorplan's global route (run 033, trial E) the busiest bank is crossed by 217 guides under
+the banks against 277 usable tracks (78%), 181 on M6 over the bank against 210 (86%) and 44
+over the banks against 204, so M6 over the banks has the least room left.
 
 Pins
 ----
@@ -416,7 +421,10 @@ The tree builder alone is not used, because it puts the tiles and the memories o
 tree with the clock gates and balances the register tree against it: a first run clocked the
 top's flops between 467 and 1,108 ps at SS (run 006). The tile's own tree is built of SLVT
 buffers. The tile's sign-off reads a clock latency of 246.7 ps at SS, 186.5 ps at TT and
-153.1 ps at FF, with 53.6 ps of skew (runs 021, 025 and 026). Inside the tile the scan stitch keeps the flops of one gated clock
+153.1 ps at FF, with 53.6 ps of skew (runs 021, 025 and 026). The flow now also balances the tile's register
+groups across its clock gates after the tree builder (run 034): on global routes their spread
+falls from 53.4 to 28.9 ps at SS and the mean arrival moves about 14 ps later. That tree has
+not been routed or signed off, and the figures above are release 1.0's. Inside the tile the scan stitch keeps the flops of one gated clock
 together, so that a scan link rarely joins two clock gates' trees (run 005).
 
 Resets

@@ -4,6 +4,12 @@ Diphda-MTR release notes
 Status
 ------
 
+Release 1.1 is in progress: it closes the clock skew and the bank-port alignment by changing
+the tile's clock tree, the top's tree and the band's floorplan. Its plan was reviewed
+(design review, rows T1 to T10). The band floorplan (run 033) and the tile's clock balance
+(run 034) are in the flow and judged at global route only. Release 1.0 below stays as it
+was.
+
 Release 1.0 is commit 1820585. It was built and judged by run 026, one ``make signoff`` in a
 clean clone with an empty build folder, and the sign-off command passed both levels with
 ``--release`` on that build. The sign-off command's bars are met at both levels. Three of
@@ -56,7 +62,16 @@ at 8 threads (the tile's sign-off at 6 cores). Every flow stage read the files o
 aa4eeb7, and both sign-off runs those of 1820585, which adds only records, the bench's
 geometry case and the pending list (the run's record gives the times). Then
 ``signoff run --release`` on the same build at each level, each with its own output folder.
-Sign-off 1.6d.
+Sign-off 1.6d. The machine was of the project's kind (15 cores, 47 GB; its processor was not
+recorded). The tile took 66 min from RTL to views (23:08 to 00:14), the top 2 h 24 min
+(00:14 to 02:38) and the top's sign-off 35 min, about 4 h 5 min in all.
+
+Run 032 repeated release 1.0's flow files (commit 3022d32) on another machine of that kind,
+an AMD EPYC of family 25, at the same thread counts, and gave every recorded figure again,
+stage by stage, with both levels at SIGNOFF PASS (its record). A third machine's build of
+the same files parted from them after the tile's placement, so a rebuild elsewhere gives
+figures near these and usually, but not always, equal (the README, section Build times and
+repeatability).
 
 .. list-table::
    :header-rows: 1

@@ -508,7 +508,7 @@ main figures are these:
 
 * Tiles are 2:1 rectangles at 58% utilization, in two rows of four with the south row at R180.
   Channels are at most 10 um wide and hold no cells. The channels to the band are 1.3 and
-  1.1 um wide and carry only wires that cross them, on M3, M5 and M7.
+  1.1 um wide and carry only wires that cross them, on M3 and M5.
 * Banks stand unrotated (R0 or MY, 8.36 um wide and 28 um tall), in a band between the rows.
 * The band's east-west wires run in 24 rows under the banks and 18 over them, about 470
   wires at the busiest bank against 691 tracks.
@@ -518,3 +518,127 @@ main figures are these:
 * Static IR drop is at most 0.5% in a tile and 1.5% at the top, with 0.6 mW a bank and
   1.5 mW a cluster-buffer SRAM added to what their Liberty views give.
 * SLVT cells are at most 25% of each level's cells.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+This is the plan for release 1.1. Of it, the tile's balance (run 034) and the band (run 033)
+are in the flow and judged at global route only, and the top tree's changes are not built;
+the integration notes describe the tree of release 1.0.
+
+The 100 ps skew limit covers every register and SRAM clock pin of both levels, at SS and at
+FF. Clock gates' own clock pins are internal nodes of the tree and are not in its scope.
+Release 1.0 missed the limit at SS (129.8 ps). Its window is built from the parts below,
+which we give each a share. Every aim is set at SS on the balance's parasitics, and the FF
+column follows from the corners' ratio (the tile's SLVT tree scales 1.61 from SS to FF, the
+top's LVT tree 1.51). Figures marked measured come from run 031's own clock-tree check or
+from the global routes of runs 033 and 034.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Measured (release 1.0)
+     - Share at SS
+     - Share at FF
+   * - Tile registers behind the tile's ``clk`` pin
+     - 53.4 ps at SS, 39.1 ps at FF
+     - 30 ps
+     - 25 ps
+   * - The eight tile ``clk`` pins against each other
+     - up to 36 ps, seven of them behind the ECO's clock-pin buffers
+     - 8 ps
+     - 6 ps
+   * - Bank lead below the tile's earliest register, with its aiming error
+     - 25 ps aimed, 12.6 ps early to 1.9 ps late on estimates; at least 23.8 ps at SS and
+       27.1 ps at FF when routed
+     - 30 + 8 ps
+     - 34 + 8 ps
+   * - Change from the balance's parasitics to the routed wire
+     - tens of ps at the top's leaves on global routes
+     - 15 ps
+     - 12 ps
+   * - Top registers against the tile registers (corner ratio)
+     - the top's latest leaf 59.5 ps after the top's mean at SS
+     - 0 ps
+     - 10 ps
+   * - Sum
+     - 129.8 ps at SS, 98.1 ps at FF
+     - 91 ps
+     - 95 ps
+
+The margin at FF is 5 ps, so the clock-tree stage reports every part at both corners and the
+release run's record gives them. The bank lead is 30 ps rather than release 1.0's 25 ps, so
+that a bank stays ahead of the registers that feed it after the 15 ps change to routed wire
+and its 8 ps aiming error. The top's trunk (roots, halves, columns, tile pin buffers and bank
+branches) is routed before the signal route and kept, so that the change to routed wire
+falls on the leaves alone.
+
+Insertion delay is the tile pin's arrival plus the tile's latest register. Release 1.0's
+latest sink was 538.3 ps at SS, and the tile's later mean (14 ps) and the routed change
+(15 ps) give about 567 ps, against 595 ps, with the delay line at release 1.0's length (no
+stage in runs 026 to 032).
+
+Hops. A neighbour hop is the mean capture arrival less the mean launch arrival across a
+channel, at most 15 ps at FF. Between tiles it is the two tile pins' difference, at most 6 ps
+at FF, plus the routed change at the two pins, at most 8 ps at FF, since the tiles are
+identical: 14 ps, which leaves 1 ps. The west end and east turn hops meet top registers, so
+their register groups are aimed at the mean of the neighbouring tile's port registers at FF,
+not at the tile's latest register, and the stage reports every hop at SS and FF.
+
+Tile tree. The tree builder hangs the 83 clock gates on a three-level tree and evens their
+subtrees with whole buffers of its own wire model, so the register groups behind the gates
+end up to 45 ps apart at SS while each group spans only about 17 ps. After the builder, the
+clock-tree stage routes the tree globally, measures every gate group, and centres each group
+on one target: an early group gets SLVT buffers at its gate's clock pin, and a late group
+takes its clock from above the builder's delay buffers. The target is the latest group that
+cannot be moved earlier, so the tile's mean register arrival, which its port budgets count
+from, moves about 14 ps later at SS (9 ps at FF) than in release 1.0. The top's bank aims,
+the hops and the port budgets are taken from the new tile views.
+
+Top tree. The clock enters on M5 between columns 1 and 2, as in release 1.0, and drives two
+trees, each from its own BUFx24 root at the band's lower edge: the tile tree (a buffer for
+each half and one for each column) and the top tree (six taps for the top's registers and
+SRAMs and the clock gates' shared buffers). A delay line of BUFx2 stages goes between the
+port and the root of whichever tree is earlier. Each tile ``clk`` pin has a buffer of its own
+beside the pin, sized at SS on the global route so that its output slew stays under 40 ps,
+which keeps the ECO's clock-pin repair (50 ps at TT) off it with margin. The banks hang on a
+branch of each column net and aim the 30 ps lead ahead of the earliest tile register that
+feeds them, counted from the buffered pin. The top's registers are balanced into the tile
+registers' range, and the end groups as stated above. The balance, of the halves, the delay
+line, the bank aims and the top's leaves, is taken again on a global route of the whole
+design after the tree is built, and the stage reports the tile pins, the halves, the banks,
+the hops and the leaves at SS and FF.
+
+The readout's ``vis_ready`` clock gate is aimed so that its clock pin leads the mean of the
+registers that the port's input delay counts from by the gate's delay and its subtree's, and
+its enable path is budgeted from that arrival. A late leaf behind a clock gate cannot take
+its clock from higher up, so it is brought in by its gate's own clock pin.
+
+A bank captures the tile's write data, address and enables the bank lead plus the tile's
+mean less its earliest register ahead of the tile's reference, up to 30 + 8 + 15 = 53 ps at
+SS with a balanced tile. The bank-port paths carry this in their budget, and the flat timing
+check times them with both levels' layouts.
+
+ECO. The ECO changes no clock net. Its clock-pin repair finds nothing to do where the tree
+meets its slew targets, and the ECO stage fails if a clock net changed.
+
+Band
+~~~~
+
+The channels between the tile rows and the band are 1.332 and 1.080 um wide (at most five
+placement rows, the tile edges being on the 48 nm grid) and closed to M2, M4 and M6, so every
+wire crosses them on M3 or M5 at its pin's x. The band's east-west traffic (the readout's
+stages and lanes, scan, clock trunks and the gap multiplexers' selects) runs in 24 placement
+rows under the banks and 18 over them, which the frozen outline leaves once the channels are
+narrowed. Over a bank only M6 runs east to west. In every pair the north tile's bank stands at
+MY, its pins east, and the south tile's at R0, its pins west, so each tile places a bank's 24
+read data pins innermost on its west side of the pair's centre, within 1.3 um of the bank's
+own read data pins in both rows, and the bank's write and read control pins beside them.
+At the clock's entry the M5 obstruction of the channel between columns 1 and 2 leaves
+0.120 um open, the clock wire and its double spacing.
+
+On the new floorplan's global route (run 033, trial E) the busiest bank, tile 3's bank 3,
+is crossed by 217 guides in the rows under the banks against 277 usable tracks (78%), 181 on
+M6 over the bank against 210 (86%) and 44 in the rows over the banks against 204. The
+integration notes, section Band, derive the row count from the track count.

@@ -400,6 +400,28 @@ are the placed standard cells without taps or fillers.
        layout as run 026; own checks clock_tree and pins fail, flat_timing passes
      - 27,867 cells
      - 031_clean_run.rst
+   * - 032
+     - tile
+     - ``make signoff`` in a clean clone of 3022d32 on another machine, 8 threads: GDS, views,
+       sign-off
+     - +8.7 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0 router markers; drc and lvs pass; SIGNOFF PASS; every recorded figure as run 031
+     - 50,936 cells
+     - 032_clean_run.rst
+   * - 032
+     - top
+     - the same run: detailed route, ECO route in one try, final, views, sign-off, own checks
+     - +6.6 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0 router markers; drc and lvs pass; SIGNOFF PASS; every recorded figure as run 031;
+       own checks clock_tree and pins fail
+     - 27,867 cells
+     - 032_clean_run.rst
    * - 033
      - top
      - band floorplan trials at global route with the clock tree, 4 threads, on tile views from
@@ -411,3 +433,14 @@ are the placed standard cells without taps or fillers.
      - not run
      - 27,403 cells (E)
      - 033_band_floorplan.rst
+   * - 034
+     - tile
+     - clock tree and global route of run 032's tile placement, 3 threads, five trials of a
+       balance across the clock gates; trial 1 kept
+     - -19.4 (trial 1, global route)
+     - -45.6
+     - +5.1 (trial 1, global route)
+     - 0
+     - not run
+     - 50,962 cells (trial 1)
+     - 034_tile_clock_balance.rst

@@ -145,12 +145,12 @@ set east_pin_y [expr {($outline_band_y + $outline_band_top) / 2}]
 
 # BAND
 # The channels between the tile rows and the band carry only the wires that cross
-# them, on M3, M5 and M7 (channels.tcl closes M2, M4 and M6 there), so four rows
+# them, on M3 and M5 (channels.tcl closes M2, M4 and M6 there), so four rows
 # wide is enough. The rest of the height goes to rows beside the banks, which leave
 # only M6 for east-west wires. At the busiest bank about 470 wires cross (the
 # readout's stages and lanes, scan, clock trunks, the gap selects), where a 7-row
 # strip and M6 over the banks give 300 tracks after the router's 25% reduction, and
-# each row adds about 13. The rows are split evenly between a strip under the banks,
+# each row adds about 11.5. The spare rows are split evenly between the strip under the banks,
 # with the readout, and one over them, where the north tiles' port wires turn.
 # Without the rows over the banks those wires entered over the banks themselves and
 # global routing kept 155 overflow along the band's north edge.

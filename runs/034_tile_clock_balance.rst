@@ -1,0 +1,131 @@
+Tile clock tree: balance across the clock gates
+===============================================
+
+The tile's sign-off reads a clock latency of 246.7 ps at SS with 53.6 ps of skew among its
+registers (runs 021 to 032). This spread is more than half of the hierarchy's 100 ps skew
+limit, and run 031's own clock-tree check missed that limit at SS by 29.8 ps. We measured
+where it comes from and judged tree changes at global route.
+
+Every figure below is from run 032's tile placement at 3 threads: the clock-tree stage
+(``flow/tile/cts.tcl``, with its repairs), then the global-route stage. Our rerun of the
+stage as committed at 3 threads gave run 032's figures exactly, so it is the baseline.
+Arrivals are the late arrivals at the 7,373 register clock pins with the 5% derate, on
+global-route parasitics, from a diagnostic script run one corner a session (not committed).
+
+Cause
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - SS
+     - FF
+   * - every register, earliest to latest
+     - 257.4 to 310.8 ps (53.4 ps)
+     - 157.3 to 196.3 ps (39.1 ps)
+   * - spread of the group means (83 clock-gate groups and the ungated registers)
+     - 45.0 ps
+     - 29.1 ps
+   * - spread inside the groups alone (each group moved to one mean)
+     - 17.7 ps
+     - 16.2 ps
+   * - clock-gate clock pins
+     - 142.6 to 225.1 ps
+     - 86.7 to 139.8 ps
+   * - ungated registers (340)
+     - 271.1 to 285.9 ps
+     - 169.6 to 180.2 ps
+
+On the tile's routed and extracted database the same measure gives 53.7 ps and a mean of
+246.7 ps at SS, sign-off's figures, so the latency that sign-off reports is the mean register
+arrival.
+
+Most of the spread lies between the gate groups. The tree builder hangs the 83 clock gates
+on a three-level tree and evens their subtrees with whole BUFx12 delay buffers (22 to 30 ps
+each at SS) on its own wire model. Groups behind two such buffers over a two-level tree land
+late (the loader's header gates at 298 to 311 ps), and large three-level groups with none
+land early (the resolver's bank 3 write gate at 257 to 261 ps). The offset is there on
+placement estimates already (46.3 ps), and the global routes add about 7 ps. Distance from
+the clk pin moves the group means by no more than 8 ps. Inside a group, about half of the
+spread is the leaf buffers' own arrival and half the leaf wire, which runs 29% on M2 and 40%
+on M3, since only the root net keeps the double-spacing rule that gives the clock layers.
+
+Trials
+------
+
+The change keeps the builder's tree and adds a balance after it: the stage routes the tree
+globally, measures each group's window, and centres every group on one target. An early
+group gets a chain of SLVT buffers at its gate's clock pin, sized from a table of 14.3 to
+23.7 ps a cell at SS; a late group takes its clock from above the builder's delay buffers.
+One trim pass follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Spread at SS / FF
+     - Mean at SS / FF
+     - Latest at SS / FF
+     - Setup at SS, WNS / TNS
+     - Hold at FF
+     - Cells
+   * - release 1.0 tree
+     - 53.4 / 39.1 ps
+     - 258.7 / 160.3 ps
+     - 310.8 / 196.3 ps
+     - -16.6 / -22.2 ps
+     - +5.0 ps
+     - 50,865
+   * - 1: target at the latest group that cannot be moved earlier (committed)
+     - 28.9 / 22.9 ps
+     - 272.4 / 169.1 ps
+     - 307.0 / 193.5 ps
+     - -19.4 / -45.6 ps
+     - +5.1 ps
+     - 50,962 (61 delay buffers)
+   * - 2: as 1, with the leaf buffers resized for the spread inside groups
+     - stopped in the clock-tree stage (EST-0104)
+     -
+     -
+     -
+     -
+     -
+   * - 3 and 4: target held near today's mean (4 also swaps late groups' gates to SLVT),
+       tree only
+     - about 38 ps at SS in the stage
+     -
+     -
+     -
+     -
+     -
+   * - 5: target limited so that the mean stays 3 ps early
+     - 37.6 / 27.4 ps
+     - 256.5 / 159.1 ps
+     - 296.8 / 184.9 ps
+     - -54.7 / -827 ps
+     - +5.0 ps
+     - 50,919
+
+The means in this table are the mean of early and late arrival. Global routing had no
+overflow in any judged trial (417,930 um of wire in trial 1, 415,637 before). The large groups
+that cannot be pulled in set the floor: in trial 5 moving late groups earlier moved the setup
+stage's ``edge_pair_5`` capture registers earlier too, and setup fell to -54.7 ps. In trial 2
+the resizing of 102 of 164 leaf buffers moved the spread only from 53.1 to 51.4 ps before the
+stage stopped.
+
+Trial 1 is in ``flow/tile/cts.tcl``, section LATENCY BALANCE. It misses three of the aims set
+for it: the spread is 28.9 ps at SS rather than about 25 ps, the mean arrival is 13.7 ps later
+at SS, so the tile's port budgets and the top's bank aims move with it, and setup at global
+route reads 2.7 ps worse before the ECO. The balance drifts by about 4 ps between the stage's
+own global route and the global-route stage's (the vertex-store groups up to 9 ps).
+
+Not run
+-------
+
+Trial 1 was not routed in detail: a detailed route at 3 threads was stopped in its second
+iteration (first iteration 14,400 markers against 13,583 for the release 1.0 tree). No spread
+was measured on routed parasitics, and the ECO, sign-off, the flat checks and the top's bank
+aims on the new tile views were not run. Adding cells right after ``replace_cell`` or after a
+root has moved stopped the stage on EST-0104 in trials 2 and 5, so the committed code removes
+and inserts buffers rather than resizing them; another placement may meet the same stop.
