@@ -22,7 +22,7 @@ fail and stand in `signoff/pending`: clock skew across the hierarchy (129.8 ps a
 the band edges (up to 22.3 um off their pins). Figures below come from run 032 unless another
 run is named (`runs/runs.rst`, `runs/032_clean_run.rst`).
 
-Release 1.1 is in progress and closes both by redesign. Its plan (the specification, sections
+Release 1.1 is in progress and aims to close both by redesign. Its plan (the specification, sections
 Clock structure and Band) was reviewed on the requirements and the plan alone, and fixed
 (`doc/design_review.rst`, rows T1 to T10). Two parts are in the flow since commit 31bceb0 and
 judged at global route only, not routed in detail or signed off, so the head of `main` has not
