@@ -421,10 +421,9 @@ The tree builder alone is not used, because it puts the tiles and the memories o
 tree with the clock gates and balances the register tree against it: a first run clocked the
 top's flops between 467 and 1,108 ps at SS (run 006). The tile's own tree is built of SLVT
 buffers. The tile's sign-off reads a clock latency of 246.7 ps at SS, 186.5 ps at TT and
-153.1 ps at FF, with 53.6 ps of skew (runs 021, 025 and 026). The flow now also balances the tile's register
-groups across its clock gates after the tree builder (run 034): on global routes their spread
-falls from 53.4 to 28.9 ps at SS and the mean arrival moves about 14 ps later. That tree has
-not been routed or signed off, and the figures above are release 1.0's. Inside the tile the scan stitch keeps the flops of one gated clock
+153.1 ps at FF, with 53.6 ps of skew (runs 021, 025 and 026). A balance of the tile's register groups across its
+clock gates after the tree builder (run 034) took their spread on global routes from 53.4 to
+28.9 ps at SS, but cost setup and is not in the flow. Inside the tile the scan stitch keeps the flops of one gated clock
 together, so that a scan link rarely joins two clock gates' trees (run 005).
 
 Resets

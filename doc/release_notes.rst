@@ -6,8 +6,9 @@ Status
 
 Release 1.1 is in progress: it closes the clock skew and the bank-port alignment by changing
 the tile's clock tree, the top's tree and the band's floorplan. Its plan was reviewed
-(design review, rows T1 to T10). The band floorplan (run 033) and the tile's clock balance
-(run 034) are in the flow and judged at global route only. Release 1.0 below stays as it
+(design review, rows T1 to T10). The band floorplan (run 033) is in the flow and judged at
+global route only. The tile's clock balance (run 034) was judged and taken out again, since it
+cost setup. Release 1.0 below stays as it
 was.
 
 Release 1.0 is commit 1820585. It was built and judged by run 026, one ``make signoff`` in a

@@ -522,8 +522,9 @@ main figures are these:
 Clock structure
 ~~~~~~~~~~~~~~~
 
-This is the plan for release 1.1. Of it, the tile's balance (run 034) and the band (run 033)
-are in the flow and judged at global route only, and the top tree's changes are not built;
+This is the plan for release 1.1. Of it, the band (run 033) is in the flow and judged at
+global route only, the tile's balance (run 034) was judged and taken out again because it
+moved setup-critical captures, and the top tree's changes are not built;
 the integration notes describe the tree of release 1.0.
 
 The 100 ps skew limit covers every register and SRAM clock pin of both levels, at SS and at
@@ -593,7 +594,10 @@ clock-tree stage routes the tree globally, measures every gate group, and centre
 on one target: an early group gets SLVT buffers at its gate's clock pin, and a late group
 takes its clock from above the builder's delay buffers. The target is the latest group that
 cannot be moved earlier, so the tile's mean register arrival, which its port budgets count
-from, moves about 14 ps later at SS (9 ps at FF) than in release 1.0. The top's bank aims,
+from, moves about 14 ps later at SS (9 ps at FF) than in release 1.0. A group whose
+registers capture setup-critical paths keeps its clock, or is moved only as far as its slack
+allows: moved freely, the balance left the reciprocal's ``product_pair_4`` registers at
+-69.2 ps (run 034). The top's bank aims,
 the hops and the port budgets are taken from the new tile views.
 
 Top tree. The clock enters on M5 between columns 1 and 2, as in release 1.0, and drives two

@@ -120,6 +120,26 @@ at SS, so the tile's port budgets and the top's bank aims move with it, and setu
 route reads 2.7 ps worse before the ECO. The balance drifts by about 4 ps between the stage's
 own global route and the global-route stage's (the vertex-store groups up to 9 ps).
 
+With the band's tile pins
+-------------------------
+
+Trial 1 was then committed with run 033's band floorplan, and ``make tile-route`` ran in a
+clean clone of that commit at 8 threads. The new bank-port pin order places the tile
+differently (setup +24.22 ps at placement, against +23.77 ps). In the clock-tree stage::
+
+   latency balance, builder's tree: registers 251.7 to 313.8 ps at SS, spread 62.1 ps
+   latency balance, 15 groups trimmed: registers 295.4 to 316.9 ps at SS, spread 21.4 ps
+   latency balance: 100 delay buffers in 81 groups, target 303.6 ps
+
+At global route setup read -69.19 ps at SS (TNS -1,737 ps), against -16.64 ps in run 032, all
+of the worst paths ending at the reciprocal's ``product_pair_4`` registers (required time
+1,220.9 ps, so their clock had moved earlier than the launching registers'); hold +5.16 ps at
+FF. On this placement the balance moved the earliest registers from 251.7 to 295.4 ps and the
+latest from 313.8 to 316.9 ps, and it took away skew that these paths had used. The commit was reverted (ec73c1b). A balance that keeps
+the clock of setup-critical captures, or moves them only as far as their slack allows, is
+what the plan now asks for (the specification, section Clock structure). The detailed route
+of this build was left running and its result is not recorded.
+
 Not run
 -------
 

@@ -436,7 +436,8 @@ are the placed standard cells without taps or fillers.
    * - 034
      - tile
      - clock tree and global route of run 032's tile placement, 3 threads, five trials of a
-       balance across the clock gates; trial 1 kept
+       balance across the clock gates; trial 1 then with the band's tile pins at 8 threads
+       (setup -69.2 ps at global route), reverted
      - -19.4 (trial 1, global route)
      - -45.6
      - +5.1 (trial 1, global route)

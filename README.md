@@ -24,15 +24,19 @@ run is named (`runs/runs.rst`, `runs/032_clean_run.rst`).
 
 Release 1.1 is in progress and aims to close both by redesign. Its plan (the specification, sections
 Clock structure and Band) was reviewed on the requirements and the plan alone, and fixed
-(`doc/design_review.rst`, rows T1 to T10). Two parts are in the flow since commit 31bceb0 and
-judged at global route only, not routed in detail or signed off, so the head of `main` has not
-been through `make signoff`:
+(`doc/design_review.rst`, rows T1 to T10). One part is in the flow since commit 31bceb0, judged at
+global route only and not routed in detail or signed off, so the head of `main` has not been
+through `make signoff`; a second was judged and taken out again:
 - the band floorplan: channels to the band closed to M2, M4 and M6 and narrowed to 1.3 and
   1.1 um, 42 rows beside the banks, read data pins beside their banks; no bank-port net
   with a guide more than 10 um from its pin (57 before), no overflow (run 033);
 - the tile's clock balance across its clock gates: register spread 28.9 ps at SS and 22.9 ps
-  at FF on global routes (53.4 and 39.1 before), with the tile's mean arrival 14 ps later
-  (run 034).
+  at FF on global routes of run 032's placement (53.4 and 39.1 before), with the tile's mean
+  arrival 14 ps later (run 034). With the band's new tile pins the tile placed differently,
+  and the balance took the spread from 62.1 to 21.4 ps in the clock-tree stage but left setup
+  at -69.2 ps at global route (-16.6 ps in run 032), on the reciprocal's `product_pair_4`
+  registers, whose clock it moved earlier. It was reverted (commit ec73c1b) until it keeps the
+  clocks of setup-critical captures.
 The top tree's part (tile pin buffers, a kept trunk route, aims at SS and FF, no ECO change to
 a clock net) is not built yet.
 
@@ -127,7 +131,8 @@ design is not signed off, since sign-off asks for the project's own checks to pa
   after the balance, and leaves that land late on their global routes. Attempts are recorded
   in runs 018, 027 and 030 (ten tree changes judged at global route, none routed). Run 034
   finds the tile's own register spread (53.4 ps at SS) made mostly between its clock-gate
-  groups, and the flow now balances them (28.9 ps at SS on global routes, not routed).
+  groups; a balance across them (28.9 ps at SS on global routes) cost setup and is not in the
+  flow.
 - Bank-port wires run along the band edges, up to 22.3 um from their pins, after four ways of
   keeping them out were judged at global route (runs 018 and 020). Run 033's band floorplan,
   now in the flow, keeps every bank-port net's guides within 10 um of its pin at global route;
