@@ -140,6 +140,17 @@ the clock of setup-critical captures, or moves them only as far as their slack a
 what the plan now asks for (the specification, section Clock structure). The detailed route
 of this build was left running and its result is not recorded.
 
+That reading of the -69.2 ps was wrong. Run 035 builds the same floorplan with the builder's
+tree alone, and its global-route stage ended at -68.15 ps (TNS -1,601 ps) on the same
+``product_pair_4`` registers. The stage's setup repair had reached +5.1 ps. Its last slew
+repair then left a BUFx2 (``fanout9042``) driving 24 of the reciprocal's loads at 181 ps of
+slew on those paths, and nothing repaired setup after it. One more setup pass on run 035's
+global-route database gave +5.7 ps, and the stage with that pass added (commit after 4550b4a,
+``flow/common/grt.tcl``, section SETUP AFTER THE SLEW REPAIR) ends at +5.23 ps on run 035's
+clock-tree database at 3 threads. So the -69.2 ps says nothing about the balance, and the
+balance was taken out for a cause that was not its own. Its setup cost with the band's pins
+is not known.
+
 Not run
 -------
 

@@ -52,6 +52,16 @@ repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
+global_route -end_incremental
+
+# SETUP AFTER THE SLEW REPAIR
+# The slew repair buffers for slew and fanout alone. On run 035's tile it left a BUFx2
+# driving 24 of the reciprocal's loads at 181 ps of slew, and setup went from +5.1 ps to
+# -68.2 ps at the stage's end. One more setup pass took it back to +5.7 ps.
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_passes 100 -setup_margin 5
+global_route -start_incremental
+detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_final.rpt
 check_placement -verbose
 global_connect
