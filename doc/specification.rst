@@ -522,9 +522,9 @@ main figures are these:
 Clock structure
 ~~~~~~~~~~~~~~~
 
-This is the plan for release 1.1. Of it, the band (run 033) is in the flow and judged at
-global route only, the tile's balance (run 034) was judged and taken out again because it
-moved setup-critical captures, and the top tree's changes are not built;
+This is the plan for release 1.1. Of it, the band (run 033) is in the flow and was routed and
+signed off in run 035, the tile's balance (run 034) is in the flow and judged at global route,
+and the top tree's changes are not built;
 the integration notes describe the tree of release 1.0.
 
 The 100 ps skew limit covers every register and SRAM clock pin of both levels, at SS and at
@@ -576,9 +576,9 @@ branches) is routed before the signal route and kept, so that the change to rout
 falls on the leaves alone.
 
 Insertion delay is the tile pin's arrival plus the tile's latest register. Release 1.0's
-latest sink was 538.3 ps at SS, and the tile's later mean (14 ps) and the routed change
-(15 ps) give about 567 ps, against 595 ps, with the delay line at release 1.0's length (no
-stage in runs 026 to 032).
+latest sink was 538.3 ps at SS. The tile's balance keeps its mean arrival, and the routed
+change (15 ps) gives about 553 ps, against 595 ps, with the delay line at release 1.0's
+length (no stage in runs 026 to 035).
 
 Hops. A neighbour hop is the mean capture arrival less the mean launch arrival across a
 channel, at most 15 ps at FF. Between tiles it is the two tile pins' difference, at most 6 ps
@@ -589,15 +589,15 @@ not at the tile's latest register, and the stage reports every hop at SS and FF.
 
 Tile tree. The tree builder hangs the 83 clock gates on a three-level tree and evens their
 subtrees with whole buffers of its own wire model, so the register groups behind the gates
-end up to 45 ps apart at SS while each group spans only about 17 ps. After the builder, the
-clock-tree stage routes the tree globally, measures every gate group, and centres each group
-on one target: an early group gets SLVT buffers at its gate's clock pin, and a late group
-takes its clock from above the builder's delay buffers. The target is the latest group that
-cannot be moved earlier, so the tile's mean register arrival, which its port budgets count
-from, moves about 14 ps later at SS (9 ps at FF) than in release 1.0. A group whose
-registers capture setup-critical paths keeps its clock, or is moved only as far as its slack
-allows: moved freely, the balance left the reciprocal's ``product_pair_4`` registers at
--69.2 ps (run 034). The top's bank aims,
+end up to 50 ps apart at SS while each group spans only about 17 ps. After the builder, the
+clock-tree stage routes the tree globally with pin access, measures every gate group, and
+moves each group towards one target: an early group gets SLVT buffers at its gate's clock
+pin, and a late group takes its clock from above the builder's delay buffers. A group moves
+only as far as the setup slack at SS and the hold slack at FF of the paths between it and
+every other group allow, so the balance takes no skew away from a critical path, and the
+target is the one that leaves the least spread after those limits with the mean register
+arrival, which the port budgets count from, kept in place. On run 035's placement this gave
+24.7 ps at SS and 23.7 ps at FF on global routes, with the mean 0.1 ps later (run 034). The top's bank aims,
 the hops and the port budgets are taken from the new tile views.
 
 Top tree. The clock enters on M5 between columns 1 and 2, as in release 1.0, and drives two

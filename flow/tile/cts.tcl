@@ -64,10 +64,10 @@ set delay_cells [dict create BUFx6f 14.3 BUFx4f 15.9 BUFx3 16.9 BUFx2 19.8 BUFx5
 # Limits of a move, in ps. A path between two groups keeps its setup slack at SS down to
 # the setup floor, and its hold slack at FF down to the hold floor or loses at most the
 # hold allowance, since the hold repair follows. The setup floor is high because the
-# global-route stage's fanout repair adds delay that this stage cannot see: paths from
-# the setup stage's stage_gate[4] group to the reciprocal's stage_gate[3] group had
-# about 19 ps of slack on the builder's tree here, and one of them (normal_x to
-# product_pair_4) -68.2 ps at global route.
+# repairs after this stage add delay that it cannot see: paths from the setup stage's
+# stage_gate[4] group to the reciprocal's stage_gate[3] group had about 19 ps of slack on
+# the builder's tree here, and one of them (normal_x to product_pair_4) read -68.2 ps
+# after the global-route stage's fanout repair, before its last setup pass.
 set setup_floor 100.0
 set hold_floor 5.0
 set hold_allowance 16.0
