@@ -29,34 +29,6 @@ if {[info exists ::env(MTR_ECO_PINS)] && [file exists $::env(MTR_ECO_PINS)]} {
 }
 puts "eco: [llength $dropped] nets left alone are routed again for a pin without access: $dropped"
 
-# PINS MET IN EARLIER RUNS
-# At the top each try takes about 45 min to reach its stop, and the database of one commit
-# and thread count repeats exactly, so the pins that earlier runs met (flow/top/eco_pins.txt)
-# have their nets routed again before the first try.
-if {$level eq "top"} {
-  set seeded {}
-  set source [open flow/top/eco_pins.txt]
-  foreach pin [split [read $source] "\n"] {
-    set pin [string trim $pin]
-    if {$pin eq "" || [string index $pin 0] eq "#"} {
-      continue
-    }
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-    set inst [[ord::get_db_block] findInst $inst_name]
-    if {$inst eq "NULL" || [$inst findITerm $term_name] eq "NULL"} {
-      puts "eco: $pin of flow/top/eco_pins.txt is not in this database, skipped"
-      continue
-    }
-    set net [[$inst findITerm $term_name] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend seeded [$net getName]
-  }
-  close $source
-  puts "eco: [llength $seeded] nets of pins met in earlier runs are routed again: $seeded"
-}
-
 # WIRES TO KEEP
 # A signature of every wire that the repairs left alone. In run 015 the router took up
 # ring_clk's and no longer reached its port.
