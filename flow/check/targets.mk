@@ -18,13 +18,13 @@ expect_failure = status=$$?; $(call show_verdict,$(1)); \
 
 .PHONY: check-layout check-layout-bad check-pins check-pins-bad check-channels check-channels-bad \
   check-utilization check-utilization-bad check-slvt check-slvt-bad check-ir check-ir-bad \
-  check-eco-wires-bad
+  check-eco-wires-bad check-eco-clock-bad
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 check-layout: check-pins check-channels check-utilization check-slvt check-ir
 
 check-layout-bad: check-pins-bad check-channels-bad check-utilization-bad check-slvt-bad check-ir-bad \
-  check-eco-wires-bad
+  check-eco-wires-bad check-eco-clock-bad
 
 # PINS ACROSS CHANNELS
 check-pins:
@@ -108,3 +108,11 @@ check-eco-wires-bad:
 	mkdir -p $(CHECKS)/eco_wires
 	CHECK_DB=$(CHECK_TILE_DB) $(CHECK_OPENROAD) flow/check/eco_wires_bad.tcl > $(CHECKS)/eco_wires/bad.log 2>&1; \
 	  $(call expect_failure,$(CHECKS)/eco_wires/bad.log,'^FAIL  wires: 1 nets left alone')
+
+# ECO CLOCK NETS
+# The ECO stage stops when its repairs change a clock net. Here the same check runs on the
+# routed tile with a buffer put before one register's clock pin.
+check-eco-clock-bad:
+	mkdir -p $(CHECKS)/eco_clock
+	CHECK_DB=$(CHECK_TILE_DB) $(CHECK_OPENROAD) flow/check/eco_clock_bad.tcl > $(CHECKS)/eco_clock/bad.log 2>&1; \
+	  $(call expect_failure,$(CHECKS)/eco_clock/bad.log,'^FAIL  clock nets: 2 clock nets changed')

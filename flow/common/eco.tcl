@@ -1,4 +1,5 @@
 source flow/common/load.tcl
+source flow/common/clock_nets.tcl
 load_stage 5_2_route.odb
 set block [ord::get_db_block]
 
@@ -60,13 +61,11 @@ read_extracted $build/5_3_eco_before.spef
 
 # CLOCK SLEW
 # Sign-off holds every clock pin to 60 ps at the typical corner. Without it loaded,
-# the slow corner judges, which is stricter.
+# the slow corner judges, which is stricter. The clock-tree stage aims every clock pin
+# under 50 ps at TT on global routes, and this stage repairs no clock net, so a pin over
+# the limit stops it.
 set clock_slew_limit 60
-# The top's repair takes every clock pin over 50 ps: run 025's sign-off read 66.7 ps at TT
-# at u_readout/u_skid/spare_data[214]'s clock pin, which this stage had left unrepaired,
-# 36 um of wire from its leaf driver (clock_pad_236). The tile's sign-off has passed with
-# the limit itself (runs 021, 023 and 025), and the tile keeps it.
-set clock_slew_target [expr {$level eq "top" ? 50 : $clock_slew_limit}]
+set clock_slew_target 50
 set clock_scene [sta::find_scene [expr {"typical" in $corners ? "typical" : "slow"}]]
 proc clock_slew {pin} {
   set worst 0
@@ -78,12 +77,23 @@ proc clock_slew {pin} {
   return $worst
 }
 
+# Register and SRAM clock pins over the limit. A bank's write clock has no clock-to-output
+# arc, so it is not among the register clock pins.
 proc slow_clock_pins {{limit ""}} {
   if {$limit eq ""} {
     set limit $::clock_slew_limit
   }
+  set clock_pins [all_registers -clock_pins]
+  set memories [get_cells -hierarchical -filter "is_memory"]
+  if {[llength $memories]} {
+    foreach pin [get_pins -of_objects $memories -filter "is_clock"] {
+      if {$pin ni $clock_pins} {
+        lappend clock_pins $pin
+      }
+    }
+  }
   set pins {}
-  foreach pin [all_registers -clock_pins] {
+  foreach pin $clock_pins {
     if {[clock_slew $pin] > $limit} {
       lappend pins $pin
     }
@@ -100,6 +110,13 @@ proc report_violators {stage} {
 
 report_stage 5_3_eco_before
 report_violators 5_3_eco_before
+foreach pin [slow_clock_pins $clock_slew_target] {
+  puts "clock slew: [format %.1f [clock_slew $pin]] ps at [get_full_name $pin]"
+}
+set slow_pins [slow_clock_pins]
+if {[llength $slow_pins]} {
+  error "[llength $slow_pins] clock pins over $clock_slew_limit ps, first [get_full_name [lindex $slow_pins 0]]"
+}
 
 # Pins of every signal net, with their cells' masters and places
 proc net_pins {net} {
@@ -130,53 +147,19 @@ set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set clock_nets_before [clock_net_pins $clock_ports]
 
 # SLEW AND CAPACITANCE
 # scan_en is free, as at global route, so that its tree is repaired too.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-
-# CLOCK PIN SLEW
-# Sinks far from their leaf driver see the wire's resistance. Each group of them
-# within 25 um of its first sink gets a buffer at its center.
-set clock_buffer_cell BUFx12_ASAP7_75t_$primary_vt
-proc pin_place {pin} {
-  lmap metres [sta::pin_location $pin] {expr {$metres * 1e6}}
-}
-set clock_buffers 0
-set sinks_by_net {}
-set net_objects {}
-foreach pin [slow_clock_pins $clock_slew_target] {
-  set net [get_nets -of_objects $pin]
-  dict lappend sinks_by_net [get_full_name $net] $pin
-  dict set net_objects [get_full_name $net] $net
-}
-dict for {net sinks} $sinks_by_net {
-  while {[llength $sinks]} {
-    lassign [pin_place [lindex $sinks 0]] seed_x seed_y
-    set group {}
-    set others {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $sinks {
-      lassign [pin_place $pin] x y
-      if {abs($x - $seed_x) <= 25 && abs($y - $seed_y) <= 25} {
-        lappend group $pin
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      } else {
-        lappend others $pin
-      }
-    }
-    set center [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-    insert_buffer -buffer_cell $clock_buffer_cell -net [dict get $net_objects $net] -load_pins $group -location $center \
-      -buffer_name clock_slew_$clock_buffers -net_name clock_slew_${clock_buffers}_net
-    incr clock_buffers
-    set sinks $others
-  }
-}
-puts "clock slew: $clock_buffers buffers on [dict size $sinks_by_net] nets"
 
 # HOLD AND SETUP
 # The tile's repairs with 5 ps of margin held at sign-off (run 023: hold +5.0 ps at FF,
@@ -212,6 +195,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_connect
+
+# CLOCK NETS
+check_clock_nets $clock_nets_before $clock_ports
+puts "clock nets: [dict size $clock_nets_before] as before the repairs"
 
 # NETS TO ROUTE AGAIN
 # Only nets whose pins or wires changed lose their wires. Every other net keeps its
