@@ -100,8 +100,19 @@ $(eval $(call physical_stages,top,$(TOP_BUILD),$(TOP_ENV),$(TOP_OPENROAD),$(TOP_
 $(TOP_BUILD)/4_cts.odb: $(TOP_TILE_VIEWS)/mtr_tile_fast.lib
 $(TOP_BUILD)/6_final.gds: build/mtr_tile/6_final.gds
 
-.PHONY: top-cts top-route top-final top-views
+.PHONY: top-cts top-route top-final top-views top-clock-figures
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
 top-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/route.png
 top-views: $(addprefix $(TOP_BUILD)/mtr_top, .lef _slow.lib _fast.lib _typical.lib)
+
+# CLOCK FIGURES AT GLOBAL ROUTE
+# Tile pins, banks against their aims, the window, the end hops, clock pin slews and the
+# vis_ready gate on the global route's parasitics, one corner a session
+TOP_CLOCK_CORNERS ?= slow fast typical
+top-clock-figures: $(TOP_BUILD)/5_1_grt.odb
+	for corner in $(TOP_CLOCK_CORNERS); do \
+	  $(TOP_ENV) MTR_LEVEL=top MTR_CORNERS=$$corner $(TOP_OPENROAD) flow/check/clock_tree_grt.tcl \
+	    > $(TOP_BUILD)/logs/5_1_clock_$$corner.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/5_1_clock_$$corner.log; exit 1; }; \
+	  grep '^clock ' $(TOP_BUILD)/logs/5_1_clock_$$corner.log; \
+	done
