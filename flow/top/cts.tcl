@@ -122,7 +122,15 @@ set root_y [expr {$band_bottom + 2700}]
 set root_net [clock_buffer tile_clock_root $trunk_buffer $root_x $root_y $clock_port_net]
 set core_root_net [clock_buffer core_clock_root $trunk_buffer $root_x $root_y $clock_port_net]
 
-# halves, columns and taps
+# halves, columns, tile pins and taps
+# Each tile pin has a buffer of its own inside the band, so that no tile pin needs a repair
+# after the balance. Driven from the column net with the bank branch, the pins read 56 to
+# 65 ps of slew at TT on global routes, and the ECO's buffers then made seven of them 25 ps
+# later than the banks' aims assumed (run 030). With the pin buffers the column net
+# carries three buffer inputs, at which BUFx12f is 7 ps faster than BUFx12.
+set column_buffer [$db findMaster BUFx12f_ASAP7_75t_$primary_vt]
+set pin_buffers {}
+set pin_inset 2000
 set column_nets {}
 set core_half_nets {}
 set tap_nets {}
@@ -132,11 +140,15 @@ foreach half {0 1} {
   set half_x [expr {($left + $right) / 2}]
   set half_net [clock_buffer tile_clock_half_$half $trunk_buffer $half_x $band_y $root_net]
   foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
-    set column_net [clock_buffer tile_clock_column_$column $root_buffer [lindex $column_x $column] $band_y \
+    set column_net [clock_buffer tile_clock_column_$column $column_buffer [lindex $column_x $column] $band_y \
       $half_net]
     dict set column_nets $column $column_net
     foreach pin [dict get $columns $column] {
-      [lindex $pin 2] connect $column_net
+      lassign $pin x y iterm
+      set tile [[$iterm getInst] getName]
+      set buffer_y [expr {$y > $band_y ? $y - $pin_inset : $y + $pin_inset}]
+      $iterm connect [clock_buffer ${tile}_clock $column_buffer $x $buffer_y $column_net]
+      dict set pin_buffers ${tile}_clock $tile
     }
   }
   set core_half_net [clock_buffer core_clock_half_$half $trunk_buffer $half_x [expr {$band_y + 2700}] \
@@ -267,6 +279,39 @@ dict for {tap iterms} $sram_taps {
 set ::clock_tree_built 1
 read_sdc constraints/mtr_top.sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# TILE PIN BUFFERS
+# Each pin buffer takes the master that gives its tile pin the earliest clock with a slew
+# under 30 ps at SS on placement estimates, 10 ps inside the 40 ps held on global routes.
+set pin_choice {}
+foreach drive {12f 16f 24} {
+  set master [$db findMaster BUFx${drive}_ASAP7_75t_$primary_vt]
+  dict for {name tile} $pin_buffers {
+    [$block findInst $name] swapMaster $master
+  }
+  estimate_parasitics -placement
+  dict for {name tile} $pin_buffers {
+    set pin [get_pins $tile/clk]
+    set arrival [get_property $pin arrival_max_rise]
+    set slew [pin_slew $pin]
+    if {$slew < 30 && (![dict exists $pin_choice $name] || $arrival < [lindex [dict get $pin_choice $name] 1])} {
+      dict set pin_choice $name [list $master $arrival $slew]
+    }
+  }
+}
+dict for {name tile} $pin_buffers {
+  if {![dict exists $pin_choice $name]} {
+    error "no pin buffer keeps the slew at $tile/clk under 30 ps"
+  }
+  lassign [dict get $pin_choice $name] master arrival slew
+  [$block findInst $name] swapMaster $master
+  puts [format "tile pin buffer: %s %s, %.1f ps, slew %.1f ps" $name [$master getName] $arrival $slew]
+}
 estimate_parasitics -placement
 
 # TILE VIEW
