@@ -314,6 +314,97 @@ dict for {name tile} $pin_buffers {
 }
 estimate_parasitics -placement
 
+# CLOCK PIN SLEW
+# The ECO repairs no clock net, so every register and SRAM clock pin is aimed here, ahead
+# of the balance, under 50 ps at TT on global routes. Global routing gives the clock layers
+# only to the trunk: a leaf net is routed like a signal, mostly on M2 and M3 and round
+# congestion, where placement estimates take M5 and no detour. On run 035's placement,
+# g_column[1].data[219] of the readout read 18.8 ps on estimates and 89.1 ps at TT on its
+# global route. So the tree is routed globally here, and a pin over 50 ps at SS, where a
+# leaf's wire slews about 10% more than at TT, takes a buffer with the slow pins of its leaf
+# within 25 um of it, at their centre. The buffer hangs beside the leaf's buffer on that
+# buffer's input, which keeps their arrival near the leaf's, or on the leaf net itself where
+# a clock gate drives it. The balance below pads them like any leaf.
+set clock_slew_aim 50
+set split_buffer [$db findMaster BUFx12_ASAP7_75t_$primary_vt]
+proc slow_clock_pins {limit} {
+  set clock_pins [all_registers -clock_pins]
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "is_memory"] -filter "is_clock"] {
+    if {$pin ni $clock_pins} {
+      lappend clock_pins $pin
+    }
+  }
+  set slow {}
+  foreach pin $clock_pins {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] && [pin_slew $pin] > $limit} {
+      lappend slow $pin
+    }
+  }
+  return $slow
+}
+
+# The global route stage's capacity reduction, so that the routes here take the same lanes
+set_global_routing_layer_adjustment M2-M7 0.25
+detailed_placement
+pin_access
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+# Slow pins by leaf net, less the tile and bank pins, which have buffers beside them
+set slow_pins [slow_clock_pins $clock_slew_aim]
+set slow_by_net {}
+set own 0
+foreach pin $slow_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] getName] in {mtr_tile fakeregfile_64x64}} {
+    incr own
+    continue
+  }
+  dict lappend slow_by_net [[$iterm getNet] getName] $iterm
+}
+set split 0
+dict for {name sinks} $slow_by_net {
+  set net [$block findNet $name]
+  set driver [[$net getFirstOutput] getInst]
+  set input $net
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    set input [[$driver findITerm A] getNet]
+  }
+  puts "clock pin slew: [llength $sinks] pins of $name, driven by [$driver getName]"
+  while {[llength $sinks]} {
+    lassign [[lindex $sinks 0] getAvgXY] found seed_x seed_y
+    set group {}
+    set others {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $seed_x) <= 25000 && abs($y - $seed_y) <= 25000} {
+        lappend group $iterm
+        incr sum_x $x
+        incr sum_y $y
+      } else {
+        lappend others $iterm
+      }
+    }
+    set group_net [clock_buffer clock_split_$split $split_buffer [expr {$sum_x / [llength $group]}] \
+      [expr {$sum_y / [llength $group]}] $input]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    incr split
+    set sinks $others
+  }
+  if {[llength [$net getITerms]] == 1 && $input ne $net} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+estimate_parasitics -placement
+puts [format "clock pin slew: %d pins over %.0f ps on global routes (%d of tiles and banks), %d buffers on %d nets" \
+  [llength $slow_pins] $clock_slew_aim $own $split [dict size $slow_by_net]]
+
 # TILE VIEW
 # The tile's views give, at SS and behind its clk pin, its latest register clock
 # arrival and for each bank the earliest register that drives it.
