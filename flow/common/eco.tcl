@@ -62,8 +62,7 @@ read_extracted $build/5_3_eco_before.spef
 # CLOCK SLEW
 # Sign-off holds every clock pin to 60 ps at the typical corner. Without it loaded,
 # the slow corner judges, which is stricter. The clock-tree stage aims every clock pin
-# under 50 ps at TT on global routes, and this stage repairs no clock net, so a pin over
-# the limit stops it.
+# under 50 ps at TT on global routes, and this stage buffers only pins over the limit.
 set clock_slew_limit 60
 set clock_slew_target 50
 set clock_scene [sta::find_scene [expr {"typical" in $corners ? "typical" : "slow"}]]
@@ -113,10 +112,6 @@ report_violators 5_3_eco_before
 foreach pin [slow_clock_pins $clock_slew_target] {
   puts "clock slew: [format %.1f [clock_slew $pin]] ps at [get_full_name $pin]"
 }
-set slow_pins [slow_clock_pins]
-if {[llength $slow_pins]} {
-  error "[llength $slow_pins] clock pins over $clock_slew_limit ps, first [get_full_name [lindex $slow_pins 0]]"
-}
 
 # Pins of every signal net, with their cells' masters and places
 proc net_pins {net} {
@@ -147,6 +142,7 @@ set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
+
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -160,6 +156,54 @@ set clock_nets_before [clock_net_pins $clock_ports]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
+check_clock_nets $clock_nets_before $clock_ports
+
+# CLOCK PINS OVER THE LIMIT
+# A pin over the sign-off limit, which the clock-tree stage aims to leave none of, takes a
+# buffer with the slow pins of its leaf within 25 um, at their centre, and is listed. On the
+# global routes of the release 1.1 tree two readout skid pins read 80 ps at TT. These are the
+# only clock nets that the ECO may change. The buffers go in after the slew repair, since
+# insert_buffer stopped on a segmentation fault in the detailed placer as the session's
+# first placement command.
+set clock_buffer_cell BUFx12_ASAP7_75t_$primary_vt
+proc pin_place {pin} {
+  lmap metres [sta::pin_location $pin] {expr {$metres * 1e6}}
+}
+set clock_buffers 0
+set sinks_by_net {}
+set net_objects {}
+foreach pin [slow_clock_pins] {
+  set net [get_nets -of_objects $pin]
+  dict lappend sinks_by_net [get_full_name $net] $pin
+  dict set net_objects [get_full_name $net] $net
+}
+dict for {net sinks} $sinks_by_net {
+  while {[llength $sinks]} {
+    lassign [pin_place [lindex $sinks 0]] seed_x seed_y
+    set group {}
+    set others {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $sinks {
+      lassign [pin_place $pin] x y
+      if {abs($x - $seed_x) <= 25 && abs($y - $seed_y) <= 25} {
+        lappend group $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      } else {
+        lappend others $pin
+      }
+    }
+    set center [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    insert_buffer -buffer_cell $clock_buffer_cell -net [dict get $net_objects $net] -load_pins $group -location $center \
+      -buffer_name clock_slew_$clock_buffers -net_name clock_slew_${clock_buffers}_net
+    puts "clock slew: buffer clock_slew_$clock_buffers for [llength $group] pins of $net over $clock_slew_limit ps"
+    incr clock_buffers
+    set sinks $others
+  }
+}
+puts "clock slew: $clock_buffers buffers on [dict size $sinks_by_net] nets over $clock_slew_limit ps"
+set clock_nets_before [clock_net_pins $clock_ports]
 
 # HOLD AND SETUP
 # The tile's repairs with 5 ps of margin held at sign-off (run 023: hold +5.0 ps at FF,

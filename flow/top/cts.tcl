@@ -580,7 +580,7 @@ dict for {gate need} $gate_needs {
 }
 estimate_parasitics -placement
 
-set pad_driver [$db findMaster BUFx8_ASAP7_75t_$primary_vt]
+set pad_driver [$db findMaster BUFx12_ASAP7_75t_$primary_vt]
 foreach pass {1 2} {
   set leaves [leaf_arrivals $sink_pins]
   puts [format "balance pass %d: leaves from %.1f to %.1f ps" $pass \
@@ -612,8 +612,19 @@ foreach pass {1 2} {
     if {$pure} {
       set input [$driver findITerm A]
     } else {
-      # the new BUFx8 takes about 35 ps
+      # The new buffer and its delay cells stand at its sinks' centre. A BUFx8 at the old
+      # driver left three of the readout skid's clock pins at 95.5 ps of slew at TT on
+      # global routes.
       set need [expr {$need - 35}]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        incr sum_x $sink_x
+        incr sum_y $sink_y
+      }
+      set x [expr {$sum_x / [llength $sinks]}]
+      set y [expr {$sum_y / [llength $sinks]}]
       set sink_net [clock_buffer clock_pad_$padded $pad_driver $x $y $net]
       set input [[$block findInst clock_pad_$padded] findITerm A]
       incr padded
