@@ -605,8 +605,8 @@ trees, each from its own BUFx24 root at the band's lower edge: the tile tree (a 
 each half and one for each column) and the top tree (six taps for the top's registers and
 SRAMs and the clock gates' shared buffers). A delay line of BUFx2 stages goes between the
 port and the root of whichever tree is earlier. Each tile ``clk`` pin has a buffer of its own
-beside the pin, sized at SS on the global route so that its output slew stays under 40 ps,
-which keeps the ECO's clock-pin repair (50 ps at TT) off it with margin. The banks hang on a
+beside the pin, sized at SS so that its output slew stays under 40 ps on the global route,
+well inside the 60 ps limit at TT, since the ECO repairs no clock pin. The banks hang on a
 branch of each column net and aim the 30 ps lead ahead of the earliest tile register that
 feeds them, counted from the buffered pin. The top's registers are balanced into the tile
 registers' range, and the end groups as stated above. The balance, of the halves, the delay
@@ -624,8 +624,15 @@ mean less its earliest register ahead of the tile's reference, up to 30 + 8 + 15
 SS with a balanced tile. The bank-port paths carry this in their budget, and the flat timing
 check times them with both levels' layouts.
 
-ECO. The ECO changes no clock net. Its clock-pin repair finds nothing to do where the tree
-meets its slew targets, and the ECO stage fails if a clock net changed.
+Clock pin slew. The clock-tree stage routes the tree globally before the balance, with the
+global-route stage's capacity reduction, and splits off every register or SRAM clock pin over
+50 ps at SS with a buffer beside its leaf driver, since a leaf net is routed like a signal on
+M2 and M3 and its estimate on M5 reads far less (18.8 ps against 89.1 ps at TT for one readout
+pin). A buffer that the balance adds to take over a leaf's sinks stands at their centre.
+
+ECO. The ECO changes no clock net. It records every clock net's pins and cells before its
+repairs and fails if any of them changed, lists the clock pins over 50 ps at TT, and fails on
+one over the sign-off limit of 60 ps at TT.
 
 Band
 ~~~~
