@@ -630,9 +630,9 @@ global-route stage's capacity reduction, and splits off every register or SRAM c
 M2 and M3 and its estimate on M5 reads far less (18.8 ps against 89.1 ps at TT for one readout
 pin). A buffer that the balance adds to take over a leaf's sinks stands at their centre.
 
-ECO. The ECO changes no clock net. It records every clock net's pins and cells before its
-repairs and fails if any of them changed, lists the clock pins over 50 ps at TT, and fails on
-one over the sign-off limit of 60 ps at TT.
+ECO. The ECO lists the clock pins over 50 ps at TT and buffers only those over the sign-off
+limit of 60 ps at TT, which the tree aims to leave none of. It records every clock net's pins
+and cells before its other repairs and fails if any of them changed.
 
 Band
 ~~~~

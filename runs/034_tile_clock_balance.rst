@@ -151,10 +151,84 @@ clock-tree database at 3 threads. So the -69.2 ps says nothing about the balance
 balance was taken out for a cause that was not its own. Its setup cost with the band's pins
 is not known.
 
+Slack-limited balance
+---------------------
+
+A second version keeps trial 1's moves and limits each group's move by the timing between
+groups. After the builder, the stage runs pin access and a global route of the tree, reads
+each pair of groups' worst setup slack at SS and hold slack at FF, and moves a group only as
+far as those pairs allow: a setup path keeps its slack down to 100 ps, and a hold path down to
+5 ps at FF or loses at most 16 ps before the hold repair. The target is the one with the
+least spread after those limits, a mean shift of 4 ps counting as 1 ps of spread. Without pin
+access the groups read from 10.5 ps earlier to 12.7 ps later than in the global-route stage,
+which is why trials 1 to 3 below ended wider than their in-stage figure.
+
+Every trial ran on run 035's tile placement at 4 threads, the stage's arrivals and timing
+read on ``5_1_grt.odb`` one corner a session (``flow/check/tile_clock_arrivals.tcl``). The
+global-route stage of these trials ended without the last setup pass, so their setup figures
+include the slew repair's BUFx2 described above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Spread SS / FF (ps)
+     - Mean SS, late (ps)
+     - Setup SS, WNS / TNS (ps)
+     - Hold FF (ps)
+     - Cells
+   * - builder's tree
+     - 52.7 / 36.9
+     - 292.5
+     - -68.15 / -1,601
+     - +4.87
+     - 50,900
+   * - setup floor 10 ps, trim that moves the target
+     - 31.4 / 24.0
+     - 298.5
+     - -38.00 / -323
+     - +5.41
+     - 50,792
+   * - setup floor 10 ps, trim on a fixed target
+     - 31.9 / 28.9
+     - 290.1
+     - -67.31 / -1,437
+     - +5.07
+     - 50,940
+   * - setup floor 100 ps, trim from measured chain ratios
+     - 43.7 / 38.6
+     - 296.9
+     - -66.62 / -1,643
+     - +4.95
+     - 50,789
+   * - pin access, no trim, hold allowance 8 ps
+     - 30.8 / 25.3
+     - 299.5
+     - -33.37 / -193
+     - +5.05
+     - 50,833
+   * - pin access, no trim, hold allowance 16 ps (in the flow)
+     - 24.7 / 23.7
+     - 292.6
+     - -33.85 / -236
+     - +5.03
+     - 50,693
+
+The last trial is in the flow (``flow/tile/cts.tcl``, section LATENCY BALANCE): 40 delay
+buffers in 26 groups, group means within 23.0 ps at SS, no overflow, and the clock-tree stage
+takes about 6.5 min at 4 threads rather than 1.5 (pin access). With the global-route stage's
+last setup pass (commit f1a74d1), the same placement at 3 threads gives the same arrivals and
+ends at setup +5.22 ps at SS and hold +5.03 ps at FF. Six group pairs end past their limits
+once the moves are made of whole cells, setup by up to 5.5 ps and hold by up to 6.3 ps (the
+stage's log lists them). Part of the setup gain is incidental: ``u_setup/stage_gate[4]``
+moved about 11 ps earlier, which took ``product_pair_4[67]`` from -68.2 to +10.1 ps before
+the last setup pass. Port paths are not limited one by one, only through the mean.
+
 Not run
 -------
 
-Trial 1 was not routed in detail: a detailed route at 3 threads was stopped in its second
+The slack-limited balance was routed in a side build of run 035's tile at 4 threads (below, if
+it finished). Trial 1 was not routed in detail: a detailed route at 3 threads was stopped in its second
 iteration (first iteration 14,400 markers against 13,583 for the release 1.0 tree). No spread
 was measured on routed parasitics, and the ECO, sign-off, the flat checks and the top's bank
 aims on the new tile views were not run. Adding cells right after ``replace_cell`` or after a

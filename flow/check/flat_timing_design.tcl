@@ -151,18 +151,25 @@ if {$parasitics} {
   }
   set partial_names [lmap name [split [string trim $partial_listed] \n] {string trim $name}]
   set missing {}
+  set unconnected 0
   foreach name [split [string trim $listed] \n] {
     set pin [sta::find_pin [string trim $name]]
     if {$pin eq "NULL" || [sta::pin_sim_logic_value $pin] in {0 1}} {
       continue
     }
+
+    # An output left open (the clock tree's clkload cells among them) has no net at all.
     set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "NULL"} {
+      incr unconnected
+      continue
+    }
     if {[llength $net] && [llength [get_pins -of_objects $net]] > 1} {
       lappend missing [string trim $name]
     }
   }
   result "$corner/$mode parasitics" [expr {![llength $missing] && $partial == 0}] \
-    "top and [llength $tiles] tiles read, [llength $missing] loaded drivers without parasitics[expr {[llength $missing] ? " (first [lindex $missing 0])" : ""}], $partial only in part[expr {$partial ? " (first [lindex $partial_names 0])" : ""}]"
+    "top and [llength $tiles] tiles read, [llength $missing] loaded drivers without parasitics[expr {[llength $missing] ? " (first [lindex $missing 0])" : ""}], $partial only in part[expr {$partial ? " (first [lindex $partial_names 0])" : ""}], $unconnected open outputs"
 } else {
   result "$corner/$mode parasitics" 0 "none read (development run)"
 }
