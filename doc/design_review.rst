@@ -262,14 +262,15 @@ will cover them.
      - moderate
      - Figures corrected. The per-side count on the new floorplan's global route gives 78%
        under the banks, 86% on M6 over the bank and 22% over the banks.
-     - ``flow/check/band_tracks.tcl`` (run 033); global route of the release run
+     - ``flow/check/band_tracks.tcl`` (run 033); run 035 routed the band with no overflow and
+       no router marker
    * - T7
      - M5 in the channel between columns 1 and 2 is open on one track where ``clk`` enters,
        too narrow for its double spacing (0.120 um).
      - moderate
      - None needed in the flow: the opening is 0.120 um, the wire and its double spacing.
        The text said one track and now gives the width.
-     - sign-off routing check of the release run
+     - sign-off routing check, passed in run 035
    * - T8
      - The bank captures the tile's write data up to 68 ps ahead of the tile's reference
        (lead, aiming error and the tile's mean less its earliest register), which the budget

@@ -47,8 +47,8 @@ Inside the top the floorplan follows the data flow:
   to the middle, and between them ingest, the chain master, the ring master and every west pin.
   The east end holds the east turn and the readout's output buffer beside the ``vis_`` pins.
 * Channels are 5.880 um between tiles (run 004) and 1.332 and 1.080 um between the rows and
-  the band (run 033; release 1.0 and run 032 were built with 5.112 and 6.800 um and the band's
-  7-row strip, and the new band has not been routed). They carry placement blockages, so no cell stands in them. The channels between
+  the band (run 033, routed and signed off in run 035; release 1.0 and run 032 were built with
+  5.112 and 6.800 um and the band's 7-row strip). They carry placement blockages, so no cell stands in them. The channels between
   tiles also carry routing obstructions on M1, M3 and M5, so that chain and ring wires cross
   them straight, with M5 open only for 0.120 um where ``clk`` enters, the clock wire and its
   double spacing. The channels to the band are closed to M2, M4 and M6, so that every wire
@@ -110,7 +110,9 @@ port wires entered the band over the banks, where M6 alone turns them, and globa
 kept 155 overflow along the band's north edge after 20 extra iterations. On the new
 floorplan's global route (run 033, trial E) the busiest bank is crossed by 217 guides under
 the banks against 277 usable tracks (78%), 181 on M6 over the bank against 210 (86%) and 44
-over the banks against 204, so M6 over the banks has the least room left.
+over the banks against 204, so M6 over the banks has the least room left. Run 035 routed
+this floorplan with no router marker, and every bank-port, chain and ring wire lies on its
+pin's track across its channel.
 
 Pins
 ----

@@ -6,10 +6,12 @@ Status
 
 Release 1.1 is in progress: it closes the clock skew and the bank-port alignment by changing
 the tile's clock tree, the top's tree and the band's floorplan. Its plan was reviewed
-(design review, rows T1 to T10). The band floorplan (run 033) is in the flow and judged at
-global route only. The tile's clock balance (run 034) was judged and taken out again, since it
-cost setup. Release 1.0 below stays as it
-was.
+(design review, rows T1 to T10). The band floorplan was built and signed off in run 035
+(commit 4550b4a, release 1.0's trees): SIGNOFF PASS at both levels, and every chain, ring and
+bank-port wire on its pin's track, so the pin check passes. Skew across the hierarchy still
+fails (138.7 ps at SS). The tile's slack-limited clock balance (run 034) and the top's tile
+pin buffers and clock-pin slew split (run 036) are in the flow since then, judged at global
+route and not yet signed off. Release 1.0 below stays as it was.
 
 Release 1.0 is commit 1820585. It was built and judged by run 026, one ``make signoff`` in a
 clean clone with an empty build folder, and the sign-off command passed both levels with

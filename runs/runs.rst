@@ -437,7 +437,10 @@ are the placed standard cells without taps or fillers.
      - tile
      - clock tree and global route of run 032's tile placement, 3 threads, five trials of a
        balance across the clock gates; trial 1 then with the band's tile pins at 8 threads
-       (setup -69.2 ps at global route), reverted
+       (setup -69.2 ps at global route, which was the stage's slew repair, not the balance),
+       reverted; then six trials of a balance limited by the slack between groups on run 035's
+       placement, the last in the flow (24.7 ps of spread at SS, setup +5.22 ps with the
+       global-route stage's last setup pass)
      - -19.4 (trial 1, global route)
      - -45.6
      - +5.1 (trial 1, global route)
@@ -445,3 +448,36 @@ are the placed standard cells without taps or fillers.
      - not run
      - 50,962 cells (trial 1)
      - 034_tile_clock_balance.rst
+   * - 035
+     - tile
+     - ``make signoff`` in a clean clone of 4550b4a (band floorplan, release 1.0's trees), 8
+       threads: GDS, views, sign-off
+     - +6.6 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - 0
+     - 0 router markers; drc and lvs pass; SIGNOFF PASS
+     - 50,943 cells
+     - 035_band_run.rst
+   * - 035
+     - top
+     - the same run: detailed route, ECO route in one try, final, views, sign-off, own checks
+     - +9.7 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - 0
+     - 0 router markers; drc and lvs pass; SIGNOFF PASS; own check pins passes (every wire on
+       its pin's track), clock_tree fails (138.7 ps at SS)
+     - 27,599 cells
+     - 035_band_run.rst
+   * - 036
+     - top
+     - clock tree and global route of run 035's placement, 3 and 4 threads: tile pin buffers,
+       clock-pin slew split before the balance, pad buffers at their sinks (H, in the flow)
+     - -28.6 (H, global route)
+     - -28.6
+     - -58.1 at FF (H, before the ECO)
+     - 0
+     - not run
+     - 27,428 cells (H)
+     - 036_top_tree_trials.rst

@@ -12,101 +12,110 @@ depth banks.
 **Not signed off.** Release 1.0 is commit 1820585, built and judged by run 026: `make signoff`
 in a clean clone with an empty build folder, every flow stage reading the files of commit
 aa4eeb7 (the commits between change only records, the bench's geometry case and the pending
-list). The latest clean run, run 032, is `make signoff` of commit 3022d32 in a clean clone
-with an empty build folder, on a machine other than that of runs 026 and 031. Its flow files
-are those of run 026, and it repeated every figure of runs 026 and 031 that their records
-give, stage by stage (section Build times and repeatability). The sign-off command gave
-SIGNOFF PASS at both levels, `mtr_tile` and `mtr_top`. Of the project's own checks, two
-fail and stand in `signoff/pending`: clock skew across the hierarchy (129.8 ps at SS against
-100 ps, and three neighbour hops over 15 ps at FF) and the bank-port wires' alignment along
-the band edges (up to 22.3 um off their pins). Figures below come from run 032 unless another
-run is named (`runs/runs.rst`, `runs/032_clean_run.rst`).
+list). Run 032 repeated it on another machine, figure for figure.
 
-Release 1.1 is in progress and aims to close both by redesign. Its plan (the specification, sections
-Clock structure and Band) was reviewed on the requirements and the plan alone, and fixed
-(`doc/design_review.rst`, rows T1 to T10). One part is in the flow since commit 31bceb0, judged at
-global route only and not routed in detail or signed off, so the head of `main` has not been
-through `make signoff`; a second was judged and taken out again:
-- the band floorplan: channels to the band closed to M2, M4 and M6 and narrowed to 1.3 and
-  1.1 um, 42 rows beside the banks, read data pins beside their banks; no bank-port net
-  with a guide more than 10 um from its pin (57 before), no overflow (run 033);
-- the tile's clock balance across its clock gates: register spread 28.9 ps at SS and 22.9 ps
-  at FF on global routes of run 032's placement (53.4 and 39.1 before), with the tile's mean
-  arrival 14 ps later (run 034). With the band's new tile pins the tile placed differently,
-  and the balance took the spread from 62.1 to 21.4 ps in the clock-tree stage but left setup
-  at -69.2 ps at global route (-16.6 ps in run 032), on the reciprocal's `product_pair_4`
-  registers, whose clock it moved earlier. It was reverted (commit ec73c1b) until it keeps the
-  clocks of setup-critical captures.
-The top tree's part (tile pin buffers, a kept trunk route, aims at SS and FF, no ECO change to
-a clock net) is not built yet.
+The latest clean run, run 035, is `make signoff` of commit 4550b4a in a clean clone with an
+empty build folder: release 1.0's clock trees on release 1.1's band floorplan (`runs/035_band_run.rst`).
+The sign-off command gave SIGNOFF PASS at both levels, `mtr_tile` and `mtr_top`, and the
+band closed the bank-port alignment: every chain, ring and bank-port wire of every channel
+lies on its pin's track (0.000 um; up to 22.3 um in run 032), with no cell in a channel. One
+own check still fails and stands in `signoff/pending`: clock skew across the hierarchy,
+138.7 ps at SS against 100 ps. Figures below come from run 035 unless another run is named
+(`runs/runs.rst`).
+
+Release 1.1 is in progress. Its plan (the specification, sections Clock structure and Band)
+was reviewed on the requirements and the plan alone, and fixed (`doc/design_review.rst`, rows
+T1 to T10). Since run 035 the flow on `main` also carries, judged at global route only and not
+yet through `make signoff`:
+- the tile's clock balance across its clock gates, each group moved only as far as the setup
+  and hold slack between groups allows: register spread 24.7 ps at SS and 23.7 ps at FF on
+  global routes of run 035's placement (52.7 and 36.9 ps before), mean arrival in place,
+  setup +5.22 ps and hold +5.03 ps at the global-route stage (run 034);
+- a last setup pass in the global-route stage, whose slew repair had left a BUFx2 before 24 of
+  the reciprocal's loads (-68.2 ps at the tile's global route in run 035; the -69.2 ps that
+  run 034 first blamed on the balance was this);
+- the top tree's tile pin buffers and a clock-pin slew split on a global route before the
+  balance: tile pins within 3.8 ps of each other, clock pins over 50 ps at TT from 27 to 4,
+  the window from the earliest bank to the latest leaf 142.8 ps at SS and 125.5 ps at FF
+  against 174.6 and 147.3 ps (run 036); an ECO that buffers only clock pins over the 60 ps
+  limit and stops if its other repairs change a clock net; and an ECO route that no longer
+  needs the pin list of an earlier layout.
+The top tree's kept trunk route and the aims of its end groups at the neighbour tiles' port
+registers are not built.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +8.7 ps at sign-off | 032 (as 021 to 031) |
-| Hold, tile | 8 ps uncertainty, at FF | +5.0 ps at sign-off | 032 (as 021 to 031) |
-| Core clock, top | as above | setup +6.6 ps at SS at sign-off (an ingest skid input, `clu_data[218]`), 27,636 endpoints | 032 |
-| Hold, top | as above | +8.2 ps at FF, +15.1 ps at SS and +17.4 ps at TT at sign-off | 032 |
-| Neighbour and bank timing, flat | closes at SS and FF | func and shift modes, SS and FF: every tile-to-tile hop, the west end and east turn hops, all 64 bank port groups and the whole design close; worst setup +6.6 ps at SS (`clu_data[218]`, as sign-off), worst hold +4.7 ps at FF (run 026 with the level's SDC: the whole-design item failed at -7.6 ps) | own check on 032; the same on 026's layout (run 029) |
-| Neighbours within 15 ps at FF | tiles, west end and east turn | 7 of 10 hops within 15 ps; tile 1 to tile 2 +24.1 ps, tile 3 to the east turn -33.2 ps, east turn to tile 4 +34.3 ps | own check on 032 |
-| Insertion delay | at most 595 ps, tile flops included | 538.3 ps at SS, flat over both levels | own check on 032 |
-| Skew | at most 100 ps across the hierarchy | 129.8 ps at SS and 98.1 ps at FF, flat, from bank `g_tile[7].g_bank[2]` (408.5 ps) to a readout flop (538.3 ps); `ring_clk` 16.3 ps | own check on 032 |
-| Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 23.8 ps ahead at SS, 27.1 ps at FF | own check on 032 |
-| Tile cells | about 25,000 planned, 50,000 limit | 46,928 at synthesis, 50,936 placed at sign-off | 032 |
-| Top cells of its own | about 14,000 planned, 28,000 limit | 27,867 placed at sign-off (27,260 at global route, 651 added by the ECO) | 032 |
+| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +6.6 ps at sign-off | 035 |
+| Hold, tile | 8 ps uncertainty, at FF | +3.7 ps at sign-off | 035 |
+| Core clock, top | as above | setup +9.7 ps at SS at sign-off, 27,636 endpoints | 035 |
+| Hold, top | as above | +1.3 ps at FF (the readout skid's `spare_data[231]` scan input), +11.0 ps at SS and +5.0 ps at TT at sign-off | 035 |
+| Neighbour and bank timing, flat | closes at SS and FF | func and shift modes, SS and FF: every tile-to-tile hop, the west end and east turn hops, all 64 bank port groups and the whole design close; worst setup +9.5 ps at SS, worst hold +1.3 ps at FF | own check on 035 |
+| Neighbours within 15 ps at FF | tiles, west end and east turn | 8 of 10 hops within 15 ps; west end to tile 0 -15.5 ps, east turn to tile 4 +21.9 ps | own check on 035 |
+| Insertion delay | at most 595 ps, tile flops included | 540.9 ps at SS, flat over both levels | own check on 035 |
+| Skew | at most 100 ps across the hierarchy | 138.7 ps at SS and 110.1 ps at FF, flat, from bank `g_tile[7].g_bank[1]` (402.2 ps) to the readout skid's `spare_data[231]` (540.9 ps); `ring_clk` 17.9 ps | own check on 035 |
+| Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 27.0 ps ahead at SS, 27.9 ps at FF | own check on 035 |
+| Tile cells | about 25,000 planned, 50,000 limit | 46,928 at synthesis, 50,943 placed at sign-off | 035 |
+| Top cells of its own | about 14,000 planned, 28,000 limit | 27,599 placed at sign-off (27,200 at global route, 443 added by the ECO) | 035 |
 | `VERTEX_DEPTH` | 32 to 48 | 32 | 003 |
-| Tile utilization | 58% | 58.0% at floorplan, 57.95% placed, 62.48% routed | own check on 032 |
+| Tile utilization | 58% | 58.0% at floorplan, 57.80% placed, 62.36% routed | own check on 035 |
 | Tile outline | 2:1 | 158.28 x 79.13 um | 014 |
 | Top outline | | 716.26 x 204.41 um | 014 |
-| Channels | at most 10 um, no cells | 5.1 to 6.8 um, empty (the flow since 31bceb0: 1.1 and 1.3 um to the band, run 033, not routed) | own check on 032 |
-| Chain, ring and bank pins aligned | within one track | chain and ring pins at 0 offset, one chain wire jogs 0.155 um; bank-port wires up to 22.3 um off their pins along the band edges | own check on 032 |
-| SLVT share | at most 25% | tile 18.4%, top 0% of the final cells | own check on 032 |
-| Routing layers | tile M1-M6, top M1-M7 | routed within them (sign-off routing check) | 032 |
-| DRC and LVS | the kit's deck | drc and lvs pass at both levels (the top's deck on 303 of 1,512 windows); no router marker at either level | 032 |
-| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.23% and 0.25%, top 1.07% (VDD) and 1.04% (VSS), together 1.30% and 1.29% | 032 |
-| Power | | tile 9.75 mW on the workload at TT: clock 4.67, registers 3.21, logic 1.88 (026); top 297.81 mW with each tile at 9.753 mW and the banks and SRAMs at their Liberty and the limits' estimates (026); by group in run 025 (297.75 mW): macros 290.87, its own clock 4.49, registers 1.83, logic 0.56 | 026 to 032 (totals), 025 (by group) |
+| Channels | at most 10 um, no cells | 5.88 um between tiles, 1.332 and 1.080 um to the band, empty | own check on 035 |
+| Chain, ring and bank pins aligned | within one track | every chain, ring and bank-port pin pair and its wire at 0.000 um in every channel | own check on 035 |
+| SLVT share | at most 25% | tile 18.44%, top 0% of the final cells | own check on 035 |
+| Routing layers | tile M1-M6, top M1-M7 | routed within them (sign-off routing check) | 035 |
+| DRC and LVS | the kit's deck | drc and lvs pass at both levels; no router marker at either level | 035 |
+| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.32% (VDD) and 0.39% (VSS), top 1.05% and 1.14%, together 1.37% and 1.53% | 035 |
+| Power | | tile 9.87 mW on the workload at TT: clock 4.82, registers 3.22, logic 1.83; top 298.39 mW with each tile's own figure and the banks and SRAMs at their Liberty and the limits' estimates (macros 291.79, its own clock 4.20) | 035 |
 | Readout | at most 512 cycles a frame | 512 | bench workload |
 | Cluster issue | at most 48 cycles for 48 triangles | 47 | bench workload |
-| Bench | bit-exact against the model | every run passes on the RTL and on both levels' final netlists (sign-off bench and gatesim) | 032 |
-| Coverage | 90% lines and branches | top 100.0% and 99.5%, tile 100.0% and 99.2% | sign-off coverage check, 032 |
-| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20; tile 30 of 30 and 19 of 20 | sign-off mutants check, 032 |
-| Scan shift | every chain | every chain of both levels shifts as recorded: the tile's 4, the top's 4 core chains and its ring chain | own check on 032 |
+| Bench | bit-exact against the model | every run passes on the RTL and on both levels' final netlists (sign-off bench and gatesim) | 035 |
+| Coverage | 90% lines and branches | top 100.0% and 99.5%, tile 100.0% and 99.2% | sign-off coverage check, 035 |
+| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20; tile 30 of 30 and 19 of 20 | sign-off mutants check, 035 |
+| Scan shift | every chain | every chain of both levels shifts as recorded: the tile's 4, the top's 4 core chains and its ring chain | own check on 035 |
 
 ## Closed and open
 
-Figures come from run 032 (`make signoff` of commit 3022d32 in a clean clone with an empty
-build folder, 8 threads), which repeats every figure of runs 026 and 031, with earlier runs
-named where a figure is theirs.
+Figures come from run 035 (`make signoff` of commit 4550b4a in a clean clone with an empty
+build folder, 8 threads), with earlier runs named where a figure is theirs.
 
 Closed:
-- SIGNOFF PASS at both levels from one clean run of one commit: run 032 (3022d32), as runs 026 and 031,
-  which also passed with `--release` on its build (release 1.0). Tile: setup +8.7 ps at SS, hold +5.0 ps at FF, static drop 0.23% and 0.25%,
-  9.75 mW. Top: setup +6.6 ps, hold +8.2 ps, no router marker, every clock pin's slew at most
-  50.8 ps at TT, port skew at most 24.8 ps, static drop 1.07% and 1.04% (1.30% and 1.29% over
-  both levels against 2%), drc, lvs, power 297.81 mW, bench, gate simulation, equivalence,
-  coverage and mutants (run 032).
-- The via keep-out along the macros' south and north edges removed the last router marker,
-  and the ECO's clock-pin repair at 50 ps took every clock pin under the 60 ps limit (run 026).
-- Insertion delay 538.3 ps against 595 ps, skew at FF 98.1 ps, and every bank ahead of the
-  tile registers that feed it (run 032, as 026 and 031).
+- SIGNOFF PASS at both levels from one clean run of one commit: run 035 (4550b4a), as runs 026,
+  031 and 032 before the band. Tile: setup +6.6 ps at SS, hold +3.7 ps at FF, static drop
+  0.32% and 0.39%, 9.87 mW. Top: setup +9.7 ps, hold +1.3 ps, no router marker, every clock
+  pin's slew at most 48.6 ps at TT, port skew 48.4 ps, static drop 1.05% and 1.14% (1.37% and
+  1.53% over both levels against 2%), drc, lvs, power 298.39 mW, bench, gate simulation,
+  equivalence, coverage and mutants. Release 1.0 (run 026) also passed with `--release`.
+- Pins and channels: the band floorplan (channels to the band closed to M2, M4 and M6, 1.332
+  and 1.080 um wide, 42 rows beside the banks, each bank's read data pins beside it) puts every
+  chain, ring and bank-port wire of every channel on its pin's track, 0.000 um off, the chain
+  wire from tile 5 to tile 6 that jogged 0.155 um included, with no cell in a channel (run 035;
+  run 033 for the floorplan's derivation).
+- Insertion delay 540.9 ps against 595 ps, and every bank ahead of the tile registers that
+  feed it by at least 27.0 ps (run 035).
 - The ECO stage runs at both levels, its route in a session of its own. A pin that the router
   finds without an access point has its net routed again in the next try, up to five, then the
-  whole level is routed again on its guides. The top's ECO route took one try in runs 025, 026
-  031 and 032, and the tile's two. The stage fails if a net that its repairs left alone loses its wire.
+  whole level is routed again on its guides; no list from an earlier layout is needed. Both
+  levels' ECO routes took one try in run 035. The stage fails if a net that its repairs left
+  alone loses its wire, and, since run 036, if its repairs change a clock net.
 - Scan: every chain of both levels shifts as recorded, and no control output is unknown
-  after reset at gate level (run 032).
-- Flat timing over both levels passes in both modes at SS and FF (run 031, and run 029 on run
-  026's layout). Its sessions take the hand-off constraints of their mode and corner, which count the
-  port delays from the top's own reference register as sign-off does; loaded flat, the
-  level's SDC had picked a tile flop 12.3 ps later and failed 20 cluster-stream inputs at up
-  to -7.6 ps (run 026). The cluster inputs keep sign-off's margin, +6.6 ps at SS.
+  after reset at gate level (run 035).
+- Flat timing over both levels passes in both modes at SS and FF (run 035). Its sessions take
+  the hand-off constraints of their mode and corner, which count the port delays from the
+  top's own reference register as sign-off does (run 029). The 3,962 `Warning 101` lines of
+  each functional session in run 035 (4,131 in run 032) were the check asking for the net of
+  an open output, 456 in each tile and 314 at the top (the clock tree's clkload cells among
+  them); the check now counts them instead.
 - The carry-save compressor is written once, as a package function, and the scan swap script
   once for both levels.
 - CI runs its streams side by side at pinned thread counts (about 16 min on a clean clone).
-- A rebuild on a second machine of the project's kind repeated every recorded figure (run
-  032), and `make signoff` now writes stage digests for comparing builds; `make restamp` lets a
-  kept build folder go on in a new checkout, so the run can be split over two sessions.
+- Rebuilds: runs 026 and 031 on one machine were byte-identical, and run 032 on a second
+  machine of the project's kind repeated every recorded figure. `make signoff` writes stage
+  digests for comparing builds (the synthesis netlist's without its src paths), and
+  `make restamp` lets a kept build folder go on in a new checkout, so the run can be split
+  over two sessions (section Build times and repeatability).
 - The plan for release 1.1 (clock structure and band) was reviewed on the requirements and the
   plan alone, and fixed for each of its ten findings (design review, rows T1 to T10).
 - `make signoff` runs the tile's sign-off beside the top's flow and the layout checks beside
@@ -121,39 +130,25 @@ Closed:
 - Specification, interface, integration notes, release notes and the design review table
   (`doc/`); full RTL of both levels, the reference model and the self-checking bench.
 
-Open. The first two stand in `signoff/pending` with their figures, and because of them the
-design is not signed off, since sign-off asks for the project's own checks to pass as well:
-- Skew across the hierarchy is 129.8 ps at SS against 100 ps, from the earliest bank to the
-  latest readout flop, and three hops at FF miss 15 ps: tile 1 to tile 2 (+24.1 ps), tile 3 to
-  the east turn (-33.2 ps) and the east turn to tile 4 (+34.3 ps). Run 027's record traces the
-  late east half to a global-route detour of its trunk that the placement estimates do not
-  see; run 030's finds the ECO's clock-pin buffers at seven of the eight tile pins, placed
-  after the balance, and leaves that land late on their global routes. Attempts are recorded
-  in runs 018, 027 and 030 (ten tree changes judged at global route, none routed). Run 034
-  finds the tile's own register spread (53.4 ps at SS) made mostly between its clock-gate
-  groups; a balance across them (28.9 ps at SS on global routes) cost setup and is not in the
-  flow.
-- Bank-port wires run along the band edges, up to 22.3 um from their pins, after four ways of
-  keeping them out were judged at global route (runs 018 and 020). Run 033's band floorplan,
-  now in the flow, keeps every bank-port net's guides within 10 um of its pin at global route;
-  whether the routed wires stay within one track (0.048 um) is known only after a detailed
-  route.
-- Release 1.1's plan asks for what is not built yet: tile pin buffers in the top's tree, a
-  trunk routed before the signal route, every aim set at SS with the FF column derived (5 ps
-  of margin at FF), end groups aimed at their neighbour tiles' port registers, and an ECO that
-  changes no clock net. Run 033's top ends its global route with setup -31.3 ps on the
-  `vis_ready` clock gate's enable path and 27,403 own cells before the ECO, against 28,000.
-- Each of these two misses has three or more recorded attempts, and stays pending with its
-  best figure; the records name what limits each and what a fix would need (for the clock
-  tree, run 030's record, section What stays).
+Open. The first stands in `signoff/pending` with its figures, and because of it the design is
+not signed off, since sign-off asks for the project's own checks to pass as well:
+- Skew across the hierarchy is 138.7 ps at SS and 110.1 ps at FF against 100 ps, from bank
+  `g_tile[7].g_bank[1]` (402.2 ps) to the readout skid's `spare_data[231]` (540.9 ps, behind
+  one of the ECO's clock-pin buffers), and two hops at FF miss 15 ps: the west end to tile 0
+  (-15.5 ps) and the east turn to tile 4 (+21.9 ps) (run 035, release 1.0's trees). Attempts
+  are recorded in runs 018, 027, 030, 034 and 036. The tile's balance (24.7 ps of register
+  spread at SS against 52.7 ps) and the top's pin buffers and slew split (window 142.8 ps at
+  SS against 174.6 ps at global route) are in the flow since run 035 and have not been routed
+  or signed off; the top's window at global route is still over 100 ps, set by late readout
+  skid leaves and banks up to 32 ps past their aims.
+- Release 1.1's plan also asks for what is not built: a trunk routed before the signal route
+  and kept, a 30 ps bank lead (25 ps in the flow), and end groups aimed at their neighbour
+  tiles' port registers.
+- Hold margins are thin: +3.7 ps at the tile's sign-off and +1.3 ps at the top's, both at FF
+  (run 035; +5.0 and +8.2 ps in run 032).
 - The tile is about 1.9 times its planned cell count, set by the setup and reciprocal
-  multipliers, and the top's own cells are at 27,867 of their 28,000 limit (run 032).
-- The flat-timing check's parasitics item prints 4,131 lines `Warning 101 ... object 'NULL'
-  not found` in each functional session (run 032) while it looks for loaded drivers without
-  parasitics, and passes; the drivers behind the warning were not traced, so that item may
-  not have judged them.
-- The top's ECO route relies on a list of pins met in earlier runs to avoid spending tries;
-  a top that differs from run 026's may meet other pins, about 45 min a try.
+  multipliers, and the top's own cells are at 27,599 of their 28,000 limit (run 035); the
+  top's tree of run 036 adds about 230 cells at global route.
 
 ## RTL freeze
 
@@ -210,37 +205,40 @@ tool is missing.
 ## Build times and repeatability
 
 `make signoff` pins its thread counts: 8 for each level's flow, 6 for the tile's sign-off
-(beside the top's flow) and 8 for the top's sign-off (beside the layout checks). Run 032 ran
-on a machine of the project's kind, 15 cores of an AMD EPYC (family 25, AVX2 without AVX-512)
-and 47 GB, with two studies at 3 and 4 threads beside it:
+(beside the top's flow) and 8 for the top's sign-off (beside the layout checks). Two runs on
+machines of the project's kind (15 cores, 47 GB), each with studies at 3 and 4 threads beside
+it:
 
-| Part | Wall time (run 032) |
-|---|---|
-| tile, RTL to GDS and views | 63 min (detailed route 22 min, ECO and its route in two tries 26 min) |
-| tile sign-off, 6 cores | 25 min, beside the top's flow |
-| top, RTL to GDS and views | 2 h 52 min (detailed route 1 h 47 min, ECO route 44 min; peak 13.9 GB) |
-| top sign-off, 8 cores, then the own checks | 65 min |
-| whole run | 5 h (17:12 to 22:12) |
+| Part | Run 032 (AMD EPYC, family 25, AVX2) | Run 035 (Intel Xeon at 2.6 GHz, family 6 model 106, AVX-512) |
+|---|---|---|
+| tile, RTL to GDS and views | 63 min (detailed route 22 min, ECO in two tries 26 min) | 46 min (detailed route 21 min, ECO in one try 13 min) |
+| tile sign-off, 6 cores | 25 min, beside the top's flow | 15 min |
+| top, RTL to GDS and views | 2 h 52 min (detailed route 1 h 47 min, ECO route 44 min; peak 13.9 GB) | 2 h 47 min (detailed route 1 h 40 min, ECO route 48 min; peak 20.5 GB) |
+| top sign-off, 8 cores, then the own checks | 65 min | about 70 min |
+| whole run | 5 h (17:12 to 22:12) | about 4 h 40 min (22:58 to 03:40) |
 
-Runs 026 and 031, on one machine, gave byte-identical databases, netlists and views. Run 032,
-on another machine of the same kind, repeated every figure that their records give at each
-stage: synthesis (46,928 tile cells), the tile's placement (+23.77 ps), its ECO (71 cells, 144
-nets, the same DRT-1231 pin in the first try), the tile's sign-off figures to the last digit,
-the top's clock-tree lines, the top router's markers at each of its 11 iterations, the top's
-ECO (651 cells, 83 resized, 1,637 nets) and the top's sign-off figures. A build of the same
-flow files on a third machine of this kind differed from the tile's ECO on (89 cells added,
-setup +5.92 ps at tile sign-off, a top route ending with 3 markers after about 5 h), although
-its synthesis and placement matched. So a rebuild elsewhere is expected to repeat these
-figures, but it can part from them after placement, with figures near the README's rather
-than equal. Since run 032, `make signoff` ends by writing each level's stage digests
-(`build/mtr_<level>/digests.txt`, `make digests`), so that two builds can be compared stage
-by stage; run 032's are in its record.
+The two runs built different flow files (run 035 has the band floorplan), so they are not
+compared figure by figure. Runs 026 and 031, on one machine, gave byte-identical databases,
+netlists and views. Run 032, on another machine of the same kind, repeated every figure that
+their records give at each stage: synthesis (46,928 tile cells), the tile's placement
+(+23.77 ps), its ECO (71 cells, 144 nets, the same DRT-1231 pin in the first try), the tile's
+sign-off figures to the last digit, the top's clock-tree lines, the top router's markers at
+each of its 11 iterations, the top's ECO (651 cells, 83 resized, 1,637 nets) and the top's
+sign-off figures. A build of the same flow files on a third machine of this kind differed from
+the tile's ECO on (89 cells added, setup +5.92 ps at tile sign-off, a top route ending with 3
+markers after about 5 h), although its synthesis and placement matched. So a rebuild
+elsewhere is expected to repeat these figures, but it can part from them after placement,
+with figures near the README's rather than equal. `make signoff` ends by writing each level's
+stage digests (`build/mtr_<level>/digests.txt`, `make digests`), so that two builds can be
+compared stage by stage. The synthesis netlist's digest leaves out its src attributes, which
+carry the path of the checkout; run 032's record gives that digest with them, so it matches
+only a build in a checkout at the same path.
 
-On a slower host the run can be split at the level boundary: `make tile-final tile-views` in
-one session, then, on the kept build folder, `make restamp` (which dates every file by its
-last commit, so make does not start again from synthesis) and `make signoff` in the next,
-which rebuilds only what changed and runs both sign-offs. The record of such a run says what
-each session built.
+Run 035 fits in one session of eight hours on either machine. On a slower host the run can be
+split at the level boundary: `make tile-final tile-views` in one session, then, on the kept
+build folder, `make restamp` (which dates every file by its last commit, so make does not
+start again from synthesis) and `make signoff` in the next, which rebuilds only what changed
+and runs both sign-offs. The record of such a run says what each session built.
 
 ## Hand-off views
 
