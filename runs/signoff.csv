@@ -2,31 +2,31 @@ name,figure,value
 mtr_tile,bench_cluster_cycles,47
 mtr_tile,bench_cluster_gap_cycles,325
 mtr_tile,bench_readout_cycles,512
-mtr_tile,cell_area_um2,7451.12
+mtr_tile,cell_area_um2,7436.65
 mtr_tile,core_area_um2,11992.2
 mtr_tile,die_area_um2,12524.4
 mtr_tile,excepted_endpoints,0
 mtr_tile,exceptions,2
-mtr_tile,hold_slack_ns,0.005015
+mtr_tile,hold_slack_ns,0.003712
 mtr_tile,period_ns,1
-mtr_tile,power_mw,9.75301
-mtr_tile,setup_slack_ns,0.008742
+mtr_tile,power_mw,9.86724
+mtr_tile,setup_slack_ns,0.0066
 mtr_tile,synth_cells,46928
 mtr_tile,timed_endpoints,30892
-mtr_tile,wire_length_um,333678
+mtr_tile,wire_length_um,327026
 mtr_top,bench_cluster_cycles,47
 mtr_top,bench_cluster_gap_cycles,325
 mtr_top,bench_readout_cycles,512
-mtr_top,cell_area_um2,3396.51
+mtr_top,cell_area_um2,3382.5
 mtr_top,core_area_um2,142783
 mtr_top,die_area_um2,146408
 mtr_top,excepted_endpoints,1228
 mtr_top,exceptions,14
-mtr_top,hold_slack_ns,0.00821
+mtr_top,hold_slack_ns,0.001311
 mtr_top,max_delays_ns,1
 mtr_top,period_ns,1
-mtr_top,power_mw,297.806
-mtr_top,setup_slack_ns,0.006582
+mtr_top,power_mw,298.387
+mtr_top,setup_slack_ns,0.0097
 mtr_top,synth_cells,17473
 mtr_top,timed_endpoints,27636
-mtr_top,wire_length_um,525151
+mtr_top,wire_length_um,513941
