@@ -224,11 +224,51 @@ stage's log lists them). Part of the setup gain is incidental: ``u_setup/stage_g
 moved about 11 ps earlier, which took ``product_pair_4[67]`` from -68.2 to +10.1 ps before
 the last setup pass. Port paths are not limited one by one, only through the mean.
 
+Routed
+------
+
+The slack-limited balance, with the global-route stage's last setup pass, was taken through
+detailed route, ECO, final, views and the tile's sign-off in a side build at 4 threads, from
+run 035's placement (``make tile-final tile-views`` with ``TILE_CORES=4``, then ``signoff run``
+with its own output folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (tile sign-off)
+     - Run 035, builder's tree, 8 threads
+     - Balance, 4 threads
+   * - setup at SS / hold at FF
+     - +6.6 / +3.712 ps
+     - +13.292 / +5.055 ps
+   * - clock latency / skew
+     - 260.8 / 49.8 ps
+     - 262.3 / 32.7 ps
+   * - port skew
+     - 23.9 ps
+     - 17.9 ps
+   * - clock pin slew at TT
+     - 34.6 ps
+     - 38.1 ps
+   * - power (clock)
+     - 9.867 mW (4.816)
+     - 10.054 mW (4.998)
+   * - placed cells
+     - 50,943
+     - 50,721
+
+The ECO route took one try with 0 markers. Every sign-off check passed except the record
+check, which compared the power with the 9.753 mW that the side build's checkout had recorded
+from run 032 (lock was not applicable, since the side build had no locked limits beside it).
+The skew that sign-off reads is the spread of the tile's register clocks, so on routed
+parasitics the balance takes it from 49.8 to 32.7 ps, against 24.7 ps at SS on global routes.
+The build ran at another thread count than the flow's, so a clean run will not give these
+figures exactly.
+
 Not run
 -------
 
-The slack-limited balance was routed in a side build of run 035's tile at 4 threads (below, if
-it finished). Trial 1 was not routed in detail: a detailed route at 3 threads was stopped in its second
+Trial 1 was not routed in detail: a detailed route at 3 threads was stopped in its second
 iteration (first iteration 14,400 markers against 13,583 for the release 1.0 tree). No spread
 was measured on routed parasitics, and the ECO, sign-off, the flat checks and the top's bank
 aims on the new tile views were not run. Adding cells right after ``replace_cell`` or after a

@@ -30,7 +30,9 @@ yet through `make signoff`:
 - the tile's clock balance across its clock gates, each group moved only as far as the setup
   and hold slack between groups allows: register spread 24.7 ps at SS and 23.7 ps at FF on
   global routes of run 035's placement (52.7 and 36.9 ps before), mean arrival in place,
-  setup +5.22 ps and hold +5.03 ps at the global-route stage (run 034);
+  setup +5.22 ps and hold +5.03 ps at the global-route stage; routed and signed off alone in a
+  side build at 4 threads, the tile's sign-off skew fell from 49.8 to 32.7 ps, with setup
+  +13.3 ps, hold +5.1 ps and 0.19 mW more power (run 034);
 - a last setup pass in the global-route stage, whose slew repair had left a BUFx2 before 24 of
   the reciprocal's loads (-68.2 ps at the tile's global route in run 035; the -69.2 ps that
   run 034 first blamed on the balance was this);
