@@ -140,8 +140,9 @@ not signed off, since sign-off asks for the project's own checks to pass as well
   (-15.5 ps) and the east turn to tile 4 (+21.9 ps) (run 035, release 1.0's trees). Attempts
   are recorded in runs 018, 027, 030, 034 and 036. The tile's balance (24.7 ps of register
   spread at SS against 52.7 ps) and the top's pin buffers and slew split (window 142.8 ps at
-  SS against 174.6 ps at global route) are in the flow since run 035 and have not been routed
-  or signed off; the top's window at global route is still over 100 ps, set by late readout
+  SS against 174.6 ps at global route) are in the flow since run 035 and have not been through
+  `make signoff` (the tile's balance alone, routed in a side build, read 32.7 ps of skew at the
+  tile's sign-off against 49.8 ps); the top's window at global route is still over 100 ps, set by late readout
   skid leaves and banks up to 32 ps past their aims.
 - Release 1.1's plan also asks for what is not built: a trunk routed before the signal route
   and kept, a 30 ps bank lead (25 ps in the flow), and end groups aimed at their neighbour
