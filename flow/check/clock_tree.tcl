@@ -91,6 +91,64 @@ if {[catch {
   }
   close $file
 
+  # ARRIVALS BY PART
+  # Not judged, written for the run records: the arrival at the first clock cell behind
+  # each tile's clk pin, each tile's clock pins behind it, the banks and the top's own
+  # clock pins, as parts.txt.
+  if {[dict exists $by_clock clk]} {
+    set parts [open $out/parts.txt w]
+    proc span {entries} {
+      set entries [lsort -real -index 0 $entries]
+      lassign [lindex $entries 0] early first
+      lassign [lindex $entries end] late last
+      return "[figure $early] ps at $first to [figure $late] ps at $last, range [figure [expr {$late - $early}]] ps, [llength $entries] pins"
+    }
+    set tile_pins {}
+    set tile_entries {}
+    set bank_entries {}
+    set top_entries {}
+    foreach entry [dict get $by_clock clk] {
+      set name [lindex $entry 1]
+      set part [owner $name]
+      if {$part in $tiles} {
+        dict lappend tile_entries $part $entry
+      } elseif {$part eq "u_bank_band"} {
+        lappend bank_entries $entry
+      } else {
+        lappend top_entries $entry
+      }
+    }
+    foreach tile $tiles {
+      set first {}
+      foreach pin [get_pins -quiet -of_objects [get_nets $tile/clk] -filter "direction == input"] {
+        if {![llength [$pin vertices]]} {
+          continue
+        }
+        set found [arrivals $pin]
+        if {[dict exists $found clk]} {
+          lappend first [list [dict get $found clk] [get_full_name $pin]]
+        }
+      }
+      if {![llength $first]} {
+        error "parts: no clocked load on $tile/clk"
+      }
+      lassign [lindex [lsort -real -index 0 $first] 0] pin_time pin_name
+      lappend tile_pins [list $pin_time $tile]
+      if {![dict exists $tile_entries $tile]} {
+        error "parts: no clock pin of $tile has an arrival"
+      }
+      set times [lmap entry [dict get $tile_entries $tile] {lindex $entry 0}]
+      set early [tcl::mathfunc::min {*}$times]
+      set late [tcl::mathfunc::max {*}$times]
+      puts $parts "$corner $tile: clk pin [figure $pin_time] ps at $pin_name, the earliest of [llength $first] loads; clock pins [figure $early] to [figure $late] ps, [figure [expr {$early - $pin_time}]] to [figure [expr {$late - $pin_time}]] ps behind the pin, spread [figure [expr {$late - $early}]] ps, [llength $times] pins"
+    }
+    puts $parts "$corner tile pins: [span $tile_pins]"
+    puts $parts "$corner tile clock pins: [span [concat {*}[dict values $tile_entries]]]"
+    puts $parts "$corner banks: [span $bank_entries]"
+    puts $parts "$corner top's own clock pins: [span $top_entries]"
+    close $parts
+  }
+
   # INSERTION DELAY
   if {![dict size $by_clock]} {
     error "no clock pin has a propagated clock"
