@@ -15,6 +15,14 @@ grt::set_allow_congestion 1
 if {![grt::have_routes]} {
   error "no global route guides in 5_2_route.odb"
 }
+# At the top the routes loaded back from the guides can miss a pin: on run 037's top the
+# slew repair stopped with RSZ-0074 on u_readout/net12110 (a route to 36 of its 37 pins).
+# The top is therefore routed globally again before the repairs, with the global-route
+# stage's capacity reduction; its detailed wires stay as they are.
+if {$level eq "top"} {
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route
+}
 
 # EXTRACTED PARASITICS
 # Extraction rewrites every wire in its own order, which the detailed router then
