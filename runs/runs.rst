@@ -481,3 +481,36 @@ are the placed standard cells without taps or fillers.
      - not run
      - 27,428 cells (H)
      - 036_top_tree_trials.rst
+   * - 037
+     - tile
+     - ``make signoff`` in a clean clone of 39a8808 (release 1.1's trees), 8 threads, as the
+       release run: GDS, views, sign-off, then the release bars on the same build
+     - +13.3 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0 router markers; SIGNOFF PASS with and without the release bars; skew 32.7 ps
+     - 50,721 cells
+     - 037_release_run.rst
+   * - 037
+     - top
+     - the same run: clock tree, global route, detailed route; the ECO stopped on RSZ-0074,
+       and with the fix (164e3f1) added 1,970 cells; stopped before its route
+     - -64.55 (global route)
+     - not read
+     - -70.88 at FF (before the ECO, 1,316 endpoints)
+     - 0
+     - 1 router marker after 20 iterations; not signed off
+     - about 28,416 cells after the ECO (limit 28,000)
+     - 037_release_run.rst
+   * - 038
+     - top
+     - run 037's global route read at SS and FF, 2 threads; one global-route trial at 4
+       threads with the clock layers' rule on every clock net above the leaves
+     - -95.77 (trial, global route)
+     - not read
+     - not read
+     - 0
+     - not run
+     - 26,845 cells (trial)
+     - 038_clock_layers_study.rst
