@@ -199,9 +199,10 @@ Release 1.1 plan
 
 The plan for release 1.1 (the specification, sections Clock structure and Band) was reviewed
 the same way, on the requirements and the plan alone, before the top's tree was built. The
-cases below were worked through it, and the plan was fixed as each row says. None of them is
-covered by a routed run yet: the release run's own clock-tree, pin and flat-timing checks
-will cover them.
+cases below were worked through it, and the plan was fixed as each row says. Rows T6 and T7 are covered by run 035. Run 037 routed the rest of
+the plan as built so far but did not reach the top's sign-off or own checks; its ECO left
+every clock net as it was at both levels (T2: no clock-pin buffer, 957 clock nets at the
+top and 1,215 in the tile unchanged). The other rows wait for a release run.
 
 .. list-table::
    :header-rows: 1

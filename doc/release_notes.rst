@@ -4,14 +4,15 @@ Diphda-MTR release notes
 Status
 ------
 
-Release 1.1 is in progress: it closes the clock skew and the bank-port alignment by changing
-the tile's clock tree, the top's tree and the band's floorplan. Its plan was reviewed
-(design review, rows T1 to T10). The band floorplan was built and signed off in run 035
-(commit 4550b4a, release 1.0's trees): SIGNOFF PASS at both levels, and every chain, ring and
-bank-port wire on its pin's track, so the pin check passes. Skew across the hierarchy still
-fails (138.7 ps at SS). The tile's slack-limited clock balance (run 034) and the top's tile
-pin buffers and clock-pin slew split (run 036) are in the flow since then, judged at global
-route and not yet signed off. Release 1.0 below stays as it was.
+Release 1.1 is not made. It closes the clock skew and the bank-port alignment by changing
+the tile's clock tree, the top's tree and the band's floorplan, and its plan was reviewed
+(design review, rows T1 to T10). The band floorplan was signed off in run 035 (commit
+4550b4a, release 1.0's trees), with every chain, ring and bank-port wire on its pin's track.
+The release run, run 037 (commit 39a8808), signed off the tile with its new clock balance
+(SIGNOFF PASS with the release bars; skew 32.7 ps behind its clk pin), but the top's ECO first
+stopped on a global-route error and, once fixed, needed about 1,970 cells for hold, over the
+top's 28,000-cell limit, so the top was not signed off and no release was cut. Skew across
+the hierarchy still fails (138.7 ps at SS in run 035). Release 1.0 below stays as it was.
 
 Release 1.0 is commit 1820585. It was built and judged by run 026, one ``make signoff`` in a
 clean clone with an empty build folder, and the sign-off command passed both levels with

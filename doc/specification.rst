@@ -522,10 +522,11 @@ main figures are these:
 Clock structure
 ~~~~~~~~~~~~~~~
 
-This is the plan for release 1.1. Of it, the band (run 033) is in the flow and was routed and
-signed off in run 035, the tile's balance (run 034) is in the flow and judged at global route,
-and the top tree's changes are not built;
-the integration notes describe the tree of release 1.0.
+This is the plan for release 1.1. Of it, the band (run 033) was routed and signed off in run
+035, and the tile's balance (run 034) in run 037. The top tree's tile pin buffers, clock-pin
+slew split and ECO rules are in the flow and were routed in run 037, whose top did not sign
+off (its hold repair went over the cell limit); the balance on global routes and the kept
+trunk route are not built. The integration notes describe the tree of release 1.0.
 
 The 100 ps skew limit covers every register and SRAM clock pin of both levels, at SS and at
 FF. Clock gates' own clock pins are internal nodes of the tree and are not in its scope.

@@ -14,36 +14,36 @@ in a clean clone with an empty build folder, every flow stage reading the files 
 aa4eeb7 (the commits between change only records, the bench's geometry case and the pending
 list). Run 032 repeated it on another machine, figure for figure.
 
-The latest clean run, run 035, is `make signoff` of commit 4550b4a in a clean clone with an
-empty build folder: release 1.0's clock trees on release 1.1's band floorplan (`runs/035_band_run.rst`).
-The sign-off command gave SIGNOFF PASS at both levels, `mtr_tile` and `mtr_top`, and the
-band closed the bank-port alignment: every chain, ring and bank-port wire of every channel
+The latest full clean run, run 035, is `make signoff` of commit 4550b4a in a clean clone with
+an empty build folder: release 1.0's clock trees on release 1.1's band floorplan (run 035's
+record). The sign-off command gave SIGNOFF PASS at both levels, `mtr_tile` and `mtr_top`, and
+the band closed the bank-port alignment: every chain, ring and bank-port wire of every channel
 lies on its pin's track (0.000 um; up to 22.3 um in run 032), with no cell in a channel. One
 own check still fails and stands in `signoff/pending`: clock skew across the hierarchy,
 138.7 ps at SS against 100 ps. Figures below come from run 035 unless another run is named
-(`runs/runs.rst`).
+(the run table and the records are in `runs/`).
 
-Release 1.1 is in progress. Its plan (the specification, sections Clock structure and Band)
-was reviewed on the requirements and the plan alone, and fixed (`doc/design_review.rst`, rows
-T1 to T10). Since run 035 the flow on `main` also carries, judged at global route only and not
-yet through `make signoff`:
-- the tile's clock balance across its clock gates, each group moved only as far as the setup
-  and hold slack between groups allows: register spread 24.7 ps at SS and 23.7 ps at FF on
-  global routes of run 035's placement (52.7 and 36.9 ps before), mean arrival in place,
-  setup +5.22 ps and hold +5.03 ps at the global-route stage; routed and signed off alone in a
-  side build at 4 threads, the tile's sign-off skew fell from 49.8 to 32.7 ps, with setup
-  +13.3 ps, hold +5.1 ps and 0.19 mW more power (run 034);
-- a last setup pass in the global-route stage, whose slew repair had left a BUFx2 before 24 of
-  the reciprocal's loads (-68.2 ps at the tile's global route in run 035; the -69.2 ps that
-  run 034 first blamed on the balance was this);
-- the top tree's tile pin buffers and a clock-pin slew split on a global route before the
-  balance: tile pins within 3.8 ps of each other, clock pins over 50 ps at TT from 27 to 4,
-  the window from the earliest bank to the latest leaf 142.8 ps at SS and 125.5 ps at FF
-  against 174.6 and 147.3 ps (run 036); an ECO that buffers only clock pins over the 60 ps
-  limit and stops if its other repairs change a clock net; and an ECO route that no longer
-  needs the pin list of an earlier layout.
-The top tree's kept trunk route and the aims of its end groups at the neighbour tiles' port
-registers are not built.
+**Release 1.1 is not made.** Its plan (the specification, sections Clock structure and Band)
+was reviewed on the requirements and the plan alone, and fixed (the design review, rows T1 to
+T10). Its release run, run 037 (`make signoff` of commit 39a8808 in a clean clone with an
+empty build folder, 8 threads, on a 15-core Intel Xeon of family 6, model 106; run 037's
+record), carried the tile's clock balance across its clock gates limited by the slack between
+groups (run 034), a last setup pass in the global-route stage, the top tree's tile pin buffers
+and clock-pin slew split before the balance (run 036), an ECO that buffers only clock pins
+over the 60 ps limit and stops if its other repairs change a clock net, and an ECO route
+without the pin list of an earlier layout. It gave:
+- the tile at SIGNOFF PASS, with the release bars too: skew 32.7 ps behind its clk pin (49.8 ps
+  in run 035), setup +13.3 ps at SS, hold +5.1 ps at FF, 10.05 mW, 61 min from RTL to views;
+- the top not signed off: on its global route the tile pins read 35.5 ps apart at SS and the
+  window from the earliest bank to the latest leaf 165.8 ps at SS and 153.7 ps at FF; its ECO
+  stopped on a global-route error (RSZ-0074), and with that fixed (commit 164e3f1) it repaired
+  hold (-70.88 ps at FF over 1,316 endpoints) with 1,970 cells, which puts the top at about
+  28,416 cells against its limit of 28,000, so the run was stopped before the ECO's route.
+Run 038 traces the top's window to long clock nets above the leaves that the top's tree
+balances on placement estimates (up to 133 ps later on global routes); giving every such net
+the clock layers took the window to 138.1 ps at SS at global route. The flow on `main` is run
+037's with the ECO fix; its top is not signed off, and the balance on global routes and the
+kept trunk route of the plan are not built.
 
 ## Targets and results
 
@@ -97,7 +97,8 @@ Closed:
   run 033 for the floorplan's derivation).
 - Insertion delay 540.9 ps against 595 ps, and every bank ahead of the tile registers that
   feed it by at least 27.0 ps (run 035).
-- The ECO stage runs at both levels, its route in a session of its own. A pin that the router
+- The ECO stage runs at both levels, its route in a session of its own. At the top it routes
+  globally again before its repairs (commit 164e3f1, after run 037's RSZ-0074 stop). A pin that the router
   finds without an access point has its net routed again in the next try, up to five, then the
   whole level is routed again on its guides; no list from an earlier layout is needed. Both
   levels' ECO routes took one try in run 035. The stage fails if a net that its repairs left
@@ -138,20 +139,24 @@ not signed off, since sign-off asks for the project's own checks to pass as well
   `g_tile[7].g_bank[1]` (402.2 ps) to the readout skid's `spare_data[231]` (540.9 ps, behind
   one of the ECO's clock-pin buffers), and two hops at FF miss 15 ps: the west end to tile 0
   (-15.5 ps) and the east turn to tile 4 (+21.9 ps) (run 035, release 1.0's trees). Attempts
-  are recorded in runs 018, 027, 030, 034 and 036. The tile's balance (24.7 ps of register
-  spread at SS against 52.7 ps) and the top's pin buffers and slew split (window 142.8 ps at
-  SS against 174.6 ps at global route) are in the flow since run 035 and have not been through
-  `make signoff` (the tile's balance alone, routed in a side build, read 32.7 ps of skew at the
-  tile's sign-off against 49.8 ps); the top's window at global route is still over 100 ps, set by late readout
-  skid leaves and banks up to 32 ps past their aims.
-- Release 1.1's plan also asks for what is not built: a trunk routed before the signal route
-  and kept, a 30 ps bank lead (25 ps in the flow), and end groups aimed at their neighbour
-  tiles' port registers.
+  are recorded in runs 018, 027, 030, 034, 036, 037 and 038. The tile's part is closed in
+  run 037 (32.7 ps behind its pin at its sign-off); the top's tree, balanced on placement
+  estimates, spreads on global routes (window 165.8 ps at SS in run 037, 138.1 ps with the
+  clock layers on every net above the leaves in run 038).
+- The flow on `main` (run 037's, with the ECO fix of commit 164e3f1) does not sign off the
+  top: its ECO adds about 1,970 cells for hold, over the top's 28,000-cell limit (run 037).
+  Release 1.1 therefore has no release run yet; release 1.0 (run 026) and run 035 are the
+  signed-off builds.
+- Release 1.1's plan also asks for what is not built: the balance on global routes, a trunk
+  routed before the signal route and kept, a 30 ps bank lead (25 ps in the flow), and end
+  groups aimed at their neighbour tiles' port registers.
 - Hold margins are thin: +3.7 ps at the tile's sign-off and +1.3 ps at the top's, both at FF
-  (run 035; +5.0 and +8.2 ps in run 032).
+  (run 035; +5.1 ps at the tile's sign-off in run 037).
 - The tile is about 1.9 times its planned cell count, set by the setup and reciprocal
-  multipliers, and the top's own cells are at 27,599 of their 28,000 limit (run 035); the
-  top's tree of run 036 adds about 230 cells at global route.
+  multipliers, and the top's own cells are at 27,599 of their 28,000 limit (run 035).
+- The top's detailed route in run 037 ended with one marker after its 20 iterations (a V2 cut
+  of `u_readout/_4774_` against an obstruction at the band's edge), which the ECO route was
+  to take up; it did not run.
 
 ## RTL freeze
 
@@ -212,15 +217,19 @@ tool is missing.
 machines of the project's kind (15 cores, 47 GB), each with studies at 3 and 4 threads beside
 it:
 
-| Part | Run 032 (AMD EPYC, family 25, AVX2) | Run 035 (Intel Xeon at 2.6 GHz, family 6 model 106, AVX-512) |
-|---|---|---|
-| tile, RTL to GDS and views | 63 min (detailed route 22 min, ECO in two tries 26 min) | 46 min (detailed route 21 min, ECO in one try 13 min) |
-| tile sign-off, 6 cores | 25 min, beside the top's flow | 15 min |
-| top, RTL to GDS and views | 2 h 52 min (detailed route 1 h 47 min, ECO route 44 min; peak 13.9 GB) | 2 h 47 min (detailed route 1 h 40 min, ECO route 48 min; peak 20.5 GB) |
-| top sign-off, 8 cores, then the own checks | 65 min | about 70 min |
-| whole run | 5 h (17:12 to 22:12) | about 4 h 40 min (22:58 to 03:40) |
+| Part | Run 032 (AMD EPYC, family 25, AVX2) | Run 035 (Intel Xeon at 2.6 GHz, family 6 model 106, AVX-512) | Run 037 (the machine of run 035) |
+|---|---|---|---|
+| tile, RTL to GDS and views | 63 min (detailed route 22 min, ECO in two tries 26 min) | 46 min (detailed route 21 min, ECO in one try 13 min) | 61 min (detailed route 26 min, ECO in one try 15 min) |
+| tile sign-off, 6 cores | 25 min, beside the top's flow | 15 min | 22 min, beside the top's flow |
+| top, RTL to GDS and views | 2 h 52 min (detailed route 1 h 47 min, ECO route 44 min; peak 13.9 GB) | 2 h 47 min (detailed route 1 h 40 min, ECO route 48 min; peak 20.5 GB) | not made: clock tree 6 min, global route 13 min, detailed route 1 h 57 min (peak 27.5 GB); ECO stopped |
+| top sign-off, 8 cores, then the own checks | 65 min | about 70 min | not run |
+| whole run | 5 h (17:12 to 22:12) | about 4 h 40 min (22:58 to 03:40) | stopped at 07:33 in the top's ECO, 3 h 34 min after its start |
 
-The two runs built different flow files (run 035 has the band floorplan), so they are not
+Run 037 gave run 035's tile databases byte for byte up to placement, on the same machine,
+and its tile sign-off figures equal, to the last digit, those of run 034's side build of the
+same tile flow at 4 threads (run 037's record).
+
+The runs 032 and 035 built different flow files (run 035 has the band floorplan), so they are not
 compared figure by figure. Runs 026 and 031, on one machine, gave byte-identical databases,
 netlists and views. Run 032, on another machine of the same kind, repeated every figure that
 their records give at each stage: synthesis (46,928 tile cells), the tile's placement
