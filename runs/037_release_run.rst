@@ -34,8 +34,9 @@ Not a release. The tile passed the sign-off command with and without the release
 top's ECO stopped at 07:33 on a global-route error, so the top has no GDS, no sign-off and no
 own checks from this run, and release 1.1 was not made. With the error fixed (commit
 164e3f1), the top's ECO ran through but added 1,970 cells against the 440 to 650 of runs
-026 to 035, which puts the top at about 28,416 cells against the sign-off limit of 28,000;
-it was stopped at the start of its route (section Top).
+026 to 035, which puts the top at about 28,416 placed cells, over the 28,000 that the locked limits
+give it; it was stopped at the start of its route (section Top, which also corrects how
+that figure is judged).
 
 Tile
 ----
@@ -146,8 +147,12 @@ clone, the stage ran through in 3 min: 66 slew violations repaired with 63 buffe
 hold endpoints repaired to +15.0 ps, setup +10.6 ps, the 957 clock nets as before the
 repairs and no clock-pin buffer, and 1,970 cells added (1,907 of them BUFx2), 4 resized and
 3,604 nets to route again. The global route's 26,446 cells and these make about 28,416,
-over the top's limit of 28,000, so the sign-off's size check could not have passed. The
-make, started again at 08:47 on the clone with the fixed ECO (the file dated back so that
+over the 28,000 cells that the locked limits give the top. (Correction, read in run 039's
+session from run 035's sign-off report: the sign-off command's size check counts the
+synthesised netlist, buffers and ties aside, against 1.5 times those 28,000 cells, 16,078
+against 42,000 in run 035, so these placed cells would not have failed it. The project had
+read 28,000 as a limit on placed cells; it is the specification's estimate of 14,000 doubled.)
+The make, started again at 08:47 on the clone with the fixed ECO (the file dated back so that
 make did not rebuild the tile's ECO, whose script part is unchanged), was stopped at 08:51
 as the ECO route began, since it could not end within the session. That make had also
 started the tile's sign-off again, which emptied its output folder before it was stopped, so

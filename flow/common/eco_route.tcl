@@ -1,5 +1,6 @@
 source flow/common/load.tcl
 source flow/common/wires.tcl
+source flow/common/clock_nets.tcl
 set input $::env(MTR_ECO_INPUT)
 load_stage $input
 if {![grt::have_routes]} {
@@ -28,6 +29,43 @@ if {[info exists ::env(MTR_ECO_PINS)] && [file exists $::env(MTR_ECO_PINS)]} {
   close $source
 }
 puts "eco: [llength $dropped] nets left alone are routed again for a pin without access: $dropped"
+
+# LARGE NETS AT THE TOP
+# On run 037's top, after 1,970 hold and slew cells, the ECO route stopped on DRT-1231 at
+# the scan enable pins of two flops that the repairs left alone and that have no new cell
+# within 2 um: both pins lie on scan enable nets of 66 and 69 pins, which run through the
+# regions where the router rips wires up around the new cells. Each such stop cost a try
+# of 30 to 60 minutes. At the top, every net that the repairs left alone and that reaches
+# a scan enable pin or has 20 pins or more is therefore routed again from its guides, so
+# that the router takes all its pins afresh; clock nets keep their wires.
+if {$level eq "top"} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set clock_nets [clock_net_pins $clock_ports]
+  set large {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"
+        || [dict exists $clock_nets [$net getName]]} {
+      continue
+    }
+    set iterms [$net getITerms]
+    set take [expr {[llength $iterms] >= 20}]
+    foreach iterm $iterms {
+      if {[[$iterm getMTerm] getName] eq "SE"} {
+        set take 1
+      }
+    }
+    if {$take} {
+      odb::dbWire_destroy [$net getWire]
+      lappend large [$net getName]
+    }
+  }
+  puts "eco: [llength $large] large nets left alone are routed again from their guides"
+}
 
 # WIRES TO KEEP
 # A signature of every wire that the repairs left alone. In run 015 the router took up
