@@ -8,11 +8,16 @@ Release 1.1 is not made. It closes the clock skew and the bank-port alignment by
 the tile's clock tree, the top's tree and the band's floorplan, and its plan was reviewed
 (design review, rows T1 to T10). The band floorplan was signed off in run 035 (commit
 4550b4a, release 1.0's trees), with every chain, ring and bank-port wire on its pin's track.
-The release run, run 037 (commit 39a8808), signed off the tile with its new clock balance
-(SIGNOFF PASS with the release bars; skew 32.7 ps behind its clk pin), but the top's ECO first
-stopped on a global-route error and, once fixed, needed about 1,970 cells for hold, over the
-top's 28,000-cell limit, so the top was not signed off and no release was cut. Skew across
-the hierarchy still fails (138.7 ps at SS in run 035). Release 1.0 below stays as it was.
+Two release runs of the new trees were made. Run 037 (commit 39a8808) signed off the tile
+with its new clock balance (SIGNOFF PASS with the release bars; skew 32.7 ps behind its clk
+pin), and its top's ECO stopped on a global-route error. Run 039 (commit 8b4cf51, with that
+error fixed) repeated the tile byte for byte, signed off again, but the top failed the
+sign-off command on three items: setup -5.4 ps at SS on one cluster-stream input behind the
+ECO's hold buffers, port skew 73.6 ps against 50 ps, and one router marker at the band's edge.
+The top's own clock leaves land late on their routes (the readout skid's gated tree last),
+hold repair needs 1,970 cells on the paths into them, and skew across the hierarchy reads
+130.7 ps at SS (138.7 ps in run 035). No release was cut. Release 1.0 below stays as it
+was.
 
 Release 1.0 is commit 1820585. It was built and judged by run 026, one ``make signoff`` in a
 clean clone with an empty build folder, and the sign-off command passed both levels with
@@ -125,8 +130,9 @@ project's check, not the design, and is closed after the release (run 029).
 * Mutants: the top's three survivors in each draw and the tile's one in control survive the
   bench. Each is argued in the records of runs 017 and 028 as showing at no port or only in
   cycle timing that the specification leaves free.
-* The tile is about 1.9 times its planned cell count, and the top's own cells are at 27,867
-  of their 28,000 limit.
+* The tile is about 1.9 times its planned cell count, and the top places 27,867 cells of its
+  own against the 28,000 of the locked limits (sign-off's size check counts the synthesised
+  netlist against 1.5 times that figure, and passes).
 * Power and static drop at the banks and cluster buffers rest on their Liberty views and the
   limits' estimates, and their timing views are typical only, so paths through them are
   estimates.

@@ -514,3 +514,26 @@ are the placed standard cells without taps or fillers.
      - not run
      - 26,845 cells (trial)
      - 038_clock_layers_study.rst
+   * - 039
+     - tile
+     - ``make signoff`` in a clean clone of 8b4cf51 (the flow of 164e3f1), 8 threads: GDS,
+       views, sign-off, then the release bars on the same build; byte for byte run 037's tile
+     - +13.3 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0 router markers; SIGNOFF PASS with and without the release bars
+     - 50,721 cells
+     - 039_release_run.rst
+   * - 039
+     - top
+     - the same run: as run 037 to the ECO (1,970 cells), ECO route in three tries, GDS,
+       views, sign-off and own checks
+     - -5.4 (sign-off)
+     - -5.4
+     - +8.3 at FF (sign-off)
+     - 0
+     - 1 router marker (V2 at the band's edge); SIGNOFF FAIL on slack, clocks (port skew
+       73.6 ps) and routing
+     - 28,372 cells placed
+     - 039_release_run.rst

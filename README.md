@@ -25,30 +25,33 @@ own check still fails and stands in `signoff/pending`: clock skew across the hie
 
 **Release 1.1 is not made.** Its plan (the specification, sections Clock structure and Band)
 was reviewed on the requirements and the plan alone, and fixed (the design review, rows T1 to
-T10). Its release run, run 037 (`make signoff` of commit 39a8808 in a clean clone with an
-empty build folder, 8 threads, on a 15-core Intel Xeon of family 6, model 106; run 037's
-record), carried the tile's clock balance across its clock gates limited by the slack between
-groups (run 034), a last setup pass in the global-route stage, the top tree's tile pin buffers
-and clock-pin slew split before the balance (run 036), an ECO that buffers only clock pins
-over the 60 ps limit and stops if its other repairs change a clock net, and an ECO route
-without the pin list of an earlier layout. It gave:
-- the tile at SIGNOFF PASS, with the release bars too: skew 32.7 ps behind its clk pin (49.8 ps
-  in run 035), setup +13.3 ps at SS, hold +5.1 ps at FF, 10.05 mW, 61 min from RTL to views;
-- the top not signed off: on its global route the tile pins read 35.5 ps apart at SS and the
-  window from the earliest bank to the latest leaf 165.8 ps at SS and 153.7 ps at FF; its ECO
-  stopped on a global-route error (RSZ-0074), and with that fixed (commit 164e3f1) it repaired
-  hold (-70.88 ps at FF over 1,316 endpoints) with 1,970 cells, which puts the top at about
-  28,416 cells against its limit of 28,000, so the run was stopped before the ECO's route.
-Run 038 traces the top's window to long clock nets above the leaves that the top's tree
-balances on placement estimates (up to 133 ps later on global routes); giving every such net
-the clock layers took the window to 138.1 ps at SS at global route. The flow on `main` is run
-037's with the ECO fix; its top is not signed off, and the balance on global routes and the
-kept trunk route of the plan are not built.
+T10). Two release runs of its flow were made on a 15-core Intel Xeon of family 6, model 106,
+each `make signoff` in a clean clone with an empty build folder at 8 threads:
+- Run 037 (commit 39a8808; run 037's record) carried the tile's clock balance across its
+  clock gates limited by the slack between groups (run 034), a last setup pass in the
+  global-route stage, the top tree's tile pin buffers and clock-pin slew split before the
+  balance (run 036), an ECO that buffers only clock pins over 60 ps and stops if its other
+  repairs change a clock net, and an ECO route without the pin list of an earlier layout.
+  The tile signed off, with the release bars too: skew 32.7 ps behind its clk pin (49.8 ps in
+  run 035), setup +13.3 ps at SS, hold +5.1 ps at FF, 10.05 mW. The top's ECO stopped on a
+  global-route error (RSZ-0074, fixed by commit 164e3f1), and the run was then stopped.
+- Run 039 (commit 8b4cf51, the flow of 164e3f1; run 039's record) repeated run 037 on the
+  same machine, the tile byte for byte and the top figure for figure up to its ECO, which
+  repaired hold (-70.88 ps at FF over 1,316 endpoints) with 1,970 cells. The tile signed off
+  again, with the release bars too. The top did not: SIGNOFF FAIL on slack (setup -5.4 ps at
+  SS on one cluster-stream input behind three hold buffers), clocks (port skew 73.6 ps against
+  50 ps, the readout skid last) and routing (one V2 marker at the band's edge that the
+  detailed route left).
+Run 038 traces the top's spread to long clock nets above the leaves that the top's tree
+balances on placement estimates (up to 133 ps later on global routes); run 039's record puts
+the hold repair's cells on the same late leaves. The flow on `main` does not sign off the top;
+the balance on global routes and the kept trunk route of the plan are not built. Release 1.0
+(run 026) and run 035 remain the builds that pass the sign-off command at both levels.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
-|---|---|---|---|
+|---|---|---|---|---|
 | Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +6.6 ps at sign-off | 035 |
 | Hold, tile | 8 ps uncertainty, at FF | +3.7 ps at sign-off | 035 |
 | Core clock, top | as above | setup +9.7 ps at SS at sign-off, 27,636 endpoints | 035 |
@@ -59,7 +62,7 @@ kept trunk route of the plan are not built.
 | Skew | at most 100 ps across the hierarchy | 138.7 ps at SS and 110.1 ps at FF, flat, from bank `g_tile[7].g_bank[1]` (402.2 ps) to the readout skid's `spare_data[231]` (540.9 ps); `ring_clk` 17.9 ps | own check on 035 |
 | Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 27.0 ps ahead at SS, 27.9 ps at FF | own check on 035 |
 | Tile cells | about 25,000 planned, 50,000 limit | 46,928 at synthesis, 50,943 placed at sign-off | 035 |
-| Top cells of its own | about 14,000 planned, 28,000 limit | 27,599 placed at sign-off (27,200 at global route, 443 added by the ECO) | 035 |
+| Top cells of its own | about 14,000 planned; the locked limits give 28,000, which sign-off's size check takes as planned, with 1.5 times that for the synthesised netlist | 16,078 synthesised (buffers and ties aside, sign-off's count), 27,599 placed at sign-off (27,200 at global route, 443 added by the ECO) | 035 |
 | `VERTEX_DEPTH` | 32 to 48 | 32 | 003 |
 | Tile utilization | 58% | 58.0% at floorplan, 57.80% placed, 62.36% routed | own check on 035 |
 | Tile outline | 2:1 | 158.28 x 79.13 um | 014 |
@@ -139,24 +142,31 @@ not signed off, since sign-off asks for the project's own checks to pass as well
   `g_tile[7].g_bank[1]` (402.2 ps) to the readout skid's `spare_data[231]` (540.9 ps, behind
   one of the ECO's clock-pin buffers), and two hops at FF miss 15 ps: the west end to tile 0
   (-15.5 ps) and the east turn to tile 4 (+21.9 ps) (run 035, release 1.0's trees). Attempts
-  are recorded in runs 018, 027, 030, 034, 036, 037 and 038. The tile's part is closed in
-  run 037 (32.7 ps behind its pin at its sign-off); the top's tree, balanced on placement
-  estimates, spreads on global routes (window 165.8 ps at SS in run 037, 138.1 ps with the
-  clock layers on every net above the leaves in run 038).
-- The flow on `main` (run 037's, with the ECO fix of commit 164e3f1) does not sign off the
-  top: its ECO adds about 1,970 cells for hold, over the top's 28,000-cell limit (run 037).
-  Release 1.1 therefore has no release run yet; release 1.0 (run 026) and run 035 are the
-  signed-off builds.
+  are recorded in runs 018, 027, 030, 034, 036, 037, 038 and 039. The tile's part is closed in
+  run 037 (32.7 ps behind its pin at its sign-off); with it, run 039 reads 130.7 ps at SS and
+  121.4 ps at FF, the top's own clock pins spread over 118.4 ps (the readout skid last) and
+  four FF hops miss.
+- The flow on `main` does not sign off the top (run 039): setup -5.4 ps at SS on one
+  cluster-stream input behind the ECO's hold buffers, port skew 73.6 ps against 50 ps, and
+  one router marker. Its ECO adds 1,970 cells for hold, on the paths into the top's late
+  leaves. Release 1.1 therefore has no release; release 1.0 (run 026) and run 035 are the
+  builds at SIGNOFF PASS.
 - Release 1.1's plan also asks for what is not built: the balance on global routes, a trunk
   routed before the signal route and kept, a 30 ps bank lead (25 ps in the flow), and end
   groups aimed at their neighbour tiles' port registers.
 - Hold margins are thin: +3.7 ps at the tile's sign-off and +1.3 ps at the top's, both at FF
-  (run 035; +5.1 ps at the tile's sign-off in run 037).
+  (run 035; +5.1 ps at the tile's sign-off in runs 037 and 039).
 - The tile is about 1.9 times its planned cell count, set by the setup and reciprocal
-  multipliers, and the top's own cells are at 27,599 of their 28,000 limit (run 035).
-- The top's detailed route in run 037 ended with one marker after its 20 iterations (a V2 cut
-  of `u_readout/_4774_` against an obstruction at the band's edge), which the ECO route was
-  to take up; it did not run.
+  multipliers. The top places 27,599 cells in run 035 and 28,372 in run 039, against the
+  28,000 of the locked limits; sign-off's size check counts the synthesised netlist (16,078
+  against 42,000) and passes. Earlier records read 28,000 as a limit on placed cells (run
+  037's record is corrected).
+- The top's detailed route in runs 037 and 039 ends with one marker after its 20 iterations,
+  a V2 cut of `u_readout/_4774_` in the via keep-out strip under bank `g_tile[7].g_bank[1]`,
+  and the ECO route keeps it (run 039). Not fixed.
+- The top's ECO route stopped twice on pins without access points in run 039 (37 min lost).
+  Commit dfb1425 routes the large nets that the repairs left alone again before the route,
+  which ran in one try on run 037's kept top; it has not been in a full run.
 
 ## RTL freeze
 
@@ -173,7 +183,7 @@ a review or a failing test. These have been made since, each for the report line
 | The compressor of the setup, reciprocal and walker multipliers is one package function | duplicate-code listing: the same 14-row compressor written three times (equivalent unit by unit in yosys) |
 
 | Level | Die width | Die height | Die area |
-|---|---|---|---|
+|---|---|---|---|---|
 | `mtr_tile` | 158.280 um | 79.128 um | 12,524 um2 |
 | `mtr_top` | 716.256 um | 204.408 um | 146,409 um2 |
 
@@ -217,13 +227,13 @@ tool is missing.
 machines of the project's kind (15 cores, 47 GB), each with studies at 3 and 4 threads beside
 it:
 
-| Part | Run 032 (AMD EPYC, family 25, AVX2) | Run 035 (Intel Xeon at 2.6 GHz, family 6 model 106, AVX-512) | Run 037 (the machine of run 035) |
-|---|---|---|---|
-| tile, RTL to GDS and views | 63 min (detailed route 22 min, ECO in two tries 26 min) | 46 min (detailed route 21 min, ECO in one try 13 min) | 61 min (detailed route 26 min, ECO in one try 15 min) |
-| tile sign-off, 6 cores | 25 min, beside the top's flow | 15 min | 22 min, beside the top's flow |
-| top, RTL to GDS and views | 2 h 52 min (detailed route 1 h 47 min, ECO route 44 min; peak 13.9 GB) | 2 h 47 min (detailed route 1 h 40 min, ECO route 48 min; peak 20.5 GB) | not made: clock tree 6 min, global route 13 min, detailed route 1 h 57 min (peak 27.5 GB); ECO stopped |
-| top sign-off, 8 cores, then the own checks | 65 min | about 70 min | not run |
-| whole run | 5 h (17:12 to 22:12) | about 4 h 40 min (22:58 to 03:40) | stopped at 07:33 in the top's ECO, 3 h 34 min after its start |
+| Part | Run 032 (AMD EPYC, family 25, AVX2) | Run 035 (Intel Xeon at 2.6 GHz, family 6 model 106, AVX-512) | Run 037 (the machine of run 035) | Run 039 (the same machine) |
+|---|---|---|---|---|
+| tile, RTL to GDS and views | 63 min (detailed route 22 min, ECO in two tries 26 min) | 46 min (detailed route 21 min, ECO in one try 13 min) | 61 min (detailed route 26 min, ECO in one try 15 min) | 48 min, byte for byte run 037's tile |
+| tile sign-off, 6 cores | 25 min, beside the top's flow | 15 min | 22 min, beside the top's flow | 14 min, beside the top's flow |
+| top, RTL to GDS and views | 2 h 52 min (detailed route 1 h 47 min, ECO route 44 min; peak 13.9 GB) | 2 h 47 min (detailed route 1 h 40 min, ECO route 48 min; peak 20.5 GB) | not made: clock tree 6 min, global route 13 min, detailed route 1 h 57 min (peak 27.5 GB); ECO stopped | 3 h 46 min (detailed route 2 h 4 min, peak 26.9 GB; ECO route 82 min in three tries) |
+| top sign-off, 8 cores, then the own checks | 65 min | about 70 min | not run | 32 min, then the own checks (flat timing to after 14:45) |
+| whole run | 5 h (17:12 to 22:12) | about 4 h 40 min (22:58 to 03:40) | stopped at 07:33 in the top's ECO, 3 h 34 min after its start | over 5 h 20 min (09:25 to after 14:45) |
 
 Run 037 gave run 035's tile databases byte for byte up to placement, on the same machine,
 and its tile sign-off figures equal, to the last digit, those of run 034's side build of the
