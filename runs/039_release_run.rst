@@ -89,7 +89,7 @@ Top
        gate simulation, equivalence, coverage 100.0% and 99.5%, mutants 90% and 85%
      - 13:59 to 14:31 (drc 32 min of it)
 
-The make ran from 09:25 to after 14:45, its flat-timing sessions last. The top's ECO route took one try of 45
+The make ran from 09:25 to 14:47 (5 h 22 min), its flat-timing sessions last. The top's ECO route took one try of 45
 min in the end; its two stops cost 37 min.
 
 Own checks (run 039): scan shift, four-state, pins (every chain, ring and bank-port wire at

@@ -537,3 +537,15 @@ are the placed standard cells without taps or fillers.
        73.6 ps) and routing
      - 28,372 cells placed
      - 039_release_run.rst
+   * - 040
+     - top
+     - the trunk's clock-layer rule on the 12 clock nets above the leaves that span 60 um or
+       more, on run 039's tree: a trial on its clock-tree database, then in the clock-tree
+       stage itself; global route and the clock figures at SS and FF
+     - -36.86 (trial, global route)
+     - not read
+     - -52.03 at FF (trial, global route)
+     - 0
+     - not run
+     - 26,678 cells (trial)
+     - 040_long_clock_nets.rst

@@ -672,4 +672,45 @@ foreach corner $corners {
 }
 report_cells cts $build/reports/cells.txt
 
+# CLOCK LAYERS ON THE LONG NETS OF THE BUILT TREES
+# The tree builder's nets above the leaves carry no rule, so global routing may take them
+# on M2 to M4. On run 039's routed top, the readout skid's gated trees (head_clk nets of
+# 229 and 94 um, spare_clk of 202 and 85 um), the readout columns' data clocks (61 to
+# 96 um) and the chain master's chain_data clock (60 and 76 um) brought their leaves up to
+# 133 ps later than the balance read (run 038), and the ECO's hold repair followed them
+# (run 039). Each such net of 60 um or more takes the trunk's rule, which gives it M5 to
+# M7; the shorter ones stay as they are, since the rule on all 342 of them cost 31 ps of
+# setup at global route (run 038). On run 039's tree, 12 nets: window 140.1 ps at SS at
+# global route against 165.8, setup -36.9 ps against -64.6, hold -52.0 ps at FF against
+# -85.3 (run 040).
+set long_clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set above 0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT"
+        && [regexp {^(BUF|HB|ICG|CKINV|INV)} [[$inst getMaster] getName]]} {
+      set above 1
+    }
+    set box [$inst getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {!$above} {
+    continue
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+  if {$span >= 60} {
+    $net setNonDefaultRule $trunk_rule
+    incr long_clock_nets
+  }
+}
+puts "clock layers: trunk rule given to $long_clock_nets long clock nets above the leaves"
+
 write_db $build/4_cts.odb

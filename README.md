@@ -142,13 +142,17 @@ not signed off, since sign-off asks for the project's own checks to pass as well
   `g_tile[7].g_bank[1]` (402.2 ps) to the readout skid's `spare_data[231]` (540.9 ps, behind
   one of the ECO's clock-pin buffers), and two hops at FF miss 15 ps: the west end to tile 0
   (-15.5 ps) and the east turn to tile 4 (+21.9 ps) (run 035, release 1.0's trees). Attempts
-  are recorded in runs 018, 027, 030, 034, 036, 037, 038 and 039. The tile's part is closed in
+  are recorded in runs 018, 027, 030, 034, 036, 037, 038, 039 and 040. The tile's part is closed in
   run 037 (32.7 ps behind its pin at its sign-off); with it, run 039 reads 130.7 ps at SS and
   121.4 ps at FF, the top's own clock pins spread over 118.4 ps (the readout skid last) and
-  four FF hops miss.
-- The flow on `main` does not sign off the top (run 039): setup -5.4 ps at SS on one
-  cluster-stream input behind the ECO's hold buffers, port skew 73.6 ps against 50 ps, and
-  one router marker. Its ECO adds 1,970 cells for hold, on the paths into the top's late
+  four FF hops miss. Run 040 gives the clock layers to the 12 long nets of the top's built
+  trees (in the flow on `main` since): at global route the window falls from 165.8 to
+  140.1 ps at SS, setup from -64.6 to -36.9 ps and hold at FF from -85.3 to -52.0 ps; it
+  has not been routed.
+- The flow of run 039 does not sign off the top; `main` adds the ECO route's large nets
+  (commit dfb1425) and run 040's clock layers, neither yet in a full run. Run 039: setup
+  -5.4 ps at SS on one cluster-stream input behind the ECO's hold buffers, port skew 73.6 ps
+  against 50 ps, and one router marker. Its ECO adds 1,970 cells for hold, on the paths into the top's late
   leaves. Release 1.1 therefore has no release; release 1.0 (run 026) and run 035 are the
   builds at SIGNOFF PASS.
 - Release 1.1's plan also asks for what is not built: the balance on global routes, a trunk
@@ -232,8 +236,8 @@ it:
 | tile, RTL to GDS and views | 63 min (detailed route 22 min, ECO in two tries 26 min) | 46 min (detailed route 21 min, ECO in one try 13 min) | 61 min (detailed route 26 min, ECO in one try 15 min) | 48 min, byte for byte run 037's tile |
 | tile sign-off, 6 cores | 25 min, beside the top's flow | 15 min | 22 min, beside the top's flow | 14 min, beside the top's flow |
 | top, RTL to GDS and views | 2 h 52 min (detailed route 1 h 47 min, ECO route 44 min; peak 13.9 GB) | 2 h 47 min (detailed route 1 h 40 min, ECO route 48 min; peak 20.5 GB) | not made: clock tree 6 min, global route 13 min, detailed route 1 h 57 min (peak 27.5 GB); ECO stopped | 3 h 46 min (detailed route 2 h 4 min, peak 26.9 GB; ECO route 82 min in three tries) |
-| top sign-off, 8 cores, then the own checks | 65 min | about 70 min | not run | 32 min, then the own checks (flat timing to after 14:45) |
-| whole run | 5 h (17:12 to 22:12) | about 4 h 40 min (22:58 to 03:40) | stopped at 07:33 in the top's ECO, 3 h 34 min after its start | over 5 h 20 min (09:25 to after 14:45) |
+| top sign-off, 8 cores, then the own checks | 65 min | about 70 min | not run | 32 min, then the own checks (flat timing to 14:47) |
+| whole run | 5 h (17:12 to 22:12) | about 4 h 40 min (22:58 to 03:40) | stopped at 07:33 in the top's ECO, 3 h 34 min after its start | 5 h 22 min (09:25 to 14:47) |
 
 Run 037 gave run 035's tile databases byte for byte up to placement, on the same machine,
 and its tile sign-off figures equal, to the last digit, those of run 034's side build of the
