@@ -549,3 +549,14 @@ are the placed standard cells without taps or fillers.
      - not run
      - 26,678 cells (trial)
      - 040_long_clock_nets.rst
+   * - 041
+     - top
+     - one BUFx4 ahead of the west half of the tile tree on run 040's clock-tree database;
+       global route and the clock figures at SS and FF
+     - -49.57 (global route)
+     - not read
+     - -71.44 at FF (global route)
+     - 0
+     - not run
+     - 26,627 cells
+     - 041_half_delay_trial.rst

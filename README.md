@@ -142,7 +142,7 @@ not signed off, since sign-off asks for the project's own checks to pass as well
   `g_tile[7].g_bank[1]` (402.2 ps) to the readout skid's `spare_data[231]` (540.9 ps, behind
   one of the ECO's clock-pin buffers), and two hops at FF miss 15 ps: the west end to tile 0
   (-15.5 ps) and the east turn to tile 4 (+21.9 ps) (run 035, release 1.0's trees). Attempts
-  are recorded in runs 018, 027, 030, 034, 036, 037, 038, 039 and 040. The tile's part is closed in
+  are recorded in runs 018, 027, 030, 034, 036, 037, 038, 039, 040 and 041. The tile's part is closed in
   run 037 (32.7 ps behind its pin at its sign-off); with it, run 039 reads 130.7 ps at SS and
   121.4 ps at FF, the top's own clock pins spread over 118.4 ps (the readout skid last) and
   four FF hops miss. Run 040 gives the clock layers to the 12 long nets of the top's built
