@@ -27,6 +27,7 @@ class Case:
         self.next_id = self.rng.randrange(1 << 32)
         self.in_frame = False
         self.exact_last = False                # last frame starts on idle tiles, spans exact
+        self.pauses = []                       # beats sent before each stop of the sender
 
     def open_frame(self, config=None):
         if config is not None:
@@ -67,6 +68,8 @@ class Case:
         write_hex(folder, "vis.hex", vis, 64)
         write_hex(folder, "status.hex", model.status(), 8)
         write_hex(folder, "cycles.hex", self.spans(), 8)
+        if self.pauses:
+            write_hex(folder, "pauses.hex", self.pause_figures(), 8)
         taken = sum(1 for _, kind in model.cluster_log if kind == "taken")
         written = sum(1 for beat in vis if beat != CLEARED_BEAT)
         print("%-15s unit %2d  beats %5d  frames %2d  clusters %4d  dropped %3d  triangles %6d  "
@@ -101,6 +104,28 @@ class Case:
         if self.exact_last:
             assert all(span & EXACT_SPAN for span in spans), spans
         return spans
+
+
+    def pause_figures(self):
+        """The pause count, then ten words a pause for the optional pauses.hex.
+
+        The words are the beats sent before the pause, then the readout beats and each tile's
+        TRIANGLES once every frame end and whole cluster among those beats has gone through.
+        """
+        words = [len(self.pauses)]
+        for sent in self.pauses:
+            position = 0
+            while position < sent:
+                header = m.parse_header(self.beats[position])
+                length = 1 if header["frame_end"] else m.cluster_length(header["vertex_count"],
+                                                                         header["triangle_count"])
+                if position + length > sent:
+                    break
+                position += length
+            model = m.MtrModel()
+            vis = model.run(self.beats[:position], self.configs)
+            words += [sent, len(vis)] + model.status()[:m.TILES]
+        return words
 
 
 NO_CLUSTER = 0xFFFFFFFF
@@ -621,6 +646,37 @@ def malformed_swap_frame(case):
                              target=rng.randint(1, 48)))
     case.add(malformed_cluster(case, "vc63tc63"))
     case.end_frame()
+
+
+# PAUSES INSIDE CLUSTERS
+
+def small_cluster(case, tile, triangles):
+    """Flat triangles of one quad each, one restart a triangle, sent to one tile only."""
+    rng = case.rng
+    z = rng.randint(0x1000, 0xF00000)
+    shapes = [quad_triangle(rng, tile, 0, rng.randrange(8), rng.randrange(8), z + rng.randint(0, 0x800))[0]
+              for _ in range(triangles)]
+    return explicit_cluster(case, shapes, mask=1 << tile)
+
+
+def grid_cluster(case, tile):
+    """48 small triangles over the 32 vertices of a 4 by 9 grid, sent to one tile only."""
+    rng = case.rng
+    order, codes = grid_encoding(4, 9, 0)
+    assert len(order) == 32 and len(codes) == 48
+    x0 = BIN * tile + rng.randint(8, 60)
+    y0 = rng.randint(8, 150)
+    z0 = rng.randint(0x1000, 0xF00000)
+    points = [(x0 + 20 * c + rng.randint(-4, 4), y0 + 20 * r + rng.randint(-4, 4),
+               z0 + 50 * c + 30 * r + rng.randint(0, 100)) for r, c in order]
+    anchor, offsets = place(points, rng)
+    return cluster_beats(case, anchor, offsets, codes, mask=1 << tile)
+
+
+def pause_inside(case, beats, sent):
+    """A cluster whose first beats go before a pause."""
+    case.pauses.append(len(case.beats) + sent)
+    case.add(beats)
 
 
 # CASES
@@ -1215,8 +1271,43 @@ def case_reset_pre():
     return case
 
 
+def case_pauses():
+    """Pauses of the sender inside a cluster, after a frame end or after whole clusters.
+
+    The frames run plays the case after a core reset, with that run's unit strap.
+    """
+    case = Case("pauses", 2, 1111)
+
+    # one cluster and a frame end, then the header of a three-beat cluster
+    case.add(small_cluster(case, 0, 2))
+    case.end_frame()
+    pause_inside(case, small_cluster(case, 0, 1), 1)
+    case.end_frame()
+
+    # one or two clusters and a frame end, then one to four beats of a 32-vertex cluster
+    pause_inside(case, grid_cluster(case, 3), 1)
+    case.add(small_cluster(case, 6, 2))
+    case.end_frame()
+    pause_inside(case, grid_cluster(case, 5), 2)
+    case.end_frame()
+    pause_inside(case, grid_cluster(case, 7), 3)
+    case.add(small_cluster(case, 1, 2))
+    case.end_frame()
+    pause_inside(case, grid_cluster(case, 4), 4)
+    case.end_frame()
+
+    # three whole clusters with no frame end, then three beats of a fourth
+    case.pauses.append(len(case.beats))
+    for _ in range(3):
+        case.add(small_cluster(case, 2, 2))
+    pause_inside(case, grid_cluster(case, 2), 3)
+    case.end_frame()
+    return case
+
+
 CASES = [case_workload, case_stalls, case_hazards, case_geometry, case_malformed, case_frames,
-         case_small_clusters, case_config, case_short_frames, case_reset_pre]
+         case_small_clusters, case_config, case_short_frames, case_reset_pre,
+         case_pauses]
 
 
 def main():

@@ -7,6 +7,8 @@ module mtr_tb;
   localparam int MAX_FRAMES = 64;
   localparam int FRAME_BEATS = 512;
   localparam int MAX_VIS = MAX_FRAMES * FRAME_BEATS;
+  localparam int MAX_PAUSES = 16;
+  localparam int PAUSE_WORDS = 10;             // beats sent, readout beats, TRIANGLES of each tile
   localparam int TILES = 8;
   localparam int SHOW_LIMIT = 6;               // mismatching beats printed in full
   localparam int ERROR_LIMIT = 40;             // error lines printed
@@ -134,6 +136,8 @@ module mtr_tb;
   logic [255:0] vis_mem [MAX_VIS];
   logic [31:0] status_mem [9];
   logic [31:0] cycles_mem [TILES];              // least CLUSTER_CYCLES span, bit 31 when exact, all ones without a cluster
+  int pause_count = 0;
+  logic [31:0] pause_mem [1 + PAUSE_WORDS * MAX_PAUSES];
   bit exact_spans = 1'b0;                      // the last frame goes to idle tiles
 
   task automatic load_case(input string name);
@@ -164,6 +168,20 @@ module mtr_tb;
       if (handle != 0) begin
         $fclose(handle);
         $readmemh({path, "cycles.hex"}, cycles_mem);
+      end
+    end
+
+    // pauses.hex is optional
+    pause_count = 0;
+    begin
+      int handle;
+      handle = $fopen({path, "pauses.hex"}, "r");
+      if (handle != 0) begin
+        $fclose(handle);
+        $readmemh({path, "pauses.hex"}, pause_mem);
+        pause_count = int'(pause_mem[0]);
+        if (pause_count > MAX_PAUSES)
+          fatal($sformatf("case %s has %0d pauses", name, pause_count));
       end
     end
     exact_spans = 1'b0;
@@ -1320,6 +1338,86 @@ module mtr_tb;
     finish_case();
   endtask
 
+  // PAUSES INSIDE CLUSTERS
+  localparam int PAUSE_SEND_CYCLES = 2000;     // to send the beats before a pause
+  localparam int PAUSE_READOUT_CYCLES = 1200;  // from the pause to the frame's last readout beat
+  localparam int PAUSE_ISSUE_CYCLES = 1500;    // from the pause to the TRIANGLES figure
+
+  function automatic int pause_field(input int pause, input int field);
+    return int'(pause_mem[1 + PAUSE_WORDS * pause + field]);
+  endfunction
+
+  task automatic check_pause_triangles(input int pause, input int tile, input longint start);
+    logic [31:0] data;
+    logic [31:0] wanted;
+    bit ok;
+    wanted = 32'(pause_field(pause, 2 + tile));
+    forever begin
+      ring_read(tile, REG_TRIANGLES, data, ok);
+      if (ok && data == wanted)
+        break;
+      if (cycle > start + PAUSE_ISSUE_CYCLES) begin
+        fail({$sformatf("pause at beat %0d: tile %0d TRIANGLES reads %0d after %0d cycles, expected %0d,",
+                        pause_field(pause, 0), tile, data, cycle - start, wanted),
+              " so a whole cluster accepted before the pause was not issued"});
+        break;
+      end
+      wait_ring(4);
+    end
+    jobs--;
+  endtask
+
+  // The sender stops after the pause's beats, often inside a cluster. Every frame end
+  // accepted before must be read out, and every whole cluster issued, within a bound.
+  task automatic check_pause(input int pause);
+    int sent;
+    int readout;
+    longint start;
+    sent = pause_field(pause, 0);
+    readout = pause_field(pause, 1);
+    @(negedge clk);
+    clu_limit = sent;
+    start = cycle;
+    while (clu_next < sent && cycle < start + PAUSE_SEND_CYCLES)
+      @(posedge clk);
+    if (clu_next < sent) begin
+      fail($sformatf("pause at beat %0d: %0d beats accepted in %0d cycles", sent, clu_next, PAUSE_SEND_CYCLES));
+      return;
+    end
+
+    // frames
+    start = cycle;
+    while (vis_index < readout && cycle < start + PAUSE_READOUT_CYCLES)
+      @(posedge clk);
+    if (vis_index < readout)
+      fail({$sformatf("pause at beat %0d: %0d of %0d readout beats after %0d cycles,", sent, vis_index, readout,
+                      PAUSE_READOUT_CYCLES), " so a frame end accepted before the pause was not read out"});
+    else
+      $display("pause at beat %0d from cycle %0d: %0d readout beats after %0d cycles", sent, start, readout,
+               cycle - start);
+
+    // clusters
+    for (int t = 0; t < TILES; t++) begin
+      automatic int tile = t;
+      jobs++;
+      fork
+        check_pause_triangles(pause, tile, start);
+      join_none
+    end
+    wait_jobs();
+  endtask
+
+  // After a core reset, a case whose sender pauses, then the whole case checked.
+  task automatic run_pauses();
+    core_reset(16, "pauses", 0);
+    wait_core_ready();
+    for (int pause = 0; pause < pause_count; pause++)
+      check_pause(pause);
+    @(negedge clk);
+    clu_limit = clu_count;
+    finish_case();
+  endtask
+
   int junk_tiles = 0;
 
   // A tile that has started the last frame takes a CONFIG for a frame that never comes.
@@ -1505,6 +1603,7 @@ module mtr_tb;
       "frames": begin
         ring_traffic = 30;
         run_frames();
+        run_pauses();
       end
       "config": begin
         vis_mode = VIS_RANDOM;
