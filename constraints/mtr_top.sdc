@@ -22,10 +22,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The kit's SRAM views are typical only, so those macros get 10% each way.
+# The kit's SRAM views are typical only, so those macros get 10% each way on their delays,
+# and their setup and hold checks both grow by 10%.
 set typical_only [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
+set_timing_derate -early -cell_check 1.10 $typical_only
 set_timing_derate -late -cell_check 1.10 $typical_only
 
 # SCAN ENABLE

@@ -18,6 +18,8 @@ module mtr_ingest
   output logic                  writing,          // inside a cluster that is being written
   input  logic [8:0]            fill_count,
   input  logic                  swap_ready,
+  input  logic                  hold,             // the chain master reads the filling pair
+  output logic                  waiting,          // a beat waits at the output
 
   output logic [15:0]           dropped_count
 );
@@ -117,7 +119,8 @@ module mtr_ingest
 
   assign at_header = beat_valid && (body_left == 4'd0);
   assign take_header = at_header && !swap_ready && (room_for_any || header_fits);
-  assign pop = beat_valid && ((body_left != 4'd0) || take_header);
+  assign pop = beat_valid && !hold && ((body_left != 4'd0) || take_header);
+  assign waiting = beat_valid;
 
   // CLUSTER STATE
   always_ff @(posedge clk) begin

@@ -45,6 +45,8 @@ module mtr_top
   logic                  ingest_writing;
   logic [8:0]            fill_count;
   logic                  swap_ready;
+  logic                  ingest_hold;
+  logic                  ingest_waiting;
   logic                  read_enable;
   logic                  chain_idle;
   logic                  read_available;
@@ -142,6 +144,8 @@ module mtr_top
     .writing       (ingest_writing),
     .fill_count    (fill_count),
     .swap_ready    (swap_ready),
+    .hold          (ingest_hold),
+    .waiting       (ingest_waiting),
     .dropped_count (dropped_count)
   );
 
@@ -151,8 +155,10 @@ module mtr_top
     .write_enable   (write_enable),
     .write_data     (write_data),
     .ingest_writing (ingest_writing),
+    .ingest_waiting (ingest_waiting),
     .fill_count     (fill_count),
     .swap_ready     (swap_ready),
+    .ingest_hold    (ingest_hold),
     .read_enable    (read_enable),
     .chain_idle     (chain_idle),
     .read_available (read_available),

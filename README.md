@@ -185,9 +185,10 @@ a review or a failing test. These have been made since, each for the report line
 | The chain master's credit arrays and the readout's index pipelines are packed arrays | sign-off rtl check of the top: 1,255 registers and 84 macro inputs unmatched; synthesis had turned the unpacked arrays into memories, widened them and named the flops by word |
 | The readout's lane k takes the two banks of pair k (bank k of the north tile, bank 3 - k of the south tile), and the output buffer puts a south tile's lanes back in bank order; `vis_data` is unchanged | the top's pin check: bank-port wires up to 137 um along the band channels (run 014), traced to read data nets whose lane multiplexer stood three quarters of a column from one of its banks (run 020) |
 | The compressor of the setup, reciprocal and walker multipliers is one package function | duplicate-code listing: the same 14-row compressor written three times (equivalent unit by unit in yosys) |
+| While the sender pauses inside a cluster, the chain master reads the whole items ahead of that cluster from the filling pair; ingest writes first, and waits while the chain master is inside an item there | a failing test: an accepted frame end or whole cluster waited for the remaining beats of the cluster behind it, because the pairs swapped only between clusters |
 
 | Level | Die width | Die height | Die area |
-|---|---|---|---|---|
+|---|---|---|---|
 | `mtr_tile` | 158.280 um | 79.128 um | 12,524 um2 |
 | `mtr_top` | 716.256 um | 204.408 um | 146,409 um2 |
 
