@@ -105,7 +105,6 @@ class Case:
             assert all(span & EXACT_SPAN for span in spans), spans
         return spans
 
-
     def pause_figures(self):
         """The pause count, then ten words a pause for the optional pauses.hex.
 
