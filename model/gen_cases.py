@@ -674,6 +674,7 @@ def grid_cluster(case, tile):
 
 def pause_inside(case, beats, sent):
     """A cluster whose first beats go before a pause."""
+    assert 0 < sent < len(beats)
     case.pauses.append(len(case.beats) + sent)
     case.add(beats)
 
@@ -1271,7 +1272,8 @@ def case_reset_pre():
 
 
 def case_pauses():
-    """Pauses of the sender inside a cluster, after a frame end or after whole clusters.
+    """Pauses of the sender inside a kept or a dropped cluster, after a frame end or after
+    whole clusters.
 
     The frames run plays the case after a core reset, with that run's unit strap.
     """
@@ -1300,6 +1302,20 @@ def case_pauses():
     for _ in range(3):
         case.add(small_cluster(case, 2, 2))
     pause_inside(case, grid_cluster(case, 2), 3)
+    case.end_frame()
+
+    # the first beats of a dropped cluster after a frame end or whole clusters
+    # The eight beats of the 32-vertex cluster ahead keep the draining pair busy while the
+    # dropped header is taken, so the items between them are still in the filling pair at
+    # the pause.
+    pause_inside(case, malformed_cluster(case, "vc0"), 1)
+    case.add(grid_cluster(case, 1))
+    case.add(small_cluster(case, 4, 2))
+    pause_inside(case, malformed_cluster(case, "mask0"), 2)
+    case.add(grid_cluster(case, 3))
+    case.add(small_cluster(case, 0, 2))
+    case.end_frame()
+    pause_inside(case, malformed_cluster(case, "vc63tc63"), 3)
     case.end_frame()
     return case
 
