@@ -131,11 +131,22 @@ whole-design item that run 026's had failed.
      - ``FIGURE cluster_gap_cycles`` of ``+test=workload``
      - 325 cycles
    * - M2
-     - A swap before the filling pair reaches a cluster boundary splits a cluster.
-     - minor
-     - The pairs swap only between clusters.
-     - ``+test=stalls +seed=1``
-     - pass
+     - A swap before the filling pair reaches a cluster boundary splits a cluster. A swap
+       only at a boundary leaves accepted whole items (a frame end, whole clusters) waiting
+       for the rest of a cluster that the sender has paused inside, so a frame's readout can
+       hang on input that has nothing to do with it.
+     - serious
+     - The pairs swap only between clusters. When the draining pair is done while ingest is
+       inside a cluster, the chain master reads the whole items ahead of that cluster from
+       the filling pair. Ingest writes first, and waits while the chain master reads an item
+       there, so the pair is never read and written in one cycle and a cluster's beats stay
+       consecutive on the chain.
+     - ``+test=stalls +seed=1``; the pauses case of ``+test=frames``: ten pauses of the
+       sender, each checked for the readout of every frame ended before it and for each tile's
+       ``TRIANGLES``; five inside a cluster after a frame end, one after three whole clusters,
+       three inside the body of a dropped cluster
+     - pass for the split; the pauses case is newer than run 026 and fails on its RTL
+       (run 042 for the mended design)
    * - M3
      - M4 and M6 tracks cannot both stay on grid in a copy turned by 180 degrees.
      - minor

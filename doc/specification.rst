@@ -435,9 +435,16 @@ Cluster buffers
 
 Two pairs of ``fakeram_256x128``, each pair 256 words of 256 bits on one address, buffer
 clusters whole. Ingest writes the filling pair from address 0. The pairs swap when the
-draining pair has been read to its end, the filling pair holds at least one whole cluster, and
-ingest is between clusters. Ingest holds a cluster whose beats do not fit in the rest of the
-filling pair until the swap. A single-port SRAM is never read and written in one cycle.
+draining pair has been read to its end, the filling pair holds at least one whole item (a
+cluster or a frame end), and ingest is between clusters. When the draining pair has been read
+to its end while ingest is inside a cluster, the chain master reads the whole items ahead of
+that cluster from the filling pair, so that an accepted item never waits for beats that arrive
+after it; after the swap the reads carry on in the same pair. Ingest writes first there: the
+chain master starts an item in the filling pair only in a cycle in which no beat waits at
+ingest's output, and ingest waits while the chain master reads that item, whose beats
+therefore still leave on consecutive cycles. Ingest holds a cluster whose beats do not fit in
+the rest of the filling pair until the swap. A single-port SRAM is never read and written in
+one cycle.
 
 Tile pipeline
 -------------
