@@ -463,8 +463,8 @@ and modes, gives the handshake step by step. Seen from outside:
   before are lost without a response. After release the readout clears the banks in 64 cycles,
   and every tile's ``CONFIG`` is back at its reset value.
 * A ring reset alone drops every word that reaches this unit's ring port, other units' words
-  included, from about the fourth ``ring_clk`` edge after ``ring_rst_n`` falls until the ring
-  side leaves reset. Requests accepted before it get no response, although one that has already
+  included, from the third ``ring_clk`` edge after ``ring_rst_n`` falls until the ring side
+  leaves reset, so ``ring_out_valid`` is low from the fourth. Requests accepted before it get no response, although one that has already
   entered the internal ring still acts on its register. Clusters and readout go on.
 
 We sequence them as follows:

@@ -98,7 +98,8 @@ Cluster stream
 --------------
 
 A beat is transferred on a rising edge of ``clk`` with ``clu_valid`` and ``clu_ready`` both
-high. The sender holds a beat and its valid until the transfer. Clusters are framed only by
+high. The sender holds a beat and its valid until the transfer. The sender may leave cycles
+without a beat anywhere, inside a cluster too. Clusters are framed only by
 the counts in their headers (the specification, section Cluster format), so the stream must
 never lose a beat, and a frame ends with a frame-end beat. ``clu_ready`` may be low for any
 number of cycles, for example while the filling cluster buffer is full or while the chain
@@ -127,12 +128,29 @@ never changed or reordered, but the rate falls well below that of ``vis_ready``:
      - one beat a cycle, 512 consecutive beats a frame
      - the bench's workload test (``FIGURE readout_cycles 512``), sign-off bench of run 015
    * - high in each cycle with probability 0.5, drawn independently
-     - 4.32 to 4.56 cycles a beat (2,213 to 2,334 cycles for a frame's 512 beats, seeds 1 to 3)
-     - the bench's ``+test=half_ready`` on RTL, run by hand (run 022); it is not among the
-       sign-off bench's twelve runs
+     - about 4.4 cycles a beat (about 2,250 cycles for a frame's 512 beats). This is a typical
+       figure and not a bound, since single frames vary with the draw.
+     - the bench's ``+test=half_ready`` on RTL, seeds 1 to 8, run by hand, with 4.28 to 4.56
+       cycles a beat for the workload's last frame and 4.40 on average. A separate measuring
+       bench on RTL, with the workload case sent twice and seeds 1 to 4, gave 4.13 to 4.55 for
+       single frames and 4.28 to 4.39 as the mean of each seed's six frames. Neither is among
+       the sign-off bench's twelve runs.
+   * - high in each cycle that follows one with ``vis_valid`` high and no transfer, so that a
+       beat can be taken at most every second cycle
+     - about 6 cycles a beat (3,063 cycles for a frame's 512 beats, against 512 with
+       ``vis_ready`` held high)
+     - a separate measuring bench on RTL, run by hand with the workload case sent twice, the
+       same figure for each of the six frames. It is not among the sign-off bench's twelve
+       runs.
 
 Resets seen at the ports
 ------------------------
+
+Edges are counted from the change at the pin, so edge 1 is the first rising edge of the named
+clock after it. A pin that changes within its synchronizer's setup window may be taken one
+edge later, which moves every figure below by one edge of the pin's own clock. Where a figure
+is a range, the range comes from the phase between the two clocks and from the synchronizers
+between the domains, each of which may take a change one edge late.
 
 .. list-table::
    :header-rows: 1
@@ -145,26 +163,48 @@ Resets seen at the ports
        then until the core has left reset. Such a beat is lost. Requests for this unit pass on
        unchanged from when the ring side sees the core's reset request until one ``ring_clk``
        cycle after it sees the request fall. ``vis_valid`` falls when the core enters reset,
-       about three ``ring_clk`` cycles after the fall (the acknowledgement's round trip).
+       after the acknowledgement's round trip. That is after the third ``ring_clk`` edge after
+       the fall and before the sixth, on the 29th to 49th ``clk`` edge.
    * - ``rst_n`` rises
      - The core's reset request falls once the synchronized pin is high and the core has been
        in reset for at least eight cycles, counted from the synchronized pin's rise after a pin
        low for 64 cycles or more. ``clu_ready`` rises three cycles later, on the first edge on
        which the core runs again, and the unit takes a header beat in its first cycle high.
-       The first frame can be read out only after the bank clear (64 cycles). Every tile's
+       After a pin low for 64 cycles or more this is the 14th ``clk`` edge after the rise.
+       After a shorter pulse it is the 6th when the core has been in reset for eight cycles
+       by then. Otherwise it comes eleven cycles after the core entered reset, which the core
+       does after the acknowledgement's round trip, on the 37th to 57th ``clk`` edge after the
+       fall. ``clu_ready`` therefore rises at the latest on the 54th ``clk`` edge after the
+       rise. The first frame can be read out only after the bank clear (64 cycles). Every tile's
        ``CONFIG`` and ``ACTIVE`` hold their reset values, every counter is zero, and
        clusters, frames and ring requests in flight at the reset are lost.
    * - ``ring_rst_n`` falls
-     - From about the fourth ``ring_clk`` edge after the fall (two synchronizer flops, the
-       request flop and the output flop) until the ring side has left reset, ``ring_out_valid``
-       is low and every word that arrives is dropped, other units' words included. Requests
-       accepted before get no response. Clusters and readout are not affected.
+     - From the fourth ``ring_clk`` edge after the fall (two synchronizer flops, the request
+       flop and the output flop) until the ring side has left reset, ``ring_out_valid`` is low,
+       and every word taken from ``ring_in`` on the third edge or later is dropped, other
+       units' words included. Requests accepted before get no response. Clusters and readout
+       are not affected.
    * - ``ring_rst_n`` rises
      - The ring side leaves reset once the synchronized pin is high and it has been in reset
        for at least two ``ring_clk`` cycles, counted from the synchronized pin's rise after a
-       pin low for 8 cycles or more. From then every word is handled as usual, a request for
-       this unit in the first cycle included. No response to a request accepted before the
-       reset leaves afterwards.
+       pin low for 8 cycles or more. Every word taken from ``ring_in`` from the edge on which
+       it leaves is handled as usual, a request for this unit included. After a pin low for 8
+       cycles or more this is the 5th ``ring_clk`` edge after the rise, and after a shorter
+       pulse the 3rd when the ring side has been in reset for two cycles by then. Otherwise
+       the ring side enters reset once the core side has acknowledged, which waits for the
+       requests on the internal ring to return, and it takes words again from the 8th to 10th
+       edge after the fall, at the latest from the 7th edge after the rise. No response to a
+       request accepted before the reset leaves afterwards.
+
+A reset that begins soon after the last one of its domain has ended waits for that reset's
+acknowledgement to fall before it raises its own request, so it ends later. For the core this
+holds when the fall's first ``clk`` edge comes between four edges before and 40 edges after
+the one on which ``clu_ready`` rises, and ``clu_ready`` then rises at the latest on the 96th
+``clk`` edge after the fall and the 93rd after the rise. For the ring side it holds for a fall
+whose first edge is within one edge of the one on which the ring side takes words again, and
+it then takes words again at the latest from the 12th ``ring_clk`` edge after the fall and the
+9th after the rise. ``clu_ready`` falls and the ring side drops words on the same edges as
+above.
 
 Both clocks must run while either reset is asserted, and each reset must stay asserted for at
 least three cycles of its own clock. A shorter pulse may be missed, but one that is seen is
@@ -236,6 +276,16 @@ Responses leave only in empty slots or in the slots of accepted requests. A send
 therefore leave empty slots on the ring, or the four unanswered requests hold every later
 request of this unit off.
 
+A response is ready to leave at most six ``ring_clk`` cycles after its request was accepted.
+A request taken from ``ring_in`` on edge ``E`` is accepted on edge ``E + 1``, where its slot
+leaves, and its response can leave on ``ring_out`` from edge ``E + 6``, or ``E + 7`` when the
+response FIFO's synchronizer takes it one edge late (``E + 4`` and ``E + 5`` for a read of the
+top's registers with no earlier request unanswered). Every request goes round the whole internal ring, about
+22 ``clk`` cycles from crossing to crossing, well inside the three ``ring_clk`` cycles that
+this leaves, so the figure holds for every target, at any phase of the two clocks and behind
+up to three earlier requests. The response leaves in the first slot from then on that can
+carry it, after every earlier response.
+
 Registers
 ~~~~~~~~~
 
@@ -273,7 +323,10 @@ Tile registers (target 0 to 7):
      - ``CLUSTER_CYCLES``
      - read
      - ``[15:0]`` cycles from the first to the last issue of the last cluster,
-       ``[31:16]`` cycles from the last issue of the cluster before it to its first issue
+       ``[31:16]`` cycles from the last issue of the cluster before it to its first issue, the
+       difference of the two issue cycles (1 for clusters issued back to back, 2 with a frame
+       end between them), for the first cluster after reset counted from the edge on which
+       ``clu_ready`` rises
      - 0
 
 Top registers (target 15):
@@ -300,9 +353,7 @@ Top registers (target 15):
 Other register numbers are undefined. Bits that a table does not name read as 0 and are
 ignored by a write. The counters wrap, and the ``CLUSTER_CYCLES`` fields saturate at 0xFFFF.
 A read returns a counter's value from before any count on the same edge. ``CLUSTER_CYCLES``
-loads both fields at a cluster's last issue, and its gap field counts every cycle between the
-two clusters, frame ends and stalls included. For the first cluster after reset it counts
-from the reset.
+loads both fields at a cluster's last issue.
 
 ``CONFIG`` is a shadow register. A tile copies it into ``ACTIVE`` when its decoder takes the
 first item of a frame (a cluster or a frame end) after reset or after a frame end, and counts

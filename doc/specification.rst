@@ -390,6 +390,13 @@ Frames are read out in the order in which they end. A frame whose tiles finish w
 previous frame is still streaming starts as soon as the previous one has ended and every tile
 has finished it.
 
+A tile gets its banks back a few cycles after the last beat of its bin is accepted. The clears
+travel west along the band, so ``bank_grant`` comes one cycle after that beat for tiles 3 and
+4 and four cycles after it for tiles 0 and 7. Tile 7 therefore resolves the next frame only
+after the previous frame's last beat, and frames that wait back to back leave at least 21 idle
+cycles between them with ``vis_ready`` held high, one more for each quad that tile 7 still has
+to resolve in the second frame (85 when one triangle covers bin 7).
+
 After every core reset the readout writes the cleared value to every address of all 32 banks
 (64 cycles), then hands each tile its banks.
 

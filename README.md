@@ -127,8 +127,9 @@ Closed:
 - `make signoff` runs the tile's sign-off beside the top's flow and the layout checks beside
   the top's sign-off, and `SIGNOFF_FLAGS` passes `--record` or `--release` to both runs.
 - `make handoff` gathered both levels' views from run 026's build (section Hand-off views).
-- The readout's rate under backpressure is measured: 4.32 to 4.56 cycles a beat at 50% random
-  `vis_ready` (the bench's `+test=half_ready`, run 022), and the interface states it.
+- The readout's rate under backpressure is measured: about 4.4 cycles a beat at 50% random
+  `vis_ready` as a typical figure (the bench's `+test=half_ready`, seeds 1 to 8), and about 6
+  for a sink whose ready follows `vis_valid`. The interface states both.
 - Mutant survivors at the top (three in each draw) and the tile's one (in control) are
   argued in the records of runs 017 and 028 as showing at no port or only in cycle timing
   that the specification leaves free; survivor 15 of run 025 is caught by the new
