@@ -147,10 +147,14 @@ Resets seen at the ports
 ------------------------
 
 Edges are counted from the change at the pin, so edge 1 is the first rising edge of the named
-clock after it. A pin that changes within its synchronizer's setup window may be taken one
-edge later, which moves every figure below by one edge of the pin's own clock. Where a figure
-is a range, the range comes from the phase between the two clocks and from the synchronizers
-between the domains, each of which may take a change one edge late.
+clock after it. An output is counted on the edge that changes it, so a testbench that samples
+``clu_ready`` on rising edges first sees it high one edge later (on the 15th for the 14th). A
+ring word is counted on the edge that takes it from ``ring_in``. A pin that changes within its
+synchronizer's setup window may be taken one edge later, which moves every figure below by one
+edge of the pin's own clock. Where a figure is a range, the range comes from the phase between
+the two clocks and from the synchronizers between the domains, each of which may take a change
+one edge late. The figures hold for ``clk`` at 1.0 GHz and ``ring_clk`` at 100 MHz. A slower
+``ring_clk`` can add a ``clk`` edge to a figure that contains a round trip through the ring side.
 
 .. list-table::
    :header-rows: 1
@@ -171,13 +175,14 @@ between the domains, each of which may take a change one edge late.
        low for 64 cycles or more. ``clu_ready`` rises three cycles later, on the first edge on
        which the core runs again, and the unit takes a header beat in its first cycle high.
        After a pin low for 64 cycles or more this is the 14th ``clk`` edge after the rise.
-       After a shorter pulse it is the 6th when the core has been in reset for eight cycles
-       by then. Otherwise it comes eleven cycles after the core entered reset, which the core
-       does after the acknowledgement's round trip, on the 37th to 57th ``clk`` edge after the
-       fall. ``clu_ready`` therefore rises at the latest on the 54th ``clk`` edge after the
-       rise. The first frame can be read out only after the bank clear (64 cycles). Every tile's
-       ``CONFIG`` and ``ACTIVE`` hold their reset values, every counter is zero, and
-       clusters, frames and ring requests in flight at the reset are lost.
+       After a shorter pulse it is the later of the 6th ``clk`` edge after the rise and the
+       11th after the core entered reset. The core enters reset after the acknowledgement's
+       round trip, on the 26th to 46th ``clk`` edge after the fall, so the second of these is
+       the 37th to 57th edge after the fall, and a pulse of 51 cycles or more always ends on
+       the 6th edge after the rise. ``clu_ready`` therefore rises at the latest on the 54th
+       ``clk`` edge after the rise. The first frame can be read out only after the bank clear
+       (64 cycles). Every tile's ``CONFIG`` and ``ACTIVE`` hold their reset values, every
+       counter is zero, and clusters, frames and ring requests in flight at the reset are lost.
    * - ``ring_rst_n`` falls
      - From the fourth ``ring_clk`` edge after the fall (two synchronizer flops, the request
        flop and the output flop) until the ring side has left reset, ``ring_out_valid`` is low,
@@ -190,11 +195,14 @@ between the domains, each of which may take a change one edge late.
        pin low for 8 cycles or more. Every word taken from ``ring_in`` from the edge on which
        it leaves is handled as usual, a request for this unit included. After a pin low for 8
        cycles or more this is the 5th ``ring_clk`` edge after the rise, and after a shorter
-       pulse the 3rd when the ring side has been in reset for two cycles by then. Otherwise
-       the ring side enters reset once the core side has acknowledged, which waits for the
-       requests on the internal ring to return, and it takes words again from the 8th to 10th
-       edge after the fall, at the latest from the 7th edge after the rise. No response to a
-       request accepted before the reset leaves afterwards.
+       pulse it is the later of the 3rd edge after the rise and the 2nd after the ring side
+       entered reset. The ring side enters reset once the core side has acknowledged, on the
+       6th to 9th edge after the fall, so the second of these is the 8th to 11th edge after
+       the fall, and the ring side takes words again at the latest from the 8th edge after the
+       rise. The acknowledgement waits for the requests on the internal ring to return, up to
+       20 ``clk`` cycles. A request taken on the 2nd edge after the fall can still enter the
+       internal ring, because its FIFO pointer and the reset request cross on separate
+       synchronizers. No response to a request accepted before the reset leaves afterwards.
 
 A reset that begins soon after the last one of its domain has ended waits for that reset's
 acknowledgement to fall before it raises its own request, so it ends later. For the core this
@@ -282,8 +290,9 @@ leaves, and its response can leave on ``ring_out`` from edge ``E + 6``, or ``E +
 response FIFO's synchronizer takes it one edge late (``E + 4`` and ``E + 5`` for a read of the
 top's registers with no earlier request unanswered). Every request goes round the whole internal ring, about
 22 ``clk`` cycles from crossing to crossing, well inside the three ``ring_clk`` cycles that
-this leaves, so the figure holds for every target, at any phase of the two clocks and behind
-up to three earlier requests. The response leaves in the first slot from then on that can
+this leaves, so the figure holds for every target, at any phase of the two clocks, behind up
+to three earlier requests and at any occupancy of the ring, since only this unit's requests
+travel the internal ring. The response leaves in the first slot from then on that can
 carry it, after every earlier response.
 
 Registers
