@@ -229,6 +229,25 @@ if {$level eq "top"} {
 repair_hold $hold_margin
 repair_timing -setup -repair_tns 100 -max_passes 50 -setup_margin $setup_margin
 
+# CLOCK SINKS
+# The setup repair may resize a register, which moves its clock pin and changes its clock
+# net (run 042: one chain master register on clock_pad_85_net). Every cell on a clock net
+# goes back to its master from before the repairs, so that the tree stays as it was built.
+set restored 0
+dict for {net pins} $clock_nets_before {
+  foreach entry $pins {
+    lassign $entry pin master
+    set name [file dirname $pin]
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+      puts "clock sinks: $name back from [[$inst getMaster] getName] to $master"
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    }
+  }
+}
+puts "clock sinks: $restored cells back to their masters"
+
 # PLACEMENT
 # Unchanged cells are locked, so that only new and resized cells move.
 set locked {}
