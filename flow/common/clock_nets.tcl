@@ -57,6 +57,12 @@ proc check_clock_nets {before ports} {
     }
   }
   if {[llength $changed]} {
+    foreach net [lrange $changed 0 9] {
+      set old [expr {[dict exists $before $net] ? [dict get $before $net] : {}}]
+      set new [expr {[dict exists $after $net] ? [dict get $after $net] : {}}]
+      puts "clock net $net: lost {[lmap pin $old {expr {$pin in $new ? [continue] : $pin}}]},\
+        gained {[lmap pin $new {expr {$pin in $old ? [continue] : $pin}}]}"
+    }
     error "[llength $changed] clock nets changed: [lrange $changed 0 9]"
   }
 }

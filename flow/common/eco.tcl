@@ -236,7 +236,10 @@ repair_timing -setup -repair_tns 100 -max_passes 50 -setup_margin $setup_margin
 set restored 0
 dict for {net pins} $clock_nets_before {
   foreach entry $pins {
-    lassign $entry pin master
+    # Names hold backslashes, so the entry is split at its last space, not read as a list.
+    set space [string last " " $entry]
+    set pin [string range $entry 0 [expr {$space - 1}]]
+    set master [string range $entry [expr {$space + 1}] end]
     set name [file dirname $pin]
     set inst [$block findInst $name]
     if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
