@@ -14,6 +14,13 @@ in a clean clone with an empty build folder, every flow stage reading the files 
 aa4eeb7 (the commits between change only records, the bench's geometry case and the pending
 list). Run 032 repeated it on another machine, figure for figure.
 
+**The design changed after every layout below.** The cluster buffers now read the whole
+items ahead of a cluster that the sender has paused inside (the RTL freeze table below; the
+specification, section Cluster buffers), and the top's constraints derate the hold checks of
+the typical-only SRAM views by 1.10 as well as their setup checks. Runs 026, 035, 037 and 039
+laid out the design before these changes. Run 042 (its record) lays out the changed design;
+its tile signs off with the figures of runs 037 and 039, and its top is recorded there.
+
 The latest full clean run, run 035, is `make signoff` of commit 4550b4a in a clean clone with
 an empty build folder: release 1.0's clock trees on release 1.1's band floorplan (run 035's
 record). The sign-off command gave SIGNOFF PASS at both levels, `mtr_tile` and `mtr_top`, and
