@@ -227,12 +227,33 @@ if {$level eq "top"} {
   set setup_margin 5
 }
 repair_hold $hold_margin
+# The setup repair leaves the cells on clock nets as they are (see CLOCK SINKS below).
+set clock_cells {}
+dict for {net pins} $clock_nets_before {
+  foreach entry $pins {
+    set space [string last " " $entry]
+    set inst [$block findInst [file dirname [string range $entry 0 [expr {$space - 1}]]]]
+    if {$inst ne "NULL"} {
+      dict set clock_cells [$inst getName] $inst
+    }
+  }
+}
+set clock_cell_list [dict values $clock_cells]
+foreach inst $clock_cell_list {
+  $inst setDoNotTouch 1
+}
 repair_timing -setup -repair_tns 100 -max_passes 50 -setup_margin $setup_margin
+foreach inst $clock_cell_list {
+  $inst setDoNotTouch 0
+}
+puts "clock sinks: [llength $clock_cell_list] cells on clock nets kept out of the setup repair"
 
 # CLOCK SINKS
-# The setup repair may resize a register, which moves its clock pin and changes its clock
-# net (run 042: one chain master register on clock_pad_85_net). Every cell on a clock net
-# goes back to its master from before the repairs, so that the tree stays as it was built.
+# A resized register moves its clock pin and changes its clock net (run 042: the setup
+# repair took one chain master register on clock_pad_85_net from SDFHx1 to SDFHx2). The
+# setup repair therefore leaves the cells on clock nets alone, and any cell on a clock net
+# that has another master all the same goes back to its master from before the repairs, so
+# that the tree stays as it was built.
 set restored 0
 dict for {net pins} $clock_nets_before {
   foreach entry $pins {
