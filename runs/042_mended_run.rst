@@ -64,3 +64,76 @@ Top
      - markers 14,472, 2,642, 2,110, 134, 26, 11, 11, then 0 after the 8th iteration; 17.7
        GB at its peak
      - 1 h 44 min (00:00 to 01:44)
+   * - ECO, first start (commit 34fdb84's ``eco.tcl``)
+     - slew repair 76 buffers on 64 nets and 7 resized; hold -41.36 ps before repair, 824
+       endpoints, met with 64 hold buffers; the setup repair (from +0.12 ps to its 10 ps
+       margin) removed 29 buffers and resized one cell, register
+       ``u_chain_master/reads_left[2]`` on clock leaf net ``clock_pad_85_net`` (SDFHx1 to
+       SDFHx2); the stage then stopped on its own clock-net check
+     - 4 min (to 02:04)
+   * - ECO, second start (commit bfc2c65: a cell on a clock net goes back to its master)
+     - the same repairs; ``reads_left[2]`` back to SDFHx1, the 944 clock nets as before;
+       2,240 nets to route again, ``clock_pad_85_net`` among them (its wire was taken off
+       with the resize)
+     - 4 min (02:49 to 02:53)
+   * - ECO route
+     - try 1 stopped on DRT-1231 at ``u_ring_master/u_request_fifo/g_entry[1].word[28]``'s D
+       pin in its third iteration (markers 11,309, 1,935); try 2 routed that pin's net and
+       291 large nets again and ran through: markers 11,310, 1,937, 1,768, 36, 6, 6, then 0
+     - 45 + 58 min (02:53 to 04:36)
+   * - final, GDS, picture, views
+     - picture ``runs/042_top_route.png``
+     - 3 min (to 04:39)
+   * - sign-off, 8 cores, with the layout checks beside it
+     - SIGNOFF FAIL (below)
+     - 04:39 to 05:24 (drc 41 min of it)
+
+The top's flow ran from 23:43 to 04:39 with the ECO's two starts; the make as a whole, from
+22:30 to about 05:45, lost 45 min to the ECO's first stop and its mend.
+
+Top sign-off
+------------
+
+SIGNOFF FAIL, 25 passed; failed: routing, electrical; open: slack, clocks. Figures of the
+run's ``--record`` (``runs/signoff.csv``): setup -2.66 ps at SS, hold +6.83 ps at FF, 27,676
+timed endpoints, 300.19 mW, 17,527 cells in the synthesised netlist.
+
+* slack (open): setup -2.66 ps at SS in mode func, three of 13,559 endpoints, -5.5 ps in
+  all. The worst path (``runs/042_worst_paths.txt``) runs from the chain master's
+  ``reads_left[2]`` through its idle flag, the cluster buffers' hold of ingest and ingest's
+  write enable into ``u_cluster_buffer/fill_count[7]``: the path that the mend adds. The
+  ECO's setup repair had met it on its estimate by resizing ``reads_left[2]``; that register
+  sits on a clock leaf net, and the ECO's clock-sink guard put it back. Commit 0696706 keeps
+  the setup repair off the cells on clock nets: on this run's routed top the ECO session then
+  met the same estimate (+10.1 ps) with 27 other cells resized and no clock net changed. It
+  has not been routed or signed off.
+* clocks (open): port skew 60.2 ps at SS, 56.4 ps at TT and 53.7 ps at FF against 50 ps, the
+  readout skid's ``out_data[169]`` at 533.3 ps against the port registers' mean of 473.1 ps
+  at SS, 108 of 745 port registers over (run 039: 73.6 ps). At global route the skid's leaves
+  read 683.7 ps at SS against the top registers' mean of 595.7 ps (``clock_tree_grt.tcl``,
+  one corner a session, 2 threads): the gated tree below the skid's clock gates is still
+  balanced on placement estimates.
+* electrical (failed): slew 368.7 ps at SS (349.3 at TT, 345.2 at FF; limit 320) at
+  ``u_readout/_5092_/A`` and ``u_readout/place7344/A``, two loads at x = 650.8 um of net
+  ``u_readout/_0685_``, which ``u_readout/last_south`` drives from x = 493.3 um beside the
+  ECO's hold buffer ``hold13661``. The ECO repairs slew on its own estimate before its hold
+  repair; nothing repairs it on the routed wires.
+* routing (failed only on its pending row): no marker; the row ``mtr_top:routing:rules/*``
+  had nothing under it and is removed.
+* Passed: lock, design, size, structure, equivalence, rtl, crossings, placement, bench (the
+  pauses case included), coverage, mutants (survivors 9, 17 and 23 of the full draw, as
+  argued in runs 017 and 028; the new dropped-cluster pauses catch survivor 94), gate
+  simulation, grid, parasitics, corners, power, macros, constrained, exceptions, sdc, ir, lvs
+  and drc.
+
+Clock figures at global route (this run's ``5_1_grt.odb``): tile pins 328.3 to 336.1 ps at
+SS (7.8 ps apart; 24.9 ps in run 039), window 140.1 ps at SS and 122.0 ps at FF, banks 4.1 to
+21.3 ps off their aims at SS.
+
+What stays
+----------
+
+* The path that the mend adds limits the top's setup at SS; the ECO fix of commit 0696706 is
+  tested on this run's database at the ECO stage only.
+* Port skew needs the readout skid's gated tree balanced on global routes (runs 038 and 040).
+* A slew repair on the routed wires, after the ECO's hold repair, is not in the flow.

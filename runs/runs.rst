@@ -560,3 +560,27 @@ are the placed standard cells without taps or fillers.
      - not run
      - 26,627 cells
      - 041_half_delay_trial.rst
+   * - 042
+     - tile
+     - ``make signoff`` of 34fdb84 (the cluster-buffer mend and the SRAM hold derate) in a
+       clean clone, on an AMD EPYC machine: the tile's netlist and views as run 037
+     - +13.3 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0 router markers; SIGNOFF PASS
+     - 50,721 cells
+     - 042_mended_run.rst
+   * - 042
+     - top
+     - the same run: global route, detailed route, ECO (second start with bfc2c65's clock-sink
+       guard), ECO route in two tries, GDS, views and sign-off
+     - -2.66 (sign-off)
+     - -5.5
+     - +6.8 at FF (sign-off)
+     - 0
+     - 0 router markers; SIGNOFF FAIL on electrical (two slew pins at 368.7 ps) and on a
+       pending row under which nothing failed (routing); open: slack (setup), clocks (port
+       skew 60.2 ps)
+     - 27,361 cells at global route
+     - 042_mended_run.rst

@@ -2,31 +2,31 @@ name,figure,value
 mtr_tile,bench_cluster_cycles,47
 mtr_tile,bench_cluster_gap_cycles,325
 mtr_tile,bench_readout_cycles,512
-mtr_tile,cell_area_um2,7436.65
+mtr_tile,cell_area_um2,7424.05
 mtr_tile,core_area_um2,11992.2
 mtr_tile,die_area_um2,12524.4
 mtr_tile,excepted_endpoints,0
 mtr_tile,exceptions,2
-mtr_tile,hold_slack_ns,0.003712
+mtr_tile,hold_slack_ns,0.005055
 mtr_tile,period_ns,1
-mtr_tile,power_mw,9.86724
-mtr_tile,setup_slack_ns,0.0066
+mtr_tile,power_mw,10.0538
+mtr_tile,setup_slack_ns,0.013292
 mtr_tile,synth_cells,46928
 mtr_tile,timed_endpoints,30892
-mtr_tile,wire_length_um,327026
+mtr_tile,wire_length_um,328626
 mtr_top,bench_cluster_cycles,47
 mtr_top,bench_cluster_gap_cycles,325
 mtr_top,bench_readout_cycles,512
-mtr_top,cell_area_um2,3382.5
+mtr_top,cell_area_um2,3460.05
 mtr_top,core_area_um2,142783
 mtr_top,die_area_um2,146408
 mtr_top,excepted_endpoints,1228
 mtr_top,exceptions,14
-mtr_top,hold_slack_ns,0.001311
+mtr_top,hold_slack_ns,0.00683
 mtr_top,max_delays_ns,1
 mtr_top,period_ns,1
-mtr_top,power_mw,298.387
-mtr_top,setup_slack_ns,0.0097
-mtr_top,synth_cells,17473
-mtr_top,timed_endpoints,27636
-mtr_top,wire_length_um,513941
+mtr_top,power_mw,300.188
+mtr_top,setup_slack_ns,-0.00266
+mtr_top,synth_cells,17527
+mtr_top,timed_endpoints,27676
+mtr_top,wire_length_um,514797

@@ -14,12 +14,30 @@ in a clean clone with an empty build folder, every flow stage reading the files 
 aa4eeb7 (the commits between change only records, the bench's geometry case and the pending
 list). Run 032 repeated it on another machine, figure for figure.
 
-**The design changed after every layout below.** The cluster buffers now read the whole
+**The design changed after release 1.0 and run 035.** The cluster buffers now read the whole
 items ahead of a cluster that the sender has paused inside (the RTL freeze table below; the
 specification, section Cluster buffers), and the top's constraints derate the hold checks of
 the typical-only SRAM views by 1.10 as well as their setup checks. Runs 026, 035, 037 and 039
-laid out the design before these changes. Run 042 (its record) lays out the changed design;
-its tile signs off with the figures of runs 037 and 039, and its top is recorded there.
+laid out the design before these changes; they are not builds of `main`'s RTL.
+
+**Run 042 lays out the changed design and does not sign off the top.** It is `make signoff` of
+commit 34fdb84 in a clean clone with an empty build folder at 8 threads, on a 15-core AMD
+EPYC (family 25, model 1), with the ECO stage of commit bfc2c65 (run 042's record). The tile
+signs off (SIGNOFF PASS, 27 passed) with run 037's netlist, views and figures: setup +13.3 ps
+at SS, hold +5.1 ps at FF, 10.05 mW. The top's detailed route and ECO route end with no
+marker, and its sign-off fails on three checks, each listed in `signoff/pending` with run
+042's figure:
+- slack: setup -2.66 ps at SS on three endpoints, `u_chain_master/reads_left[2]` into
+  `u_cluster_buffer/fill_count[7]` through the new filling-pair read; the ECO's setup repair
+  had met it by resizing that register, which its clock-net guard then undid. Commit 0696706
+  keeps the repair off the cells of clock nets instead; it met the path on the ECO's estimate
+  (+10.1 ps) and has not been routed;
+- clocks: port skew 60.2 ps at SS, 56.4 ps at TT and 53.7 ps at FF against 50 ps, the readout
+  skid's gated tree last (73.6 ps at SS in run 039);
+- electrical: slew 368.7 ps at SS against 320 ps on two readout pins of one net that a
+  register drives 157 um beside a hold buffer of the ECO.
+Hold (+6.8 ps at FF) and every other check pass. Figures in the table below come from run
+035 unless run 042 is named; run 035's own checks are the latest full set.
 
 The latest full clean run, run 035, is `make signoff` of commit 4550b4a in a clean clone with
 an empty build folder: release 1.0's clock trees on release 1.1's band floorplan (run 035's
@@ -59,10 +77,10 @@ the balance on global routes and the kept trunk route of the plan are not built.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +6.6 ps at sign-off | 035 |
-| Hold, tile | 8 ps uncertainty, at FF | +3.7 ps at sign-off | 035 |
-| Core clock, top | as above | setup +9.7 ps at SS at sign-off, 27,636 endpoints | 035 |
-| Hold, top | as above | +1.3 ps at FF (the readout skid's `spare_data[231]` scan input), +11.0 ps at SS and +5.0 ps at TT at sign-off | 035 |
+| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +13.3 ps at sign-off | 042 |
+| Hold, tile | 8 ps uncertainty, at FF | +5.1 ps at sign-off | 042 |
+| Core clock, top | as above | setup -2.66 ps at SS at sign-off, 3 of 27,676 endpoints (+9.7 ps in run 035, before the mend) | 042 |
+| Hold, top | as above | +6.8 ps at FF at sign-off (the SRAM hold checks derated by 1.10) | 042 |
 | Neighbour and bank timing, flat | closes at SS and FF | func and shift modes, SS and FF: every tile-to-tile hop, the west end and east turn hops, all 64 bank port groups and the whole design close; worst setup +9.5 ps at SS, worst hold +1.3 ps at FF | own check on 035 |
 | Neighbours within 15 ps at FF | tiles, west end and east turn | 8 of 10 hops within 15 ps; west end to tile 0 -15.5 ps, east turn to tile 4 +21.9 ps | own check on 035 |
 | Insertion delay | at most 595 ps, tile flops included | 540.9 ps at SS, flat over both levels | own check on 035 |
@@ -78,12 +96,12 @@ the balance on global routes and the kept trunk route of the plan are not built.
 | Chain, ring and bank pins aligned | within one track | every chain, ring and bank-port pin pair and its wire at 0.000 um in every channel | own check on 035 |
 | SLVT share | at most 25% | tile 18.44%, top 0% of the final cells | own check on 035 |
 | Routing layers | tile M1-M6, top M1-M7 | routed within them (sign-off routing check) | 035 |
-| DRC and LVS | the kit's deck | drc and lvs pass at both levels; no router marker at either level | 035 |
+| DRC and LVS | the kit's deck | drc and lvs pass at both levels; no router marker at either level | 042 |
 | Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.32% (VDD) and 0.39% (VSS), top 1.05% and 1.14%, together 1.37% and 1.53% | 035 |
-| Power | | tile 9.87 mW on the workload at TT: clock 4.82, registers 3.22, logic 1.83; top 298.39 mW with each tile's own figure and the banks and SRAMs at their Liberty and the limits' estimates (macros 291.79, its own clock 4.20) | 035 |
+| Power | | tile 10.05 mW on the workload at TT (run 042; 9.87 mW in run 035: clock 4.82, registers 3.22, logic 1.83); top 300.19 mW with each tile's own figure and the banks and SRAMs at their Liberty and the limits' estimates (run 042; 298.39 mW in run 035) | 042 |
 | Readout | at most 512 cycles a frame | 512 | bench workload |
 | Cluster issue | at most 48 cycles for 48 triangles | 47 | bench workload |
-| Bench | bit-exact against the model | every run passes on the RTL and on both levels' final netlists (sign-off bench and gatesim) | 035 |
+| Bench | bit-exact against the model | every run passes on the RTL and on both levels' final netlists (sign-off bench and gatesim), the pauses case included | 042 |
 | Coverage | 90% lines and branches | top 100.0% and 99.5%, tile 100.0% and 99.2% | sign-off coverage check, 035 |
 | Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20; tile 30 of 30 and 19 of 20 | sign-off mutants check, 035 |
 | Scan shift | every chain | every chain of both levels shifts as recorded: the tile's 4, the top's 4 core chains and its ring chain | own check on 035 |
@@ -155,14 +173,13 @@ not signed off, since sign-off asks for the project's own checks to pass as well
   121.4 ps at FF, the top's own clock pins spread over 118.4 ps (the readout skid last) and
   four FF hops miss. Run 040 gives the clock layers to the 12 long nets of the top's built
   trees (in the flow on `main` since): at global route the window falls from 165.8 to
-  140.1 ps at SS, setup from -64.6 to -36.9 ps and hold at FF from -85.3 to -52.0 ps; it
-  has not been routed.
-- The flow of run 039 does not sign off the top; `main` adds the ECO route's large nets
-  (commit dfb1425) and run 040's clock layers, neither yet in a full run. Run 039: setup
-  -5.4 ps at SS on one cluster-stream input behind the ECO's hold buffers, port skew 73.6 ps
-  against 50 ps, and one router marker. Its ECO adds 1,970 cells for hold, on the paths into the top's late
-  leaves. Release 1.1 therefore has no release; release 1.0 (run 026) and run 035 are the
-  builds at SIGNOFF PASS.
+  140.1 ps at SS, setup from -64.6 to -36.9 ps and hold at FF from -85.3 to -52.0 ps. Run 042
+  routes it with the changed design: port skew 60.2 ps at SS (73.6 ps in run 039).
+- The top of the changed design does not sign off (run 042): setup -2.66 ps at SS through
+  the cluster buffers' new filling-pair read, port skew 60.2 ps at SS, and two slew pins at
+  368.7 ps; each is a row of `signoff/pending` with its cause. Release 1.0 (run 026) and run
+  035 are the builds at SIGNOFF PASS, both of the design before the cluster-buffer mend.
+  Release 1.1 has no release.
 - Release 1.1's plan also asks for what is not built: the balance on global routes, a trunk
   routed before the signal route and kept, a 30 ps bank lead (25 ps in the flow), and end
   groups aimed at their neighbour tiles' port registers.
@@ -173,12 +190,9 @@ not signed off, since sign-off asks for the project's own checks to pass as well
   28,000 of the locked limits; sign-off's size check counts the synthesised netlist (16,078
   against 42,000) and passes. Earlier records read 28,000 as a limit on placed cells (run
   037's record is corrected).
-- The top's detailed route in runs 037 and 039 ends with one marker after its 20 iterations,
-  a V2 cut of `u_readout/_4774_` in the via keep-out strip under bank `g_tile[7].g_bank[1]`,
-  and the ECO route keeps it (run 039). Not fixed.
-- The top's ECO route stopped twice on pins without access points in run 039 (37 min lost).
-  Commit dfb1425 routes the large nets that the repairs left alone again before the route,
-  which ran in one try on run 037's kept top; it has not been in a full run.
+- The top's ECO route stopped once on a pin without an access point in run 042 (45 min lost;
+  twice in run 039). Routing the large nets again from their guides (commit dfb1425) did not
+  prevent it; the second try, which also routes the stopped pin's net again, ran through.
 
 ## RTL freeze
 
