@@ -36,8 +36,11 @@ marker, and its sign-off fails on three checks, each listed in `signoff/pending`
   skid's gated tree last (73.6 ps at SS in run 039);
 - electrical: slew 368.7 ps at SS against 320 ps on two readout pins of one net that a
   register drives 157 um beside a hold buffer of the ECO.
-Hold (+6.8 ps at FF) and every other check pass. Figures in the table below come from run
-035 unless run 042 is named; run 035's own checks are the latest full set.
+Hold (+6.8 ps at FF) and every other check of the command pass. Of the project's own checks,
+scan shift, four-state, pins, channels, utilization, SLVT and the added static drop pass;
+flat timing fails on the same setup path (-2.7 ps), and the clock tree on skew (103.2 ps at
+SS against 100 ps) and the west end's two hops at FF (+34.7 and -26.7 ps). Figures in the
+table below come from run 035 unless run 042 is named.
 
 The latest full clean run, run 035, is `make signoff` of commit 4550b4a in a clean clone with
 an empty build folder: release 1.0's clock trees on release 1.1's band floorplan (run 035's
@@ -81,11 +84,11 @@ the balance on global routes and the kept trunk route of the plan are not built.
 | Hold, tile | 8 ps uncertainty, at FF | +5.1 ps at sign-off | 042 |
 | Core clock, top | as above | setup -2.66 ps at SS at sign-off, 3 of 27,676 endpoints (+9.7 ps in run 035, before the mend) | 042 |
 | Hold, top | as above | +6.8 ps at FF at sign-off (the SRAM hold checks derated by 1.10) | 042 |
-| Neighbour and bank timing, flat | closes at SS and FF | func and shift modes, SS and FF: every tile-to-tile hop, the west end and east turn hops, all 64 bank port groups and the whole design close; worst setup +9.5 ps at SS, worst hold +1.3 ps at FF | own check on 035 |
-| Neighbours within 15 ps at FF | tiles, west end and east turn | 8 of 10 hops within 15 ps; west end to tile 0 -15.5 ps, east turn to tile 4 +21.9 ps | own check on 035 |
-| Insertion delay | at most 595 ps, tile flops included | 540.9 ps at SS, flat over both levels | own check on 035 |
-| Skew | at most 100 ps across the hierarchy | 138.7 ps at SS and 110.1 ps at FF, flat, from bank `g_tile[7].g_bank[1]` (402.2 ps) to the readout skid's `spare_data[231]` (540.9 ps); `ring_clk` 17.9 ps | own check on 035 |
-| Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 27.0 ps ahead at SS, 27.9 ps at FF | own check on 035 |
+| Neighbour and bank timing, flat | closes at SS and FF | every tile-to-tile hop, the west end and east turn hops and all 64 bank port groups close in func and shift at SS and FF; the whole design closes except in func at SS, setup -2.7 ps at `u_cluster_buffer/fill_count[7]` (the sign-off path) | own check on 042 |
+| Neighbours within 15 ps at FF | tiles, west end and east turn | 8 of 10 hops within 15 ps (every tile hop and both east-turn hops, at most 10.5 ps); the west end misses: the chain and ring masters to tile 0 +34.7 ps, tile 7 back to them -26.7 ps | own check on 042 |
+| Insertion delay | at most 595 ps, tile flops included | 534.6 ps at SS, flat over both levels | own check on 042 |
+| Skew | at most 100 ps across the hierarchy | 103.2 ps at SS and 84.5 ps at FF, flat, from cluster-buffer SRAM `g_pair[1].g_half[1]` (431.4 ps) to the readout skid's `out_data[231]` (534.6 ps); `ring_clk` 16.0 ps | own check on 042 |
+| Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 12.6 ps ahead at SS, 24.0 ps at FF | own check on 042 |
 | Tile cells | about 25,000 planned, 50,000 limit | 46,928 at synthesis, 50,943 placed at sign-off | 035 |
 | Top cells of its own | about 14,000 planned; the locked limits give 28,000, which sign-off's size check takes as planned, with 1.5 times that for the synthesised netlist | 16,078 synthesised (buffers and ties aside, sign-off's count), 27,599 placed at sign-off (27,200 at global route, 443 added by the ECO) | 035 |
 | `VERTEX_DEPTH` | 32 to 48 | 32 | 003 |
@@ -97,7 +100,7 @@ the balance on global routes and the kept trunk route of the plan are not built.
 | SLVT share | at most 25% | tile 18.44%, top 0% of the final cells | own check on 035 |
 | Routing layers | tile M1-M6, top M1-M7 | routed within them (sign-off routing check) | 035 |
 | DRC and LVS | the kit's deck | drc and lvs pass at both levels; no router marker at either level | 042 |
-| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.32% (VDD) and 0.39% (VSS), top 1.05% and 1.14%, together 1.37% and 1.53% | 035 |
+| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.31% (VDD) and 0.39% (VSS), top 1.04% and 1.13%, together 1.35% and 1.52% | 042 |
 | Power | | tile 10.05 mW on the workload at TT (run 042; 9.87 mW in run 035: clock 4.82, registers 3.22, logic 1.83); top 300.19 mW with each tile's own figure and the banks and SRAMs at their Liberty and the limits' estimates (run 042; 298.39 mW in run 035) | 042 |
 | Readout | at most 512 cycles a frame | 512 | bench workload |
 | Cluster issue | at most 48 cycles for 48 triangles | 47 | bench workload |
