@@ -88,8 +88,10 @@ Top
      - SIGNOFF FAIL (below)
      - 04:39 to 05:24 (drc 41 min of it)
 
-The top's flow ran from 23:43 to 04:39 with the ECO's two starts; the make as a whole, from
-22:30 to about 05:45, lost 45 min to the ECO's first stop and its mend.
+The top's flow ran from 23:43 to 04:39 with the ECO's two starts. The first make stopped at
+02:04 on the ECO; the second, started at 02:49 on bfc2c65 in the same clone and build
+folder, built only the top's ECO and what follows, ran the tile's sign-off again and ended at
+05:43. The ECO's first stop and its mend cost 45 min.
 
 Top sign-off
 ------------
@@ -130,9 +132,28 @@ Clock figures at global route (this run's ``5_1_grt.odb``): tile pins 328.3 to 3
 SS (7.8 ps apart; 24.9 ps in run 039), window 140.1 ps at SS and 122.0 ps at FF, banks 4.1 to
 21.3 ps off their aims at SS.
 
+Own checks
+----------
+
+Run by the make after the top's sign-off (it ended at 05:43 with status 2, for the failures
+above and below):
+
+* pass: scan shift (every chain of both levels as recorded), four-state, pins, channels,
+  utilization, SLVT, and the added static drop (VDD 0.315% in the tile and 1.037% at the top,
+  1.352% together; VSS 0.391%, 1.133% and 1.524%; at most 2%);
+* flat timing: func at FF, shift at SS and shift at FF pass; func at SS fails on the whole
+  design only, setup -2.7 ps at ``u_cluster_buffer/fill_count[7]`` (sign-off's path);
+* clock tree: skew 103.2 ps at SS (limit 100), from cluster-buffer SRAM
+  ``g_pair[1].g_half[1]`` at 431.4 ps to the readout skid's ``out_data[231]`` at 534.6 ps;
+  84.5 ps at FF passes; every tile-to-tile hop and both east-turn hops within 10.5 ps at FF
+  (run 039: four over 15 ps); the west end misses, the chain and ring masters to tile 0
+  +34.7 ps and tile 7 back to them -26.7 ps; insertion 534.6 ps and every bank ahead of its
+  tile registers (least 12.6 ps at SS, 24.0 ps at FF) pass.
+
 What stays
 ----------
 
+* The west end's hops and the last 3.2 ps of skew are the clock_tree row's.
 * The path that the mend adds limits the top's setup at SS; the ECO fix of commit 0696706 is
   tested on this run's database at the ECO stage only.
 * Port skew needs the readout skid's gated tree balanced on global routes (runs 038 and 040).
