@@ -157,6 +157,148 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
+# CLOCK DELAY CELLS ON THE ROUTED WIRES
+# The clock-tree stage pads early branches with delay cells on placement estimates, and
+# the routed wires bring some padded branches in late. On run 042's routed top the readout
+# skid's head gate, behind one HB2xp67 (clock_pad_48), clocked the skid's 233 output
+# registers up to 61 ps after the port reference at SS, and sign-off read port skew 60.2 ps
+# against 50. On the extracted wires each delay cell whose registers all arrive late steps
+# down to the next faster master (HB4xp67, HB2xp67, BUFx2), one cell at a time from the
+# root, while its latest register is over 35 ps after the mean of the top's registers at
+# SS and its earliest is no more than 20 ps ahead of it. The masters share their pins and
+# have the same or a smaller footprint, so each cell stays where it is, and only its two
+# nets are routed again. A cell that drives a tile or memory clock pin stays as it is.
+# Arrivals are midway between early and late at the slow corner, as sign-off takes them.
+if {$level eq "top"} {
+  set pad_scene slow
+  proc clock_mid {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set early ""
+    set late ""
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> scene] && $scene eq $::pad_scene} {
+          set time [expr {[$path arrival] * 1e12}]
+          if {$side eq "min"} {
+            set early [expr {$early eq "" ? $time : min($early, $time)}]
+          } else {
+            set late [expr {$late eq "" ? $time : max($late, $time)}]
+          }
+        }
+      }
+      $paths finish
+    }
+    if {$early eq "" || $late eq ""} {
+      error "clock delay cells: no clk arrival at $::pad_scene on [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+  }
+  # Register clock pins behind a clock cell, or "" if a tile or memory is among them
+  proc registers_behind {inst} {
+    set pins {}
+    set nets [list [[$inst findITerm Y] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+          lappend nets [[$load findITerm Y] getNet]
+        } elseif {[string match ICG* $master]} {
+          lappend nets [[$load findITerm GCLK] getNet]
+        } elseif {[regexp {^(SDF|DFF)} $master]} {
+          set pin [get_pins "[$load getName]/CLK"]
+          if {[llength $pin] != 1} {
+            error "clock delay cells: no single clock pin on [$load getName]"
+          }
+          lappend pins $pin
+        } else {
+          return ""
+        }
+      }
+    }
+    return $pins
+  }
+  set pad_steps [dict create HB4xp67 HB2xp67 HB2xp67 BUFx2]
+  set pad_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match clock_pad_* [$inst getName]]} {
+      lappend pad_cells $inst
+    }
+  }
+  set top_flops {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend top_flops $pin
+    }
+  }
+  set pad_behind {}
+  set pad_depth {}
+  foreach inst $pad_cells {
+    set pins [registers_behind $inst]
+    if {[llength $pins]} {
+      dict set pad_behind $inst $pins
+      set depth 0
+      set net [[$inst findITerm A] getNet]
+      while {[$net getFirstOutput] ne "NULL"} {
+        incr depth
+        set driver [[$net getFirstOutput] getInst]
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+          set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+          break
+        }
+        set net [$input getNet]
+      }
+      dict set pad_depth $inst $depth
+    }
+  }
+  set pad_order [lsort -command {apply {{a b} {
+    expr {[dict get $::pad_depth $a] - [dict get $::pad_depth $b]}}}} [dict keys $pad_behind]]
+  set stepped 0
+  while {$stepped < 40} {
+    set mean [expr {[tcl::mathop::+ {*}[lmap pin $top_flops {clock_mid $pin}]] / [llength $top_flops]}]
+    set chosen ""
+    foreach inst $pad_order {
+      set base [regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] ""]
+      if {![dict exists $pad_steps $base]} {
+        continue
+      }
+      set mids [lmap pin [dict get $pad_behind $inst] {clock_mid $pin}]
+      set late [expr {[tcl::mathfunc::max {*}$mids] - $mean}]
+      set early [expr {[tcl::mathfunc::min {*}$mids] - $mean}]
+      if {$late > 35 && $early > -20} {
+        set chosen $inst
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      break
+    }
+    set master [regsub {^[^_]+} [[$chosen getMaster] getName] [dict get $pad_steps $base]]
+    puts [format "clock delay cells: %s from %s to %s, %d registers from %+.1f to %+.1f ps against\
+      the mean of %.1f ps at SS" [$chosen getName] [[$chosen getMaster] getName] $master \
+      [llength $mids] $early $late $mean]
+    replace_cell [$chosen getName] $master
+    incr stepped
+  }
+  puts "clock delay cells: $stepped steps on [dict size $pad_behind] delay cells before registers"
+  if {$stepped} {
+    read_sdc constraints/mtr_$level.sdc
+    set_propagated_clock [all_clocks]
+    read_extracted $build/5_3_eco_before.spef
+    report_stage 5_3_eco_clock_cells
+  }
+}
+
 set clock_nets_before [clock_net_pins $clock_ports]
 
 # SLEW AND CAPACITANCE
@@ -227,7 +369,8 @@ if {$level eq "top"} {
   set setup_margin 5
 }
 repair_hold $hold_margin
-# The setup repair leaves the cells on clock nets as they are (see CLOCK SINKS below).
+# The setup repair and the second slew repair leave the cells on clock nets as they are
+# (see CLOCK SINKS below).
 set clock_cells {}
 dict for {net pins} $clock_nets_before {
   foreach entry $pins {
@@ -243,10 +386,39 @@ foreach inst $clock_cell_list {
   $inst setDoNotTouch 1
 }
 repair_timing -setup -repair_tns 100 -max_passes 50 -setup_margin $setup_margin
+
+# SLEW ON THE CHANGED NETS
+# The slew repair above judged every net on its routed wires. The nets that the hold and
+# setup repairs then changed are judged only on their new global routes, and their detailed
+# routes can come out slower: in run 042 the hold repair put a buffer beside
+# u_readout/last_south, whose net to two loads 157 um east then read 368.7 ps at SS against
+# 320 at sign-off. Those nets are repaired again with 25% of margin in place of 15%, and
+# every other net is left as it is. The cells on clock nets stay as they are here too.
+set kept_nets {}
+set changed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  } else {
+    incr changed_nets
+  }
+}
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 25 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
+puts "slew on the changed nets: $changed_nets nets repaired again with 25% of margin"
 foreach inst $clock_cell_list {
   $inst setDoNotTouch 0
 }
-puts "clock sinks: [llength $clock_cell_list] cells on clock nets kept out of the setup repair"
+puts "clock sinks: [llength $clock_cell_list] cells on clock nets kept out of the setup and second slew repairs"
 
 # CLOCK SINKS
 # A resized register moves its clock pin and changes its clock net (run 042: the setup
