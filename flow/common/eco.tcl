@@ -162,12 +162,15 @@ foreach clock [all_clocks] {
 # the routed wires bring some padded branches in late. On run 042's routed top the readout
 # skid's head gate, behind one HB2xp67 (clock_pad_48), clocked the skid's 233 output
 # registers up to 61 ps after the port reference at SS, and sign-off read port skew 60.2 ps
-# against 50. On the extracted wires each delay cell whose registers all arrive late steps
-# down to the next faster master (HB4xp67, HB2xp67, BUFx2), one cell at a time from the
-# root, while its latest register is over 35 ps after the mean of the top's registers at
-# SS and its earliest is no more than 20 ps ahead of it. The masters share their pins and
-# have the same or a smaller footprint, so each cell stays where it is, and only its two
-# nets are routed again. A cell that drives a tile or memory clock pin stays as it is.
+# against 50. On the extracted wires a delay cell before port registers, those that take
+# an input port or drive an output port, steps down to the next faster master (HB4xp67,
+# HB2xp67, BUFx2), one cell at a time from the root, while the latest register behind it
+# is over 35 ps after the mean of the top's registers at SS and the earliest is no more
+# than 20 ps ahead of that mean. The masters share their pins and have the same or a
+# smaller footprint, so each cell stays where it is, and only its two nets are routed
+# again. A cell that drives a tile or memory clock pin stays as it is. The other late
+# leaves are left to the tree: on run 042's routed wires the same step on the readout
+# columns' data gate as well cost 18 ps of setup on the read index paths into them.
 # Arrivals are midway between early and late at the slow corner, as sign-off takes them.
 if {$level eq "top"} {
   set pad_scene slow
@@ -208,16 +211,26 @@ if {$level eq "top"} {
         }
         set load [$iterm getInst]
         set master [[$load getMaster] getName]
-        if {[regexp {^(BUF|HB)} $master]} {
-          lappend nets [[$load findITerm Y] getNet]
-        } elseif {[string match ICG* $master]} {
-          lappend nets [[$load findITerm GCLK] getNet]
-        } elseif {[regexp {^(SDF|DFF)} $master]} {
+        if {[regexp {^(SDF|DFF)} $master]} {
           set pin [get_pins "[$load getName]/CLK"]
           if {[llength $pin] != 1} {
             error "clock delay cells: no single clock pin on [$load getName]"
           }
           lappend pins $pin
+          continue
+        }
+        set outputs {}
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend outputs [$output getNet]
+          }
+        }
+        # The tree builder's dummy loads (clkload*, buffers and inverters) drive no net.
+        if {![llength $outputs]} {
+          continue
+        }
+        if {[regexp {^(BUF|HB|ICG)} $master]} {
+          lappend nets {*}$outputs
         } else {
           return ""
         }
@@ -238,11 +251,38 @@ if {$level eq "top"} {
       lappend top_flops $pin
     }
   }
+  set port_registers {}
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend inputs $port
+    }
+  }
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] ne "output"} {
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 5] {
+    set pin [get_property $path startpoint]
+    if {[get_property $pin direction] ne "input"} {
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
   set pad_behind {}
   set pad_depth {}
   foreach inst $pad_cells {
     set pins [registers_behind $inst]
-    if {[llength $pins]} {
+    set ports 0
+    foreach pin $pins {
+      if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+        incr ports
+      }
+    }
+    if {$ports} {
       dict set pad_behind $inst $pins
       set depth 0
       set net [[$inst findITerm A] getNet]
@@ -253,7 +293,7 @@ if {$level eq "top"} {
         if {$input eq "NULL"} {
           set input [$driver findITerm CLK]
         }
-        if {$input eq "NULL"} {
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
           break
         }
         set net [$input getNet]
@@ -290,7 +330,8 @@ if {$level eq "top"} {
     replace_cell [$chosen getName] $master
     incr stepped
   }
-  puts "clock delay cells: $stepped steps on [dict size $pad_behind] delay cells before registers"
+  puts "clock delay cells: $stepped steps on [dict size $pad_behind] delay cells before port registers\
+    ([dict size $port_registers] port registers)"
   if {$stepped} {
     read_sdc constraints/mtr_$level.sdc
     set_propagated_clock [all_clocks]
