@@ -53,74 +53,7 @@ proc read_extracted {spef} {
   }
 }
 
-# The extracted wires replace the global route estimate on every net. Nets that the
-# repairs change fall back to the estimate on their new global routes.
-extract $build/5_3_eco_before.spef
-estimate_parasitics -global_routing
-read_extracted $build/5_3_eco_before.spef
-
-# The port budgets count from the clock arrival at the register nearest the mean, which
-# the SDC picks when it is read: here first without parasitics. On run 014's top that
-# register read 623 ps where sign-off's read 557 ps. The SDC is read again on the extracted
-# parasitics, and they again after it, as in sign-off.
-read_sdc constraints/mtr_$level.sdc
-set_propagated_clock [all_clocks]
-read_extracted $build/5_3_eco_before.spef
-
-# CLOCK SLEW
-# Sign-off holds every clock pin to 60 ps at the typical corner. Without it loaded,
-# the slow corner judges, which is stricter. The clock-tree stage aims every clock pin
-# under 50 ps at TT on global routes, and this stage buffers only pins over the limit.
-set clock_slew_limit 60
-set clock_slew_target 50
-set clock_scene [sta::find_scene [expr {"typical" in $corners ? "typical" : "slow"}]]
-proc clock_slew {pin} {
-  set worst 0
-  foreach vertex [$pin vertices] {
-    foreach edge {rise fall} {
-      set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list $::clock_scene] max 0 3])}]
-    }
-  }
-  return $worst
-}
-
-# Register and SRAM clock pins over the limit. A bank's write clock has no clock-to-output
-# arc, so it is not among the register clock pins.
-proc slow_clock_pins {{limit ""}} {
-  if {$limit eq ""} {
-    set limit $::clock_slew_limit
-  }
-  set clock_pins [all_registers -clock_pins]
-  set memories [get_cells -hierarchical -filter "is_memory"]
-  if {[llength $memories]} {
-    foreach pin [get_pins -of_objects $memories -filter "is_clock"] {
-      if {$pin ni $clock_pins} {
-        lappend clock_pins $pin
-      }
-    }
-  }
-  set pins {}
-  foreach pin $clock_pins {
-    if {[clock_slew $pin] > $limit} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-proc report_violators {stage} {
-  puts "$stage: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
-    capacitance violators, [llength [slow_clock_pins]] clock pins over $::clock_slew_limit ps,\
-    [llength [slow_clock_pins $::clock_slew_target]] over $::clock_slew_target ps"
-  report_check_types -max_slew -max_capacitance -violators
-}
-
-report_stage 5_3_eco_before
-report_violators 5_3_eco_before
-foreach pin [slow_clock_pins $clock_slew_target] {
-  puts "clock slew: [format %.1f [clock_slew $pin]] ps at [get_full_name $pin]"
-}
-
+# NETS, WIRES AND MASTERS BEFORE THE REPAIRS
 # Pins of every signal net, with their cells' masters and places
 proc net_pins {net} {
   set pins {}
@@ -151,12 +84,8 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
+extract $build/5_3_eco_before.spef
+
 # CLOCK DELAY CELLS ON THE ROUTED WIRES
 # The clock-tree stage pads early branches with delay cells on placement estimates, and
 # the routed wires bring some padded branches in late. On run 042's routed top the readout
@@ -172,7 +101,21 @@ foreach clock [all_clocks] {
 # leaves are left to the tree: on run 042's routed wires the same step on the readout
 # columns' data gate as well cost 18 ps of setup on the read index paths into them.
 # Arrivals are midway between early and late at the slow corner, as sign-off takes them.
+# The cells are swapped on the extracted wires alone, before the parasitic estimate is
+# made: a master swapped after it left the estimate inconsistent (EST-0104 in the slew
+# repair).
 if {$level eq "top"} {
+  read_extracted $build/5_3_eco_before.spef
+  read_sdc constraints/mtr_$level.sdc
+  set_propagated_clock [all_clocks]
+  read_extracted $build/5_3_eco_before.spef
+  report_stage 5_3_eco_extracted
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
   set pad_scene slow
   proc clock_mid {pin} {
     set vertex [lindex [$pin vertices] 0]
@@ -332,11 +275,79 @@ if {$level eq "top"} {
   }
   puts "clock delay cells: $stepped steps on [dict size $pad_behind] delay cells before port registers\
     ([dict size $port_registers] port registers)"
-  if {$stepped} {
-    read_sdc constraints/mtr_$level.sdc
-    set_propagated_clock [all_clocks]
-    read_extracted $build/5_3_eco_before.spef
-    report_stage 5_3_eco_clock_cells
+}
+
+# The extracted wires replace the global route estimate on every net. Nets that the
+# repairs change fall back to the estimate on their new global routes.
+estimate_parasitics -global_routing
+read_extracted $build/5_3_eco_before.spef
+
+# The port budgets count from the clock arrival at the register nearest the mean, which
+# the SDC picks when it is read: here first without parasitics. On run 014's top that
+# register read 623 ps where sign-off's read 557 ps. The SDC is read again on the extracted
+# parasitics, and they again after it, as in sign-off.
+read_sdc constraints/mtr_$level.sdc
+set_propagated_clock [all_clocks]
+read_extracted $build/5_3_eco_before.spef
+
+# CLOCK SLEW
+# Sign-off holds every clock pin to 60 ps at the typical corner. Without it loaded,
+# the slow corner judges, which is stricter. The clock-tree stage aims every clock pin
+# under 50 ps at TT on global routes, and this stage buffers only pins over the limit.
+set clock_slew_limit 60
+set clock_slew_target 50
+set clock_scene [sta::find_scene [expr {"typical" in $corners ? "typical" : "slow"}]]
+proc clock_slew {pin} {
+  set worst 0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list $::clock_scene] max 0 3])}]
+    }
+  }
+  return $worst
+}
+
+# Register and SRAM clock pins over the limit. A bank's write clock has no clock-to-output
+# arc, so it is not among the register clock pins.
+proc slow_clock_pins {{limit ""}} {
+  if {$limit eq ""} {
+    set limit $::clock_slew_limit
+  }
+  set clock_pins [all_registers -clock_pins]
+  set memories [get_cells -hierarchical -filter "is_memory"]
+  if {[llength $memories]} {
+    foreach pin [get_pins -of_objects $memories -filter "is_clock"] {
+      if {$pin ni $clock_pins} {
+        lappend clock_pins $pin
+      }
+    }
+  }
+  set pins {}
+  foreach pin $clock_pins {
+    if {[clock_slew $pin] > $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc report_violators {stage} {
+  puts "$stage: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
+    capacitance violators, [llength [slow_clock_pins]] clock pins over $::clock_slew_limit ps,\
+    [llength [slow_clock_pins $::clock_slew_target]] over $::clock_slew_target ps"
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+report_stage 5_3_eco_before
+report_violators 5_3_eco_before
+foreach pin [slow_clock_pins $clock_slew_target] {
+  puts "clock slew: [format %.1f [clock_slew $pin]] ps at [get_full_name $pin]"
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
   }
 }
 
