@@ -584,3 +584,26 @@ are the placed standard cells without taps or fillers.
        skew 60.2 ps)
      - 27,361 cells at global route
      - 042_mended_run.rst
+   * - 043
+     - tile
+     - run 042's tile, not rebuilt: its ECO with the new ECO stage writes run 042's database
+       byte for byte; sign-off again
+     - +13.3 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0 router markers; SIGNOFF PASS
+     - 50,721 cells
+     - 043_eco_run.rst
+   * - 043
+     - top
+     - on run 042's detailed route: ECO of f110075 (one clock delay cell stepped, 36 hold
+       buffers), ECO route in two tries, GDS, views and two sign-off runs
+     - +6.2 (sign-off)
+     - 0
+     - +6.7 at FF (sign-off)
+     - 0
+     - 0 router markers; first sign-off failed only on ten pending rows with nothing under
+       them; second (rows out): SIGNOFF PASS, 29 passed
+     - 28,352 cells
+     - 043_eco_run.rst
