@@ -146,7 +146,7 @@ whole-design item that run 026's had failed.
        ``TRIANGLES``; five inside a cluster after a frame end, one after three whole clusters,
        three inside the body of a dropped cluster
      - pass for the split; the pauses case is newer than run 026 and fails on its RTL
-       (run 042 for the mended design)
+       (runs 042 and 043 for the mended design)
    * - M3
      - M4 and M6 tracks cannot both stay on grid in a copy turned by 180 degrees.
      - minor

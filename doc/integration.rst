@@ -648,30 +648,18 @@ west edge with the other west pins.
 What is open
 ------------
 
-The sign-off command passes both levels. In run 026, one ``make signoff`` in a clean clone
-(the flow files of commit aa4eeb7), the tile and the top gave SIGNOFF PASS, and again with
-``--release`` on the same build: setup +6.6 ps and hold +8.2 ps at the top, no router marker,
-every clock pin's slew within 50.8 ps at TT, static drop 1.07% and 1.04%, drc and lvs. Run
-031, a clean run of commit f54910b, repeated that layout and those figures.
+The layout of ``main`` is run 043: run 042's clean build of commit 34fdb84 up to the top's
+detailed route, then the top's ECO, ECO route and sign-off with the ECO stage of commit
+f110075. It carries the cluster-buffer mend and the SRAM hold derate, which release 1.0 (run
+026, which most figures above describe) does not. The sign-off command passes both levels in
+run 043: at the top setup +6.2 ps at SS, hold +6.7 ps at FF, port skew at most 40.2 ps, the
+worst slew 305.6 ps, no router marker, drc and lvs; the tile +13.3 ps and +5.1 ps.
 
-The macro is not signed off, because two of the project's own checks fail:
-
-* Clock skew across the hierarchy is 129.8 ps at SS against 100 ps, and the hops from tile 1
-  to tile 2, tile 3 to the east turn and the east turn to tile 4 are 24.1 to 34.3 ps apart at
-  FF against 15 ps (section Clocks). The east half of the tile tree lags, because global
-  routing takes its trunk round the readout's wiring, and the ECO's clock-pin buffers at
-  seven of the eight tile pins, placed after the tree was balanced, move those tiles about
-  25 ps later at SS than tile 1 and than the banks' aims (run 030).
-* Bank-port wires run along the band edges, up to 22.3 um from their tile pins, against
-  partner pins within one track. Four ways of keeping them out have been tried (runs 018 and
-  020).
-
-Flat timing over both levels passes in both modes at SS and FF in run 031, a clean run of
-commit f54910b, and on run 026's layout (run 029): each session takes the hand-off constraints of its mode and corner, so the port delays count
-from the top's own reference register, as in sign-off (section Port budgets of the top). The
-level's SDC, loaded flat, picks its reference among all 62,369 clock pins, the tiles' flops
-included, and counted 12.3 ps later at SS; in run 026 that failed 20 cluster-stream inputs
-at up to -7.6 ps, which sign-off and the corrected check pass at +6.6 ps.
+The macro is not signed off, because one of the project's own checks fails: the west end's
+two neighbour hops at FF, from the chain and ring masters to tile 0 (+34.7 ps) and from tile 7
+back to them (-26.7 ps), against 15 ps (section Clocks; run 043). Skew across the hierarchy
+(94.6 ps at SS), insertion, the bank clocks, flat timing, the pins and the channels pass in
+run 043. No release has been made of ``main``.
 
 Some mutants survive the bench at the top (each argued in the run records), and the tile is
 about 1.9 times its planned cell count, set by its multipliers.

@@ -4,28 +4,23 @@ Diphda-MTR release notes
 Status
 ------
 
-Release 1.1 is not made. It closes the clock skew and the bank-port alignment by changing
-the tile's clock tree, the top's tree and the band's floorplan, and its plan was reviewed
-(design review, rows T1 to T10). The band floorplan was signed off in run 035 (commit
-4550b4a, release 1.0's trees), with every chain, ring and bank-port wire on its pin's track.
-Two release runs of the new trees were made. Run 037 (commit 39a8808) signed off the tile
-with its new clock balance (SIGNOFF PASS with the release bars; skew 32.7 ps behind its clk
-pin), and its top's ECO stopped on a global-route error. Run 039 (commit 8b4cf51, with that
-error fixed) repeated the tile byte for byte, signed off again, but the top failed the
-sign-off command on three items: setup -5.4 ps at SS on one cluster-stream input behind the
-ECO's hold buffers, port skew 73.6 ps against 50 ps, and one router marker at the band's edge.
-The top's own clock leaves land late on their routes (the readout skid's gated tree last),
-hold repair needs 1,970 cells on the paths into them, and skew across the hierarchy reads
-130.7 ps at SS (138.7 ps in run 035). No release was cut. Release 1.0 below stays as it
-was.
+No release has been made since 1.0. The design changed after it: the cluster buffers read
+the whole items ahead of a cluster that the sender has paused inside, and the top's
+constraints derate the hold checks of the typical-only SRAM views. Run 043 lays out that
+design (run 042's clean build of commit 34fdb84 up to the top's detailed route, then the
+top's ECO with the ECO stage of commit f110075): the sign-off command passes both levels, and
+the project's clock-tree check fails on the west end's two neighbour hops at FF (+34.7 and
+-26.7 ps against 15 ps), so the design is not signed off. Release 1.1's plan (clock structure
+and band; design review, rows T1 to T10) was not released: its runs 037 and 039 did not pass
+the top (their records).
 
 Release 1.0 is commit 1820585. It was built and judged by run 026, one ``make signoff`` in a
 clean clone with an empty build folder, and the sign-off command passed both levels with
 ``--release`` on that build. The sign-off command's bars are met at both levels. Three of
 the project's own checks fail: skew across the hierarchy with three neighbour hops, the
 bank-port wires' alignment, and one item of flat timing. The design is therefore not signed
-off, since sign-off asks for the project's own checks to pass as well. Each open item is listed below and in
-``signoff/pending``.
+off, since sign-off asks for the project's own checks to pass as well. Its open items are
+listed below; ``signoff/pending`` lists those of ``main``.
 
 What is delivered
 -----------------

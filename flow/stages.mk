@@ -20,8 +20,9 @@ $(2)/5_2_route.odb: $(2)/5_1_grt.odb flow/common/route.tcl
 	$(3) MTR_LEVEL=$(1) MTR_CORNERS="slow fast" $(4) flow/common/route.tcl > $(2)/logs/5_2_route.log 2>&1 \
 	  || (tail -20 $(2)/logs/5_2_route.log; exit 1)
 
-# ECO on the routed database: slew, hold and setup repair on extracted parasitics at all
-# three corners, which leave every clock net as the clock-tree stage built it, then, in a
+# ECO on the routed database: at the top, clock delay cells before late port registers
+# stepped to faster masters; then slew, hold and setup repair on extracted parasitics at all
+# three corners, which leave every clock net as it then is, then, in a
 # session of its own, a detailed route of the changed nets. Each pin that this route finds
 # without an access point (DRT-1231) has its net routed again in the next try, up to five;
 # after that, or on any other stop, the whole level is routed again on its guides.

@@ -9,193 +9,147 @@ depth banks.
 
 ![routed top level: eight tiles, the bank band between the rows with the readout, the cluster buffers at the west end and the clock entering from the south](runs/top_route.png)
 
-**Not signed off.** Release 1.0 is commit 1820585, built and judged by run 026: `make signoff`
-in a clean clone with an empty build folder, every flow stage reading the files of commit
-aa4eeb7 (the commits between change only records, the bench's geometry case and the pending
-list). Run 032 repeated it on another machine, figure for figure.
+**Both levels pass the sign-off command; one own check still fails.** Run 043 is the layout of
+`main`: the tile and the top up to the detailed route as run 042 built them (`make signoff`
+of commit 34fdb84 in a clean clone with an empty build folder, 8 threads, on a 15-core AMD
+EPYC of family 25, model 1), and the top's ECO, ECO route and sign-off again with the ECO
+stage of commit f110075 (run 043's record). The flow files of every stage are `main`'s: the
+flow files changed since 34fdb84 are the ECO stage's (and a comment of the stage rules), and the tile's ECO with `main`'s ECO stage
+writes run 042's database byte for byte (run 043's record).
+- `mtr_tile`: SIGNOFF PASS, 27 passed (run 043): setup +13.3 ps at SS, hold +5.1 ps at FF,
+  10.05 mW.
+- `mtr_top`: SIGNOFF PASS, 29 passed (run 043, second sign-off run, with the pending rows
+  that its first run found nothing under taken out): setup +6.2 ps at SS, hold +6.7 ps at
+  FF, port skew 38.4 ps at SS and 40.2 ps at FF (limit 50), worst slew 305.6 ps (limit 320),
+  no router marker, drc and lvs, static drop 1.04% and 1.13%, 300.19 mW.
+- Own checks (run 043): scan shift, four-state, pins, channels, utilization, SLVT, the
+  added static drop (1.35% and 1.52% over both levels) and flat timing pass. The clock tree
+  check passes skew (94.6 ps at SS, 82.0 ps at FF) and insertion (526.0 ps) and fails on the
+  west end's two hops at FF: the chain and ring masters to tile 0 +34.7 ps and tile 7 back
+  to them -26.7 ps, against 15 ps. That row stands in `signoff/pending`, so the design is
+  not signed off as the requirements define it.
 
-**The design changed after release 1.0 and run 035.** The cluster buffers now read the whole
-items ahead of a cluster that the sender has paused inside (the RTL freeze table below; the
-specification, section Cluster buffers), and the top's constraints derate the hold checks of
-the typical-only SRAM views by 1.10 as well as their setup checks. Runs 026, 035, 037 and 039
-laid out the design before these changes; they are not builds of `main`'s RTL.
-
-**Run 042 lays out the changed design and does not sign off the top.** It is `make signoff` of
-commit 34fdb84 in a clean clone with an empty build folder at 8 threads, on a 15-core AMD
-EPYC (family 25, model 1), with the ECO stage of commit bfc2c65 (run 042's record). The tile
-signs off (SIGNOFF PASS, 27 passed) with run 037's netlist, views and figures: setup +13.3 ps
-at SS, hold +5.1 ps at FF, 10.05 mW. The top's detailed route and ECO route end with no
-marker, and its sign-off fails on three checks, each listed in `signoff/pending` with run
-042's figure:
-- slack: setup -2.66 ps at SS on three endpoints, `u_chain_master/reads_left[2]` into
-  `u_cluster_buffer/fill_count[7]` through the new filling-pair read; the ECO's setup repair
-  had met it by resizing that register, which its clock-net guard then undid. Commit 0696706
-  keeps the repair off the cells of clock nets instead; it met the path on the ECO's estimate
-  (+10.1 ps) and has not been routed;
-- clocks: port skew 60.2 ps at SS, 56.4 ps at TT and 53.7 ps at FF against 50 ps, the readout
-  skid's gated tree last (73.6 ps at SS in run 039);
-- electrical: slew 368.7 ps at SS against 320 ps on two readout pins of one net that a
-  register drives 157 um beside a hold buffer of the ECO.
-Hold (+6.8 ps at FF) and every other check of the command pass. Of the project's own checks,
-scan shift, four-state, pins, channels, utilization, SLVT and the added static drop pass;
-flat timing fails on the same setup path (-2.7 ps), and the clock tree on skew (103.2 ps at
-SS against 100 ps) and the west end's two hops at FF (+34.7 and -26.7 ps). Figures in the
-table below come from run 035 unless run 042 is named.
-
-The latest full clean run, run 035, is `make signoff` of commit 4550b4a in a clean clone with
-an empty build folder: release 1.0's clock trees on release 1.1's band floorplan (run 035's
-record). The sign-off command gave SIGNOFF PASS at both levels, `mtr_tile` and `mtr_top`, and
-the band closed the bank-port alignment: every chain, ring and bank-port wire of every channel
-lies on its pin's track (0.000 um; up to 22.3 um in run 032), with no cell in a channel. One
-own check still fails and stands in `signoff/pending`: clock skew across the hierarchy,
-138.7 ps at SS against 100 ps. Figures below come from run 035 unless another run is named
-(the run table and the records are in `runs/`).
-
-**Release 1.1 is not made.** Its plan (the specification, sections Clock structure and Band)
-was reviewed on the requirements and the plan alone, and fixed (the design review, rows T1 to
-T10). Two release runs of its flow were made on a 15-core Intel Xeon of family 6, model 106,
-each `make signoff` in a clean clone with an empty build folder at 8 threads:
-- Run 037 (commit 39a8808; run 037's record) carried the tile's clock balance across its
-  clock gates limited by the slack between groups (run 034), a last setup pass in the
-  global-route stage, the top tree's tile pin buffers and clock-pin slew split before the
-  balance (run 036), an ECO that buffers only clock pins over 60 ps and stops if its other
-  repairs change a clock net, and an ECO route without the pin list of an earlier layout.
-  The tile signed off, with the release bars too: skew 32.7 ps behind its clk pin (49.8 ps in
-  run 035), setup +13.3 ps at SS, hold +5.1 ps at FF, 10.05 mW. The top's ECO stopped on a
-  global-route error (RSZ-0074, fixed by commit 164e3f1), and the run was then stopped.
-- Run 039 (commit 8b4cf51, the flow of 164e3f1; run 039's record) repeated run 037 on the
-  same machine, the tile byte for byte and the top figure for figure up to its ECO, which
-  repaired hold (-70.88 ps at FF over 1,316 endpoints) with 1,970 cells. The tile signed off
-  again, with the release bars too. The top did not: SIGNOFF FAIL on slack (setup -5.4 ps at
-  SS on one cluster-stream input behind three hold buffers), clocks (port skew 73.6 ps against
-  50 ps, the readout skid last) and routing (one V2 marker at the band's edge that the
-  detailed route left).
-Run 038 traces the top's spread to long clock nets above the leaves that the top's tree
-balances on placement estimates (up to 133 ps later on global routes); run 039's record puts
-the hold repair's cells on the same late leaves. The flow on `main` does not sign off the top;
-the balance on global routes and the kept trunk route of the plan are not built. Release 1.0
-(run 026) and run 035 remain the builds that pass the sign-off command at both levels.
+Release 1.0 is commit 1820585 (run 026), of the design before the cluster-buffer mend and the
+SRAM hold derate of the RTL freeze table below and `constraints/mtr_top.sdc`. Release 1.1 was
+not made. No release has been made of `main`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +13.3 ps at sign-off | 042 |
-| Hold, tile | 8 ps uncertainty, at FF | +5.1 ps at sign-off | 042 |
-| Core clock, top | as above | setup -2.66 ps at SS at sign-off, 3 of 27,676 endpoints (+9.7 ps in run 035, before the mend) | 042 |
-| Hold, top | as above | +6.8 ps at FF at sign-off (the SRAM hold checks derated by 1.10) | 042 |
+| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +13.3 ps at sign-off | 043 |
+| Hold, tile | 8 ps uncertainty, at FF | +5.1 ps at sign-off | 043 |
+| Core clock, top | as above | setup +6.2 ps at SS at sign-off, 27,676 timed endpoints | 043 |
+| Hold, top | as above | +6.7 ps at FF at sign-off (the SRAM hold checks derated by 1.10) | 043 |
 | Neighbour and bank timing, flat | closes at SS and FF | every tile-to-tile hop, the west end and east turn hops and all 64 bank port groups close in func and shift at SS and FF; the whole design closes except in func at SS, setup -2.7 ps at `u_cluster_buffer/fill_count[7]` (the sign-off path) | own check on 042 |
-| Neighbours within 15 ps at FF | tiles, west end and east turn | 8 of 10 hops within 15 ps (every tile hop and both east-turn hops, at most 10.5 ps); the west end misses: the chain and ring masters to tile 0 +34.7 ps, tile 7 back to them -26.7 ps | own check on 042 |
-| Insertion delay | at most 595 ps, tile flops included | 534.6 ps at SS, flat over both levels | own check on 042 |
-| Skew | at most 100 ps across the hierarchy | 103.2 ps at SS and 84.5 ps at FF, flat, from cluster-buffer SRAM `g_pair[1].g_half[1]` (431.4 ps) to the readout skid's `out_data[231]` (534.6 ps); `ring_clk` 16.0 ps | own check on 042 |
-| Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 12.6 ps ahead at SS, 24.0 ps at FF | own check on 042 |
-| Tile cells | about 25,000 planned, 50,000 limit | 46,928 at synthesis, 50,943 placed at sign-off | 035 |
-| Top cells of its own | about 14,000 planned; the locked limits give 28,000, which sign-off's size check takes as planned, with 1.5 times that for the synthesised netlist | 16,078 synthesised (buffers and ties aside, sign-off's count), 27,599 placed at sign-off (27,200 at global route, 443 added by the ECO) | 035 |
+| Neighbours within 15 ps at FF | tiles, west end and east turn | 8 of 10 hops within 15 ps (every tile hop and both east-turn hops, at most 10.5 ps); the west end misses: the chain and ring masters to tile 0 +34.7 ps, tile 7 back to them -26.7 ps | own check on 043 |
+| Insertion delay | at most 595 ps, tile flops included | 526.0 ps at SS, flat over both levels | own check on 043 |
+| Skew | at most 100 ps across the hierarchy | 94.6 ps at SS and 82.0 ps at FF, flat, from cluster-buffer SRAM `g_pair[1].g_half[1]` (431.4 ps) to the readout columns' `g_column[2].data[73]` (526.0 ps); `ring_clk` 15.3 ps | own check on 043 |
+| Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 12.5 ps ahead at SS, 24.0 ps at FF | own check on 043 |
+| Tile cells | about 25,000 planned, 50,000 limit | 46,928 at synthesis, 50,721 placed at sign-off | 043 |
+| Top cells of its own | about 14,000 planned; the locked limits give 28,000, which sign-off's size check takes as planned, with 1.5 times that for the synthesised netlist | 16,130 synthesised (buffers and ties aside, sign-off's count), 28,352 placed at sign-off | 043 |
 | `VERTEX_DEPTH` | 32 to 48 | 32 | 003 |
-| Tile utilization | 58% | 58.0% at floorplan, 57.80% placed, 62.36% routed | own check on 035 |
+| Tile utilization | 58% | 58.0% at floorplan, 57.80% placed, 62.26% routed | own check on 043 |
 | Tile outline | 2:1 | 158.28 x 79.13 um | 014 |
 | Top outline | | 716.26 x 204.41 um | 014 |
-| Channels | at most 10 um, no cells | 5.88 um between tiles, 1.332 and 1.080 um to the band, empty | own check on 035 |
-| Chain, ring and bank pins aligned | within one track | every chain, ring and bank-port pin pair and its wire at 0.000 um in every channel | own check on 035 |
-| SLVT share | at most 25% | tile 18.44%, top 0% of the final cells | own check on 035 |
-| Routing layers | tile M1-M6, top M1-M7 | routed within them (sign-off routing check) | 035 |
-| DRC and LVS | the kit's deck | drc and lvs pass at both levels; no router marker at either level | 042 |
-| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.31% (VDD) and 0.39% (VSS), top 1.04% and 1.13%, together 1.35% and 1.52% | 042 |
-| Power | | tile 10.05 mW on the workload at TT (run 042; 9.87 mW in run 035: clock 4.82, registers 3.22, logic 1.83); top 300.19 mW with each tile's own figure and the banks and SRAMs at their Liberty and the limits' estimates (run 042; 298.39 mW in run 035) | 042 |
+| Channels | at most 10 um, no cells | 5.88 um between tiles, 1.332 and 1.080 um to the band, empty | own check on 043 |
+| Chain, ring and bank pins aligned | within one track | every chain, ring and bank-port pin pair and its wire at 0.000 um in every channel | own check on 043 |
+| SLVT share | at most 25% | tile 18.58%, top 0% of the final cells | own check on 043 |
+| Routing layers | tile M1-M6, top M1-M7 | routed within them (sign-off routing check) | 043 |
+| DRC and LVS | the kit's deck | drc and lvs pass at both levels; no router marker at either level | 043 |
+| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.31% (VDD) and 0.39% (VSS), top 1.04% and 1.13%, together 1.35% and 1.52% | 043 |
+| Power | | tile 10.05 mW on the workload at TT (run 043; 9.87 mW in run 035: clock 4.82, registers 3.22, logic 1.83); top 300.19 mW with each tile's own figure and the banks and SRAMs at their Liberty and the limits' estimates (run 043; 298.39 mW in run 035) | 043 |
 | Readout | at most 512 cycles a frame | 512 | bench workload |
 | Cluster issue | at most 48 cycles for 48 triangles | 47 | bench workload |
-| Bench | bit-exact against the model | every run passes on the RTL and on both levels' final netlists (sign-off bench and gatesim), the pauses case included | 042 |
-| Coverage | 90% lines and branches | top 100.0% and 99.5%, tile 100.0% and 99.2% | sign-off coverage check, 035 |
-| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20; tile 30 of 30 and 19 of 20 | sign-off mutants check, 035 |
-| Scan shift | every chain | every chain of both levels shifts as recorded: the tile's 4, the top's 4 core chains and its ring chain | own check on 035 |
+| Bench | bit-exact against the model | every run passes on the RTL and on both levels' final netlists (sign-off bench and gatesim), the pauses case included | 043 |
+| Coverage | 90% lines and branches | top 100.0% and 99.5%, tile 100.0% and 99.2% | sign-off coverage check, 043 |
+| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 18 of 20; tile 30 of 30 and 19 of 20 | sign-off mutants check, 043 |
+| Scan shift | every chain | every chain of both levels shifts as recorded: the tile's 4, the top's 4 core chains and its ring chain | own check on 043 |
 
 ## Closed and open
 
-Figures come from run 035 (`make signoff` of commit 4550b4a in a clean clone with an empty
-build folder, 8 threads), with earlier runs named where a figure is theirs.
+Figures come from run 043 (the layout of `main`: run 042's clean build of commit 34fdb84 up to
+the top's detailed route, then the top's ECO, ECO route and sign-off with the ECO stage of
+commit f110075), with earlier runs named where a figure is theirs.
 
 Closed:
-- SIGNOFF PASS at both levels from one clean run of one commit: run 035 (4550b4a), as runs 026,
-  031 and 032 before the band. Tile: setup +6.6 ps at SS, hold +3.7 ps at FF, static drop
-  0.32% and 0.39%, 9.87 mW. Top: setup +9.7 ps, hold +1.3 ps, no router marker, every clock
-  pin's slew at most 48.6 ps at TT, port skew 48.4 ps, static drop 1.05% and 1.14% (1.37% and
-  1.53% over both levels against 2%), drc, lvs, power 298.39 mW, bench, gate simulation,
-  equivalence, coverage and mutants. Release 1.0 (run 026) also passed with `--release`.
-- Pins and channels: the band floorplan (channels to the band closed to M2, M4 and M6, 1.332
-  and 1.080 um wide, 42 rows beside the banks, each bank's read data pins beside it) puts every
-  chain, ring and bank-port wire of every channel on its pin's track, 0.000 um off, the chain
-  wire from tile 5 to tile 6 that jogged 0.155 um included, with no cell in a channel (run 035;
-  run 033 for the floorplan's derivation).
-- Insertion delay 540.9 ps against 595 ps, and every bank ahead of the tile registers that
-  feed it by at least 27.0 ps (run 035).
+- SIGNOFF PASS at both levels on the layout of `main` (run 043). Tile: setup +13.3 ps at SS,
+  hold +5.1 ps at FF, static drop 0.31% and 0.39%, 10.05 mW. Top: setup +6.2 ps at SS, hold
+  +6.7 ps at FF with the SRAM hold checks derated, no router marker, every clock pin's slew at
+  most 49.2 ps at TT, port skew at most 40.2 ps, worst slew 305.6 ps, static drop 1.04% and
+  1.13% (1.35% and 1.52% over both levels against 2%), drc, lvs, power 300.19 mW, bench with
+  the pauses case, gate simulation, equivalence, coverage and mutants. Earlier passes, of the
+  design before the cluster-buffer mend: release 1.0 (run 026, also with `--release`), and
+  runs 031, 032 and 035.
+- The cluster-buffer mend: an accepted frame end or whole cluster no longer waits for the
+  beats of a cluster that the sender has paused inside. The bench's pauses case failed on the
+  RTL before the mend and passes after it, at RTL and on both levels' final netlists (run 042's
+  record; run 043's sign-off).
+- The SRAM hold derate: the typical-only SRAM views take 1.10 on their hold checks as on their
+  setup checks. On run 043's layout at FF the banks' library hold time reads 55.0 ps with it and
+  50.0 ps without it, and the ECO repaired what that showed (run 043's record).
+- Pins and channels: every chain, ring and bank-port wire of every channel lies on its pin's
+  track, 0.000 um off, with no cell in a channel (run 043; run 033 for the band floorplan).
+- Insertion delay 526.0 ps against 595 ps, skew 94.6 ps at SS and 82.0 ps at FF against 100 ps,
+  and every bank ahead of the tile registers that feed it by at least 12.5 ps (run 043).
 - The ECO stage runs at both levels, its route in a session of its own. At the top it routes
-  globally again before its repairs (commit 164e3f1, after run 037's RSZ-0074 stop). A pin that the router
-  finds without an access point has its net routed again in the next try, up to five, then the
-  whole level is routed again on its guides; no list from an earlier layout is needed. Both
-  levels' ECO routes took one try in run 035. The stage fails if a net that its repairs left
-  alone loses its wire, and, since run 036, if its repairs change a clock net.
+  globally again before its repairs. On the extracted wires it steps a clock delay cell before
+  port registers to a faster master of the same or a smaller footprint where those registers
+  came out late (run 043: one cell, port skew from 60.2 to 40.2 ps). The setup repair leaves
+  the cells on clock nets alone, and the nets that the hold and setup repairs change are
+  repaired for slew again with 25% of margin. A pin that the router finds without an access
+  point has its net routed again in the next try, up to five, then the whole level is routed
+  again on its guides. The stage fails if a net that its repairs left alone loses its wire, or
+  if its repairs change a clock net.
 - Scan: every chain of both levels shifts as recorded, and no control output is unknown
-  after reset at gate level (run 035).
-- Flat timing over both levels passes in both modes at SS and FF (run 035). Its sessions take
+  after reset at gate level (run 043).
+- Flat timing over both levels passes in both modes at SS and FF (run 043). Its sessions take
   the hand-off constraints of their mode and corner, which count the port delays from the
-  top's own reference register as sign-off does (run 029). The 3,962 `Warning 101` lines of
-  each functional session in run 035 (4,131 in run 032) were the check asking for the net of
-  an open output, 456 in each tile and 314 at the top (the clock tree's clkload cells among
-  them); the check now counts them instead.
+  top's own reference register as sign-off does (run 029).
 - The carry-save compressor is written once, as a package function, and the scan swap script
   once for both levels.
-- CI runs its streams side by side at pinned thread counts (about 16 min on a clean clone).
+- CI runs its streams side by side at pinned thread counts (about 12 min on a clean clone).
 - Rebuilds: runs 026 and 031 on one machine were byte-identical, and run 032 on a second
-  machine of the project's kind repeated every recorded figure. `make signoff` writes stage
-  digests for comparing builds (the synthesis netlist's without its src paths), and
-  `make restamp` lets a kept build folder go on in a new checkout, so the run can be split
-  over two sessions (section Build times and repeatability).
-- The plan for release 1.1 (clock structure and band) was reviewed on the requirements and the
-  plan alone, and fixed for each of its ten findings (design review, rows T1 to T10).
+  machine of the project's kind repeated every recorded figure. Runs 037, 039 and 042 gave the
+  tile's synthesis netlist, final netlist and views with the same digests on two machine
+  kinds. `make signoff` writes stage digests for
+  comparing builds, and `make restamp` lets a kept build folder go on in a new checkout
+  (section Build times and repeatability).
 - `make signoff` runs the tile's sign-off beside the top's flow and the layout checks beside
   the top's sign-off, and `SIGNOFF_FLAGS` passes `--record` or `--release` to both runs.
 - `make handoff` gathered both levels' views from run 026's build (section Hand-off views).
 - The readout's rate under backpressure is measured: about 4.4 cycles a beat at 50% random
   `vis_ready` as a typical figure (the bench's `+test=half_ready`, seeds 1 to 8), and about 6
   for a sink whose ready follows `vis_valid`. The interface states both.
-- Mutant survivors at the top (three in each draw) and the tile's one (in control) are
-  argued in the records of runs 017 and 028 as showing at no port or only in cycle timing
-  that the specification leaves free; survivor 15 of run 025 is caught by the new
-  gradient-limit frame (run 028).
+- Mutant survivors at the top (three in the full draw, two in control) and the tile's one (in
+  control) are argued in the records of runs 017 and 028 as showing at no port or only in
+  cycle timing that the specification leaves free.
 - Specification, interface, integration notes, release notes and the design review table
   (`doc/`); full RTL of both levels, the reference model and the self-checking bench.
 
 Open. The first stands in `signoff/pending` with its figures, and because of it the design is
 not signed off, since sign-off asks for the project's own checks to pass as well:
-- Skew across the hierarchy is 138.7 ps at SS and 110.1 ps at FF against 100 ps, from bank
-  `g_tile[7].g_bank[1]` (402.2 ps) to the readout skid's `spare_data[231]` (540.9 ps, behind
-  one of the ECO's clock-pin buffers), and two hops at FF miss 15 ps: the west end to tile 0
-  (-15.5 ps) and the east turn to tile 4 (+21.9 ps) (run 035, release 1.0's trees). Attempts
-  are recorded in runs 018, 027, 030, 034, 036, 037, 038, 039, 040 and 041. The tile's part is closed in
-  run 037 (32.7 ps behind its pin at its sign-off); with it, run 039 reads 130.7 ps at SS and
-  121.4 ps at FF, the top's own clock pins spread over 118.4 ps (the readout skid last) and
-  four FF hops miss. Run 040 gives the clock layers to the 12 long nets of the top's built
-  trees (in the flow on `main` since): at global route the window falls from 165.8 to
-  140.1 ps at SS, setup from -64.6 to -36.9 ps and hold at FF from -85.3 to -52.0 ps. Run 042
-  routes it with the changed design: port skew 60.2 ps at SS (73.6 ps in run 039).
-- The top of the changed design does not sign off (run 042): setup -2.66 ps at SS through
-  the cluster buffers' new filling-pair read, port skew 60.2 ps at SS, and two slew pins at
-  368.7 ps; each is a row of `signoff/pending` with its cause. Release 1.0 (run 026) and run
-  035 are the builds at SIGNOFF PASS, both of the design before the cluster-buffer mend.
-  Release 1.1 has no release.
+- Neighbours at FF: the west end's two hops miss 15 ps, the chain and ring masters to tile 0
+  +34.7 ps and tile 7 back to them -26.7 ps (run 043; the same in run 042). The west end's
+  registers sit on leaves of their own, ahead of the tile tree's column. Attempts on the clock
+  tree are recorded in runs 018, 027, 030, 034, 036, 037, 038, 039, 040 and 041.
+- No release of `main` has been made, and the layout of `main` is not one clean run: run 043
+  rebuilt the top from its ECO on run 042's kept build. A clean `make signoff` of `main` would
+  rebuild it from synthesis; the tile's ECO with `main`'s ECO stage was shown to give run
+  042's database byte for byte, the top's was not run from a clean build.
+- The top's ECO route stops on the same pin without an access point in its first try in runs
+  042 and 043 (`u_ring_master/u_request_fifo/g_entry[1].word[28]`'s D pin, on a net that the
+  ECO leaves alone), which costs about 45 min; the cause is not traced.
 - Release 1.1's plan also asks for what is not built: the balance on global routes, a trunk
   routed before the signal route and kept, a 30 ps bank lead (25 ps in the flow), and end
-  groups aimed at their neighbour tiles' port registers.
-- Hold margins are thin: +3.7 ps at the tile's sign-off and +1.3 ps at the top's, both at FF
-  (run 035; +5.1 ps at the tile's sign-off in runs 037 and 039).
+  groups aimed at their neighbour tiles' port registers. The readout's gated trees are still
+  balanced on placement estimates; the ECO's delay cell step mends only the cells before port
+  registers.
+- Hold margins are thin: +5.1 ps at the tile's sign-off and +6.7 ps at the top's, both at FF
+  (run 043); flat, the east turn's `chain_out_data[207]` reads +2.5 ps at FF.
 - The tile is about 1.9 times its planned cell count, set by the setup and reciprocal
-  multipliers. The top places 27,599 cells in run 035 and 28,372 in run 039, against the
-  28,000 of the locked limits; sign-off's size check counts the synthesised netlist (16,078
-  against 42,000) and passes. Earlier records read 28,000 as a limit on placed cells (run
-  037's record is corrected).
-- The top's ECO route stopped once on a pin without an access point in run 042 (45 min lost;
-  twice in run 039). Routing the large nets again from their guides (commit dfb1425) did not
-  prevent it; the second try, which also routes the stopped pin's net again, ran through.
+  multipliers. The top places 28,352 cells in run 043 against the 28,000 of the locked limits;
+  sign-off's size check counts the synthesised netlist (16,130 against 42,000) and passes.
 
 ## RTL freeze
 
