@@ -153,8 +153,9 @@ ring word is counted on the edge that takes it from ``ring_in``. A pin that chan
 synchronizer's setup window may be taken one edge later, which moves every figure below by one
 edge of the pin's own clock. Where a figure is a range, the range comes from the phase between
 the two clocks and from the synchronizers between the domains, each of which may take a change
-one edge late. The figures hold for ``clk`` at 1.0 GHz and ``ring_clk`` at 100 MHz. A slower
-``ring_clk`` can add a ``clk`` edge to a figure that contains a round trip through the ring side.
+one edge late. The figures hold for ``clk`` at 1.0 GHz and ``ring_clk`` at 100 MHz. A
+``ring_clk`` off 100 MHz, by however little, can move a figure that contains a round trip
+through the other domain by one edge either way.
 
 .. list-table::
    :header-rows: 1

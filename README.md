@@ -41,7 +41,7 @@ not made. No release has been made of `main`.
 | Hold, tile | 8 ps uncertainty, at FF | +5.1 ps at sign-off | 043 |
 | Core clock, top | as above | setup +6.2 ps at SS at sign-off, 27,676 timed endpoints | 043 |
 | Hold, top | as above | +6.7 ps at FF at sign-off (the SRAM hold checks derated by 1.10) | 043 |
-| Neighbour and bank timing, flat | closes at SS and FF | every tile-to-tile hop, the west end and east turn hops and all 64 bank port groups close in func and shift at SS and FF; the whole design closes except in func at SS, setup -2.7 ps at `u_cluster_buffer/fill_count[7]` (the sign-off path) | own check on 042 |
+| Neighbour and bank timing, flat | closes at SS and FF | every tile-to-tile hop, the west end and east turn hops and all 64 bank port groups close in func and shift at SS and FF; the whole design closes in all four sessions: func at SS setup +6.2 ps at the readout columns' `data[200]` (the sign-off path), the thinnest hold +2.5 ps at FF at the east turn's `chain_out_data[207]` | own check on 043 |
 | Neighbours within 15 ps at FF | tiles, west end and east turn | 8 of 10 hops within 15 ps (every tile hop and both east-turn hops, at most 10.5 ps); the west end misses: the chain and ring masters to tile 0 +34.7 ps, tile 7 back to them -26.7 ps | own check on 043 |
 | Insertion delay | at most 595 ps, tile flops included | 526.0 ps at SS, flat over both levels | own check on 043 |
 | Skew | at most 100 ps across the hierarchy | 94.6 ps at SS and 82.0 ps at FF, flat, from cluster-buffer SRAM `g_pair[1].g_half[1]` (431.4 ps) to the readout columns' `g_column[2].data[73]` (526.0 ps); `ring_clk` 15.3 ps | own check on 043 |
