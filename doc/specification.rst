@@ -472,10 +472,13 @@ Decoder
 ~~~~~~~
 
 The decoder takes items in order and issues one triangle a cycle. Its strip state closes in
-one cycle and is not pipelined. A frame end takes one issue cycle and travels down the
-pipeline behind the triangles before it. The anchor, ID and active configuration travel with
-each triangle, so a prefetched cluster or a configuration copy never changes a triangle in
-flight.
+one cycle and is not pipelined. An issued item reaches setup's three-entry queue two cycles
+later. The queue takes a new item whenever it has an entry for it and for the items already on
+their way, so it does not run empty when the walker takes triangles again after holding setup,
+and a run of triangles costs one cycle a quad whatever the mix of their sizes. A frame end takes
+one issue cycle and travels down the pipeline behind the triangles before it. The anchor, ID
+and active configuration travel with each triangle, so a prefetched cluster or a configuration
+copy never changes a triangle in flight.
 
 The decoder can take a cluster in the cycle after the cluster's last beat has reached the
 tile, so between two clusters of one tile it waits only for the next cluster's beats. The

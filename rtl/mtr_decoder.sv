@@ -38,6 +38,7 @@ module mtr_decoder
 
   // ISSUE
   input  logic                                          issue_ready,
+  output logic                                          issue_admit,   // an item is taken; it issues two cycles on
   output logic                                          issue_valid,
   output logic                                          issue_frame_end,
   output logic                                          issue_drop,
@@ -119,6 +120,7 @@ module mtr_decoder
   assign item_take = advance & ~busy;
   assign frame_token = item_take & item_frame_end;
   assign triangle = advance & ~frame_token;
+  assign issue_admit = advance;
   assign last = busy ? (index == last_index) : (slot_triangle_count[slot] == 6'd1);
 
   assign frame_start = item_take & ~frame_open;

@@ -18,6 +18,7 @@ module mtr_raster (
   input  logic [7:0]  issue_bin_x,
   input  logic [7:0]  issue_bin_y,
   input  logic        issue_enable,
+  input  logic        issue_admit,
   output logic        issue_ready,
 
   // QUADS
@@ -77,6 +78,7 @@ module mtr_raster (
     .issue_bin_x           (issue_bin_x),
     .issue_bin_y           (issue_bin_y),
     .issue_enable          (issue_enable),
+    .issue_admit           (issue_admit),
     .issue_ready           (issue_ready),
     .advance               (advance),
     .area                  (area),

@@ -18,6 +18,7 @@ module mtr_setup (
   input  logic [7:0]         issue_bin_x,
   input  logic [7:0]         issue_bin_y,
   input  logic               issue_enable,
+  input  logic               issue_admit,          // the decoder takes an item, here two cycles on
   output logic               issue_ready,
 
   // RECIPROCAL
@@ -233,8 +234,10 @@ module mtr_setup (
   assign middle_edge = {y1_below_y2, y1 == y2, ~x1_below_x2 & (x1 != x2), x1 == x2};
 
   // ISSUE QUEUE
-  // issue_ready is high in a cycle in which the queue is empty, or holds one item that leaves in
-  // that cycle, so the two items that it admits and one admitted earlier always find an entry.
+  // An item that the decoder admits reaches the queue two cycles later. issue_ready is high in
+  // a cycle in which the queue, less the item that leaves in that cycle, still has an entry for
+  // the two items admitted in the two cycles before and one more. It reopens as soon as the
+  // queue drains that far, so the queue never runs empty while the decoder has items.
   // The first stage reads the head, entry 0, and the others move up behind it.
   localparam int ITEM_BITS = 181;
 
@@ -252,19 +255,25 @@ module mtr_setup (
   logic [1:0]                queue_count_next;
   logic                      queue_pop;
   logic                      advance_next;
+  logic                      admit_1;          // admitted in the cycle before
+  logic [2:0]                queue_need;       // entries the next cycle's admission may fill
   logic [2:0]                entry_clk;
   logic [2:0][ITEM_BITS-1:0] entry;
 
   assign queue_pop = advance & (queue_count != 2'd0);
   assign queue_count_next = queue_count + 2'(issue_valid) - 2'(queue_pop);
+  assign queue_need = 3'(queue_count_next) - 3'(advance_next & (queue_count_next != 2'd0))
+                    + 3'(admit_1) + 3'(issue_admit) + 3'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= 2'd0;
+      admit_1 <= 1'b0;
       issue_ready <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
-      issue_ready <= (queue_count_next == 2'd0) | ((queue_count_next == 2'd1) & advance_next);
+      admit_1 <= issue_admit;
+      issue_ready <= (queue_need <= 3'd3);
     end
   end
 

@@ -93,6 +93,7 @@ module mtr_tile
 
   // decoder to raster
   logic                                         issue_ready;
+  logic                                         issue_admit;
   logic                                         issue_valid;
   logic                                         issue_frame_end;
   logic                                         issue_drop;
@@ -242,6 +243,7 @@ module mtr_tile
     .active_bin_y        (active_bin_y),
     .active_enable       (active_enable),
     .issue_ready         (issue_ready),
+    .issue_admit         (issue_admit),
     .issue_valid         (issue_valid),
     .issue_frame_end     (issue_frame_end),
     .issue_drop          (issue_drop),
@@ -281,6 +283,7 @@ module mtr_tile
     .issue_bin_x     (issue_bin_x),
     .issue_bin_y     (issue_bin_y),
     .issue_enable    (issue_enable),
+    .issue_admit     (issue_admit),
     .issue_ready     (issue_ready),
     .quad_valid      (quad_valid),
     .quad_ready      (quad_ready),

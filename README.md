@@ -165,6 +165,7 @@ a review or a failing test. These have been made since, each for the report line
 | The readout's lane k takes the two banks of pair k (bank k of the north tile, bank 3 - k of the south tile), and the output buffer puts a south tile's lanes back in bank order; `vis_data` is unchanged | the top's pin check: bank-port wires up to 137 um along the band channels (run 014), traced to read data nets whose lane multiplexer stood three quarters of a column from one of its banks (run 020) |
 | The compressor of the setup, reciprocal and walker multipliers is one package function | duplicate-code listing: the same 14-row compressor written three times (equivalent unit by unit in yosys) |
 | While the sender pauses inside a cluster, the chain master reads the whole items ahead of that cluster from the filling pair; ingest writes first, and waits while the chain master is inside an item there | a failing test: an accepted frame end or whole cluster waited for the remaining beats of the cluster behind it, because the pairs swapped only between clusters |
+| Setup's issue queue reopens as soon as, less the item that leaves it in the next cycle, it has room for the items that the decoder admitted in the last two cycles and one more; the decoder tells setup in which cycles it admits an item | a failing test: a tile idled two cycles each time the queue reopened after the walker had held setup, so a mix of triangle sizes cost more than one cycle a quad |
 
 | Level | Die width | Die height | Die area |
 |---|---|---|---|
