@@ -679,6 +679,78 @@ def pause_inside(case, beats, sent):
     case.add(beats)
 
 
+# QUAD RATE
+
+RATE_COUNTS = [5] * 8 + [4] * 2               # triangles of each vertex group, 48 in all
+
+
+def rate_cluster(case, tile, groups, counts=RATE_COUNTS):
+    """One right triangle a vertex group, with legs (w, h) from (32 qx + 2, 32 qy + 2) in the
+    bin of one tile. Each group takes a restart, then back-references to its first and last
+    vertex in turn, each of which gives the same triangle again.
+    """
+    z = 0x300000 + case.rng.randint(0, 0x8000)
+    offsets = []
+    codes = []
+    quads = 0
+    for g, ((qx, qy, w, h), count) in enumerate(zip(groups, counts)):
+        x0 = 32 * qx + 2
+        y0 = 32 * qy + 2
+        depth = case.rng.randint(0, 0x4000)
+        offsets += [(x0, y0, depth), (x0 + w, y0, depth), (x0, y0 + h, depth)]
+        codes.append(m.make_code(m.RESTART))
+        codes += [m.make_code(m.BACK, 3 * g + 2 * (k % 2)) for k in range(count - 1)]
+        covered = m.setup_triangle(*offsets[-3:], BIN * tile, 0, z, tile, 0, 1)
+        assert covered is not None
+        quads += count * len(covered)
+    return cluster_beats(case, (BIN * tile, 0, z), offsets, codes, mask=1 << tile), quads
+
+
+def rate_pair(case, tile, sizes, extra):
+    """A frame of one 48-triangle cluster of one-quad groups, then the same cluster with the
+    legs given, whose triangles touch extra quads more."""
+    groups = [(case.rng.randint(0, (252 - w) // 32), case.rng.randint(0, (252 - h) // 32), w, h)
+              for w, h in sizes]
+    twin, twin_quads = rate_cluster(case, tile, [(qx, qy, 28, 28) for qx, qy, _, _ in groups])
+    beats, quads = rate_cluster(case, tile, groups)
+    assert twin_quads == 48 and quads == 48 + extra, (twin_quads, quads)
+    for cluster in (twin, beats):
+        case.add(cluster)
+        case.end_frame()
+
+
+def rate_back_to_back(case, counts, tile_quads):
+    """An empty frame, then one whose tile 7 part is a triangle over the whole bin and
+    one-quad triangles."""
+    case.end_frame()
+    groups = [(0, 0, 252, 252)]
+    groups += [(case.rng.randrange(8), case.rng.randrange(8), 28, 28) for _ in counts[1:]]
+    beats, quads = rate_cluster(case, 7, groups, counts)
+    assert quads == tile_quads, quads
+    case.add(beats)
+    case.end_frame()
+
+
+def case_quad_rate():
+    """Clusters that cost one cycle a quad, each sent to an idle tile after its twin of one-quad
+    triangles, and frames that wait back to back for the readout.
+
+    The frames run plays the case after a core reset, with that run's unit strap. The bench
+    holds the extra quads of each pair and tile 7's quads of each back-to-back frame.
+    """
+    case = Case("quad_rate", 2, 1212)
+    rate_pair(case, 0, [(60, 28), (28, 28)] * 5, 24)
+    rate_pair(case, 3, [(60, 60), (28, 28)] * 5, 72)
+    rate_pair(case, 4, [(124, 124), (28, 28)] * 5, 360)
+    rate_pair(case, 7, [(124, 124)] + [(28, 28)] * 9, 75)
+    rate_back_to_back(case, [1], 64)
+
+    # 47 one-quad triangles after the whole bin, more than tile 7 holds while it waits for its
+    # banks, so that its issue queue has to refill at one triangle a quad
+    rate_back_to_back(case, [1, 5, 5, 5, 5, 5, 5, 5, 6, 6], 111)
+    return case
+
+
 # CASES
 
 def case_workload():
@@ -1322,7 +1394,7 @@ def case_pauses():
 
 CASES = [case_workload, case_stalls, case_hazards, case_geometry, case_malformed, case_frames,
          case_small_clusters, case_config, case_short_frames, case_reset_pre,
-         case_pauses]
+         case_pauses, case_quad_rate]
 
 
 def main():

@@ -250,6 +250,7 @@ module mtr_tb;
   bit vis_hold = 1'b0;
   int vis_stall = 0;
   longint frame_first_cycle = 0;
+  longint frame_last_cycle = 0;
   longint readout_cycles = 0;
 
   // CLUSTER DRIVER AND READOUT MONITOR
@@ -389,8 +390,10 @@ module mtr_tb;
     // readout time of a frame
     if (position == 0)
       frame_first_cycle = cycle;
-    if (position == FRAME_BEATS - 1)
+    if (position == FRAME_BEATS - 1) begin
       readout_cycles = cycle - frame_first_cycle + 1;
+      frame_last_cycle = cycle;
+    end
 
     // stall in every phase of the last bin
     if (vis_mode == VIS_LAST_BIN && position + 1 >= 448 && position + 1 < FRAME_BEATS) begin
@@ -1418,6 +1421,84 @@ module mtr_tb;
     finish_case();
   endtask
 
+  // QUAD RATE
+  // The quad_rate case holds four pairs of frames, each a cluster of 48 one-quad triangles for one
+  // tile and then the same cluster with larger triangles, followed by two pairs of an empty frame
+  // and a frame for tile 7 that wait back to back for the readout.
+  localparam int RATE_PAIRS = 4;
+  localparam int RATE_WAITS = 2;
+  localparam int RATE_IDLE = 21;               // idle readout cycles between waiting frames, before tile 7 quads
+  localparam int BANK_CLEAR = 64;              // cycles of the bank clear after a core reset
+
+  string rate_names [RATE_PAIRS] = '{"two-quad groups", "four-quad groups", "sixteen-quad groups",
+                                     "one sixteen-quad group"};
+  int rate_extra [RATE_PAIRS] = '{24, 72, 360, 75};       // quads beyond the twin's 48
+  int rate_tile_quads [RATE_WAITS] = '{64, 111};           // tile 7 quads in the second frame
+
+  // Frames first to last go to idle tiles once the frames before them are read out.
+  task automatic send_to_idle(input int first, input int last, output longint start, output int taken);
+    wait_readout(FRAME_BEATS * first);
+    wait_cycles(IDLE_SETTLE);
+    @(negedge clk);
+    clu_limit = frame_end_index(last);
+    while (clu_next == int'(frame_mem[first]))
+      @(negedge clk);
+    start = cycle;
+    while (clu_next < clu_limit)
+      @(negedge clk);
+    taken = int'(cycle - start) + 1;
+  endtask
+
+  // Cycles from the frame's first beat to its first readout beat, with vis_ready high. The
+  // beats must go on consecutive cycles, as they do for the twin.
+  task automatic frame_latency(input int frame, output int latency);
+    longint start;
+    int taken;
+    int beats;
+    send_to_idle(frame, frame, start, taken);
+    beats = frame_end_index(frame) - int'(frame_mem[frame]);
+    if (taken != beats)
+      fail($sformatf("quad rate: the %0d beats of frame %0d taken in %0d cycles", beats, frame, taken));
+    wait_readout(FRAME_BEATS * frame + 1);
+    latency = int'(frame_first_cycle - start);
+  endtask
+
+  // After a core reset, each pair's second frame must be read out exactly its extra quads later
+  // than its twin, and frames that wait back to back leave 21 idle cycles and one for each quad of
+  // tile 7.
+  task automatic run_quad_rate();
+    core_reset(16, "quad_rate", 0);
+    wait_core_ready();
+    wait_cycles(BANK_CLEAR);
+    for (int pair = 0; pair < RATE_PAIRS; pair++) begin
+      int twin;
+      int latency;
+      frame_latency(2 * pair, twin);
+      frame_latency(2 * pair + 1, latency);
+      $display("quad rate, %s: first vis_valid %0d cycles after the twin's (%0d and %0d cycles), %0d extra quads",
+               rate_names[pair], latency - twin, latency, twin, rate_extra[pair]);
+      if (latency - twin != rate_extra[pair])
+        fail($sformatf("quad rate, %s: first vis_valid %0d cycles after the twin's, %0d expected", rate_names[pair],
+                       latency - twin, rate_extra[pair]));
+    end
+    for (int wait_pair = 0; wait_pair < RATE_WAITS; wait_pair++) begin
+      int frame;
+      int idle;
+      longint start;
+      int taken;
+      frame = 2 * RATE_PAIRS + 2 * wait_pair;
+      send_to_idle(frame, frame + 1, start, taken);
+      wait_readout(FRAME_BEATS * (frame + 1) + 1);
+      idle = int'(frame_first_cycle - frame_last_cycle) - 1;
+      $display("quad rate, back to back with %0d quads in tile 7: %0d idle cycles between the frames",
+               rate_tile_quads[wait_pair], idle);
+      if (idle != RATE_IDLE + rate_tile_quads[wait_pair])
+        fail($sformatf("quad rate, back to back with %0d quads in tile 7: %0d idle cycles, %0d expected",
+                       rate_tile_quads[wait_pair], idle, RATE_IDLE + rate_tile_quads[wait_pair]));
+    end
+    finish_case();
+  endtask
+
   int junk_tiles = 0;
 
   // A tile that has started the last frame takes a CONFIG for a frame that never comes.
@@ -1604,6 +1685,7 @@ module mtr_tb;
         ring_traffic = 30;
         run_frames();
         run_pauses();
+        run_quad_rate();
       end
       "config": begin
         vis_mode = VIS_RANDOM;
