@@ -607,3 +607,26 @@ are the placed standard cells without taps or fillers.
        them; second (rows out): SIGNOFF PASS, 29 passed
      - 28,352 cells
      - 043_eco_run.rst
+   * - 044
+     - tile
+     - ``make tile-final tile-views`` of 23b11dc (setup's issue queue mended) from synthesis,
+       then sign-off
+     - +5.9 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0 router markers; SIGNOFF PASS, 27 passed
+     - 51,840 cells
+     - 044_quad_rate_run.rst
+   * - 044
+     - top
+     - run 043's routed top (the ECO on the new tile's views writes run 043's database byte
+       for byte); final stage of 2d931e2 swaps the tiles to the new abstract; two sign-off runs
+     - +6.2 (sign-off)
+     - 0
+     - +6.7 at FF (sign-off)
+     - 0
+     - 0 router markers; first sign-off stopped on the macros check (the tile abstract of
+       the routed top); second, on the refreshed database: SIGNOFF PASS, 29 passed
+     - 28,352 cells
+     - 044_quad_rate_run.rst
