@@ -5,14 +5,14 @@ Status
 ------
 
 No release has been made since 1.0. The design changed after it: the cluster buffers read
-the whole items ahead of a cluster that the sender has paused inside, and the top's
-constraints derate the hold checks of the typical-only SRAM views. Run 043 lays out that
-design (run 042's clean build of commit 34fdb84 up to the top's detailed route, then the
-top's ECO with the ECO stage of commit f110075): the sign-off command passes both levels, and
-the project's clock-tree check fails on the west end's two neighbour hops at FF (+34.7 and
--26.7 ps against 15 ps), so the design is not signed off. Release 1.1's plan (clock structure
-and band; design review, rows T1 to T10) was not released: its runs 037 and 039 did not pass
-the top (their records).
+the whole items ahead of a cluster that the sender has paused inside, the top's constraints
+derate the hold checks of the typical-only SRAM views, and setup's issue queue reopens in time
+for a tile to walk one quad a cycle whatever the mix of triangle sizes. Run 044 lays out that
+design (the tile from synthesis; the top as run 043 laid it out, with the tiles swapped to the
+new tile's abstract): the sign-off command passes both levels, and the project's clock-tree
+check fails on three neighbour hops at FF (+41.0, -36.5 and +15.8 ps against 15 ps), so the
+design is not signed off. Release 1.1's plan (clock structure and band; design review, rows T1
+to T10) was not released: its runs 037 and 039 did not pass the top (their records).
 
 Release 1.0 is commit 1820585. It was built and judged by run 026, one ``make signoff`` in a
 clean clone with an empty build folder, and the sign-off command passed both levels with

@@ -9,89 +9,99 @@ depth banks.
 
 ![routed top level: eight tiles, the bank band between the rows with the readout, the cluster buffers at the west end and the clock entering from the south](runs/top_route.png)
 
-**Both levels pass the sign-off command; one own check still fails.** Run 043 is the layout of
-`main`: the tile and the top up to the detailed route as run 042 built them (`make signoff`
-of commit 34fdb84 in a clean clone with an empty build folder, 8 threads, on a 15-core AMD
-EPYC of family 25, model 1), and the top's ECO, ECO route and sign-off again with the ECO
-stage of commit f110075 (run 043's record). The flow files of every stage are `main`'s: the
-flow files changed since 34fdb84 are the ECO stage's (and a comment of the stage rules), and the tile's ECO with `main`'s ECO stage
-writes run 042's database byte for byte (run 043's record).
-- `mtr_tile`: SIGNOFF PASS, 27 passed (run 043): setup +13.3 ps at SS, hold +5.1 ps at FF,
-  10.05 mW.
-- `mtr_top`: SIGNOFF PASS, 29 passed (run 043, second sign-off run, with the pending rows
-  that its first run found nothing under taken out): setup +6.2 ps at SS, hold +6.7 ps at
-  FF, port skew 38.4 ps at SS and 40.2 ps at FF (limit 50), worst slew 305.6 ps (limit 320),
-  no router marker, drc and lvs, static drop 1.04% and 1.13%, 300.19 mW.
-- Own checks (run 043): scan shift, four-state, pins, channels, utilization, SLVT, the
-  added static drop (1.35% and 1.52% over both levels) and flat timing pass. The clock tree
-  check passes skew (94.6 ps at SS, 82.0 ps at FF) and insertion (526.0 ps) and fails on the
-  west end's two hops at FF: the chain and ring masters to tile 0 +34.7 ps and tile 7 back
-  to them -26.7 ps, against 15 ps. That row stands in `signoff/pending`, so the design is
-  not signed off as the requirements define it.
+**Both levels pass the sign-off command; one own check still fails.** Run 044 is the layout of
+`main` (run 044's record). Its tile is built from synthesis with setup's mended issue queue
+(`make tile-final tile-views` of commit 23b11dc, 8 threads, on a 15-core AMD EPYC of family
+25, model 1). Its top is run 043's layout: run 042's clean build of commit 34fdb84 up to the
+detailed route, then the ECO stage of commit f110075, which on the new tile's views wrote run
+043's database byte for byte. The final stage of commit 2d931e2 swaps the tiles to the new
+tile's abstract, which differs from the routed one only in its obstructions and power pins.
+The flow files changed since 34fdb84 are the ECO stage's, the final stage's and a comment of
+the stage rules, and every stage ran with `main`'s.
+- `mtr_tile`: SIGNOFF PASS, 27 passed (run 044): setup +5.9 ps at SS, hold +5.2 ps at FF,
+  10.33 mW.
+- `mtr_top`: SIGNOFF PASS, 29 passed (run 044): setup +6.2 ps at SS, hold +6.7 ps at FF,
+  port skew 38.4 ps at SS and 40.2 ps at FF (limit 50), worst slew 305.4 ps (limit 320), no
+  router marker, drc and lvs, static drop 1.04% and 1.13%, 302.44 mW.
+- Own checks (run 044): scan shift, four-state, pins, channels, utilization, SLVT, the
+  added static drop (1.40% and 1.42% over both levels) and flat timing pass. The clock tree
+  check passes skew (94.6 ps at SS, 82.0 ps at FF) and insertion (526.0 ps) and fails on three
+  hops at FF: the chain and ring masters to tile 0 +41.0 ps, tile 7 back to them -36.5 ps and
+  the east turn to tile 4 +15.8 ps, against 15 ps. That row stands in `signoff/pending`, so
+  the design is not signed off as the requirements define it.
 
-Release 1.0 is commit 1820585 (run 026), of the design before the cluster-buffer mend and the
-SRAM hold derate of the RTL freeze table below and `constraints/mtr_top.sdc`. Release 1.1 was
+Release 1.0 is commit 1820585 (run 026), of the design before the cluster-buffer mend, the
+issue queue mend and the SRAM hold derate of the RTL freeze table below and
+`constraints/mtr_top.sdc`. Release 1.1 was
 not made. No release has been made of `main`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +13.3 ps at sign-off | 043 |
-| Hold, tile | 8 ps uncertainty, at FF | +5.1 ps at sign-off | 043 |
-| Core clock, top | as above | setup +6.2 ps at SS at sign-off, 27,676 timed endpoints | 043 |
-| Hold, top | as above | +6.7 ps at FF at sign-off (the SRAM hold checks derated by 1.10) | 043 |
-| Neighbour and bank timing, flat | closes at SS and FF | every tile-to-tile hop, the west end and east turn hops and all 64 bank port groups close in func and shift at SS and FF; the whole design closes in all four sessions: func at SS setup +6.2 ps at the readout columns' `data[200]` (the sign-off path), the thinnest hold +2.5 ps at FF at the east turn's `chain_out_data[207]` | own check on 043 |
-| Neighbours within 15 ps at FF | tiles, west end and east turn | 8 of 10 hops within 15 ps (every tile hop and both east-turn hops, at most 10.5 ps); the west end misses: the chain and ring masters to tile 0 +34.7 ps, tile 7 back to them -26.7 ps | own check on 043 |
-| Insertion delay | at most 595 ps, tile flops included | 526.0 ps at SS, flat over both levels | own check on 043 |
-| Skew | at most 100 ps across the hierarchy | 94.6 ps at SS and 82.0 ps at FF, flat, from cluster-buffer SRAM `g_pair[1].g_half[1]` (431.4 ps) to the readout columns' `g_column[2].data[73]` (526.0 ps); `ring_clk` 15.3 ps | own check on 043 |
-| Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 12.5 ps ahead at SS, 24.0 ps at FF | own check on 043 |
-| Tile cells | about 25,000 planned, 50,000 limit | 46,928 at synthesis, 50,721 placed at sign-off | 043 |
-| Top cells of its own | about 14,000 planned; the locked limits give 28,000, which sign-off's size check takes as planned, with 1.5 times that for the synthesised netlist | 16,130 synthesised (buffers and ties aside, sign-off's count), 28,352 placed at sign-off | 043 |
+| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +5.9 ps at sign-off | 044 |
+| Hold, tile | 8 ps uncertainty, at FF | +5.2 ps at sign-off | 044 |
+| Core clock, top | as above | setup +6.2 ps at SS at sign-off, 27,676 timed endpoints | 044 |
+| Hold, top | as above | +6.7 ps at FF at sign-off (the SRAM hold checks derated by 1.10) | 044 |
+| Neighbour and bank timing, flat | closes at SS and FF | every tile-to-tile hop, the west end and east turn hops and all 64 bank port groups close in func and shift at SS and FF; the whole design closes in all four sessions: func at SS setup +6.2 ps at the readout columns' `data[200]` (the sign-off path), the thinnest hold +5.2 ps at FF inside tile 1 (the tile's sign-off path), +11.9 ps among the hops at the east turn's `chain_out_data[58]` | own check on 044 |
+| Neighbours within 15 ps at FF | tiles, west end and east turn | 7 of 10 hops within 15 ps (every tile hop within 6.5 ps, the east turn's hop from tile 3 -13.5 ps); misses: the chain and ring masters to tile 0 +41.0 ps, tile 7 back to them -36.5 ps, the east turn to tile 4 +15.8 ps | own check on 044 |
+| Insertion delay | at most 595 ps, tile flops included | 526.0 ps at SS, flat over both levels | own check on 044 |
+| Skew | at most 100 ps across the hierarchy | 94.6 ps at SS and 82.0 ps at FF, flat, from cluster-buffer SRAM `g_pair[1].g_half[1]` (431.4 ps) to the readout columns' `g_column[2].data[73]` (526.0 ps); `ring_clk` 15.3 ps | own check on 044 |
+| Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 12.7 ps ahead at SS, 24.6 ps at FF | own check on 044 |
+| Tile cells | about 25,000 planned, 50,000 limit | 47,241 at synthesis, 51,840 placed at sign-off | 044 |
+| Top cells of its own | about 14,000 planned; the locked limits give 28,000, which sign-off's size check takes as planned, with 1.5 times that for the synthesised netlist | 16,130 synthesised (buffers and ties aside, sign-off's count), 28,352 placed at sign-off | 044 |
 | `VERTEX_DEPTH` | 32 to 48 | 32 | 003 |
-| Tile utilization | 58% | 58.0% at floorplan, 57.80% placed, 62.26% routed | own check on 043 |
+| Tile utilization | 58% | 57.99% at floorplan, 58.15% placed, 62.94% routed | own check on 044 |
 | Tile outline | 2:1 | 158.28 x 79.13 um | 014 |
 | Top outline | | 716.26 x 204.41 um | 014 |
-| Channels | at most 10 um, no cells | 5.88 um between tiles, 1.332 and 1.080 um to the band, empty | own check on 043 |
-| Chain, ring and bank pins aligned | within one track | every chain, ring and bank-port pin pair and its wire at 0.000 um in every channel | own check on 043 |
-| SLVT share | at most 25% | tile 18.58%, top 0% of the final cells | own check on 043 |
-| Routing layers | tile M1-M6, top M1-M7 | routed within them (sign-off routing check) | 043 |
-| DRC and LVS | the kit's deck | drc and lvs pass at both levels; no router marker at either level | 043 |
-| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.31% (VDD) and 0.39% (VSS), top 1.04% and 1.13%, together 1.35% and 1.52% | 043 |
-| Power | | tile 10.05 mW on the workload at TT (run 043; 9.87 mW in run 035: clock 4.82, registers 3.22, logic 1.83); top 300.19 mW with each tile's own figure and the banks and SRAMs at their Liberty and the limits' estimates (run 043; 298.39 mW in run 035) | 043 |
+| Channels | at most 10 um, no cells | 5.88 um between tiles, 1.332 and 1.080 um to the band, empty | own check on 044 |
+| Chain, ring and bank pins aligned | within one track | every chain, ring and bank-port pin pair and its wire at 0.000 um in every channel | own check on 044 |
+| SLVT share | at most 25% | tile 19.27%, top 0% of the final cells | own check on 044 |
+| Routing layers | tile M1-M6, top M1-M7 | routed within them (sign-off routing check) | 044 |
+| DRC and LVS | the kit's deck | drc and lvs pass at both levels; no router marker at either level | 044 |
+| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.36% (VDD) and 0.29% (VSS), top 1.04% and 1.13%, together 1.40% and 1.42% | 044 |
+| Power | | tile 10.33 mW on the workload at TT (clock 5.07, registers 3.25, logic 2.01), over a workload run of 28,178 cycles (29,518 in run 043, with the issue queue before its mend); top 302.44 mW with each tile's own figure and the banks and SRAMs at their Liberty and the limits' estimates | 044 |
 | Readout | at most 512 cycles a frame | 512 | bench workload |
-| Cluster issue | at most 48 cycles for 48 triangles | 47 | bench workload |
-| Bench | bit-exact against the model | every run passes on the RTL and on both levels' final netlists (sign-off bench and gatesim), the pauses case included | 043 |
-| Coverage | 90% lines and branches | top 100.0% and 99.5%, tile 100.0% and 99.2% | sign-off coverage check, 043 |
-| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 18 of 20; tile 30 of 30 and 19 of 20 | sign-off mutants check, 043 |
-| Scan shift | every chain | every chain of both levels shifts as recorded: the tile's 4, the top's 4 core chains and its ring chain | own check on 043 |
+| Cluster issue | at most 48 cycles for 48 triangles | 48: tile 1, whose walker still holds setup on the cluster before in three of the last cluster's first four issue cycles; the other tiles 47 | bench workload, run 044's sign-off |
+| Bench | bit-exact against the model | every run passes on the RTL and on both levels' final netlists (sign-off bench and gatesim), the pauses and quad rate cases included | 044 |
+| Coverage | 90% lines and branches | top 100.0% and 99.5%, tile 100.0% and 99.2% | sign-off coverage check, 044 |
+| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 18 of 20; tile 30 of 30 and 19 of 20 | sign-off mutants check, 044 |
+| Scan shift | every chain | every chain of both levels shifts as recorded: the tile's 4, the top's 4 core chains and its ring chain | own check on 044 |
 
 ## Closed and open
 
-Figures come from run 043 (the layout of `main`: run 042's clean build of commit 34fdb84 up to
-the top's detailed route, then the top's ECO, ECO route and sign-off with the ECO stage of
-commit f110075), with earlier runs named where a figure is theirs.
+Figures come from run 044 (the layout of `main`: the tile from synthesis at commit 23b11dc;
+the top as run 043 laid it out on run 042's clean build of commit 34fdb84, with the tiles
+swapped to the new tile's abstract), with earlier runs named where a figure is theirs.
 
 Closed:
-- SIGNOFF PASS at both levels on the layout of `main` (run 043). Tile: setup +13.3 ps at SS,
-  hold +5.1 ps at FF, static drop 0.31% and 0.39%, 10.05 mW. Top: setup +6.2 ps at SS, hold
+- SIGNOFF PASS at both levels on the layout of `main` (run 044). Tile: setup +5.9 ps at SS,
+  hold +5.2 ps at FF, static drop 0.36% and 0.29%, 10.33 mW. Top: setup +6.2 ps at SS, hold
   +6.7 ps at FF with the SRAM hold checks derated, no router marker, every clock pin's slew at
-  most 49.2 ps at TT, port skew at most 40.2 ps, worst slew 305.6 ps, static drop 1.04% and
-  1.13% (1.35% and 1.52% over both levels against 2%), drc, lvs, power 300.19 mW, bench with
-  the pauses case, gate simulation, equivalence, coverage and mutants. Earlier passes, of the
-  design before the cluster-buffer mend: release 1.0 (run 026, also with `--release`), and
-  runs 031, 032 and 035.
+  most 49.2 ps at TT, port skew at most 40.2 ps, worst slew 305.4 ps, static drop 1.04% and
+  1.13% (1.40% and 1.42% over both levels against 2%), drc, lvs, power 302.44 mW, bench with
+  the pauses and quad rate cases, gate simulation, equivalence, coverage and mutants. Run 043
+  passed both levels on the design before the issue queue mend; earlier passes, of the design
+  before the cluster-buffer mend: release 1.0 (run 026, also with `--release`), and runs 031,
+  032 and 035.
+- The issue queue mend: setup's issue queue reopens as soon as it has room for the items that
+  the decoder has admitted and not yet delivered, so a tile walks one quad a cycle whatever
+  the mix of triangle sizes. The bench's quad rate case (four arrangements of one cluster
+  against their one-quad twins, and two pairs of frames that wait back to back) failed on the
+  RTL before the mend (29 cycles against 24 expected, for example) and gives exactly the
+  extra quads after it, at RTL and on both levels' final netlists; the workload run takes
+  28,178 cycles against 29,518 before (run 044's record).
 - The cluster-buffer mend: an accepted frame end or whole cluster no longer waits for the
   beats of a cluster that the sender has paused inside. The bench's pauses case failed on the
   RTL before the mend and passes after it, at RTL and on both levels' final netlists (run 042's
-  record; run 043's sign-off).
+  record; run 044's sign-off).
 - The SRAM hold derate: the typical-only SRAM views take 1.10 on their hold checks as on their
   setup checks. On run 043's layout at FF the banks' library hold time reads 55.0 ps with it and
   50.0 ps without it, and the ECO repaired what that showed (run 043's record).
 - Pins and channels: every chain, ring and bank-port wire of every channel lies on its pin's
-  track, 0.000 um off, with no cell in a channel (run 043; run 033 for the band floorplan).
+  track, 0.000 um off, with no cell in a channel (run 044; run 033 for the band floorplan).
 - Insertion delay 526.0 ps against 595 ps, skew 94.6 ps at SS and 82.0 ps at FF against 100 ps,
-  and every bank ahead of the tile registers that feed it by at least 12.5 ps (run 043).
+  and every bank ahead of the tile registers that feed it by at least 12.7 ps (run 044).
 - The ECO stage runs at both levels, its route in a session of its own. At the top it routes
   globally again before its repairs. On the extracted wires it steps a clock delay cell before
   port registers to a faster master of the same or a smaller footprint where those registers
@@ -101,9 +111,13 @@ Closed:
   point has its net routed again in the next try, up to five, then the whole level is routed
   again on its guides. The stage fails if a net that its repairs left alone loses its wire, or
   if its repairs change a clock net.
+- The top's final stage takes the tile's LEF as it is now: where a tile laid out again changes
+  only its obstructions or its power pins' shapes, the routed top keeps its wires and every
+  tile instance swaps to the new abstract; a different outline or signal pin stops the stage
+  (seen to stop on a LEF with one signal pin moved; run 044's record).
 - Scan: every chain of both levels shifts as recorded, and no control output is unknown
-  after reset at gate level (run 043).
-- Flat timing over both levels passes in both modes at SS and FF (run 043). Its sessions take
+  after reset at gate level (run 044).
+- Flat timing over both levels passes in both modes at SS and FF (run 044). Its sessions take
   the hand-off constraints of their mode and corner, which count the port delays from the
   top's own reference register as sign-off does (run 029).
 - The carry-save compressor is written once, as a package function, and the scan swap script
@@ -129,26 +143,30 @@ Closed:
 
 Open. The first stands in `signoff/pending` with its figures, and because of it the design is
 not signed off, since sign-off asks for the project's own checks to pass as well:
-- Neighbours at FF: the west end's two hops miss 15 ps, the chain and ring masters to tile 0
-  +34.7 ps and tile 7 back to them -26.7 ps (run 043; the same in run 042). The west end's
-  registers sit on leaves of their own, ahead of the tile tree's column. Attempts on the clock
-  tree are recorded in runs 018, 027, 030, 034, 036, 037, 038, 039, 040 and 041.
-- No release of `main` has been made, and the layout of `main` is not one clean run: run 043
-  rebuilt the top from its ECO on run 042's kept build. A clean `make signoff` of `main` would
-  rebuild it from synthesis; the tile's ECO with `main`'s ECO stage was shown to give run
-  042's database byte for byte, the top's was not run from a clean build.
+- Neighbours at FF: three hops miss 15 ps, the chain and ring masters to tile 0 +41.0 ps, tile
+  7 back to them -36.5 ps and the east turn to tile 4 +15.8 ps (run 044). In run 043, with the
+  same top and the tile before its rebuild, they were +34.7, -26.7 and within 10.5 ps, so the
+  rebuilt tile's own tree moved its registers against the top's. The west end's registers sit
+  on leaves of their own, ahead of the tile tree's column. Attempts on the clock tree are
+  recorded in runs 018, 027, 030, 034, 036, 037, 038, 039, 040 and 041.
+- No release of `main` has been made, and the layout of `main` is not one clean run: run 044
+  built the tile from synthesis but kept the top of run 043, which run 043 built from its ECO
+  on run 042's kept build. A clean `make signoff` of `main` would place and route the top
+  against the new tile's abstract from the start; that has not been run.
 - The top's ECO route stops on the same pin without an access point in its first try in runs
-  042 and 043 (`u_ring_master/u_request_fifo/g_entry[1].word[28]`'s D pin, on a net that the
-  ECO leaves alone), which costs about 45 min; the cause is not traced.
+  042, 043 and 044 (`u_ring_master/u_request_fifo/g_entry[1].word[28]`'s D pin, on a net that
+  the ECO leaves alone), which costs 45 to 55 min; the tile's ECO route stopped once the same
+  way in run 044 (`u_ring_node/gap_count[10]`'s SE pin, 7 min). The cause is not traced.
 - Release 1.1's plan also asks for what is not built: the balance on global routes, a trunk
   routed before the signal route and kept, a 30 ps bank lead (25 ps in the flow), and end
   groups aimed at their neighbour tiles' port registers. The readout's gated trees are still
   balanced on placement estimates; the ECO's delay cell step mends only the cells before port
   registers.
-- Hold margins are thin: +5.1 ps at the tile's sign-off and +6.7 ps at the top's, both at FF
-  (run 043); flat, the east turn's `chain_out_data[207]` reads +2.5 ps at FF.
+- Margins are thin: the tile's setup +5.9 ps, on the loader's path into a vertex store clock
+  gate (+13.3 ps in runs 042 and 043), hold +5.2 ps at the tile's sign-off and +6.7 ps at the
+  top's, both at FF (run 044).
 - The tile is about 1.9 times its planned cell count, set by the setup and reciprocal
-  multipliers. The top places 28,352 cells in run 043 against the 28,000 of the locked limits;
+  multipliers. The top places 28,352 cells in run 044 against the 28,000 of the locked limits;
   sign-off's size check counts the synthesised netlist (16,130 against 42,000) and passes.
 
 ## RTL freeze
