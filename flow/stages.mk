@@ -21,17 +21,21 @@ $(2)/5_2_route.odb: $(2)/5_1_grt.odb flow/common/route.tcl
 	  || (tail -20 $(2)/logs/5_2_route.log; exit 1)
 
 # ECO on the routed database: at the top, clock delay cells before late port registers
-# stepped to faster masters; then slew, hold and setup repair on extracted parasitics at all
-# three corners, which leave every clock net as it then is, then, in a
-# session of its own, a detailed route of the changed nets. Each pin that this route finds
-# without an access point (DRT-1231) has its net routed again in the next try, up to five;
-# after that, or on any other stop, the whole level is routed again on its guides.
+# stepped to faster masters, and delay cells at the clock gates of the top's end registers
+# that clock early against the tiles' channel registers; then slew, hold and setup repair on
+# extracted parasitics at all three corners, which leave every clock net as it then is,
+# then, in a session of its own, a detailed route of the changed nets. Each pin that this
+# route finds without an access point (DRT-1231) has its net routed again in the next try,
+# up to five; after that, or on any other stop, the whole level is routed again on its
+# guides. A level's flow/LEVEL/eco_pins.txt lists pins that earlier runs met in this way,
+# whose nets are routed again from the first try.
 $(2)/5_3_eco.odb: $(2)/5_2_route.odb flow/common/eco.tcl flow/common/eco_route.tcl flow/common/wires.tcl \
-  flow/common/clock_nets.tcl flow/common/load.tcl
+  flow/common/clock_nets.tcl flow/common/load.tcl $(wildcard flow/$(1)/eco_pins.txt)
 	rm -f $$@ $(2)/5_3_eco_repair.odb $(2)/5_3_eco_bare.odb $(2)/5_3_eco_pins.txt $(2)/logs/5_3_eco_route*
 	$(3) MTR_LEVEL=$(1) MTR_CORNERS="slow fast typical" $(4) flow/common/eco.tcl > $(2)/logs/5_3_eco.log 2>&1 \
 	  || (tail -20 $(2)/logs/5_3_eco.log; exit 1)
 	touch $(2)/5_3_eco_pins.txt
+	if [ -f flow/$(1)/eco_pins.txt ]; then grep -v '^#' flow/$(1)/eco_pins.txt > $(2)/5_3_eco_pins.txt; fi
 	for try in 1 2 3 4 5; do \
 	  log=$(2)/logs/5_3_eco_route_$$$$try.log; \
 	  $(3) MTR_LEVEL=$(1) MTR_CORNERS="slow fast" MTR_ECO_INPUT=5_3_eco_repair.odb MTR_ECO_PINS=$(2)/5_3_eco_pins.txt \

@@ -86,4 +86,12 @@ $(eval $(call physical_stages,tile,$(TILE_BUILD),$(TILE_ENV),$(TILE_OPENROAD),$(
 tile-cts: $(TILE_BUILD)/4_cts.odb
 tile-route: $(TILE_BUILD)/5_2_route.odb
 tile-final: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/route.png
-tile-views: $(addprefix $(TILE_BUILD)/mtr_tile, .lef _slow.lib _fast.lib _typical.lib)
+tile-views: $(addprefix $(TILE_BUILD)/mtr_tile, .lef _slow.lib _fast.lib _typical.lib _fast_channel_clocks.tcl)
+
+# CHANNEL CLOCKS
+# The mean clock arrival behind the clk pin of the registers at the tile's west and east
+# pins, at FF, where the neighbour hops are judged; the top's ECO balances its own end
+# registers against it. It reads the constraints that the views' session writes.
+$(TILE_BUILD)/mtr_tile_fast_channel_clocks.tcl: $(TILE_BUILD)/mtr_tile_fast.lib flow/tile/channel_clocks.tcl
+	$(TILE_ENV) MTR_LEVEL=tile MTR_CORNERS=fast $(TILE_OPENROAD) flow/tile/channel_clocks.tcl \
+	  > $(TILE_BUILD)/logs/7_channel_clocks.log 2>&1 || (tail -20 $(TILE_BUILD)/logs/7_channel_clocks.log; exit 1)

@@ -98,6 +98,8 @@ TOP_CELL_GDS := $(foreach vt,L R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28
 $(eval $(call physical_stages,top,$(TOP_BUILD),$(TOP_ENV),$(TOP_OPENROAD),$(TOP_CELL_LEFS),$(TOP_CELL_GDS),5_3_eco))
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_TILE_VIEWS)/mtr_tile_fast.lib
+# The ECO balances the top's end registers against the routed tile's channel clocks.
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_TILE_VIEWS)/mtr_tile_fast_channel_clocks.tcl
 $(TOP_BUILD)/6_final.gds: build/mtr_tile/6_final.gds
 
 .PHONY: top-cts top-route top-final top-views top-clock-figures

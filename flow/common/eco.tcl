@@ -117,7 +117,10 @@ if {$level eq "top"} {
     }
   }
   set pad_scene slow
-  proc clock_mid {pin} {
+  proc clock_mid {pin {scene ""}} {
+    if {$scene eq ""} {
+      set scene $::pad_scene
+    }
     set vertex [lindex [$pin vertices] 0]
     set early ""
     set late ""
@@ -125,7 +128,7 @@ if {$level eq "top"} {
       set paths [$vertex path_iterator rise $side]
       while {[$paths has_next]} {
         set path [$paths next]
-        if {[regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> scene] && $scene eq $::pad_scene} {
+        if {[regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> path_scene] && $path_scene eq $scene} {
           set time [expr {[$path arrival] * 1e12}]
           if {$side eq "min"} {
             set early [expr {$early eq "" ? $time : min($early, $time)}]
@@ -137,14 +140,14 @@ if {$level eq "top"} {
       $paths finish
     }
     if {$early eq "" || $late eq ""} {
-      error "clock delay cells: no clk arrival at $::pad_scene on [get_full_name $pin]"
+      error "clock arrival: no clk arrival at $scene on [get_full_name $pin]"
     }
     return [expr {($early + $late) / 2}]
   }
   # Register clock pins behind a clock cell, or "" if a tile or memory is among them
-  proc registers_behind {inst} {
+  proc registers_behind {inst {output Y}} {
     set pins {}
-    set nets [list [[$inst findITerm Y] getNet]]
+    set nets [list [[$inst findITerm $output] getNet]]
     while {[llength $nets]} {
       set net [lindex $nets 0]
       set nets [lrange $nets 1 end]
@@ -405,6 +408,306 @@ dict for {net sinks} $sinks_by_net {
   }
 }
 puts "clock slew: $clock_buffers buffers on [dict size $sinks_by_net] nets over $clock_slew_limit ps"
+
+# NEIGHBOUR HOPS
+# The specification holds each neighbour hop, the mean capture arrival less the mean launch
+# arrival across a channel, to 15 ps at FF, and has the top's registers balanced against the
+# tile views that it holds. Four hops have the top's own registers at one end: the chain and
+# ring masters before tile 0 and after tile 7, and the east turn between tiles 3 and 4. The
+# clock-tree stage balances on placement estimates, against the tile views of its own time.
+# On run 044 (the tile laid out again, run 043's top) the project's clock-tree check read
+# +41.0 ps from the masters to tile 0, -36.5 ps from tile 7 to the masters and +15.8 ps from
+# the east turn to tile 4: the top's end registers clock early. Here, on the extracted wires,
+# the tile's side of each such hop is its clk pin's arrival plus the mean behind the pin that
+# the tile's views give (flow/tile/channel_clocks.tcl), both midway between early and late at
+# FF, as the check takes them. While a hop is over 10 ps, 5 ps inside the limit for the new
+# wires and the check's flat reading, the clock gate with most of the early end's registers
+# gets a delay cell at its clock pin. On run 044's routed top, at the chain master's gate,
+# the kit's LVT hold buffers and BUFx2 gave these delays at FF and SS (ps); each is about
+# 1.8 times slower at SS, so a hop closed at FF moves these registers further at SS.
+set hop_limit 15
+set hop_aim 10
+set hop_cells {HB4xp67 32.6 59.2 HB2xp67 16.6 30.9 HB1xp67 9.3 17.7 BUFx2 5.5 9.2}
+# Registers moved later move the mean clock arrival that the port budgets count from, and
+# sign-off holds every port register to 50 ps of that mean. A cell goes in only while, by
+# the delays above, every port register stays within 47 ps of the new mean at SS and FF.
+set hop_port_limit 47
+if {$level eq "top"} {
+  source [string map {_slow.lib _fast_channel_clocks.tcl} $::env(TILE_LIB)]
+  lassign $tile_channel_clocks tile_west_capture tile_east_launch
+  set hop_registers {}
+  foreach pin $top_flops {
+    dict set hop_registers [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  proc hop_ends {pins side} {
+    if {$side eq "launch"} {
+      set ends [get_fanin -to $pins -startpoints_only -flat -trace_arcs enabled]
+    } else {
+      set ends [get_fanout -from $pins -endpoints_only -flat -trace_arcs enabled]
+    }
+    set found {}
+    foreach pin $ends {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set name [get_full_name [$pin instance]]
+      if {[dict exists $::hop_registers $name]} {
+        dict set found $name [dict get $::hop_registers $name]
+      }
+    }
+    return [dict values $found]
+  }
+  # The clock gate above a register, through buffers and delay cells, or ""
+  proc hop_gate {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {[$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        return $driver
+      }
+      if {![regexp {^(BUF|HB)} $master]} {
+        return ""
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    return ""
+  }
+  # {label tile side registers} for each channel with the top's registers at one end
+  set hop_channels {}
+  for {set tile 0} {$tile < 8} {incr tile} {
+    set launch [hop_ends [get_pins [list u_tile$tile/chain_in_* u_tile$tile/ring_in_*]] launch]
+    if {[llength $launch]} {
+      lappend hop_channels [list "top > u_tile$tile" $tile launch $launch]
+    }
+    set capture [hop_ends [get_pins [list u_tile$tile/chain_out_* u_tile$tile/ring_out_*]] capture]
+    if {[llength $capture]} {
+      lappend hop_channels [list "u_tile$tile > top" $tile capture $capture]
+    }
+  }
+  if {[llength $hop_channels] != 4} {
+    error "neighbour hops: [llength $hop_channels] channels with the top's registers at one end, not 4"
+  }
+  proc mean_of {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  }
+  # Hop of each channel at FF: capture less launch
+  proc hops {} {
+    worst_slack -max
+    worst_slack -min
+    set result {}
+    foreach channel $::hop_channels {
+      lassign $channel label tile side pins
+      set top [mean_of [lmap pin $pins {clock_mid $pin fast}]]
+      set pin_time [clock_mid [get_pins u_tile$tile/clk] fast]
+      if {$side eq "launch"} {
+        lappend result [expr {$pin_time + $::tile_west_capture - $top}]
+      } else {
+        lappend result [expr {$top - $pin_time - $::tile_east_launch}]
+      }
+    }
+    return $result
+  }
+  # Port registers' greatest distance from the registers' mean at a corner, if the
+  # registers behind a gate came later by a delay
+  proc port_spread {scene moved delay} {
+    set times {}
+    foreach pin $::top_flops {
+      dict set times [get_full_name $pin] [clock_mid $pin $scene]
+    }
+    foreach pin $moved {
+      dict set times [get_full_name $pin] [expr {[dict get $times [get_full_name $pin]] + $delay}]
+    }
+    set mean [mean_of [dict values $times]]
+    set spread 0
+    foreach pin $::top_flops {
+      if {[dict exists $::port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+        set spread [expr {max($spread, abs([dict get $times [get_full_name $pin]] - $mean))}]
+      }
+    }
+    return $spread
+  }
+  # The registers moved later move the mean, and with it the port registers that clock
+  # earliest, the ingest skid's, come further ahead of it: on run 044's routed top the ingest
+  # skid's input registers were 38.4 ps ahead of the mean at SS, where their inputs had 8.5 ps
+  # of setup slack. So after the hop cells, while a port register is over 40 ps ahead of the
+  # mean at SS, the clock gate behind which only port registers hang, with the earliest of
+  # them, gets a BUFx2 at its clock pin, if every path from its registers has the cell's
+  # delay at SS and 10 ps to spare. Then the hops are taken again with the room that this
+  # gives, up to three rounds.
+  set port_gates {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set behind [registers_behind $inst GCLK]
+    if {![llength $behind]} {
+      continue
+    }
+    set all_ports 1
+    foreach pin $behind {
+      if {![dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+        set all_ports 0
+      }
+    }
+    if {$all_ports} {
+      dict set port_gates $inst $behind
+    }
+  }
+  set hop_pads 0
+  set port_pads 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set pads_before [expr {$hop_pads + $port_pads}]
+    set hop_closed {}
+    while {$hop_pads < 12} {
+      set values [hops]
+      puts "neighbour hops: [join [lmap channel $hop_channels value $values {format "%s %+.1f ps" [lindex $channel 0] $value}] {, }]"
+      # The channel whose top end is furthest early beyond the aim
+      set chosen ""
+      set excess 0
+      foreach channel $hop_channels value $values {
+        lassign $channel label tile side pins
+        set early [expr {$side eq "launch" ? $value - $hop_aim : -$value - $hop_aim}]
+        if {$early > $excess && $label ni $hop_closed} {
+          set chosen $channel
+          set excess $early
+        }
+      }
+      if {$chosen eq ""} {
+        break
+      }
+      lassign $chosen label tile side pins
+      set counts {}
+      foreach pin $pins {
+        set gate [hop_gate $pin]
+        if {$gate ne ""} {
+          dict incr counts $gate
+        }
+      }
+      if {![dict size $counts]} {
+        puts "neighbour hops: $label has no clock gate above its registers"
+        lappend hop_closed $label
+        continue
+      }
+      set gate [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+      set moved [registers_behind $gate GCLK]
+      # The smallest cell that closes the excess, else the largest, where no other channel
+      # that the gate's registers reach would go beyond the aim on the other side and the
+      # port registers stay within their limit
+      set choice ""
+      set options {}
+      foreach {cell fast slow} $hop_cells {
+        lappend options [list $cell $fast $slow]
+      }
+      foreach option [lreverse $options] {
+        lassign $option cell fast slow
+        set fits 1
+        foreach channel $hop_channels value $values {
+          lassign $channel other_label other_tile other_side other_pins
+          set share [expr {[llength [lsearch -all -inline -exact [lmap pin $other_pins {hop_gate $pin}] $gate]] \
+            / double([llength $other_pins])}]
+          set next [expr {$other_side eq "launch" ? $value - $fast * $share : $value + $fast * $share}]
+          if {$other_label ne $label && abs($next) > $hop_aim && abs($next) > abs($value)} {
+            set fits 0
+          }
+        }
+        foreach {scene delay} [list slow $slow fast $fast] {
+          if {[port_spread $scene $moved $delay] > $hop_port_limit} {
+            set fits 0
+          }
+        }
+        if {!$fits} {
+          continue
+        }
+        set choice $option
+        set share [expr {[dict get $counts $gate] / double([llength $pins])}]
+        if {$fast * $share >= $excess} {
+          break
+        }
+      }
+      if {$choice eq ""} {
+        puts "neighbour hops: no delay cell fits at [$gate getName] for $label"
+        lappend hop_closed $label
+        continue
+      }
+      lassign $choice cell fast slow
+      lassign [$gate getLocation] x y
+      set units [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell ${cell}_ASAP7_75t_L -net [get_nets -of_objects [get_pins [$gate getName]/CLK]] \
+        -load_pins [get_pins [$gate getName]/CLK] -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name hop_pad_$hop_pads -net_name hop_pad_${hop_pads}_net
+      puts [format "neighbour hops: %s for %s at %s, %.1f ps over the aim; %d registers behind the gate" \
+        hop_pad_$hop_pads ${cell}_ASAP7_75t_L [$gate getName] $excess [llength $moved]]
+      incr hop_pads
+    }
+    # PORT REGISTERS AHEAD OF THE MEAN
+    while {$port_pads < 6} {
+      worst_slack -max
+      worst_slack -min
+      set times {}
+      foreach pin $top_flops {
+        dict set times [get_full_name $pin] [clock_mid $pin slow]
+      }
+      set mean [mean_of [dict values $times]]
+      set chosen ""
+      set lead 40
+      dict for {gate pins} $port_gates {
+        set early [expr {$mean - [tcl::mathfunc::min {*}[lmap pin $pins {dict get $times [get_full_name $pin]}]]}]
+        if {$early > $lead} {
+          set chosen $gate
+          set lead $early
+        }
+      }
+      if {$chosen eq ""} {
+        break
+      }
+      set slack 1e9
+      foreach pin [dict get $port_gates $chosen] {
+        foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+          set value [get_property $output slack_max]
+          if {$value ne "" && $value < $slack} {
+            set slack $value
+          }
+        }
+      }
+      set delay [lindex $hop_cells end]
+      if {$slack < $delay + 10} {
+        puts [format "port registers: %s %.1f ps ahead of the mean at SS, %.1f ps of setup slack from them, no cell" \
+          [$chosen getName] $lead $slack]
+        dict unset port_gates $chosen
+        continue
+      }
+      lassign [$chosen getLocation] x y
+      set units [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_pins [$chosen getName]/CLK]] \
+        -load_pins [get_pins [$chosen getName]/CLK] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name port_pad_$port_pads -net_name port_pad_${port_pads}_net
+      puts [format "port registers: port_pad_%d for BUFx2_ASAP7_75t_L at %s, %.1f ps ahead of the mean at SS, %.1f ps of\
+        setup slack from its %d registers" $port_pads [$chosen getName] $lead $slack [llength [dict get $port_gates $chosen]]]
+      incr port_pads
+    }
+    if {$hop_pads + $port_pads == $pads_before} {
+      break
+    }
+  }
+  set values [hops]
+  set spread_slow [port_spread slow {} 0]
+  set spread_fast [port_spread fast {} 0]
+  puts [format "neighbour hops: %d delay cells at end registers' gates and %d at port registers' gates; port registers\
+    within %.1f ps (SS) and %.1f ps (FF) of the mean" $hop_pads $port_pads $spread_slow $spread_fast]
+  foreach channel $hop_channels value $values {
+    puts [format "neighbour hops: %s %+.1f ps at FF (limit %d)" [lindex $channel 0] $value $hop_limit]
+  }
+  # The port budgets count from the register nearest the registers' mean, which the SDC
+  # picks when it is read: it is read again on the moved registers, and the extracted
+  # wires after it, as above.
+  if {$hop_pads + $port_pads} {
+    read_sdc constraints/mtr_$level.sdc
+    set_propagated_clock [all_clocks]
+    read_extracted $build/5_3_eco_before.spef
+  }
+}
 set clock_nets_before [clock_net_pins $clock_ports]
 
 # HOLD AND SETUP
