@@ -293,122 +293,6 @@ read_sdc constraints/mtr_$level.sdc
 set_propagated_clock [all_clocks]
 read_extracted $build/5_3_eco_before.spef
 
-# CLOCK SLEW
-# Sign-off holds every clock pin to 60 ps at the typical corner. Without it loaded,
-# the slow corner judges, which is stricter. The clock-tree stage aims every clock pin
-# under 50 ps at TT on global routes, and this stage buffers only pins over the limit.
-set clock_slew_limit 60
-set clock_slew_target 50
-set clock_scene [sta::find_scene [expr {"typical" in $corners ? "typical" : "slow"}]]
-proc clock_slew {pin} {
-  set worst 0
-  foreach vertex [$pin vertices] {
-    foreach edge {rise fall} {
-      set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list $::clock_scene] max 0 3])}]
-    }
-  }
-  return $worst
-}
-
-# Register and SRAM clock pins over the limit. A bank's write clock has no clock-to-output
-# arc, so it is not among the register clock pins.
-proc slow_clock_pins {{limit ""}} {
-  if {$limit eq ""} {
-    set limit $::clock_slew_limit
-  }
-  set clock_pins [all_registers -clock_pins]
-  set memories [get_cells -hierarchical -filter "is_memory"]
-  if {[llength $memories]} {
-    foreach pin [get_pins -of_objects $memories -filter "is_clock"] {
-      if {$pin ni $clock_pins} {
-        lappend clock_pins $pin
-      }
-    }
-  }
-  set pins {}
-  foreach pin $clock_pins {
-    if {[clock_slew $pin] > $limit} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-proc report_violators {stage} {
-  puts "$stage: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
-    capacitance violators, [llength [slow_clock_pins]] clock pins over $::clock_slew_limit ps,\
-    [llength [slow_clock_pins $::clock_slew_target]] over $::clock_slew_target ps"
-  report_check_types -max_slew -max_capacitance -violators
-}
-
-report_stage 5_3_eco_before
-report_violators 5_3_eco_before
-foreach pin [slow_clock_pins $clock_slew_target] {
-  puts "clock slew: [format %.1f [clock_slew $pin]] ps at [get_full_name $pin]"
-}
-
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-
-set clock_nets_before [clock_net_pins $clock_ports]
-
-# SLEW AND CAPACITANCE
-# scan_en is free, as at global route, so that its tree is repaired too.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 15 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-check_clock_nets $clock_nets_before $clock_ports
-
-# CLOCK PINS OVER THE LIMIT
-# A pin over the sign-off limit, which the clock-tree stage aims to leave none of, takes a
-# buffer with the slow pins of its leaf within 25 um, at their centre, and is listed. On the
-# global routes of the release 1.1 tree two readout skid pins read 80 ps at TT. These are the
-# only clock nets that the ECO may change. The buffers go in after the slew repair, since
-# insert_buffer stopped on a segmentation fault in the detailed placer as the session's
-# first placement command.
-set clock_buffer_cell BUFx12_ASAP7_75t_$primary_vt
-proc pin_place {pin} {
-  lmap metres [sta::pin_location $pin] {expr {$metres * 1e6}}
-}
-set clock_buffers 0
-set sinks_by_net {}
-set net_objects {}
-foreach pin [slow_clock_pins] {
-  set net [get_nets -of_objects $pin]
-  dict lappend sinks_by_net [get_full_name $net] $pin
-  dict set net_objects [get_full_name $net] $net
-}
-dict for {net sinks} $sinks_by_net {
-  while {[llength $sinks]} {
-    lassign [pin_place [lindex $sinks 0]] seed_x seed_y
-    set group {}
-    set others {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $sinks {
-      lassign [pin_place $pin] x y
-      if {abs($x - $seed_x) <= 25 && abs($y - $seed_y) <= 25} {
-        lappend group $pin
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      } else {
-        lappend others $pin
-      }
-    }
-    set center [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-    insert_buffer -buffer_cell $clock_buffer_cell -net [dict get $net_objects $net] -load_pins $group -location $center \
-      -buffer_name clock_slew_$clock_buffers -net_name clock_slew_${clock_buffers}_net
-    puts "clock slew: buffer clock_slew_$clock_buffers for [llength $group] pins of $net over $clock_slew_limit ps"
-    incr clock_buffers
-    set sinks $others
-  }
-}
-puts "clock slew: $clock_buffers buffers on [dict size $sinks_by_net] nets over $clock_slew_limit ps"
-
 # NEIGHBOUR HOPS
 # The specification holds each neighbour hop, the mean capture arrival less the mean launch
 # arrival across a channel, to 15 ps at FF, and has the top's registers balanced against the
@@ -700,14 +584,132 @@ if {$level eq "top"} {
     puts [format "neighbour hops: %s %+.1f ps at FF (limit %d)" [lindex $channel 0] $value $hop_limit]
   }
   # The port budgets count from the register nearest the registers' mean, which the SDC
-  # picks when it is read: it is read again on the moved registers, and the extracted
-  # wires after it, as above.
+  # picks when it is read: it is read again on the moved registers, and the extracted wires
+  # after it, as above. This comes before any repair, so that the extracted wires are stale
+  # only on the nets that feed the new cells, which stand where the gates' clock pins were.
   if {$hop_pads + $port_pads} {
     read_sdc constraints/mtr_$level.sdc
     set_propagated_clock [all_clocks]
     read_extracted $build/5_3_eco_before.spef
   }
 }
+
+# CLOCK SLEW
+# Sign-off holds every clock pin to 60 ps at the typical corner. Without it loaded,
+# the slow corner judges, which is stricter. The clock-tree stage aims every clock pin
+# under 50 ps at TT on global routes, and this stage buffers only pins over the limit.
+set clock_slew_limit 60
+set clock_slew_target 50
+set clock_scene [sta::find_scene [expr {"typical" in $corners ? "typical" : "slow"}]]
+proc clock_slew {pin} {
+  set worst 0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list $::clock_scene] max 0 3])}]
+    }
+  }
+  return $worst
+}
+
+# Register and SRAM clock pins over the limit. A bank's write clock has no clock-to-output
+# arc, so it is not among the register clock pins.
+proc slow_clock_pins {{limit ""}} {
+  if {$limit eq ""} {
+    set limit $::clock_slew_limit
+  }
+  set clock_pins [all_registers -clock_pins]
+  set memories [get_cells -hierarchical -filter "is_memory"]
+  if {[llength $memories]} {
+    foreach pin [get_pins -of_objects $memories -filter "is_clock"] {
+      if {$pin ni $clock_pins} {
+        lappend clock_pins $pin
+      }
+    }
+  }
+  set pins {}
+  foreach pin $clock_pins {
+    if {[clock_slew $pin] > $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc report_violators {stage} {
+  puts "$stage: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
+    capacitance violators, [llength [slow_clock_pins]] clock pins over $::clock_slew_limit ps,\
+    [llength [slow_clock_pins $::clock_slew_target]] over $::clock_slew_target ps"
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+report_stage 5_3_eco_before
+report_violators 5_3_eco_before
+foreach pin [slow_clock_pins $clock_slew_target] {
+  puts "clock slew: [format %.1f [clock_slew $pin]] ps at [get_full_name $pin]"
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
+set clock_nets_before [clock_net_pins $clock_ports]
+
+# SLEW AND CAPACITANCE
+# scan_en is free, as at global route, so that its tree is repaired too.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+check_clock_nets $clock_nets_before $clock_ports
+
+# CLOCK PINS OVER THE LIMIT
+# A pin over the sign-off limit, which the clock-tree stage aims to leave none of, takes a
+# buffer with the slow pins of its leaf within 25 um, at their centre, and is listed. On the
+# global routes of the release 1.1 tree two readout skid pins read 80 ps at TT. These are the
+# only clock nets that the ECO may change. The buffers go in after the slew repair, since
+# insert_buffer stopped on a segmentation fault in the detailed placer as the session's
+# first placement command.
+set clock_buffer_cell BUFx12_ASAP7_75t_$primary_vt
+proc pin_place {pin} {
+  lmap metres [sta::pin_location $pin] {expr {$metres * 1e6}}
+}
+set clock_buffers 0
+set sinks_by_net {}
+set net_objects {}
+foreach pin [slow_clock_pins] {
+  set net [get_nets -of_objects $pin]
+  dict lappend sinks_by_net [get_full_name $net] $pin
+  dict set net_objects [get_full_name $net] $net
+}
+dict for {net sinks} $sinks_by_net {
+  while {[llength $sinks]} {
+    lassign [pin_place [lindex $sinks 0]] seed_x seed_y
+    set group {}
+    set others {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $sinks {
+      lassign [pin_place $pin] x y
+      if {abs($x - $seed_x) <= 25 && abs($y - $seed_y) <= 25} {
+        lappend group $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      } else {
+        lappend others $pin
+      }
+    }
+    set center [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    insert_buffer -buffer_cell $clock_buffer_cell -net [dict get $net_objects $net] -load_pins $group -location $center \
+      -buffer_name clock_slew_$clock_buffers -net_name clock_slew_${clock_buffers}_net
+    puts "clock slew: buffer clock_slew_$clock_buffers for [llength $group] pins of $net over $clock_slew_limit ps"
+    incr clock_buffers
+    set sinks $others
+  }
+}
+puts "clock slew: $clock_buffers buffers on [dict size $sinks_by_net] nets over $clock_slew_limit ps"
+
 set clock_nets_before [clock_net_pins $clock_ports]
 
 # HOLD AND SETUP
