@@ -438,6 +438,21 @@ if {$level eq "top"} {
       dict set port_gates $inst $behind
     }
   }
+  # insert_buffer legalises each new cell with the detailed placer, which stopped on a
+  # floating-point error (SIGFPE in pointOffMacro) when it was the session's first placement
+  # command (run 045's second start). A detailed placement with every cell locked sets the
+  # placer up and moves nothing.
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend placed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
   set hop_pads 0
   set port_pads 0
   for {set round 1} {$round <= 3} {incr round} {
