@@ -232,15 +232,18 @@ top and 1,215 in the tile unchanged). The other rows wait for a release run.
      - serious
      - The end groups aim at the mean of the neighbouring tile's port registers at FF. The
        corner term has its own row in the budget, and the stage reports every hop at SS and
-       FF.
-     - own clock-tree check, hops
+       FF. Built in the top's ECO, on extracted wires and the tile's channel clocks at FF
+       (commit 8899d35).
+     - own clock-tree check, hops (run 045)
    * - T2
      - Buffers only at leaves still lets the ECO buffer a tile ``clk`` pin or a bank's clock
        pin (both leaves of the top's tree). One BUFx4 costs 31 to 43 ps at SS, which gives a
        114 ps window, a 24 ps hop and a bank 7.9 ps behind its feeding registers. Pin buffers
        sized for 50 ps at TT reach about 68 ps at SS.
      - serious
-     - The ECO changes no clock net and its stage fails if one changed. Tile pin buffers are
+     - The ECO's repairs change no clock net and its stage fails if one changed; its only
+       clock cells are delay cells at clock gates' clock pins for the end groups (T1) and
+       the ingest skid's port registers, put in ahead of the repairs. Tile pin buffers are
        sized at SS on the global route for 40 ps.
      - ECO stage; own clock-tree check
    * - T3

@@ -418,6 +418,14 @@ lower edge and a BUFx24 for each half of the die:
   flop. A clock gate whose leaves are all early gets the delay at its own clock pin.
 * Every hand-built clock net carries a double-spacing rule, because global routing gives the
   clock layers (M5 to M7) only to clock nets with a non-default rule (run 018).
+* On the routed top, the ECO balances the registers at the ends of the chain and ring (the
+  chain and ring masters, the east turn) against the tile views that the top holds: the
+  tile writes, at FF, the mean clock arrival behind its clk pin of its west capture and east
+  launch registers, and while a hop with top registers at one end is over 10 ps, the clock
+  gate with most of the early group's registers gets a delay cell at its clock pin. A cell
+  goes in only while every port register stays within 47 ps of the registers' mean at SS and
+  FF, and the ingest skid's gates, whose input registers clock earliest, take a BUFx2 each
+  when they fall over 40 ps ahead of that mean at SS.
 
 The tree builder alone is not used, because it puts the tiles and the memories on one macro
 tree with the clock gates and balances the register tree against it: a first run clocked the

@@ -632,6 +632,19 @@ line, the bank aims and the top's leaves, is taken again on a global route of th
 design after the tree is built, and the stage reports the tile pins, the halves, the banks,
 the hops and the leaves at SS and FF.
 
+End groups on the routed top. The top's ECO takes the end groups again, on the extracted
+wires and against the tile views that the top then holds, so that a tile laid out again
+needs no new top tree. The tile's side of each hop with top registers at one end is the
+tile's clk pin arrival plus the mean arrival behind the pin of its west capture or east
+launch registers, which the tile writes at FF beside its views; both sides are taken midway
+between early and late, as the clock-tree check takes them. While such a hop is over 10 ps
+(5 ps inside the limit), the clock gate with most of the early group's registers gets a
+delay cell at its clock pin. A delay cell costs about 1.8 times as much at SS as at FF, and
+the registers that it moves move the mean arrival that the port budgets count from, so a
+cell goes in only while every port register stays within 47 ps of that mean at SS and FF.
+A clock gate behind which only port registers hang, over 40 ps ahead of the mean at SS,
+gets a BUFx2 if its registers' paths have its delay and 10 ps to spare.
+
 The readout's ``vis_ready`` clock gate is aimed so that its clock pin leads the mean of the
 registers that the port's input delay counts from by the gate's delay and its subtree's, and
 its enable path is budgeted from that arrival. A late leaf behind a clock gate cannot take
@@ -649,8 +662,10 @@ M2 and M3 and its estimate on M5 reads far less (18.8 ps against 89.1 ps at TT f
 pin). A buffer that the balance adds to take over a leaf's sinks stands at their centre.
 
 ECO. The ECO lists the clock pins over 50 ps at TT and buffers only those over the sign-off
-limit of 60 ps at TT, which the tree aims to leave none of. It records every clock net's pins
-and cells before its other repairs and fails if any of them changed.
+limit of 60 ps at TT, which the tree aims to leave none of. Its only other clock cells are
+the end groups' and port gates' delay cells above, at clock gates' clock pins and ahead of
+every repair. It records every clock net's pins and cells before its repairs and fails if
+any of them changed.
 
 Band
 ~~~~

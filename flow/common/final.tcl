@@ -80,6 +80,115 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/6_final.spef
 
+# SETUP BY FLAVOUR
+# The last setup misses of a routed level are mended by flavour alone: a cell on the worst
+# path at SS takes the next faster flavour of the same cell among the level's (RVT to LVT,
+# LVT to SLVT), whose layout differs from it only in the implant layers, so no wire moves and
+# the extracted wires stay as they are. Run 045's top missed setup at sign-off by 0.1 ps on
+# one input path (clu_data[117] into the ingest skid), where the ECO's estimate had read
+# +13.0 ps after its repairs. While the worst setup slack at SS is under 3 ps, the cells of
+# its path, from the endpoint back, are tried one at a time; a swap stays only if the hold
+# slack at FF through the cell stays at 8 ps or more, and is undone otherwise.
+set flavour_setup_aim 3
+set flavour_hold_floor 8
+set faster {}
+foreach {slow fast} {R L L SL} {
+  if {$slow in $vt_tags && $fast in $vt_tags} {
+    dict set faster $slow $fast
+  }
+}
+foreach corner $corners {
+  read_spef -corner $corner $build/6_final.spef
+}
+read_sdc constraints/mtr_$level.sdc
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $build/6_final.spef
+}
+# Cells of the data path that ends at a pin, from the pin back, along the worst input
+proc setup_path_cells {pin} {
+  set cells {}
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    # A register, clock gate, tile or SRAM starts the path.
+    if {[llength [get_pins -quiet -of_objects $cell -filter "is_clock"]]} {
+      break
+    }
+    lappend cells $cell
+    set worst ""
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      set slack [get_property $input slack_max]
+      if {$slack ne "" && ($worst eq "" || $slack < [lindex $worst 0])} {
+        set worst [list $slack $input]
+      }
+    }
+    if {$worst eq ""} {
+      break
+    }
+    set pin [lindex $worst 1]
+  }
+  return $cells
+}
+proc hold_through {cell} {
+  set worst 1e9
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $output slack_min]
+    if {$slack ne ""} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+set flavour_swaps {}
+set tried {}
+while {[llength $tried] < 100} {
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  set slack [get_property $path slack]
+  if {$slack >= $flavour_setup_aim} {
+    break
+  }
+  set endpoint [get_property $path endpoint]
+  set swapped ""
+  foreach cell [setup_path_cells $endpoint] {
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {$name in $tried || ![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> base tag]
+        || ![dict exists $faster $tag]} {
+      continue
+    }
+    lappend tried $name
+    set inst [sta::sta_to_db_inst $cell]
+    set new [[ord::get_db] findMaster $base[dict get $faster $tag]]
+    if {$new eq "NULL" || [$new getWidth] != [[$inst getMaster] getWidth]} {
+      continue
+    }
+    $inst swapMaster $new
+    if {[hold_through $cell] < $flavour_hold_floor} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      continue
+    }
+    set swapped $name
+    lappend flavour_swaps "$name $master [$new getName]"
+    break
+  }
+  puts [format "setup by flavour: worst %.2f ps at %s%s" $slack [get_full_name $endpoint] \
+    [expr {$swapped eq "" ? ", no cell of its path can take a faster flavour" : ", $swapped faster"}]]
+  if {$swapped eq ""} {
+    break
+  }
+}
+puts "setup by flavour: [llength $flavour_swaps] cells swapped: $flavour_swaps"
+if {[llength $flavour_swaps]} {
+  write_db $build/6_final.odb
+  write_def $build/6_final.def
+  write_verilog -remove_cells $physical $build/6_final.v
+  write_verilog -include_pwr_gnd $build/6_final_pg.v
+}
+
 # REPORTS
 report_stage 6_final
 report_cells final $build/reports/cells.txt
