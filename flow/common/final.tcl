@@ -67,18 +67,27 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# HAND-OFF FILES
-# The netlist leaves out taps and fillers, as do the views.
-write_db $build/6_final.odb
-write_def $build/6_final.def
-set physical [concat TAPCELL_ASAP7_75t_$primary_vt $fillers]
-write_verilog -remove_cells $physical $build/6_final.v
-write_verilog -include_pwr_gnd $build/6_final_pg.v
-
 # PARASITICS
+# Extraction rewrites every wire in its own order, which sign-off's routing check then reads
+# as broken: run 045's first final stage with the flavour swaps below wrote its database again
+# after the extraction, and sign-off's routing check found 31,308 minimum area and corner
+# spacing markers in it. Each wire is therefore put back from a copy after the extraction,
+# before anything is written, as the ECO stage does.
 define_process_corner -ext_model_index 0 X
+set wire_copies {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set copy [odb::dbWire_create [ord::get_db_block]]
+    $copy append [$net getWire]
+    dict set wire_copies $net $copy
+  }
+}
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/6_final.spef
+dict for {net copy} $wire_copies {
+  odb::dbWire_destroy [$net getWire]
+  $copy attach $net
+}
 
 # SETUP BY FLAVOUR
 # The last setup misses of a routed level are mended by flavour alone: a cell on the worst
@@ -88,7 +97,8 @@ write_spef $build/6_final.spef
 # one input path (clu_data[117] into the ingest skid), where the ECO's estimate had read
 # +13.0 ps after its repairs. While the worst setup slack at SS is under 3 ps, the cells of
 # its path, from the endpoint back, are tried one at a time; a swap stays only if the hold
-# slack at FF through the cell stays at 8 ps or more, and is undone otherwise.
+# slack at FF through the cell stays at 8 ps or more, and is undone otherwise. The hand-off
+# files are written after it, from the flavours that it leaves.
 set flavour_setup_aim 3
 set flavour_hold_floor 8
 set faster {}
@@ -182,12 +192,14 @@ while {[llength $tried] < 100} {
   }
 }
 puts "setup by flavour: [llength $flavour_swaps] cells swapped: $flavour_swaps"
-if {[llength $flavour_swaps]} {
-  write_db $build/6_final.odb
-  write_def $build/6_final.def
-  write_verilog -remove_cells $physical $build/6_final.v
-  write_verilog -include_pwr_gnd $build/6_final_pg.v
-}
+
+# HAND-OFF FILES
+# The netlist leaves out taps and fillers, as do the views.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+set physical [concat TAPCELL_ASAP7_75t_$primary_vt $fillers]
+write_verilog -remove_cells $physical $build/6_final.v
+write_verilog -include_pwr_gnd $build/6_final_pg.v
 
 # REPORTS
 report_stage 6_final
