@@ -630,3 +630,26 @@ are the placed standard cells without taps or fillers.
        the routed top); second, on the refreshed database: SIGNOFF PASS, 29 passed
      - 28,352 cells
      - 044_quad_rate_run.rst
+   * - 045
+     - tile
+     - run 044's tile unchanged; its channel clocks at FF written (156.3 and 153.9 ps), then
+       sign-off again
+     - +5.9 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0 router markers; SIGNOFF PASS, 27 passed
+     - 51,840 cells
+     - 045_hop_balance_run.rst
+   * - 045
+     - top
+     - run 043's routed top through the ECO of d20de12 (end registers balanced against the
+       tile views: six delay cells) and the final stage of c3a059b (seven input buffers to LVT)
+     - +4.0 (sign-off)
+     - 0
+     - +6.7 at FF (sign-off)
+     - 0
+     - 0 router markers; SIGNOFF PASS, 29 passed; every hop within 15 ps at FF; flat timing
+       misses hold at FF at two channels (-2.6 and -0.9 ps)
+     - 28,933 cells
+     - 045_hop_balance_run.rst
