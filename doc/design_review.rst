@@ -116,7 +116,7 @@ whole-design item that run 026's had failed.
        traced to trunks routed on M2 to M4 (run 018), not yet measured after the fix;
        flat timing script: every channel hop and bank input closes at SS and FF in both
        modes (runs 014 and 015)
-     - banks at least 23.8 ps ahead at SS and 27.1 ps at FF (pass); 7 of 10 hops within 15 ps at FF, three miss by up to 34.3 ps; flat timing closes every channel hop and bank group
+     - run 045: every bank at least 12.7 ps ahead at SS and 24.5 ps at FF (pass); all 10 hops within 15 ps at FF, the end groups balanced by the top's ECO (pass); flat timing misses hold at FF at two channels into the top's end registers, -2.6 and -0.9 ps (listed). Release 1.0 (run 026): banks 23.8 and 27.1 ps ahead, 7 of 10 hops within 15 ps
    * - R11
      - The cell limits are twice the estimates.
      - not adopted
