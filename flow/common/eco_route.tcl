@@ -67,6 +67,106 @@ if {$level eq "top"} {
   puts "eco: [llength $large] large nets left alone are routed again from their guides"
 }
 
+# TILE EDGES
+# The tile's abstract obstructs M2, M3 and M4 up to its outline, and the top's channel
+# blockages obstruct M2 and M4 beyond its south and north ends on the same x. A via from M3
+# to M2 or to M4 on an M3 track nearer to a tile's west or east edge than the via's pad
+# half-width plus the pad layer's minimum spacing puts that pad too near the obstruction.
+# Where a crowded corner leaves a net no other way within its guides, the router takes such a
+# via, and its later iterations keep the marker, which the route stage then lists. For the
+# ECO route, an M3 obstruction covers those tracks along each tile's west and east edges, from
+# 1.5 um below the tile to 1.5 um above it: it overlaps each such track's wire and keeps the
+# M3 minimum spacing to the wire of the nearest track that may hold the vias. Each net with an
+# M3 wire or via on it is routed again, and the obstructions are taken away before the
+# database is written.
+set edge_strips {}
+set edge_nets {}
+if {$level eq "top"} {
+  set tech [[ord::get_db] getTech]
+  set block [ord::get_db_block]
+  set m3 [$tech findLayer M3]
+  set reach 0
+  foreach {via_name pad_layer} {VIA23 M2 VIA34 M4} {
+    set via [$tech findVia $via_name]
+    if {$via eq "NULL"} {
+      error "tile edges: no via $via_name in the technology"
+    }
+    set pads {}
+    foreach box [$via getBoxes] {
+      if {[[$box getTechLayer] getName] eq $pad_layer} {
+        lappend pads [$box getDX]
+      }
+    }
+    if {[llength $pads] != 1} {
+      error "tile edges: via $via_name has [llength $pads] pads on $pad_layer"
+    }
+    set reach [expr {max($reach, [lindex $pads 0] / 2 + [[$tech findLayer $pad_layer] getSpacing])}]
+  }
+  set clearance [expr {[$m3 getWidth] / 2 + [$m3 getSpacing]}]
+  set tracks [lsort -integer [[$block findTrackGrid $m3] getGridX]]
+  set margin [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mtr_tile"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set y0 [expr {[$box yMin] - $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    # West: the last track that may hold the vias lies at least reach before the edge.
+    set west [$box xMin]
+    set free [lindex [lmap x $tracks {expr {$x <= $west - $reach ? $x : [continue]}}] end]
+    if {$free + $clearance < $west} {
+      lappend boxes [list [expr {$free + $clearance}] $y0 $west $y1]
+    }
+    set east [$box xMax]
+    set free [lindex [lmap x $tracks {expr {$x >= $east + $reach ? $x : [continue]}}] 0]
+    if {$free - $clearance > $east} {
+      lappend boxes [list $east $y0 [expr {$free - $clearance}] $y1]
+    }
+  }
+  set path_iterator [odb::dbWirePathItr]
+  set wire_path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set hit 0
+    $path_iterator begin [$net getWire]
+    while {!$hit && [$path_iterator getNextPath $wire_path]} {
+      while {!$hit && [$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set on_m3 [expr {[[$shape getTechVia] getName] in {VIA23 VIA34}}]
+        } else {
+          set on_m3 [expr {[$shape getTechLayer] eq $m3}]
+        }
+        if {!$on_m3} {
+          continue
+        }
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      odb::dbWire_destroy [$net getWire]
+      lappend edge_nets [$net getName]
+    }
+  }
+  foreach box $boxes {
+    lappend edge_strips [odb::dbObstruction_create $block $m3 {*}$box]
+  }
+  puts "tile edges: [llength $boxes] M3 obstructions of [lsort -unique [lmap box $boxes {expr {[lindex $box 2] - [lindex $box 0]}}]]\
+    database units beside the tiles' west and east edges; [llength $edge_nets] nets with an M3 wire or via there\
+    are routed again: $edge_nets"
+}
+
 # WIRES TO KEEP
 # A signature of every wire that the repairs left alone. In run 015 the router took up
 # ring_clk's and no longer reached its port.
@@ -115,6 +215,9 @@ if {$level eq "top"} {
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
 puts "eco: [drt::detailed_route_num_drvs] routing markers"
+foreach obstruction $edge_strips {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # WIRES LEFT ALONE
 # The router may move a wire of a net that the repairs left alone to clear a marker with a
