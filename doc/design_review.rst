@@ -116,7 +116,7 @@ whole-design item that run 026's had failed.
        traced to trunks routed on M2 to M4 (run 018), not yet measured after the fix;
        flat timing script: every channel hop and bank input closes at SS and FF in both
        modes (runs 014 and 015)
-     - run 045: every bank at least 12.7 ps ahead at SS and 24.5 ps at FF (pass); all 10 hops within 15 ps at FF, the end groups balanced by the top's ECO (pass); flat timing misses hold at FF at two channels into the top's end registers, -2.6 and -0.9 ps (listed). Release 1.0 (run 026): banks 23.8 and 27.1 ps ahead, 7 of 10 hops within 15 ps
+     - run 046: every bank at least 19.6 ps ahead at SS and 28.4 ps at FF (pass); all 10 hops within 11.2 ps at FF, the end groups balanced by the top's ECO (pass); flat timing misses hold at FF at two channels into the top's end registers, -5.5 and -2.2 ps (listed; run 045: -0.9 and -2.6 ps). Release 1.0 (run 026): banks 23.8 and 27.1 ps ahead, 7 of 10 hops within 15 ps
    * - R11
      - The cell limits are twice the estimates.
      - not adopted
@@ -234,7 +234,7 @@ top and 1,215 in the tile unchanged). The other rows wait for a release run.
        corner term has its own row in the budget, and the stage reports every hop at SS and
        FF. Built in the top's ECO, on extracted wires and the tile's channel clocks at FF
        (commit 8899d35).
-     - own clock-tree check, hops (run 045)
+     - own clock-tree check, hops (runs 045 and 046)
    * - T2
      - Buffers only at leaves still lets the ECO buffer a tile ``clk`` pin or a bank's clock
        pin (both leaves of the top's tree). One BUFx4 costs 31 to 43 ps at SS, which gives a

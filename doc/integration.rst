@@ -656,24 +656,24 @@ west edge with the other west pins.
 What is open
 ------------
 
-The layout of ``main`` is run 045: the tile built from synthesis with setup's mended issue
-queue (run 044, commit 23b11dc), and the top as run 043 routed it (run 042's clean build of
-commit 34fdb84 up to the top's detailed route), taken through the ECO and final stages of
-commit c3a059b. The ECO balances the top's end registers against the tile views that the top
-holds (section Clocks), and the final stage swaps the tiles to the tile's abstract and mends
-the last setup miss by flavour. It carries the cluster-buffer mend, the SRAM hold derate and
-the issue queue mend, which release 1.0 (run 026, which most figures above describe) does not.
-The sign-off command passes both levels in run 045: at the top setup +4.0 ps at SS, hold
-+6.7 ps at FF, port skew at most 42.9 ps, the worst slew 305 ps, no router marker, drc and
-lvs; the tile +5.9 ps and +5.2 ps.
+The layout of ``main`` is run 046: a clean build of commit 445ccda from an empty build folder
+through the top's detailed route, then the top's ECO, ECO route and final stages of commit
+57b65f7, whose ECO route keeps wires off the M3 tracks beside the tiles' west and east edges
+(section Clocks describes the ECO's balance of the top's end registers against the tile views
+that the top holds). Its tile repeats run 044's figures. It carries the cluster-buffer mend,
+the SRAM hold derate and the issue queue mend, which release 1.0 (run 026, which most figures
+above describe) does not. The sign-off command passes both levels in run 046: at the top setup
++16.9 ps at SS, hold +8.1 ps at FF, port skew at most 30.6 ps, clock pin slew at most 59.0 ps
+at TT (limit 60), the worst slew 305.5 ps, no router marker, drc and lvs; the tile +5.9 ps and
++5.2 ps.
 
 The macro is not signed off, because one of the project's own checks fails: flat timing at FF
-misses hold at two channels into the top's end registers, from tile 3 to the east turn
-(-2.6 ps) and from tile 7 to the ring master (-0.9 ps), which sign-off, reading the tile
-through its timing view, passes (run 045). Every neighbour hop is within 15 ps at FF (the
-chain and ring masters to tile 0 +8.1 ps, tile 7 back to them -9.1 ps, the east turn's hops
--1.2 and +3.5 ps), and skew across the hierarchy (94.8 ps at SS), insertion, the bank clocks,
-the pins and the channels pass in run 045. No release has been made of ``main``.
+misses hold at two channels into the top's end registers, from tile 7 to the ring master
+(-5.5 ps) and from tile 3 to the east turn (-2.2 ps), which sign-off, reading the tile through
+its timing view, passes (run 046). Every neighbour hop is within 11.2 ps at FF (the chain and
+ring masters to tile 0 -0.4 ps, tile 7 back to them +0.3 ps, the east turn's hops +2.9 and
+-0.6 ps), and skew across the hierarchy (95.3 ps at SS), insertion, the bank clocks, the pins
+and the channels pass in run 046. No release has been made of ``main``.
 
 Some mutants survive the bench at the top (each argued in the run records), and the tile is
 about 1.9 times its planned cell count, set by its multipliers.

@@ -7,12 +7,12 @@ Status
 No release has been made since 1.0. The design changed after it: the cluster buffers read
 the whole items ahead of a cluster that the sender has paused inside, the top's constraints
 derate the hold checks of the typical-only SRAM views, and setup's issue queue reopens in time
-for a tile to walk one quad a cycle whatever the mix of triangle sizes. Run 045 lays out that
-design (run 044's tile from synthesis; run 043's routed top through the ECO and final stages
-of commit c3a059b, whose ECO balances the top's end registers against the tile it holds): the
-sign-off command passes both levels and every neighbour hop is within 15 ps at FF, and the
-project's flat timing check fails on hold at FF at two channels into the top's end registers
-(-2.6 and -0.9 ps), so the design is not signed off. Release 1.1's plan (clock structure and band; design review, rows T1
+for a tile to walk one quad a cycle whatever the mix of triangle sizes. Run 046 lays out that
+design (a clean build of commit 445ccda through the top's detailed route, then the top's ECO,
+ECO route and final stages of commit 57b65f7): the sign-off command passes both levels and
+every neighbour hop is within 11.2 ps at FF, and the project's flat timing check fails on hold
+at FF at two channels into the top's end registers (-5.5 and -2.2 ps), so the design is not
+signed off. Release 1.1's plan (clock structure and band; design review, rows T1
 to T10) was not released: its runs 037 and 039 did not pass the top (their records).
 
 Release 1.0 is commit 1820585. It was built and judged by run 026, one ``make signoff`` in a

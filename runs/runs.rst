@@ -653,3 +653,25 @@ are the placed standard cells without taps or fillers.
        misses hold at FF at two channels (-2.6 and -0.9 ps)
      - 28,933 cells
      - 045_hop_balance_run.rst
+   * - 046
+     - tile
+     - clean build of 445ccda from synthesis (``make signoff``, 8 threads), then sign-off
+     - +5.9 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0 router markers; SIGNOFF PASS, 28 passed; every figure equal to run 044's
+     - 51,840 cells
+     - 046_clean_run.rst
+   * - 046
+     - top
+     - clean build of 445ccda to the detailed route (one marker left at tile 0's edge), then
+       the ECO, ECO route (tile-edge obstructions) and final stages of 57b65f7
+     - +16.9 (sign-off)
+     - 0
+     - +8.1 at FF (sign-off)
+     - 0
+     - 0 router markers; SIGNOFF PASS, 29 passed; every hop within 11.2 ps at FF; flat timing
+       misses hold at FF at two channels (-5.5 and -2.2 ps)
+     - 28,293 cells
+     - 046_clean_run.rst

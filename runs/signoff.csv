@@ -17,16 +17,16 @@ mtr_tile,wire_length_um,341495
 mtr_top,bench_cluster_cycles,48
 mtr_top,bench_cluster_gap_cycles,311
 mtr_top,bench_readout_cycles,512
-mtr_top,cell_area_um2,3496.55
+mtr_top,cell_area_um2,3454.89
 mtr_top,core_area_um2,142783
 mtr_top,die_area_um2,146408
 mtr_top,excepted_endpoints,1228
 mtr_top,exceptions,14
-mtr_top,hold_slack_ns,0.006673
+mtr_top,hold_slack_ns,0.008064
 mtr_top,max_delays_ns,1
 mtr_top,period_ns,1
-mtr_top,power_mw,302.452
-mtr_top,setup_slack_ns,0.003968
+mtr_top,power_mw,302.457
+mtr_top,setup_slack_ns,0.016923
 mtr_top,synth_cells,17527
 mtr_top,timed_endpoints,27676
-mtr_top,wire_length_um,515883
+mtr_top,wire_length_um,516796
