@@ -116,7 +116,7 @@ whole-design item that run 026's had failed.
        traced to trunks routed on M2 to M4 (run 018), not yet measured after the fix;
        flat timing script: every channel hop and bank input closes at SS and FF in both
        modes (runs 014 and 015)
-     - run 046: every bank at least 19.6 ps ahead at SS and 28.4 ps at FF (pass); all 10 hops within 11.2 ps at FF, the end groups balanced by the top's ECO (pass); flat timing misses hold at FF at two channels into the top's end registers, -5.5 and -2.2 ps (listed; run 045: -0.9 and -2.6 ps). Release 1.0 (run 026): banks 23.8 and 27.1 ps ahead, 7 of 10 hops within 15 ps
+     - run 047: every bank at least 19.7 ps ahead at SS and 28.5 ps at FF (pass); all 10 hops within 11.2 ps at FF, the end groups balanced by the top's ECO (pass); flat timing closes every channel and bank group at SS and FF in both modes, the channels into the top's end registers at +14.8 and +12.5 ps at FF on the tiles' mended fast views (pass; run 046: -5.5 and -2.2 ps). Release 1.0 (run 026): banks 23.8 and 27.1 ps ahead, 7 of 10 hops within 15 ps
    * - R11
      - The cell limits are twice the estimates.
      - not adopted

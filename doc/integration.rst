@@ -291,7 +291,13 @@ The SDC reads that arrival from the layout when it is loaded, and sign-off judge
 same way. At SS the 747 port registers of run 026's top had a mean arrival of 478.8 ps after
 the ``clk`` pin (375.9 ps at TT, 316.8 ps at FF). The top's Liberty
 views give every port's setup, hold and clock-to-output from the ``clk`` pin with this tree
-inside them, so chip timing on those views needs no separate latency figure. The minimum
+inside them, so chip timing on those views needs no separate latency figure. Each output has
+one clock-to-output table a view. In the slow and typical views it is the latest arrival at
+the port, with the macro's own 5% late derate inside, for setup. In the fast view it is the
+earliest arrival without the macro's global early derate, for hold at FF: the timing of the
+level above derates it early once, as it derates every cell. Setup at FF through the fast view
+therefore reads the outputs early; setup binds at SS. The tile's views, which the top holds,
+are made the same way. The minimum
 delays of 0 mean that a driver outside must hold its value until the macro's mean register
 arrival, and that the macro's outputs change no earlier than that.
 
@@ -425,7 +431,10 @@ lower edge and a BUFx24 for each half of the die:
   gate with most of the early group's registers gets a delay cell at its clock pin. A cell
   goes in only while every port register stays within 47 ps of the registers' mean at SS and
   FF, and the ingest skid's gates, whose input registers clock earliest, take a BUFx2 each
-  when they fall over 40 ps ahead of that mean at SS.
+  when they fall over 40 ps ahead of that mean at SS. The ECO's hold repair then reads the
+  channels into those registers through the tiles' fast views, whose clock-to-output is each
+  output's earliest arrival (section Port budgets of the top), and so repairs them within
+  3 to 5 ps of what flat timing reads (run 047).
 
 The tree builder alone is not used, because it puts the tiles and the memories on one macro
 tree with the clock gates and balances the register tree against it: a first run clocked the
@@ -656,24 +665,26 @@ west edge with the other west pins.
 What is open
 ------------
 
-The layout of ``main`` is run 046: a clean build of commit 445ccda from an empty build folder
-through the top's detailed route, then the top's ECO, ECO route and final stages of commit
-57b65f7, whose ECO route keeps wires off the M3 tracks beside the tiles' west and east edges
-(section Clocks describes the ECO's balance of the top's end registers against the tile views
-that the top holds). Its tile repeats run 044's figures. It carries the cluster-buffer mend,
-the SRAM hold derate and the issue queue mend, which release 1.0 (run 026, which most figures
-above describe) does not. The sign-off command passes both levels in run 046: at the top setup
-+16.9 ps at SS, hold +8.1 ps at FF, port skew at most 30.6 ps, clock pin slew at most 59.0 ps
-at TT (limit 60), the worst slew 305.5 ps, no router marker, drc and lvs; the tile +5.9 ps and
-+5.2 ps.
+The layout of ``main`` is run 047: run 046's clean build of commit 445ccda from an empty
+build folder through the top's detailed route, then the top's ECO, ECO route and final stages
+of commit d63b2fc, whose tile fast view gives each output's earliest clock to output (section
+Port budgets of the top), on which the top's ECO repairs hold. The ECO route keeps wires off
+the M3 tracks beside the tiles' west and east edges, and the ECO balances the top's end
+registers against the tile views that the top holds (section Clocks). Its tile repeats run
+044's figures. It carries the cluster-buffer mend, the SRAM hold derate and the issue queue
+mend, which release 1.0 (run 026, which most figures above describe) does not. The sign-off
+command passes both levels in run 047: at the top setup +19.8 ps at SS, hold +8.3 ps at FF,
+port skew at most 30.1 ps, clock pin slew at most 59.0 ps at TT (limit 60), the worst slew
+297.5 ps, no router marker, drc and lvs; the tile +5.9 ps and +5.2 ps.
 
-The macro is not signed off, because one of the project's own checks fails: flat timing at FF
-misses hold at two channels into the top's end registers, from tile 7 to the ring master
-(-5.5 ps) and from tile 3 to the east turn (-2.2 ps), which sign-off, reading the tile through
-its timing view, passes (run 046). Every neighbour hop is within 11.2 ps at FF (the chain and
-ring masters to tile 0 -0.4 ps, tile 7 back to them +0.3 ps, the east turn's hops +2.9 and
--0.6 ps), and skew across the hierarchy (95.3 ps at SS), insertion, the bank clocks, the pins
-and the channels pass in run 046. No release has been made of ``main``.
+Every one of the project's own checks passes in run 047. Flat timing closes in both modes at
+SS and FF, the channels into the top's end registers at +14.8 ps (tile 7 to the ring master)
+and +12.5 ps (tile 3 to the east turn) at FF. Every neighbour hop is within 11.2 ps at FF (the
+chain and ring masters to tile 0 -0.4 ps, tile 7 back to them +0.3 ps, the east turn's hops
++1.4 and +0.8 ps), and skew across the hierarchy (95.3 ps at SS), insertion, the bank clocks,
+the pins and the channels pass. That layout went on from run 046's build at the top's ECO;
+one ``make signoff`` of ``main`` from a clean checkout, which the requirements ask for, has not
+been run, and no release has been made of ``main``.
 
 Some mutants survive the bench at the top (each argued in the run records), and the tile is
 about 1.9 times its planned cell count, set by its multipliers.

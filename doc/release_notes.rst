@@ -6,14 +6,16 @@ Status
 
 No release has been made since 1.0. The design changed after it: the cluster buffers read
 the whole items ahead of a cluster that the sender has paused inside, the top's constraints
-derate the hold checks of the typical-only SRAM views, and setup's issue queue reopens in time
-for a tile to walk one quad a cycle whatever the mix of triangle sizes. Run 046 lays out that
-design (a clean build of commit 445ccda through the top's detailed route, then the top's ECO,
-ECO route and final stages of commit 57b65f7): the sign-off command passes both levels and
-every neighbour hop is within 11.2 ps at FF, and the project's flat timing check fails on hold
-at FF at two channels into the top's end registers (-5.5 and -2.2 ps), so the design is not
-signed off. Release 1.1's plan (clock structure and band; design review, rows T1
-to T10) was not released: its runs 037 and 039 did not pass the top (their records).
+derate the hold checks of the typical-only SRAM views, setup's issue queue reopens in time for
+a tile to walk one quad a cycle whatever the mix of triangle sizes, and the fast timing views
+give each output's earliest clock to output. Run 047 lays out that design (run 046's
+clean build of commit 445ccda through the top's detailed route, then the top's ECO, ECO route
+and final stages of commit d63b2fc): the sign-off command passes both levels and every own
+check passes, flat timing included, with every neighbour hop within 11.2 ps at FF. That
+layout did not come from one ``make signoff`` of a clean checkout, which the requirements ask
+for, and no release has been made of it. Release 1.1's plan (clock structure and band; design
+review, rows T1 to T10) was not released: its runs 037 and 039 did not pass the top (their
+records).
 
 Release 1.0 is commit 1820585. It was built and judged by run 026, one ``make signoff`` in a
 clean clone with an empty build folder, and the sign-off command passed both levels with
@@ -21,7 +23,7 @@ clean clone with an empty build folder, and the sign-off command passed both lev
 the project's own checks fail: skew across the hierarchy with three neighbour hops, the
 bank-port wires' alignment, and one item of flat timing. The design is therefore not signed
 off, since sign-off asks for the project's own checks to pass as well. Its open items are
-listed below; ``signoff/pending`` lists those of ``main``.
+listed below; ``signoff/pending`` lists those of ``main``, and holds none in run 047.
 
 What is delivered
 -----------------
@@ -106,8 +108,9 @@ repeatability).
 What stays open
 ---------------
 
-The first two items stand in ``signoff/pending`` with their figures. The third was the
-project's check, not the design, and is closed after the release (run 029).
+The first two items stood in ``signoff/pending`` with their figures at the release; both close
+in run 047's layout of ``main``. The third was the project's check, not the design, and is
+closed after the release (run 029).
 
 * Clock skew across the hierarchy: 129.8 ps at SS against 100 ps (98.1 ps at FF passes), and
   the hops from tile 1 to tile 2 (+24.1 ps), tile 3 to the east turn (-33.2 ps) and the east

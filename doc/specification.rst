@@ -643,7 +643,10 @@ delay cell at its clock pin. A delay cell costs about 1.8 times as much at SS as
 the registers that it moves move the mean arrival that the port budgets count from, so a
 cell goes in only while every port register stays within 47 ps of that mean at SS and FF.
 A clock gate behind which only port registers hang, over 40 ps ahead of the mean at SS,
-gets a BUFx2 if its registers' paths have its delay and 10 ps to spare.
+gets a BUFx2 if its registers' paths have its delay and 10 ps to spare. The hold repair that
+follows reads the channels into the end registers through the tiles' fast views, whose
+clock-to-output tables give each output's earliest arrival without the tile's global early
+derate, so that the top derates them once, as flat timing derates the cells inside.
 
 The readout's ``vis_ready`` clock gate is aimed so that its clock pin leads the mean of the
 registers that the port's input delay counts from by the gate's delay and its subtree's, and

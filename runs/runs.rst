@@ -675,3 +675,26 @@ are the placed standard cells without taps or fillers.
        misses hold at FF at two channels (-5.5 and -2.2 ps)
      - 28,293 cells
      - 046_clean_run.rst
+   * - 047
+     - tile
+     - run 046's tile (its ECO and final stages run again with byte-identical databases), its
+       fast view from d63b2fc (earliest clock to output), then sign-off
+     - +5.9 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0 router markers; SIGNOFF PASS, 27 passed; every figure equal to run 044's
+     - 51,840 cells
+     - 047_fast_view_run.rst
+   * - 047
+     - top
+     - run 046's top to the detailed route, then the ECO (248 hold buffers on the mended tile
+       view), ECO route and final stages of d63b2fc
+     - +19.8 (sign-off)
+     - 0
+     - +8.3 at FF (sign-off)
+     - 0
+     - 0 router markers; SIGNOFF PASS, 29 passed; every hop within 11.2 ps at FF; flat timing
+       passes (channels into the top's end registers +14.8 and +12.5 ps at FF)
+     - 28,784 cells
+     - 047_fast_view_run.rst

@@ -17,16 +17,16 @@ mtr_tile,wire_length_um,341495
 mtr_top,bench_cluster_cycles,48
 mtr_top,bench_cluster_gap_cycles,311
 mtr_top,bench_readout_cycles,512
-mtr_top,cell_area_um2,3454.89
+mtr_top,cell_area_um2,3490.69
 mtr_top,core_area_um2,142783
 mtr_top,die_area_um2,146408
 mtr_top,excepted_endpoints,1228
 mtr_top,exceptions,14
-mtr_top,hold_slack_ns,0.008064
+mtr_top,hold_slack_ns,0.008338
 mtr_top,max_delays_ns,1
 mtr_top,period_ns,1
-mtr_top,power_mw,302.457
-mtr_top,setup_slack_ns,0.016923
+mtr_top,power_mw,302.473
+mtr_top,setup_slack_ns,0.019835
 mtr_top,synth_cells,17527
 mtr_top,timed_endpoints,27676
-mtr_top,wire_length_um,516796
+mtr_top,wire_length_um,516843

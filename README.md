@@ -9,25 +9,27 @@ depth banks.
 
 ![routed top level: eight tiles, the bank band between the rows with the readout, the cluster buffers at the west end and the clock entering from the south](runs/top_route.png)
 
-**Both levels pass the sign-off command; one own check still fails.** Run 046 is the layout
-of `main` (run 046's record): a clean build of commit 445ccda from an empty build folder,
-`make signoff` at the Makefile's thread counts on a 15-core AMD EPYC of family 25, model 1,
-through the top's detailed route, then the top's ECO, ECO route and final stages of commit
-57b65f7, whose ECO route keeps wires off the M3 tracks beside the tiles' edges. The two
-commits differ in that ECO route alone.
-- `mtr_tile`: SIGNOFF PASS, 28 passed (run 046): setup +5.9 ps at SS, hold +5.2 ps at FF,
-  10.33 mW, each figure equal to run 044's.
-- `mtr_top`: SIGNOFF PASS, 29 passed (run 046): setup +16.9 ps at SS, hold +8.1 ps at FF, port
-  skew 30.6 ps at SS, 24.9 ps at TT and 28.1 ps at FF (limit 50), clock pin slew at most
-  59.0 ps at TT (limit 60), worst slew 305.5 ps (limit 320), no router marker, drc and lvs,
-  static drop 1.04% and 1.14%, 302.46 mW.
-- Own checks (run 046): scan shift, four-state, pins, channels, utilization, SLVT, the added
-  static drop (1.40% and 1.43% over both levels) and the clock tree pass: skew 95.3 ps at SS,
-  insertion 529.9 ps, and every neighbour hop within 11.2 ps at FF. Flat timing fails at FF on
-  hold at two channels into the top's end registers: tile 7 to the ring master -5.5 ps and
-  tile 3 to the east turn -2.2 ps, which sign-off, reading the tile through its timing view,
-  passes. That row stands in `signoff/pending`, so the design is not signed off as the
-  requirements define it.
+**Both levels pass the sign-off command, and every own check passes.** Run 047 is the layout
+of `main` (run 047's record): run 046's build, a clean build of commit 445ccda by `make
+signoff` at the Makefile's thread counts on a 15-core AMD EPYC of family 25, model 1, up to the
+top's detailed route, then the top's ECO, ECO route and final stages of commit d63b2fc, whose
+tile fast view gives each output's earliest clock to output. The tile is run 046's; its ECO
+and final stages, run again on the way, wrote the same databases byte for byte.
+- `mtr_tile`: SIGNOFF PASS, 27 passed (run 047, with `--record`): setup +5.9 ps at SS, hold
+  +5.2 ps at FF, 10.33 mW, each figure equal to run 044's.
+- `mtr_top`: SIGNOFF PASS, 29 passed (run 047): setup +19.8 ps at SS, hold +8.3 ps at FF, port
+  skew 30.1 ps at SS, 25.1 ps at TT and 28.3 ps at FF (limit 50), clock pin slew at most
+  59.0 ps at TT (limit 60), worst slew 297.5 ps (limit 320), no router marker, drc and lvs,
+  static drop 1.04% and 1.14%, 302.47 mW.
+- Own checks (run 047): flat timing passes in both modes at SS and FF (the channels into the
+  top's end registers +14.8 and +12.5 ps at FF), and scan shift, four-state, pins, channels,
+  utilization, SLVT, the added static drop (1.40% and 1.43% over both levels) and the clock
+  tree (skew 95.3 ps at SS, insertion 529.9 ps, every neighbour hop within 11.2 ps at FF) pass.
+  `signoff/pending` holds no row.
+- The requirements call the design signed off when one `make signoff` from a clean checkout
+  gives this. Run 047 went on from run 046's build at the top's ECO, and a clean build of
+  d63b2fc would lay out its top's clock tree stage on the mended view too, so that run is
+  still to be made.
 
 Release 1.0 is commit 1820585 (run 026), of the design before the cluster-buffer mend, the
 issue queue mend and the SRAM hold derate of the RTL freeze table below and
@@ -38,52 +40,53 @@ not made. No release has been made of `main`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +5.9 ps at sign-off | 046 (equal to run 044's) |
-| Hold, tile | 8 ps uncertainty, at FF | +5.2 ps at sign-off | 046 (equal to run 044's) |
-| Core clock, top | as above | setup +16.9 ps at SS at sign-off, from the cluster buffer's `fill_pair` to the chain master's `reads_left[1]`, 27,676 timed endpoints | 046 |
-| Hold, top | as above | +8.1 ps at FF at sign-off (the SRAM hold checks derated by 1.10) | 046 |
-| Neighbour and bank timing, flat | closes at SS and FF | func at SS passes (setup +10.1 ps at a tile 1 vertex-store clock gate's enable; hold +6.3 ps); func at FF fails on hold at two channels into the top's end registers, tile 7 to the ring master -5.5 ps (`u_ring_master/u_bridge/rx_data[43]`) and tile 3 to the east turn -2.2 ps (`u_east_turn/chain_out_data[130]`); every other hop and all 64 bank port groups close; shift mode passes at SS and misses at FF on the same two paths with the same figures | own check on 046 |
-| Neighbours within 15 ps at FF | tiles, west end and east turn | all 10 hops within 11.2 ps: the chain and ring masters to tile 0 -0.4 ps, tile 7 back to them +0.3 ps, tile 3 to the east turn +2.9 ps, the east turn to tile 4 -0.6 ps, tile 1 to tile 2 +11.2 ps the largest | own check on 046 |
-| Insertion delay | at most 595 ps, tile flops included | 529.9 ps at SS, flat over both levels | own check on 046 |
-| Skew | at most 100 ps across the hierarchy | 95.3 ps at SS and 81.9 ps at FF, flat, from bank SRAM `g_tile[7].g_bank[0]` (434.6 ps) to the readout columns' `g_column[0].data[42]` (529.9 ps); `ring_clk` 15.9 ps | own check on 046 |
-| Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 19.6 ps ahead at SS, 28.4 ps at FF | own check on 046 |
-| Tile cells | about 25,000 planned, 50,000 limit | 47,241 at synthesis, 51,840 placed at sign-off | 046 |
-| Top cells of its own | about 14,000 planned; the locked limits give 28,000, which sign-off's size check takes as planned, with 1.5 times that for the synthesised netlist | 16,130 synthesised (buffers and ties aside, sign-off's count), 28,293 placed at sign-off | 046 |
+| Core clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup +5.9 ps at sign-off | 047 (equal to run 044's) |
+| Hold, tile | 8 ps uncertainty, at FF | +5.2 ps at sign-off | 047 (equal to run 044's) |
+| Core clock, top | as above | setup +19.8 ps at SS at sign-off, from the cluster buffer's `fill_pair` to the chain master's `reads_left[1]`, 27,676 timed endpoints | 047 |
+| Hold, top | as above | +8.3 ps at FF at sign-off (the SRAM hold checks derated by 1.10) | 047 |
+| Neighbour and bank timing, flat | closes at SS and FF | closes in both modes at SS and FF: func at SS setup +10.1 ps at a tile 1 vertex-store clock gate's enable, hold +15.6 ps; func at FF hold +5.2 ps inside tile 3, the channels into the top's end registers +14.8 ps (tile 7 to the ring master) and +12.5 ps (tile 3 to the east turn), every other channel at least 46.2 ps and the 64 bank port groups at least 16.5 ps; shift at FF hold +2.3 ps at the ingest skid's `spare_data[166]`, the end channels as in func | own check on 047 |
+| Neighbours within 15 ps at FF | tiles, west end and east turn | all 10 hops within 11.2 ps: the chain and ring masters to tile 0 -0.4 ps, tile 7 back to them +0.3 ps, tile 3 to the east turn +1.4 ps, the east turn to tile 4 +0.8 ps, tile 1 to tile 2 +11.2 ps the largest | own check on 047 |
+| Insertion delay | at most 595 ps, tile flops included | 529.9 ps at SS, flat over both levels | own check on 047 |
+| Skew | at most 100 ps across the hierarchy | 95.3 ps at SS and 81.9 ps at FF, flat, from bank SRAM `g_tile[7].g_bank[0]` (434.6 ps) to the readout columns' `g_column[0].data[42]` (529.9 ps); `ring_clk` 15.9 ps | own check on 047 |
+| Bank clocks ahead of the tile flops that feed them | design review R10 | every bank at least 19.7 ps ahead at SS, 28.5 ps at FF | own check on 047 |
+| Tile cells | about 25,000 planned, 50,000 limit | 47,241 at synthesis, 51,840 placed at sign-off | 047 |
+| Top cells of its own | about 14,000 planned; the locked limits give 28,000, which sign-off's size check takes as planned, with 1.5 times that for the synthesised netlist | 16,130 synthesised (buffers and ties aside, sign-off's count), 28,784 placed at sign-off | 047 |
 | `VERTEX_DEPTH` | 32 to 48 | 32 | 003 |
-| Tile utilization | 58% | 57.99% at floorplan, 58.15% placed, 62.94% routed | own check on 046 |
+| Tile utilization | 58% | 57.99% at floorplan, 58.15% placed, 62.94% routed | own check on 047 |
 | Tile outline | 2:1 | 158.28 x 79.13 um | 014 |
 | Top outline | | 716.26 x 204.41 um | 014 |
-| Channels | at most 10 um, no cells | 5.88 um between tiles, 1.332 and 1.080 um to the band, empty | own check on 046 |
-| Chain, ring and bank pins aligned | within one track | every chain, ring and bank-port pin pair and its wire at 0.000 um in every channel | own check on 046 |
-| SLVT share | at most 25% | tile 19.27%, top 0% of the final cells | own check on 046 |
-| Routing layers | tile M1-M6, top M1-M7 | routed within them (sign-off routing check) | 046 |
-| DRC and LVS | the kit's deck | drc and lvs pass at both levels; no router marker at either level | 046 |
-| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.36% (VDD) and 0.29% (VSS), top 1.04% and 1.14%, together 1.40% and 1.43% | 046 |
-| Power | | tile 10.33 mW on the workload at TT (clock 5.07, registers 3.25, logic 2.01), over a workload run of 28,178 cycles (29,518 in run 043, with the issue queue before its mend); top 302.46 mW with each tile's own figure and the banks and SRAMs at their Liberty and the limits' estimates | 046 (tile: equal to run 044's) |
+| Channels | at most 10 um, no cells | 5.88 um between tiles, 1.332 and 1.080 um to the band, empty | own check on 047 |
+| Chain, ring and bank pins aligned | within one track | every chain, ring and bank-port pin pair and its wire at 0.000 um in every channel | own check on 047 |
+| SLVT share | at most 25% | tile 19.27%, top 0% of the final cells | own check on 047 |
+| Routing layers | tile M1-M6, top M1-M7 | routed within them (sign-off routing check) | 047 |
+| DRC and LVS | the kit's deck | drc and lvs pass at both levels; no router marker at either level | 047 |
+| Static IR drop | 0.5% tile, 1.5% top, 2% together | tile 0.36% (VDD) and 0.29% (VSS), top 1.04% and 1.14%, together 1.40% and 1.43% | 047 |
+| Power | | tile 10.33 mW on the workload at TT (clock 5.07, registers 3.25, logic 2.01), over a workload run of 28,178 cycles (29,518 in run 043, with the issue queue before its mend); top 302.47 mW with each tile's own figure and the banks and SRAMs at their Liberty and the limits' estimates | 047 (tile: equal to run 044's) |
 | Readout | at most 512 cycles a frame | 512 | bench workload |
-| Cluster issue | at most 48 cycles for 48 triangles | 48: tile 1, whose walker still holds setup on the cluster before in three of the last cluster's first four issue cycles; the other tiles 47 | bench workload, run 046's sign-off |
-| Bench | bit-exact against the model | every run passes on the RTL and on both levels' final netlists (sign-off bench and gatesim), the pauses and quad rate cases included | 046 |
-| Coverage | 90% lines and branches | top 100.0% and 99.5%, tile 100.0% and 99.2% | sign-off coverage check, 046 |
-| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 18 of 20; tile 30 of 30 and 19 of 20 | sign-off mutants check, 046 |
-| Scan shift | every chain | every chain of both levels shifts as recorded: the tile's 4, the top's 4 core chains and its ring chain | own check on 046 |
+| Cluster issue | at most 48 cycles for 48 triangles | 48: tile 1, whose walker still holds setup on the cluster before in three of the last cluster's first four issue cycles; the other tiles 47 | bench workload, run 047's sign-off |
+| Bench | bit-exact against the model | every run passes on the RTL and on both levels' final netlists (sign-off bench and gatesim), the pauses and quad rate cases included | 047 |
+| Coverage | 90% lines and branches | top 100.0% and 99.5%, tile 100.0% and 99.2% | sign-off coverage check, 047 |
+| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 18 of 20; tile 30 of 30 and 19 of 20 | sign-off mutants check, 047 |
+| Scan shift | every chain | every chain of both levels shifts as recorded: the tile's 4, the top's 4 core chains and its ring chain | own check on 047 |
 
 ## Closed and open
 
-Figures come from run 046 (the layout of `main`: a clean build of commit 445ccda through the
-top's detailed route, then the top's ECO, ECO route and final stages of commit 57b65f7), with
-earlier runs named where a figure is theirs.
+Figures come from run 047 (the layout of `main`: run 046's clean build of commit 445ccda
+through the top's detailed route, then the top's ECO, ECO route and final stages of commit
+d63b2fc), with earlier runs named where a figure is theirs.
 
 Closed:
-- SIGNOFF PASS at both levels on the layout of `main` (run 046). Tile: setup +5.9 ps at SS,
-  hold +5.2 ps at FF, static drop 0.36% and 0.29%, 10.33 mW. Top: setup +16.9 ps at SS, hold
-  +8.1 ps at FF with the SRAM hold checks derated, no router marker, every clock pin's slew at
-  most 59.0 ps at TT, port skew at most 30.6 ps, worst slew 305.5 ps, static drop 1.04% and
-  1.14% (1.40% and 1.43% over both levels against 2%), drc, lvs, power 302.46 mW, bench with
-  the pauses and quad rate cases, gate simulation, equivalence, coverage and mutants. Run 045
-  passed both levels on a top taken from an earlier build, run 044 with the top before its end
-  registers were balanced, and run 043 on the design before the issue queue mend; earlier passes, of the design
-  before the cluster-buffer mend: release 1.0 (run 026, also with `--release`), and runs 031,
-  032 and 035.
+- SIGNOFF PASS at both levels on the layout of `main` (run 047). Tile: setup +5.9 ps at SS,
+  hold +5.2 ps at FF, static drop 0.36% and 0.29%, 10.33 mW. Top: setup +19.8 ps at SS, hold
+  +8.3 ps at FF with the SRAM hold checks derated, no router marker, every clock pin's slew at
+  most 59.0 ps at TT, port skew at most 30.1 ps, worst slew 297.5 ps, static drop 1.04% and
+  1.14% (1.40% and 1.43% over both levels against 2%), drc, lvs, power 302.47 mW, bench with
+  the pauses and quad rate cases, gate simulation, equivalence, coverage and mutants. Run 046
+  passed both levels on the top before the mended view, run 045 on a top taken from an
+  earlier build, run 044 with the top before its end registers were balanced, and run 043 on
+  the design before the issue queue mend; earlier passes, of the design before the
+  cluster-buffer mend: release 1.0 (run 026, also with `--release`), and runs 031, 032 and
+  035.
 - The issue queue mend: setup's issue queue reopens as soon as it has room for the items that
   the decoder has admitted and not yet delivered, so a tile walks one quad a cycle whatever
   the mix of triangle sizes. The bench's quad rate case (four arrangements of one cluster
@@ -98,13 +101,21 @@ Closed:
 - The SRAM hold derate: the typical-only SRAM views take 1.10 on their hold checks as on their
   setup checks. On run 043's layout at FF the banks' library hold time reads 55.0 ps with it and
   50.0 ps without it, and the ECO repaired what that showed (run 043's record).
+- Flat timing over both levels' netlists and parasitics passes in both modes at SS and FF
+  (run 047): every channel and all 64 bank port groups close, the channels into the top's end
+  registers at +14.8 ps (tile 7 to the ring master) and +12.5 ps (tile 3 to the east turn) at
+  FF, where run 046 read -5.5 and -2.2 ps. The tile's fast view now gives each output's
+  earliest clock to output, without the tile's global early derate, which the top applies
+  (commit d63b2fc). Before, the view gave the latest arrival, and the top's ECO and sign-off
+  read hold on these paths 21 to 22 ps better than flat timing did; with the mended view, 3 to
+  5 ps better (run 047's record).
 - Pins and channels: every chain, ring and bank-port wire of every channel lies on its pin's
-  track, 0.000 um off, with no cell in a channel (run 046; run 033 for the band floorplan).
-- The clock tree over both levels (run 046): every neighbour hop within 11.2 ps at FF, the
+  track, 0.000 um off, with no cell in a channel (run 047; run 033 for the band floorplan).
+- The clock tree over both levels (run 047): every neighbour hop within 11.2 ps at FF, the
   chain and ring masters to tile 0 -0.4 ps and tile 7 back to them +0.3 ps, the east turn's
-  hops +2.9 and -0.6 ps (run 044, before the end registers were balanced: +41.0, -36.5, -13.5
+  hops +1.4 and +0.8 ps (run 044, before the end registers were balanced: +41.0, -36.5, -13.5
   and +15.8 ps); insertion delay 529.9 ps against 595 ps, skew 95.3 ps at SS and 81.9 ps at FF
-  against 100 ps, and every bank ahead of the tile registers that feed it by at least 19.6 ps.
+  against 100 ps, and every bank ahead of the tile registers that feed it by at least 19.7 ps.
 - The ECO stage runs at both levels, its route in a session of its own. At the top it routes
   globally again before its repairs. On the extracted wires it steps a clock delay cell before
   port registers to a faster master of the same or a smaller footprint where those registers
@@ -119,27 +130,27 @@ Closed:
   obstructs them for the route, routes again each net with an M3 wire or via there, and takes
   the obstructions away before writing (commit 57b65f7). In run 046 the route stage left one
   such marker, at tile 0's south-west corner; the ECO route routed that net and three others
-  again and ended with no marker, and sign-off's routing check passes.
+  again and ended with no marker, as it did in run 047, and sign-off's routing check passes.
 - The top's ECO balances its end registers against the tile views that the top holds, ahead of
   its repairs: the tile writes, at FF, the mean clock arrival behind its clk pin of its west
   capture and east launch registers, and while a hop with top registers at one end is over
   10 ps, the clock gate with most of the early group's registers gets a delay cell at its clock
   pin, only while every port register stays within 47 ps of the registers' mean at SS and FF;
   the ingest skid's two gates, whose input registers clock earliest, take a BUFx2 each when
-  they fall over 40 ps ahead of that mean at SS. Run 046: three HB2xp67 cells, the four hops
-  from +18.1, -15.8, +18.2 and -20.8 ps to +3.1, -0.8, +3.1 and -3.6 ps on the ECO's own
-  reading, no cell at the ingest skid (run 045, on an earlier routed top: six cells).
+  they fall over 40 ps ahead of that mean at SS. Runs 046 and 047: three HB2xp67 cells, the
+  four hops from +18.1, -15.8, +18.2 and -20.8 ps to +3.1, -0.8, +3.1 and -3.6 ps on the ECO's
+  own reading, no cell at the ingest skid (run 045, on an earlier routed top: six cells).
 - The final stage mends the last setup misses by flavour: cells of the worst path at SS take
   the next faster flavour of the same cell, which moves no wire, while the hold slack at FF
   through them stays at 8 ps or more (run 045: seven input buffers of the ingest skid to LVT,
-  setup from -0.1 to +4.0 ps at sign-off; run 046: none, its worst setup +16.9 ps). It restores
+  setup from -0.1 to +4.0 ps at sign-off; runs 046 and 047: none). It restores
   every wire from a copy after its extraction.
 - The top's final stage takes the tile's LEF as it is now: where a tile laid out again changes
   only its obstructions or its power pins' shapes, the routed top keeps its wires and every
   tile instance swaps to the new abstract; a different outline or signal pin stops the stage
   (seen to stop on a LEF with one signal pin moved; run 044's record).
 - Scan: every chain of both levels shifts as recorded, and no control output is unknown
-  after reset at gate level (run 046).
+  after reset at gate level (run 047).
 - Flat timing's sessions take the hand-off constraints of their mode and corner, which count
   the port delays from the top's own reference register as sign-off does (run 029).
 - The carry-save compressor is written once, as a package function, and the scan swap script
@@ -163,25 +174,19 @@ Closed:
 - Specification, interface, integration notes, release notes and the design review table
   (`doc/`); full RTL of both levels, the reference model and the self-checking bench.
 
-Open. The first stands in `signoff/pending` with its figures, and because of it the design is
-not signed off, since sign-off asks for the project's own checks to pass as well:
-- Flat timing at FF: hold misses at two channels into the top's end registers, tile 7 to the
-  ring master -5.5 ps (`u_ring_master/u_bridge/rx_data[43]`) and tile 3 to the east turn
-  -2.2 ps (`u_east_turn/chain_out_data[130]`), in run 046 (run 045, on an earlier routed top:
-  -0.9 and -2.6 ps on the same two channels). The ECO's hop cells clock those registers later,
-  and its hold repair, like sign-off, reads the paths through the tile's timing view, in which
-  they pass (sign-off's worst hold +8.1 ps at FF is elsewhere); flat over both netlists they
-  miss. How far the view and the flat reading differ on these paths was not measured. What is
-  left is a hold repair of those paths against the flat reading.
-- No release of `main` has been made. Run 046 built both levels from an empty build folder,
-  but its make was stopped in the top's ECO route once the route stage's marker had been
-  traced, and went on from the top's ECO with commit 57b65f7's ECO route (run 046's record);
-  a `make signoff` of `main` from its start has not been run.
+Open. Nothing stands in `signoff/pending`:
+- No `make signoff` of `main` has run from a clean checkout to its end, which the requirements
+  ask for, and no release of `main` has been made. Run 046 built both levels from an empty
+  build folder, but its make was stopped in the top's ECO route once the route stage's marker
+  had been traced and went on from the top's ECO with commit 57b65f7's ECO route; run 047 went
+  on from that build at the top's ECO with commit d63b2fc's views. A clean build of d63b2fc
+  also reads the mended view in the top's clock tree stage, whose timing repair would then
+  differ from this layout's.
 - The ECO routes stop on a pin without an access point on nets that their repairs leave alone:
-  the tile's stopped once in runs 044 and 046 (`u_ring_node/gap_count[10]`'s SE pin, one try
-  of 6 min); the top's stopped on `u_ring_master/u_request_fifo/g_entry[1].word[28]`'s D pin in
-  runs 042 to 044, whose net `flow/top/eco_pins.txt` now routes again from the first try, and
-  run 046's top ECO route ended in one try. The cause is not traced.
+  the tile's stopped once in runs 044, 046 and 047 (`u_ring_node/gap_count[10]`'s SE pin, one
+  try of 6 to 7 min); the top's stopped on `u_ring_master/u_request_fifo/g_entry[1].word[28]`'s
+  D pin in runs 042 to 044, whose net `flow/top/eco_pins.txt` now routes again from the first
+  try, and the top's ECO routes of runs 046 and 047 ended in one try. The cause is not traced.
 - The route stage can still end with a marker of the kind the ECO route now clears (run 046's
   top: one); a level is clean only after its ECO route.
 - Release 1.1's plan also asks for what is not built: the balance on global routes, a trunk
@@ -193,11 +198,21 @@ not signed off, since sign-off asks for the project's own checks to pass as well
 - Margins are thin: the top's clock pin slew, 59.0 ps at TT against 60 at
   `u_readout/g_column[3].data[75]` (run 045: 49.2 ps); the tile's setup +5.9 ps, on the
   loader's path into a vertex store clock gate (+13.3 ps in runs 042 and 043); hold +5.2 ps at
-  the tile's sign-off and +8.1 ps at the top's, both at FF. The top's setup is +16.9 ps and its
-  port skew 30.6 ps at SS against 50 (run 046).
+  the tile's sign-off and +8.3 ps at the top's, both at FF. The top's setup is +19.8 ps and its
+  port skew 30.1 ps at SS against 50 (run 047). Flat timing's channels into the top's end
+  registers close by +14.8 and +12.5 ps at FF, and its shift session at FF by +2.3 ps, at the
+  ingest skid's `spare_data[166]` (run 047).
+- The timing views: the fast view's clock-to-output is the earliest arrival, so setup at FF
+  through it reads the outputs early (setup binds at SS, and flat timing reads FF setup on the
+  tiles' netlists: +157.7 ps in run 047). The slow view's arcs carry the tile's own late
+  derate, which the top applies again, so setup through it reads up to about 5% of a
+  clock-to-output late; that side is pessimistic and is left so. Through the mended fast view
+  the top still reads hold on the two end channels 3 to 5 ps better than flat timing (the clk
+  pin's capacitance lumped in the view, and its ideal slew in the view's session); the ECO's
+  15 ps hold margin covers it (run 047's record).
 - The tile is about 1.9 times its planned cell count, set by the setup and reciprocal
-  multipliers. The top places 28,293 cells in run 046 (85 hold buffers in its ECO; 28,933 in
-  run 045) against the 28,000 of the locked limits;
+  multipliers. The top places 28,784 cells in run 047 (248 hold buffers in its ECO on the
+  mended view; 28,293 cells and 85 buffers in run 046) against the 28,000 of the locked limits;
   sign-off's size check counts the synthesised netlist (16,130 against 42,000) and passes.
 
 ## RTL freeze
@@ -306,7 +321,7 @@ a file that the flow or the sign-off run writes in `build/`.
 |---|---|---|
 | `mtr_<level>.gds` | layout with the cells' GDS merged | `6_final.gds` of `make <level>-final` |
 | `mtr_<level>.lef` | abstract with the signal pins, the supply pins on the top layer of the level's grid (M6 in the tile, M9 at the top) and an obstruction on every layer in use | `mtr_<level>.lef` of `make <level>-views` |
-| `mtr_<level>_{slow,fast,typical}.lib` | timing model at SS, FF and TT, one corner a session | the same files of `make <level>-views` |
+| `mtr_<level>_{slow,fast,typical}.lib` | timing model at SS, FF and TT, one corner a session; the fast one's clock-to-output tables give each output's earliest arrival without the macro's global early derate (integration notes, section Port budgets of the top) | the same files of `make <level>-views` |
 | `mtr_<level>.v` | final netlist without taps and fillers | `6_final.v` of `make <level>-final` |
 | `mtr_<level>_pg.v` | final netlist with taps, fillers and supply pins | `6_final_pg.v` of `make <level>-final` |
 | `mtr_<level>_{slow,fast,typical}.spef` | parasitics of the routed design at SS (maximum RC), FF (minimum RC) and TT | the sign-off run's own extraction, `build/signoff/mtr_<level>/parasitics/{SS,FF,TT}.spef` of `make signoff` |
