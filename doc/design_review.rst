@@ -234,7 +234,7 @@ top and 1,215 in the tile unchanged). The other rows wait for a release run.
        corner term has its own row in the budget, and the stage reports every hop at SS and
        FF. Built in the top's ECO, on extracted wires and the tile's channel clocks at FF
        (commit 8899d35).
-     - own clock-tree check, hops (runs 045 and 046)
+     - own clock-tree check, hops (runs 045 to 047)
    * - T2
      - Buffers only at leaves still lets the ECO buffer a tile ``clk`` pin or a bank's clock
        pin (both leaves of the top's tree). One BUFx4 costs 31 to 43 ps at SS, which gives a
