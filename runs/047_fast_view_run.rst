@@ -161,7 +161,10 @@ What stays
 
 * This layout is run 046's top up to its detailed route with the ECO and later stages of
   d63b2fc, not a clean build of d63b2fc, whose top clock tree stage would read the mended
-  view. No ``make signoff`` of ``main`` has run from its start to its end.
+  view. That stage, run on run 046's placement with the mended view in a folder of its own,
+  inserted 5,250 hold buffers on its placement estimate, against run 046's 4,745, with the
+  same worst slacks at SS and FF after its repairs; it was not taken further. No
+  ``make signoff`` of ``main`` has run from its start to its end.
 * Setup at FF through the fast view now reads the tiles' outputs early by the same amounts;
   setup binds at SS, and flat timing reads FF setup on the tiles' netlists (+157.7 ps).
 * The slow view's arcs carry the tile's own late derate, which the top then derates again:
