@@ -163,8 +163,10 @@ What stays
   d63b2fc, not a clean build of d63b2fc, whose top clock tree stage would read the mended
   view. That stage, run on run 046's placement with the mended view in a folder of its own,
   inserted 5,250 hold buffers on its placement estimate, against run 046's 4,745, with the
-  same worst slacks at SS and FF after its repairs; it was not taken further. No
-  ``make signoff`` of ``main`` has run from its start to its end.
+  same worst slacks at SS and FF after its repairs. Its global route, in the same folder, ended
+  with no overflow, 28,077 cells (run 046: 27,388) and setup -7.7 ps at SS on the global
+  route's parasitics (run 046: +5.3 ps), which the ECO's setup repair would have to recover;
+  it was not taken further. No ``make signoff`` of ``main`` has run from its start to its end.
 * Setup at FF through the fast view now reads the tiles' outputs early by the same amounts;
   setup binds at SS, and flat timing reads FF setup on the tiles' netlists (+157.7 ps).
 * The slow view's arcs carry the tile's own late derate, which the top then derates again:

@@ -182,7 +182,8 @@ Open. Nothing stands in `signoff/pending`:
   on from that build at the top's ECO with commit d63b2fc's views. A clean build of d63b2fc
   also reads the mended view in the top's clock tree stage, whose timing repair then differs
   from this layout's: on run 046's placement that stage inserted 5,250 hold buffers against
-  4,745 (run 047's record), and such a top has not been routed.
+  4,745, and its global route read setup -7.7 ps at SS against +5.3 ps, with no overflow (run
+  047's record); such a top has not been routed in detail.
 - The ECO routes stop on a pin without an access point on nets that their repairs leave alone:
   the tile's stopped once in runs 044, 046 and 047 (`u_ring_node/gap_count[10]`'s SE pin, one
   try of 6 to 7 min); the top's stopped on `u_ring_master/u_request_fifo/g_entry[1].word[28]`'s
